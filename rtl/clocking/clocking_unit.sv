@@ -295,10 +295,9 @@ module clocking_unit #(
     .data_out(taken_seen)
   );
 
-  // Sdram and core domains follow the upper-left PLL. A request for a domain
-  // already in reset is ignored.
-  // The holds are used in this domain and assert the reset synchronisers
-  // of their own domains at once.
+  // Sdram and core domains follow the upper-left PLL, and a request for a
+  // domain already in reset is ignored. The holds are used in this domain
+  // and also assert the reset synchronisers of their own domains at once.
   /* verilator lint_off SYNCASYNCNET */
   logic sdram_hold;
   logic core_hold;

@@ -474,8 +474,13 @@ module gather
   assign entry_valid  = commit && s5_entry;
   assign entry_start  = s5_start;
   assign entry_length = s5_length;
-  assign grant_valid  = commit && s5_grant;
-  assign grant_bytes  = s5_bytes;
+  // Grants reach the copy engine from registers, off the commit logic
+  always_ff @(posedge clk)
+    if (rst || clear) grant_valid <= 1'b0;
+    else grant_valid <= commit && s5_grant;
+
+  always_ff @(posedge clk)
+    grant_bytes <= s5_bytes;
 
   // Offset and index words
   logic        pair_push;

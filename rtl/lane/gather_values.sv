@@ -130,21 +130,33 @@ module gather_values (
 
   // Direct copy steps
   logic [25:0] granted;
+  logic [25:0] granted_next;
+  logic        granted_big;
+  logic        granted_some;
   logic [3:0]  copy_count;
   logic [2:0]  copy_byte;
   logic        copy_step;
 
   assign copy_byte  = copy_pointer[5:3];
-  assign copy_count = granted >= 26'd8 ? 4'd8 : granted[3:0];
-  assign copy_step  = credit && granted != 0 && copy_first_valid
+  assign copy_count = granted_big ? 4'd8 : {1'b0, granted[2:0]};
+  assign copy_step  = credit && granted_some && copy_first_valid
                       && ({1'b0, copy_byte} + copy_count <= 4'd8 || copy_second_valid);
   assign copy_advance = copy_step ? {copy_count[3:0], 3'b000} : 7'd0;
 
+  // The count's size flags are registered from its next value, off the step loop
+
+  assign granted_next = granted - (copy_step ? 26'(copy_count) : 26'd0) + (grant_valid ? grant_bytes : 26'd0);
+
   always_ff @(posedge clk)
-    if (rst || clear || copy_restart)
-      granted <= '0;
-    else
-      granted <= granted - (copy_step ? 26'(copy_count) : 26'd0) + (grant_valid ? grant_bytes : 26'd0);
+    if (rst || clear || copy_restart) begin
+      granted      <= '0;
+      granted_big  <= 1'b0;
+      granted_some <= 1'b0;
+    end else begin
+      granted      <= granted_next;
+      granted_big  <= granted_next >= 26'd8;
+      granted_some <= granted_next != 0;
+    end
 
   // Entry queue and gather steps
   logic [29:0] queue [2];

@@ -246,9 +246,14 @@ module rle_byte (
       for (int i = 0; i < 8; i++) queue_next[{write_byte, 3'(i)}] = load_byte[7 - i];
   end
 
+  // Both possible head bits are formed before the pop is known
+  logic [3:0] pointer_stay;
+
+  assign pointer_stay = read_pointer + (load ? {1'b0, skip_bits} : 4'd0);
+
   always_ff @(posedge clk) begin
     queue    <= queue_next;
-    head_bit <= queue_next[pointer_next];
+    head_bit <= bit_pop ? queue_next[pointer_stay + 4'd1] : queue_next[pointer_stay];
   end
 
   always_ff @(posedge clk)

@@ -72,7 +72,8 @@ module rle_v2
   typedef enum logic [4:0] {
     S_IDLE, S_RUN, S_HEADER1, S_HEADER2, S_HEADER3, S_VALUES_CHECK, S_LIST_CHECK,
     S_BASE, S_BASE_WAIT, S_PATCH_FETCH, S_PASS1, S_PASS1_WAIT, S_REWIND, S_RESTART, S_ENTRY, S_ENTRY_PATCH,
-    S_ENTRY_WAIT, S_ENTRY_DECIDE, S_SHIFT_WAIT, S_VARINT, S_DELTA_CHECK, S_EMIT, S_SKIP, S_FAILED
+    S_ENTRY_WAIT, S_ENTRY_DECIDE, S_SHIFT_WAIT, S_VARINT, S_DELTA_CHECK, S_EMIT, S_SKIP, S_SKIP_STEP,
+    S_FAILED
   } state_e;
 
   function automatic logic [6:0] decode_width(input logic [4:0] code);
@@ -293,6 +294,7 @@ module rle_v2
   logic         push_held;
   logic [31:0]  push_value;
   logic         push_wide;
+  logic [31:0]  push_high;
   logic [8:0]   discard_left;
   logic [4:0]   fifo_count;
   logic         can_emit;
@@ -393,8 +395,10 @@ module rle_v2
 
   always_ff @(posedge clk) begin
     push_value <= formed[31:0];
-    push_wide  <= |formed[63:32];
+    push_high  <= formed[63:32];
   end
+
+  assign push_wide = |push_high;
 
   always_ff @(posedge clk)
     if (rst || clear || restart) push_held <= 1'b0;
@@ -572,6 +576,9 @@ module rle_v2
   logic         pass1_patch_next;
   logic         pass1_done;
   logic [12:0]  skip_end;
+  logic         skip_short;
+  logic [5:0]   skip_target;
+  logic [11:0]  skip_rest;
   logic [6:0]   list_bits;
   logic         value_fits;
   logic         entry_fits;
@@ -619,12 +626,12 @@ module rle_v2
                        || ((state == S_HEADER1 || state == S_HEADER2 || state == S_HEADER3) && peek_valid);
   assign field_move  = base_issue || (emit_issue && (emit_form == FORM_BASE ? kind != KIND_SHORT_REPEAT || last_value
                                                                             : !(first_values || emit_form == FORM_FIXED_DELTA)));
-  assign skip_move   = state == S_SKIP && (skip_end[12:6] == 7'd0 || value_first_valid);
+  assign skip_move   = state == S_SKIP_STEP && (skip_short || value_first_valid);
 
   always_comb begin
     if (field_move)       value_next = value_end;
     else if (header_move) value_next = {1'b0, value_pointer} + 7'd8;
-    else if (skip_move)   value_next = skip_end[12:6] != 7'd0 ? 7'd64 : skip_end[6:0];
+    else if (skip_move)   value_next = skip_short ? {1'b0, skip_target} : 7'd64;
     else                  value_next = {1'b0, value_pointer};
     patch_next = patch_advance != 0 ? entry_end : {1'b0, patch_pointer};
   end
@@ -1033,12 +1040,23 @@ module rle_v2
               if (emit_patched && entries_left == 0) target <= NO_TARGET;
             end
 
-          // The skip runs to the end of the first chunk, or stops short of it
+          // The skip runs to the end of the first chunk, or stops short of it. Its
+          // sum is registered in one cycle and acted on in the next.
           S_SKIP:
-            if (skip_left == 0)
+            if (skip_left == 0) begin
               state <= S_RUN;
-            else if (skip_move)
-              skip_left <= skip_end[12:6] != 7'd0 ? 12'(skip_end - 13'd64) : 12'd0;
+            end else begin
+              skip_short  <= skip_end[12:6] == 7'd0;
+              skip_target <= skip_end[5:0];
+              skip_rest   <= 12'(skip_end - 13'd64);
+              state       <= S_SKIP_STEP;
+            end
+
+          S_SKIP_STEP:
+            if (skip_move) begin
+              skip_left <= skip_short ? 12'd0 : skip_rest;
+              state     <= S_SKIP;
+            end
 
           default: ;
         endcase

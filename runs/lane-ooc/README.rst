@@ -27,20 +27,20 @@ count every LUT4 and both halves of every carry cell. Distributed RAM takes
 Results
 -------
 
-The lane meets neither target. It closes at 85.6 to 94.5 MHz against 100 MHz,
-which is 14 % to 26 % above the 75 MHz core clock, and it takes about twice the
+The lane meets neither target. It closes at 93.8 to 95.9 MHz against 100 MHz,
+which is 25 % to 28 % above the 75 MHz core clock, and it takes about twice the
 LUT budget. The block RAM count matches the budget.
 
 ======  =========  ======  =====  ======  ======  =====  ================================
 Unit    LUTs       Budget  FFs    DP16KD  Budget  RAMW   Fmax (MHz)
 ======  =========  ======  =====  ======  ======  =====  ================================
-cursor  2,673      1,200   994    4       4       64     101.99
-rle     4,277      2,600   2,124  0       0       9      95.04
-gather  3,013      1,300   1,867  12      12      36     103.02
-lane    10,608     5,100   5,442  16      16      109    94.46, 88.78, 85.59 (seeds 1-3)
+cursor  2,669      1,200   1,125  4       4       64     99.67
+rle     4,327      2,600   2,168  0       0       9      97.12
+gather  3,033      1,300   1,896  12      12      36     104.58
+lane    10,654     5,100   5,646  16      16      109    94.68, 95.85, 93.83 (seeds 1-3)
 ======  =========  ======  =====  ======  ======  =====  ================================
 
-The ``lane`` row includes about 650 LUTs of span control on top of the three
+The ``lane`` row includes about 620 LUTs of span control on top of the three
 units. Four chunk queues of 16 x 64 bits cost the cursor about 510 LUTs. The
 rle's field extractor (a 128-bit window shifted by up to 127 bits into a 64-bit
 field) costs about 920 when synthesized alone.
@@ -50,26 +50,25 @@ Three worst paths
 
 nextpnr reports one critical path for each clock, so these are the critical
 paths of the three seeds of the final lane run. All three are mostly routing
-(7.2 to 8.5 ns of the total).
+(7.8 to 8.3 ns of the total).
 
 =====  ========  ========================================================================
 Seed   Delay     Path
 =====  ========  ========================================================================
-1      10.59 ns  the span's mode, then the gather's commit and grant, into the 26-bit
-                 copy grant counter of ``gather_values``
-2      11.26 ns  the value window's bit pointer, then the decision to issue a value,
-                 the window shift and the cursor's queue pop, into the window's chunk
-                 enables in ``rle_v2``
-3      11.68 ns  the port routing, then an arriving word's region and the next read
-                 count, into the cursor's registered "port has a word" flags
+1      10.56 ns  the lane's halt, then a copy step of ``gather_values``, into the
+                 registered flag that its byte grant is not empty
+2      10.43 ns  the state of ``rle_v2``, then the decision to issue a value and the
+                 cursor's queue pop, into the value window's chunk flags
+3      10.66 ns  the span's mode, then the gather's commit stall and row accept, into
+                 the PRESENT queue's read pointer in ``rle_byte``
 =====  ========  ========================================================================
 
 ::
 
-    Info:   clk-to-q  0.46  0.46 Source rle.integer_decoder.values_window.bit_pointer
-    Info:                          Sink rle.integer_decoder.values_window.second_chunk.CE
-    Info:      setup  0.00  11.26 Source rle.integer_decoder.values_window.second_chunk_TRELLIS_FF_Q_9.CE
-    ERROR: Max frequency for clock 'clk': 88.78 MHz (FAIL at 100.00 MHz)
+    Info:   clk-to-q  0.46  0.46 Source rle.integer_decoder.state
+    Info:                          Sink rle.integer_decoder.values_window.second_valid.DI
+    Info:      setup  0.00  10.43 Source rle.integer_decoder.values_window.second_valid_TRELLIS_FF_Q.DI
+    ERROR: Max frequency for clock 'clk': 95.85 MHz (FAIL at 100.00 MHz)
 
 History
 -------
@@ -86,18 +85,19 @@ from a register.
 Run            LUTs        FFs     RAMs   Fmax, seed 1 (MHz)
 =============  ==========  ======  =====  ==========================
 First          12,001      4,641   16     44.74
-Final          10,608      5,442   16     94.46 (88.78, 85.59)
+Final          10,654      5,646   16     94.68 (95.85, 93.83)
 =============  ==========  ======  =====  ==========================
 
 What failed or went unchecked
 -----------------------------
 
-* 100 MHz out of context is missed on all three seeds. What is left is the
-  value window loop of ``rle_v2``, the copy grant of ``gather_values`` and the
-  cursor's arbitration inputs. These are the lane's own feedback loops, and
-  moving them further needs a deeper window or fewer values a cycle.
+* 100 MHz out of context is missed on all three seeds, and by the cursor and
+  the rle alone. What is left is the lane's own feedback loops: the value
+  window of ``rle_v2``, whose chunk registers shift when a value is taken, the
+  copy step of ``gather_values`` and the row accept of the gather. A ring of
+  chunks with a moving head, in place of the shifting window, is the next step.
 * The LUT budget is missed by a factor of about two in every unit.
-* Only seeds 1 to 3 of the lane were run, and the units on seed 1 alone. The
-  spread between seeds is about 9 MHz.
+* Only seeds 1 to 3 of the lane were run, and the units on seed 1 alone. On
+  earlier versions the spread between seeds reached 9 MHz.
 * Hold time and I/O timing are not reported out of context.
 * These runs say nothing about the lane inside the full design at 75 MHz.

@@ -106,10 +106,52 @@ DQ output registers, which now sit in the I/O cells along the top edge
 (``sdram.staging.memory.0.0 -> gen_dq[0].pad$IOL``, 10.82 ns), and the core
 clock by the read FIFO driving the scheduler's row counts (20.45 ns).
 
+Later four-lane builds
+----------------------
+
+Three more four-lane builds on seed 1 followed, each from the working tree
+of its time, so the units changed between them as well as the top level.
+Before the 10:30 build we registered the read data on its way to the lanes
+and put the chosen read request in a register. Its core path then ran from
+``memory_lost`` through the arbiter's priority carry chain into a lane's
+cursor (15.51 ns), so the 11:10 build registered the arbiter's choice as
+well, and every source's ready now comes straight from a register. For the
+12:00 build the clocking unit gave each unit its own copy of the core, sdram
+and return resets, all released on one edge, because the return clock's
+worst path had started at the single ``reset_return`` register (8.78 ns,
+most of it routing across the die).
+
+================  ======  ==========  ==========  ==========  ==========
+Clock             Target  09:00       10:30       11:10       12:00
+================  ======  ==========  ==========  ==========  ==========
+``osc_clk``       25      109.5       118.6       124.5       103.6
+``clk_core``      75      48.3        64.5        65.9        78.5
+``clk_sdram``     125     89.1        90.3        93.1        98.6
+``clk_ingress``   120     109.2       132.7       125.8       122.7
+``clk_return``    120     145.8       152.3       113.8       105.8
+``clk_egress_a``  120     71.8        70.0        66.9        100.7
+``clk_egress_b``  120     101.6       105.8       109.9       129.8
+================  ======  ==========  ==========  ==========  ==========
+
+In the 12:00 build the core clock, ingress and egress B meet their targets
+with four lanes. The worst paths left are inside units:
+
+.. code-block:: text
+
+   clk_core     12.74 ns  gen_lane[1].present.lane.cursor.port_has_word -> gen_lane[1].present.lane.cursor.word_address
+   clk_sdram    10.14 ns  sdram.buffers.access_room -> sdram.buffers.owner[0]
+   clk_egress_a  9.94 ns  egress.gen_link[0].link_logic.interval_expired -> egress.gen_link[0].link_logic.idle_time
+   clk_return    9.45 ns  egress.gen_link[0].link_logic.link_reset_sync.reset -> egress.gen_link[0].link_logic.credit_resync
+
+The return path starts at the egress unit's copy of the return reset, which
+egress feeds through 15 logic steps into both links, one on each side of the
+die. The 12:00 build needs 62,553 slice halves (74%) and packed into a
+bitstream.
+
 .. image:: placement.png
 
-The picture shows seed 1 of the four-lane build after the fix, each used tile
-coloured by the unit with most cells in it.
+The picture shows the 12:00 build, each used tile coloured by the unit with
+most cells in it.
 
 Cause and fix: ecppack and ball AD3
 -----------------------------------
@@ -172,7 +214,9 @@ What failed or went unchecked
 * The eight-lane design does not fit, so it was neither placed nor routed.
 * In the four-lane build every clock but ``osc_clk`` misses its target on at
   least one seed, and the core clock runs at two thirds of 75 MHz.
-* Only seeds 1 and 2 were run, and only on the four-lane build.
+* Only seeds 1 and 2 were run, and only on the four-lane build. The later
+  builds ran on seed 1 alone, and seed-to-seed spread (up to 27 MHz on the
+  return clock between seeds 1 and 2) is as large as some of the changes.
 * nextpnr prints hold violations only when it finds some and printed none.
   I/O timing is not analysed, so neither the SDRAM budget of the clock and
   reset plan nor the LVDS gearing paths were checked. The register of
