@@ -6,14 +6,14 @@ set -euo pipefail
 {
 
 if [ $# -lt 2 ]; then
-  echo "usage: $0 UNIT FILE... (SEEDS, FREQ from the environment)" >&2
+  echo "usage: $0 UNIT FILE... (SEEDS, FREQ and OOC_DIR from the environment)" >&2
   exit 2
 fi
 
 unit=$1
 shift
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$root/build/ooc/$unit
+out=${OOC_DIR:-$root/build/ooc/$unit}
 mkdir -p "$out"
 
 files=()

@@ -30,7 +30,8 @@ while [ $# -gt 0 ]; do
     shift
 done
 
-build=build/tb_lane
+build=${BUILD:-build}/tb_lane
+lane_rtl=${LANE_RTL:-rtl/lane}
 cases=$build/$set_name
 if [ -n "$plant" ]; then
     cases=$build/planted_$plant
@@ -59,7 +60,7 @@ if [ -n "$fault" ]; then
 fi
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --build-jobs 3 $options \
     --top-module tb_lane -Mdir "$objects" -o tb_lane \
-    rtl/common/penacova_pkg.sv $(ls rtl/common/*.sv | grep -v penacova_pkg.sv) rtl/lane/*.sv \
+    rtl/common/penacova_pkg.sv $(ls rtl/common/*.sv | grep -v penacova_pkg.sv) "$lane_rtl"/*.sv \
     tb/lane/tb_lane.sv > "$build/verilator.log" 2>&1 || {
     grep -A 3 '^%Error' "$build/verilator.log"
     echo "0 passed, 1 failed"
