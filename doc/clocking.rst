@@ -193,6 +193,20 @@ reset. When ``reset_n`` rises the sequencer works through these steps:
 ``led[0]`` shows that all three PLLs are locked, and ``led[1]`` that ingress
 is aligned.
 
+Loss of lock
+------------
+
+Each PLL's LOCK output is synchronised into the osc domain, and a PLL counts
+as locked only after LOCK has been high for 64 osc cycles. If the upper-left
+PLL loses lock, the sequencer puts the sdram and core domains back into reset
+at once and restarts them from the second start-up step when lock returns.
+The stripe buffers are void after that, as after any reset of the sdram
+domain. An egress PLL that loses lock takes its link back through the
+start-up of section Edge-clock start-up, with its logic held in reset until
+lock has returned, so the link resynchronises its credits afterwards. The
+other links and domains carry on. ``led[0]`` and ``STATUS`` show the raw lock
+of all three PLLs.
+
 Reset of one domain
 -------------------
 

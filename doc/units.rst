@@ -15,7 +15,7 @@ Module map
 Module          Clocks                       Contents
 ==============  ===========================  ==================================
 penacova_top    all                          pads, clocking, unit instances
-clocking        osc                          PLLs, edge clocks, resets, monitors
+clocking_unit   osc                          PLLs, edge clocks, resets, monitors
 ingress         ingress, sdram               link receiver, stripe FIFO write
                                              side, ingress-ready
 sdram           sdram, core                  controller, buffer manager, read
@@ -75,6 +75,17 @@ bits): 128 data bits, then source in bits 131 to 128, stream in 133 to 132,
 patch in 134 and last (the request's final word) in 135. The core side routes each word
 to its lane or to the scheduler. A source never has more words outstanding
 than it has room for, so the read FIFO never blocks on one lane.
+
+The core side of the request FIFO has nine sources, lanes 0 to 7 and the
+scheduler as source 8, and the top level arbitrates between them round robin,
+starting after the source taken last. The choice is registered and offered
+to one source as its ready, and a taken request waits in a register for the
+request FIFO, so a source sees ready only from a register and a request can
+be taken at most every other cycle. That is far more than accesses of up to
+32 cycles can use. While ``domain lost`` is high the arbiter holds every offer
+low and empties its register. A request taken in the first cycle of
+``domain lost`` is dropped with it, and its lane is reset in the next cycle,
+as every lane is.
 
 Stripe events cross by handshake:
 
