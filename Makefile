@@ -52,8 +52,10 @@ pack: synth
 model:
 	bash scripts/run_models.sh
 
+# Seeds run side by side, and any seed that fails fails the target
 pnr:
-	for seed in $(SEEDS); do bash flow/pnr.sh --seed $$seed --no-synth & done; wait
+	pids=""; for seed in $(SEEDS); do PYTHON=$(PYTHON) bash flow/pnr.sh --seed $$seed --no-synth & pids="$$pids $$!"; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 
 release: synth pnr model
 	bash tb/lane/run.sh --long --seeds 1000

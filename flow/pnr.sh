@@ -16,7 +16,8 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-for tool in yosys nextpnr-ecp5 ecppack python3; do
+python=${PYTHON:-python3}
+for tool in yosys nextpnr-ecp5 ecppack "$python"; do
   command -v "$tool" > /dev/null || { echo "pnr: missing tool $tool" >&2; exit 1; }
 done
 
@@ -45,7 +46,7 @@ if [ $pack_only -eq 1 ]; then
     --json "$out/penacova_top.json" --pre-pack "$root/flow/pin_registers.py" \
     --pack-only \
     --write "$run/penacova_top_packed.json" --log "$run/nextpnr.log" > "$run/nextpnr.out" 2>&1
-  python3 "$root/flow/check_pnr.py" --pack-only --lpf "$lpf" --log "$run/nextpnr.log" \
+  "$python" "$root/flow/check_pnr.py" --pack-only --lpf "$lpf" --log "$run/nextpnr.log" \
     --netlist "$run/penacova_top_packed.json"
   exit
 fi
@@ -68,11 +69,11 @@ if [ -s "$run/penacova_top.config" ]; then
   ecppack --compress --input "$run/penacova_top.config" --bit "$run/penacova_top.bit" || status=1
 fi
 
-python3 "$root/flow/check_pnr.py" --lpf "$lpf" --log "$run/nextpnr.log" \
+"$python" "$root/flow/check_pnr.py" --lpf "$lpf" --log "$run/nextpnr.log" \
   --netlist "$run/penacova_top_routed.json" --report "$run/report.json" || status=1
 
 if [ -s "$run/penacova_top_routed.json" ]; then
-  python3 "$root/flow/plot_placement.py" "$run/penacova_top_routed.json" "$run/placement.png" \
+  "$python" "$root/flow/plot_placement.py" "$run/penacova_top_routed.json" "$run/placement.png" \
     --title "penacova_top, $lanes lanes, seed $seed" || status=1
 fi
 
