@@ -28,10 +28,13 @@ rtl/scheduler/scheduler_cut.sv
 rtl/scheduler/scheduler_rows.sv
 rtl/scheduler/scheduler.sv
 rtl/lane/chunk_window.sv
+rtl/lane/cursor_buffer.sv
 rtl/lane/cursor.sv
 rtl/lane/rle_byte.sv
 rtl/lane/rle_v2.sv
 rtl/lane/rle.sv
+rtl/lane/gather_ram.sv
+rtl/lane/gather_queue.sv
 rtl/lane/gather_values.sv
 rtl/lane/gather.sv
 rtl/lane/lane.sv

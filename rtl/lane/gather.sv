@@ -80,12 +80,19 @@ module gather
   logic encoded;
   logic batch_of_dictionary;
   logic present_bits;
+  logic gathering;
+  logic copying;
 
   assign encoded             = mode == MODE_ENCODED;
   assign batch_of_dictionary = mode == MODE_DICTIONARY_BATCH;
   assign present_bits        = has_present && !batch_of_dictionary;
+  assign gathering           = mode == MODE_DICTIONARY;
+  assign copying             = mode == MODE_DIRECT || batch_of_dictionary;
 
-  // Start table, even and odd entries apart so one cycle reads an entry and the next
+  // Start table, even and odd entries apart so one cycle reads an entry's start
+  // and the next one's. Entry 0 always starts at DICTIONARY_DATA's lane, so its
+  // slot holds the dictionary's end when there are 4,096 entries, and the table
+  // needs no 4,097th slot.
   logic        table_write;
   logic [11:0] table_index;
   logic [14:0] table_value;
@@ -104,7 +111,7 @@ module gather
     write_value   <= table_value;
   end
 
-  ram_block #(.WIDTH(15), .DEPTH(2048)) even_table (
+  gather_ram #(.WIDTH(15), .DEPTH(2048)) even_table (
     .clk,
     .write_enable (write_pending && !write_index[0]),
     .write_address(write_index[11:1]),
@@ -114,7 +121,7 @@ module gather
     .read_data    (even_data)
   );
 
-  ram_block #(.WIDTH(15), .DEPTH(2048)) odd_table (
+  gather_ram #(.WIDTH(15), .DEPTH(2048)) odd_table (
     .clk,
     .write_enable (write_pending && write_index[0]),
     .write_address(write_index[11:1]),
@@ -131,7 +138,6 @@ module gather
   logic [14:0] entry_start;
   logic [14:0] entry_length;
   logic        entry_ready;
-  logic        grant_valid;
   logic [25:0] grant_bytes;
   logic        values_flush;
   logic        values_flushed;
@@ -144,7 +150,7 @@ module gather
   gather_values values (
     .clk, .rst, .clear, .halt,
     .load_start,
-    .load_length (dictionary_length),
+    .load_length (dictionary_length[14:0]),
     .load_lane   (dictionary_lane),
     .load_done   (values_load_done),
     .copy_restart(rows_start),
@@ -152,33 +158,49 @@ module gather
     .chunk_valid, .chunk_data, .chunk_pop,
     .batch_start,
     .entry_valid, .entry_start, .entry_length, .entry_ready,
-    .grant_valid, .grant_bytes,
+    .grant_bytes,
     .flush       (values_flush),
     .flushed     (values_flushed),
     .word_valid, .word_data, .word_bytes, .word_last, .word_pop
   );
 
+  // End of the dictionary in the banks
+  logic [14:0] dictionary_end;
+
+  always_ff @(posedge clk)
+    dictionary_end <= 15'(dictionary_length) + 15'(dictionary_lane);
+
   // Dictionary load
-  logic        loading;
-  logic        load_checking;
-  logic [12:0] load_index;
-  logic [32:0] load_sum;
-  logic        load_fail;
+  logic         loading;
+  logic         load_checking;
+  logic [12:0]  load_index;
+  logic [14:0]  load_sum;
+  logic [15:0]  load_sum_next;
+  logic         load_over;
+  logic         load_fail;
   close_cause_e load_cause;
-  logic        load_pop;
-  logic        more_entries;
+  logic         load_pop;
+  logic         load_end;
+  logic         more_entries;
 
-  assign table_write = load_pop && !load_fail;
-  assign table_index = load_index[11:0];
-  assign table_value = 15'(load_sum) + 15'(dictionary_lane);
-  assign load_pop    = loading && !load_checking && !halt && more_entries && value_valid;
+  // After the last entry, the sum is written once more as the start of entry
+  // number dictionary_size, which is the end of the last entry
+  assign load_end      = loading && !load_checking && !more_entries && !load_start;
+  assign table_write   = (load_pop || load_end) && !load_fail;
+  assign table_index   = load_index[11:0];
+  assign table_value   = load_sum;
+  assign load_pop      = loading && !load_checking && !halt && more_entries && value_valid;
+  assign load_sum_next = 16'(load_sum) + 16'(value[14:0]);
 
-  // The entry lengths' sum against DICTIONARY_DATA's length, registered because
-  // the sum is settled before the check reads it
+  // The sum of entry lengths starts at the lane of DICTIONARY_DATA's first byte,
+  // so it is each entry's start in the banks. A loaded dictionary holds at most
+  // 16,384 bytes, so 15 bits and a sticky flag for anything larger are enough.
+  // The comparison with the dictionary's end is registered, since the sum is
+  // settled before the check reads it.
   logic sum_matches;
 
   always_ff @(posedge clk)
-    sum_matches <= load_sum == 33'(dictionary_length);
+    sum_matches <= !load_over && load_sum == dictionary_end;
 
   // Entries still to load, kept in a register
   always_ff @(posedge clk)
@@ -217,13 +239,15 @@ module gather
       loading       <= 1'b1;
       load_checking <= 1'b0;
       load_index    <= '0;
-      load_sum      <= '0;
+      load_sum      <= 15'(dictionary_lane);
+      load_over     <= 1'b0;
     end else if (loading && !load_fail) begin
       if (load_pop) begin
         load_index <= load_index + 13'd1;
-        load_sum   <= load_sum[32] ? load_sum : load_sum + 33'(value);
+        load_sum   <= load_sum_next[14:0];
+        if (load_sum_next[15] || value[30:15] != 0) load_over <= 1'b1;
       end
-      if (!load_checking && !more_entries && !load_start) load_checking <= 1'b1;
+      if (load_end) load_checking <= 1'b1;
       if (load_checking && value_quiet && values_load_done) load_done <= 1'b1;
     end
 
@@ -235,20 +259,18 @@ module gather
   batch_state_e batch_state;
   logic         batch_held;
   logic [11:0]  batch_index;
-  logic [20:0]  rows;
-  logic [20:0]  accepted;
-  logic [20:0]  committed;
+  logic [20:0]  rows_left;
+  logic [5:0]   committed;
   logic [20:0]  nulls;
   logic [31:0]  offset;
   logic         offset_overflow;
   logic [25:0]  stream_remaining;
-  logic [20:0]  rows_last;
-  logic [11:0]  last_code;
-  logic [14:0]  dictionary_end;
   logic [3:0]   needed_lasts;
   logic [3:0]   taken_lasts;
   logic         start_now;
   logic [20:0]  start_rows;
+  logic         empty_batch;
+  logic         opening;
   logic         commit;
   logic         commit_last;
   logic         flush_fail;
@@ -258,18 +280,24 @@ module gather
   logic        more_batches;
   logic [20:0] next_rows;
 
-  assign more_batches = batch_index != (batch_of_dictionary ? 12'd1 : row_group_count);
-  assign rows_ready   = batch_state == B_NEXT && !batch_of_dictionary && more_batches && !halt;
-  assign start_rows   = next_rows;
-  assign start_now    = batch_state == B_START && !halt;
+  assign more_batches   = batch_index != (batch_of_dictionary ? 12'd1 : row_group_count);
+  assign rows_ready     = batch_state == B_NEXT && !batch_of_dictionary && more_batches && !halt;
+  assign start_rows     = next_rows;
+  assign start_now      = batch_state == B_START && !halt;
+  assign batch_start    = start_now;
+  assign demand_rows    = start_rows;
+  assign present_demand = start_now && present_bits;
+  assign value_demand   = start_now && !present_bits;
+  assign span_done      = batch_state == B_DONE;
 
   always_ff @(posedge clk)
     if (batch_state == B_NEXT) next_rows <= batch_of_dictionary ? dictionary_size[20:0] : rows_count;
-  assign batch_start = start_now;
-  assign demand_rows = start_rows;
-  assign present_demand = start_now && present_bits;
-  assign value_demand   = start_now && !present_bits;
-  assign span_done   = batch_state == B_DONE;
+
+  // The batch's first offset and an empty batch's words go out in the cycle after
+  // its start
+  always_ff @(posedge clk)
+    if (rst || clear) opening <= 1'b0;
+    else opening <= start_now;
 
   always_comb begin
     needed_lasts = 4'b0000;
@@ -295,7 +323,6 @@ module gather
   logic         s2_bad_code, s3_bad_code, s4_bad_code;
   logic [14:0]  s2_start, s3_start, s4_start;
   logic [14:0]  s2_end;
-  logic [14:0]  s3_length, s4_length;
 
   assign row_present    = present_bits ? bit_valid && bit_value : 1'b1;
   assign presence_error = present_bits && !bit_valid && present_error;
@@ -304,17 +331,19 @@ module gather
                   && (!row_present || presence_error || value_valid || value_error);
   assign bit_pop    = accept && present_bits && bit_valid;
   assign value_pop  = (accept && row_present && !presence_error && value_valid) || load_pop;
-  assign table_read = accept && mode == MODE_DICTIONARY;
+  assign table_read = accept && gathering;
 
   always_ff @(posedge clk)
     if (rst || clear) more_rows <= 1'b0;
     else if (start_now) more_rows <= start_rows != 0;
-    else if (accept) more_rows <= accepted != rows_last;
+    else if (accept) more_rows <= rows_left != 21'd1;
 
   always_ff @(posedge clk)
     if (rst || clear || start_now) token_sent <= 1'b0;
     else if (accept && (presence_error || (row_present && !value_valid))) token_sent <= 1'b1;
 
+  // From the third stage on, a dictionary row carries its entry length in place
+  // of its code, and a null row a value of zero
   always_ff @(posedge clk)
     if (advance) begin
       s1_present <= row_present;
@@ -324,7 +353,7 @@ module gather
       if (presence_error) s1_cause <= CAUSE_OVERRUN;
       else if (value_error_exhausted && batch_of_dictionary) s1_cause <= CAUSE_DICTIONARY;
       else s1_cause <= value_error_cause;
-      s1_last    <= accepted == rows_last;
+      s1_last    <= rows_left == 21'd1;
 
       s2_present  <= s1_present;
       s2_value    <= s1_value;
@@ -333,18 +362,17 @@ module gather
       s2_cause    <= s1_cause;
       s2_last     <= s1_last;
       s2_bad_code <= s1_wide || s1_value >= dictionary_size;
-      s2_start    <= s1_value[0] ? odd_data : even_data;
-      s2_end      <= s1_value[11:0] == last_code ? dictionary_end : s1_value[0] ? even_data : odd_data;
+      s2_start    <= s1_value[11:0] == 12'd0 ? 15'(dictionary_lane) : s1_value[0] ? odd_data : even_data;
+      s2_end      <= s1_value[0] ? even_data : odd_data;
 
       s3_present  <= s2_present;
-      s3_value    <= s2_value;
+      s3_value    <= !s2_present ? 32'd0 : {s2_value[31:15], gathering ? s2_end - s2_start : s2_value[14:0]};
       s3_wide     <= s2_wide;
       s3_error    <= s2_error;
       s3_cause    <= s2_cause;
       s3_last     <= s2_last;
       s3_bad_code <= s2_bad_code;
       s3_start    <= s2_start;
-      s3_length   <= s2_end - s2_start;
 
       s4_present  <= s3_present;
       s4_value    <= s3_value;
@@ -354,7 +382,6 @@ module gather
       s4_last     <= s3_last;
       s4_bad_code <= s3_bad_code;
       s4_start    <= s3_start;
-      s4_length   <= s3_length;
     end
 
   always_ff @(posedge clk)
@@ -370,37 +397,40 @@ module gather
       s4_valid <= s3_valid;
     end
 
-  // Checks at the fourth stage, which also keeps the running offset
-  logic [31:0] row_length;
-  logic [31:0] offset_next;
-  logic        row_fail;
+  // Checks at the fourth stage, which also keeps the running offset. A DIRECT_V2
+  // length never passes the DATA bytes left, so only a dictionary batch's offset
+  // can pass 32 bits, and only a dictionary gather's can reach bit 31. The offset
+  // stays zero when dictionary-encoded, so that the sum is the row's index.
+  //
+  // A dictionary batch grants its lengths unchecked. When they pass the end of
+  // DICTIONARY_DATA, the copy waits for bytes that never come, and the batch end
+  // check fails the span without waiting for it.
+  logic [32:0]  offset_sum;
+  logic [31:0]  offset_next;
+  logic [26:0]  remaining_after;
+  logic         value_over;
+  logic         row_fail;
   close_cause_e row_cause;
-  logic [31:0] pair_value;
-  logic        check;
-  logic        s5_valid;
-  logic        s5_present;
-  logic        s5_last;
-  logic        s5_fail;
+  logic [31:0]  pair_value;
+  logic         check;
+  logic         s5_valid;
+  logic         s5_present;
+  logic         s5_last;
+  logic         s5_fail;
   close_cause_e s5_cause;
-  logic [31:0] s5_pair;
-  logic        s5_entry;
-  logic [14:0] s5_start;
-  logic [14:0] s5_length;
-  logic        s5_grant;
-  logic [25:0] s5_bytes;
-  logic        push_validity;
-  logic        push_pair;
-  logic        validity_held;
-  logic [4:0]  pair_count;
-  logic        pair_half;
-  logic [31:0] pair_low;
-  logic [63:0] validity_word;
-  logic [63:0] validity_bit;
+  logic [31:0]  s5_pair;
+  logic         s5_entry;
+  logic [14:0]  s5_start;
+  logic [14:0]  s5_length;
+  logic         s5_grant;
+  logic [25:0]  s5_bytes;
 
-  assign row_length  = mode == MODE_DICTIONARY ? 32'(s4_length) : s4_value;
-  assign offset_next = offset + (s4_present ? row_length : 32'd0);
-  assign pair_value  = encoded ? (s4_present ? s4_value : 32'd0) : offset_next;
-  assign check       = s4_valid && advance && batch_state == B_ROWS;
+  assign offset_sum      = {1'b0, offset} + {1'b0, s4_value};
+  assign offset_next     = offset_sum[31:0];
+  assign remaining_after = {1'b0, stream_remaining} - {1'b0, s4_value[25:0]};
+  assign value_over      = s4_wide || s4_value[31:26] != 0 || remaining_after[26];
+  assign pair_value      = offset_next;
+  assign check           = s4_valid && advance && batch_state == B_ROWS;
 
   always_comb begin
     row_fail  = 1'b0;
@@ -413,12 +443,9 @@ module gather
           if (s4_wide || s4_value[31]) begin
             row_fail  = 1'b1;
             row_cause = CAUSE_BAD_LENGTH;
-          end else if (s4_value > 32'(stream_remaining)) begin
+          end else if (value_over) begin
             row_fail  = 1'b1;
             row_cause = CAUSE_OVERRUN;
-          end else if (offset_next[31]) begin
-            row_fail  = 1'b1;
-            row_cause = CAUSE_BAD_LENGTH;
           end
         MODE_DICTIONARY:
           if (s4_bad_code) begin
@@ -442,18 +469,23 @@ module gather
     end
   end
 
+  // The pair register is cleared with the batch start, so the open word's low
+  // half can take the first offset of zero from it in the next cycle
+  always_ff @(posedge clk)
+    if (start_now) s5_pair <= '0;
+    else if (advance) s5_pair <= pair_value;
+
   always_ff @(posedge clk)
     if (advance) begin
       s5_present <= s4_present;
       s5_last    <= s4_last;
       s5_fail    <= row_fail;
       s5_cause   <= row_cause;
-      s5_pair    <= pair_value;
-      s5_entry   <= mode == MODE_DICTIONARY && s4_present && s4_length != 0;
+      s5_entry   <= gathering && s4_present && s4_value[14:0] != 0;
       s5_start   <= s4_start;
-      s5_length  <= s4_length;
-      s5_grant   <= s4_present && (mode == MODE_DIRECT || batch_of_dictionary);
-      s5_bytes   <= batch_of_dictionary && s4_value > 32'(stream_remaining) ? stream_remaining : s4_value[25:0];
+      s5_length  <= s4_value[14:0];
+      s5_grant   <= s4_present && copying;
+      s5_bytes   <= s4_value[25:0];
     end
 
   always_ff @(posedge clk)
@@ -461,120 +493,145 @@ module gather
     else if (advance) s5_valid <= check;
 
   // Commit at the fifth stage
-  assign push_validity = !batch_of_dictionary && (validity_bit[63] || s5_last);
-  assign push_pair     = pair_half || s5_last;
+  logic        validity_full;
+  logic        pair_stall;
+
   // A halt does not stop the pipeline, since nothing it does then is emitted and
   // the clear that follows drops it
-  assign advance       = !(s5_valid && ((push_validity && validity_held)
-                                                 || (push_pair && pair_count == 5'd16)
-                                                 || (s5_entry && !entry_ready)));
+  assign advance       = !(s5_valid && (validity_full || pair_stall || (s5_entry && !entry_ready)));
   assign commit        = s5_valid && advance && !s5_fail && batch_state == B_ROWS;
   assign commit_last   = commit && s5_last;
 
   assign entry_valid  = commit && s5_entry;
   assign entry_start  = s5_start;
   assign entry_length = s5_length;
-  // Grants reach the copy engine from registers, off the commit logic
-  always_ff @(posedge clk)
-    if (rst || clear) grant_valid <= 1'b0;
-    else grant_valid <= commit && s5_grant;
 
+  // Grants reach the copy engine from a register, off the commit logic, and are
+  // zero in every cycle without one
   always_ff @(posedge clk)
-    grant_bytes <= s5_bytes;
+    if (rst || clear || !(commit && s5_grant)) grant_bytes <= '0;
+    else grant_bytes <= s5_bytes;
 
-  // Offset and index words
-  logic        pair_push;
-  logic [63:0] pair_data;
+  // Offset and index words, two values to a word. The low half waits in a
+  // register and the word is offered whole. A word that ends on its low half is
+  // offered a cycle after that half, so the word's low half always comes from
+  // the register.
+  logic        pair_high;
+  logic [31:0] pair_low;
+  logic [63:0] pair_word;
+  logic        pair_full;
+  logic        pair_short;
+  logic        pair_complete;
   logic [3:0]  pair_bytes;
+  logic        pair_last;
   logic        pair_pop;
-  logic        pair_valid;
-  logic [63:0] pair_head;
-  logic [3:0]  pair_head_bytes;
-  logic        pair_head_last;
-  logic        empty_push;
 
-  assign empty_push = start_now && start_rows == 0;
-  assign pair_push  = (commit && push_pair) || empty_push;
-  assign pair_data  = empty_push ? 64'd0 : pair_half ? {s5_pair, pair_low} : {32'd0, s5_pair};
-  assign pair_bytes = empty_push ? (encoded ? 4'd0 : 4'd4) : pair_half ? 4'd8 : 4'd4;
+  assign pair_complete = (commit && pair_high) || (pair_short && !pair_full);
+  assign pair_stall    = pair_full && pair_high;
 
-  fifo_distributed #(.WIDTH(69), .DEPTH(16)) pairs (
-    .clk, .rst,
-    .flush    (clear),
-    .push     (pair_push),
-    .push_data({empty_push || s5_last, pair_bytes, pair_data}),
-    .pop      (pair_pop),
-    .not_empty(pair_valid),
-    .head     ({pair_head_last, pair_head_bytes, pair_head}),
-    .count    (pair_count)
-  );
+  always_ff @(posedge clk)
+    if ((opening && !encoded) || (commit && !pair_high)) pair_low <= s5_pair;
 
-  // Validity words
-  logic [63:0] validity_hold;
-  logic [3:0]  validity_hold_bytes;
-  logic        validity_hold_last;
-  logic        validity_pop;
+  always_ff @(posedge clk)
+    if (pair_complete) pair_word <= {s5_pair, pair_low};
 
   always_ff @(posedge clk)
     if (rst || clear) begin
-      validity_held <= 1'b0;
+      pair_full  <= 1'b0;
+      pair_short <= 1'b0;
     end else begin
-      if (commit && push_validity) begin
-        validity_held       <= 1'b1;
-        validity_hold       <= validity_word | (s5_present ? validity_bit : 64'd0);
-        validity_hold_bytes <= 4'(committed[5:3]) + 4'd1;
-        validity_hold_last  <= s5_last;
-      end else if (empty_push && !batch_of_dictionary) begin
-        validity_held       <= 1'b1;
-        validity_hold       <= '0;
-        validity_hold_bytes <= 4'd0;
-        validity_hold_last  <= 1'b1;
-      end else if (validity_pop) begin
-        validity_held <= 1'b0;
-      end
+      if (pair_complete) pair_full <= 1'b1;
+      else if (pair_pop) pair_full <= 1'b0;
+      if ((opening && empty_batch) || (commit_last && !pair_high)) pair_short <= 1'b1;
+      else if (!pair_full) pair_short <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (pair_complete) begin
+      pair_bytes <= pair_short ? (encoded && empty_batch ? 4'd0 : 4'd4) : 4'd8;
+      pair_last  <= pair_short || s5_last;
+    end
+
+  // Validity bits enter a byte from the top, and each full byte is written into
+  // its lane of the word. The last byte of a batch is padded with zeros, a bit a
+  // cycle. The word is offered to the output as it stands, and rows wait while it
+  // is, which costs a few cycles in 64 rows. Lanes past the last byte keep stale
+  // bits, which out_bytes excludes.
+  logic [6:0]  validity_byte;
+  logic [63:0] validity_word;
+  logic        validity_padding;
+  logic        validity_shift;
+  logic        validity_in;
+  logic        validity_final;
+  logic        byte_done;
+  logic [3:0]  validity_bytes;
+  logic        validity_last;
+  logic        validity_pop;
+
+  assign validity_shift = (commit && !batch_of_dictionary) || validity_padding;
+  assign validity_in    = commit && s5_present;
+  assign validity_final = commit_last || validity_padding;
+  assign byte_done      = validity_shift && committed[2:0] == 3'd7;
+
+  always_ff @(posedge clk)
+    if (validity_shift) validity_byte <= {validity_in, validity_byte[6:1]};
+
+  for (genvar lane = 0; lane < 8; lane++) begin : validity_lanes
+    always_ff @(posedge clk)
+      if (byte_done && committed[5:3] == 3'(lane))
+        validity_word[8 * lane +: 8] <= {validity_in, validity_byte};
+  end
+
+  always_ff @(posedge clk)
+    if (rst || clear) begin
+      validity_full    <= 1'b0;
+      validity_padding <= 1'b0;
+    end else begin
+      if (byte_done && (committed[5:3] == 3'd7 || validity_final)) validity_full <= 1'b1;
+      else if (opening && empty_batch && !batch_of_dictionary) validity_full <= 1'b1;
+      else if (validity_pop) validity_full <= 1'b0;
+      if (commit_last && !batch_of_dictionary && committed[2:0] != 3'd7) validity_padding <= 1'b1;
+      else if (byte_done) validity_padding <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (byte_done) begin
+      validity_bytes <= 4'(committed[5:3]) + 4'd1;
+      validity_last  <= validity_final;
+    end else if (opening && empty_batch) begin
+      validity_bytes <= 4'd0;
+      validity_last  <= 1'b1;
     end
 
   always_ff @(posedge clk)
     if (start_now) begin
-      accepted        <= '0;
+      rows_left       <= start_rows;
       committed       <= '0;
       nulls           <= '0;
       offset          <= '0;
       offset_overflow <= 1'b0;
-      validity_word   <= '0;
-      validity_bit    <= 64'd1;
-      rows_last       <= start_rows - 21'd1;
-      pair_half       <= !encoded;
-      pair_low        <= '0;
-      rows            <= start_rows;
+      pair_high       <= !encoded;
+      empty_batch     <= start_rows == 0;
       taken_lasts     <= '0;
     end else begin
-      if (accept) accepted <= accepted + 21'd1;
-      if (check) begin
+      if (accept) rows_left <= rows_left - 21'd1;
+      if (check && !encoded) begin
         offset <= offset_next;
-        if (batch_of_dictionary && s4_present && offset_next < offset) offset_overflow <= 1'b1;
+        if (offset_sum[32]) offset_overflow <= 1'b1;
       end
+      if (validity_shift) committed <= committed + 6'd1;
       if (commit) begin
-        committed     <= committed + 21'd1;
-        nulls         <= nulls + 21'(!s5_present);
-        validity_word <= push_validity ? 64'd0 : validity_word | (s5_present ? validity_bit : 64'd0);
-        validity_bit  <= {validity_bit[62:0], validity_bit[63]};
-        pair_half     <= !pair_half;
-        pair_low      <= s5_pair;
+        nulls     <= nulls + 21'(!s5_present);
+        pair_high <= !pair_high;
       end
       if (out_valid && out_ready && out_last) taken_lasts[out_kind] <= 1'b1;
     end
 
+  // A length past the bytes left fails its row, so what is left after it does
+  // not matter
   always_ff @(posedge clk)
-    if (rows_start)
-      stream_remaining <= batch_of_dictionary ? dictionary_length : data_left;
-    else if (check && s4_present && (mode == MODE_DIRECT || batch_of_dictionary))
-      stream_remaining <= stream_remaining - (s4_value > 32'(stream_remaining) ? stream_remaining : s4_value[25:0]);
-
-  always_ff @(posedge clk) begin
-    last_code      <= dictionary_size[11:0] - 12'd1;
-    dictionary_end <= 15'(dictionary_length) + 15'(dictionary_lane);
-  end
+    if (rows_start) stream_remaining <= data_left;
+    else if (check && s4_present) stream_remaining <= remaining_after[25:0];
 
   // Batch end checks of a dictionary batch
   assign flush_fail = batch_state == B_FLUSH && batch_of_dictionary && !halt
@@ -588,6 +645,10 @@ module gather
     else if (batch_state == B_FLUSH && (value_quiet || !batch_of_dictionary) && !flush_fail) flush_checked <= 1'b1;
 
   assign values_flush = batch_state == B_FLUSH && flush_checked && !encoded;
+
+  // The row group in progress, also the batch record's
+  always_ff @(posedge clk)
+    fail_row_group <= batch_of_dictionary ? 12'd4095 : first_row_group + batch_index;
 
   always_ff @(posedge clk)
     if (rst || clear) begin
@@ -610,11 +671,11 @@ module gather
           if (flush_checked && (encoded || values_flushed) && (taken_lasts & needed_lasts) == needed_lasts) begin
             batch_state       <= B_RECORD;
             batch_held        <= 1'b1;
-            batch_rows        <= rows;
+            batch_rows        <= start_rows;
             batch_nulls       <= nulls;
-            batch_value_bytes <= encoded ? 32'd0 : offset;
+            batch_value_bytes <= offset;
             batch_flags       <= {batch_of_dictionary, encoded || batch_of_dictionary};
-            batch_row_group   <= batch_of_dictionary ? 12'd4095 : first_row_group + batch_index;
+            batch_row_group   <= fail_row_group;
           end
         B_RECORD:
           if (batch_ready) begin
@@ -629,14 +690,12 @@ module gather
     end
 
   // Failures
-  assign fail           = load_fail || (s5_valid && s5_fail && batch_state == B_ROWS && !halt) || flush_fail;
+  assign fail = load_fail || (s5_valid && s5_fail && batch_state == B_ROWS && !halt) || flush_fail;
 
   always_comb
     if (load_fail) fail_cause = load_cause;
     else if (flush_fail) fail_cause = CAUSE_DICTIONARY;
     else fail_cause = s5_cause;
-  always_ff @(posedge clk)
-    fail_row_group <= batch_of_dictionary ? 12'd4095 : first_row_group + batch_index;
 
   // Output port, silent from the first cycle of a halt
   logic       out_held;
@@ -646,7 +705,7 @@ module gather
   logic       found;
   logic       out_load;
 
-  assign offered     = {word_valid, pair_valid, validity_held};
+  assign offered     = {word_valid, pair_full, validity_full};
   assign out_load    = !out_held || out_ready;
   assign out_valid   = out_held && !halt;
   assign batch_valid = batch_held && !halt;
@@ -677,15 +736,15 @@ module gather
         case (chosen)
           2'd0: begin
             out_kind  <= KIND_VALIDITY;
-            out_data  <= validity_hold;
-            out_bytes <= validity_hold_bytes;
-            out_last  <= validity_hold_last;
+            out_data  <= validity_word;
+            out_bytes <= validity_bytes;
+            out_last  <= validity_last;
           end
           2'd1: begin
             out_kind  <= encoded ? KIND_INDICES : KIND_OFFSETS;
-            out_data  <= pair_head;
-            out_bytes <= pair_head_bytes;
-            out_last  <= pair_head_last;
+            out_data  <= pair_word;
+            out_bytes <= pair_bytes;
+            out_last  <= pair_last;
           end
           default: begin
             out_kind  <= KIND_VALUES;

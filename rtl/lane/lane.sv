@@ -138,13 +138,8 @@ module lane
       discard           <= rle_discard;
     end
 
-  // Byte lane of a stream position within its chunk
-  function automatic logic [2:0] lane_of(input logic [2:0] base, input logic [2:0] offset,
-                                         input logic [2:0] position);
-    return base + offset + position;
-  endfunction
-
-  // Decisions that hold for the whole span, taken with the command
+  // Decisions and sizes that hold for the whole span, taken with the command. A
+  // position past its stream's end shows as a borrow of the bytes left.
   logic        oversize;
   logic        values_in_data;
   logic [1:0]  values_region;
@@ -154,6 +149,16 @@ module lane
   logic        present_bad;
   logic        values_bad;
   logic        data_bad;
+  logic [25:0] present_left;
+  logic [25:0] values_left;
+  logic [25:0] data_left;
+  logic [26:0] present_difference;
+  logic [26:0] length_difference;
+  logic [26:0] data_difference;
+
+  assign present_difference = {1'b0, stream_length[REGION_PRESENT]} - {1'b0, present_offset};
+  assign length_difference  = {1'b0, stream_length[REGION_LENGTH]} - {1'b0, length_offset};
+  assign data_difference    = {1'b0, stream_length[REGION_DATA]} - {1'b0, data_offset};
 
   always_ff @(posedge clk)
     if (command_valid && command_ready) begin
@@ -161,14 +166,36 @@ module lane
       values_in_data  <= encoding && !dictionary_batch;
       values_region   <= encoding && !dictionary_batch ? REGION_DATA : REGION_LENGTH;
       values_position <= encoding && !dictionary_batch ? data_offset : length_offset;
-      present_bad     <= present_offset > stream_length[REGION_PRESENT] || present_discard_bytes > 8'd129;
-      values_bad      <= encoding && !dictionary_batch ? data_offset > stream_length[REGION_DATA]
-                                                        : length_offset > stream_length[REGION_LENGTH];
-      data_bad        <= data_offset > stream_length[REGION_DATA];
+      present_bad     <= present_difference[26] || present_discard_bytes > 8'd129;
+      values_bad      <= encoding && !dictionary_batch ? data_difference[26] : length_difference[26];
+      data_bad        <= data_difference[26];
+      present_left    <= present_difference[25:0];
+      values_left     <= encoding && !dictionary_batch ? data_difference[25:0] : length_difference[25:0];
+      data_left       <= data_difference[25:0];
       batch_too_large <= dictionary_size > 32'h1F_FFFF;
       needs_load      <= encoding && !dictionary_batch && dictionary_size <= 32'd4096
                          && stream_length[REGION_DICTIONARY] <= 26'd16384
                          && !(dictionary_resident && dictionary_valid);
+    end
+
+  // Byte lanes within a chunk of each stream's first byte and of the span's
+  // positions
+  logic [2:0] stream_lane [4];
+  logic [2:0] present_lane;
+  logic [2:0] values_lane;
+  logic [2:0] copy_lane;
+
+  always_ff @(posedge clk)
+    if (command_valid && command_ready) begin
+      for (int region = 0; region < 4; region++)
+        stream_lane[region] <= stream_area_base[2:0] + stream_offset[region][2:0];
+      present_lane <= stream_area_base[2:0] + stream_offset[REGION_PRESENT][2:0] + present_offset[2:0];
+      values_lane  <= encoding && !dictionary_batch
+                      ? stream_area_base[2:0] + stream_offset[REGION_DATA][2:0] + data_offset[2:0]
+                      : stream_area_base[2:0] + stream_offset[REGION_LENGTH][2:0] + length_offset[2:0];
+      copy_lane    <= dictionary_batch
+                      ? stream_area_base[2:0] + stream_offset[REGION_DICTIONARY][2:0]
+                      : stream_area_base[2:0] + stream_offset[REGION_DATA][2:0] + data_offset[2:0];
     end
 
   // Units
@@ -229,8 +256,9 @@ module lane
   assign halt          = state == L_DRAIN || state == L_FAIL || state == L_LOAD_SETTLE || state == L_CLEAR
                          || state == L_LOAD_CLEAR;
 
-  // The cursor and the decoders only stop starting work, so they take the halt a
-  // cycle late. The gather takes it at once because its output must go quiet.
+  // The decoders only stop starting work, so they take the halt a cycle late. The
+  // gather takes it at once because its output must go quiet, and the cursor takes
+  // it with the abort itself because no read request may be offered after either.
   logic halt_late;
   logic settled;
 
@@ -238,8 +266,7 @@ module lane
     if (rst) halt_late <= 1'b0;
     else halt_late <= halt;
 
-  // The cursor counts as idle only once it has seen the halt, because in the first
-  // cycle of a halt it can still start a request that the clear would lose
+  // The clear also waits for the decoders, which see the halt a cycle late
   assign settled = cursor_idle && halt_late;
 
   always_comb
@@ -272,7 +299,7 @@ module lane
     .stream_offset   (offsets),
     .stream_length   (lengths),
     .clear,
-    .halt            (halt_late),
+    .halt            (halt || abort),
     .open_valid, .open_region, .open_position, .open_ready,
     .idle            (cursor_idle),
     .port_enable,
@@ -286,11 +313,10 @@ module lane
     .chunk_valid, .chunk_data, .chunk_pop
   );
 
-  logic [1:0]  integer_region;
-  logic [25:0] integer_position;
+  logic [2:0] integer_lane;
 
-  assign integer_region   = loading_phase ? REGION_LENGTH : values_region;
-  assign integer_position = loading_phase ? 26'd0 : values_position;
+  assign integer_lane = loading_phase || !values_in_data ? stream_lane[REGION_LENGTH]
+                                                         : stream_lane[REGION_DATA];
 
   assign integer_demand_valid = start_load || value_demand;
   assign integer_demand_count = start_load ? 22'(entries[12:0]) : {1'b0, demand_rows};
@@ -299,11 +325,11 @@ module lane
     .clk, .rst, .clear,
     .halt                  (halt_late),
     .integer_restart,
-    .integer_start_lane    (lane_of(area_base[2:0], offsets[integer_region][2:0], integer_position[2:0])),
-    .integer_start_position(integer_position),
-    .integer_bytes_left    (lengths[integer_region] - integer_position),
+    .integer_start_lane    (loading_phase ? stream_lane[REGION_LENGTH] : values_lane),
+    .integer_start_position(loading_phase ? 26'd0 : values_position),
+    .integer_bytes_left    (loading_phase ? lengths[REGION_LENGTH] : values_left),
     .integer_discard       (loading_phase ? 9'd0 : discard),
-    .integer_stream_lane   (lane_of(area_base[2:0], offsets[integer_region][2:0], 3'd0)),
+    .integer_stream_lane   (integer_lane),
     .integer_demand_valid, .integer_demand_count,
     .integer_chunk_valid   (chunk_valid[1]),
     .integer_chunk_data    (chunk_data[1]),
@@ -316,8 +342,8 @@ module lane
     .integer_seek_done, .integer_at_end, .integer_quiet,
     .integer_error, .integer_error_cause, .integer_error_exhausted,
     .present_restart,
-    .present_start_lane    (lane_of(area_base[2:0], offsets[REGION_PRESENT][2:0], present_position[2:0])),
-    .present_bytes_left    (lengths[REGION_PRESENT] - present_position),
+    .present_start_lane    (present_lane),
+    .present_bytes_left    (present_left),
     .present_discard_bytes (present_bytes),
     .present_discard_bits  (present_bits),
     .present_demand_valid  (present_demand),
@@ -335,10 +361,9 @@ module lane
     .has_present      (column_present),
     .dictionary_size  (entries),
     .dictionary_length(lengths[REGION_DICTIONARY]),
-    .dictionary_lane  (lane_of(area_base[2:0], offsets[REGION_DICTIONARY][2:0], 3'd0)),
-    .data_left        (lengths[REGION_DATA] - data_position),
-    .copy_lane        (entries_batch ? lane_of(area_base[2:0], offsets[REGION_DICTIONARY][2:0], 3'd0)
-                                     : lane_of(area_base[2:0], offsets[REGION_DATA][2:0], data_position[2:0])),
+    .dictionary_lane  (stream_lane[REGION_DICTIONARY]),
+    .data_left,
+    .copy_lane,
     .first_row_group  (row_group),
     .row_group_count  (row_groups),
     .load_start, .load_done, .rows_start, .span_done,
@@ -464,9 +489,7 @@ module lane
       state            <= L_IDLE;
       dictionary_valid <= 1'b0;
       to_open          <= '0;
-      done_valid       <= 1'b0;
     end else begin
-      done_valid <= 1'b0;
       if (open_valid && open_ready) to_open[next_region] <= 1'b0;
 
       if (abort && state != L_IDLE && state != L_DRAIN && state != L_CLEAR) begin
@@ -556,9 +579,8 @@ module lane
             end
 
           L_FAIL: begin
-            done_valid <= 1'b1;
-            to_open    <= '0;
-            state      <= L_DRAIN;
+            to_open <= '0;
+            state   <= L_DRAIN;
           end
 
           L_DRAIN:
@@ -572,15 +594,14 @@ module lane
       end
     end
 
-  assign span_failed = cause != CAUSE_COMPLETE;
-
-  // The gather holds the row group in progress, which before the first batch is
-  // the span's first row group, or 4,095 for a dictionary batch
-  always_ff @(posedge clk)
-    if (state == L_FAIL) begin
-      done_failed    <= span_failed;
-      done_cause     <= cause;
-      done_row_group <= gather_row_group;
-    end
+  // The span ends in the cycle that the units halt, because an output word that
+  // the gather withdraws must not be seen before done_valid. The gather holds the
+  // row group in progress, which before the first batch is the span's first row
+  // group, or 4,095 for a dictionary batch.
+  assign span_failed    = cause != CAUSE_COMPLETE;
+  assign done_valid     = state == L_FAIL && !abort;
+  assign done_failed    = span_failed;
+  assign done_cause     = cause;
+  assign done_row_group = gather_row_group;
 
 endmodule
