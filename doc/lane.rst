@@ -9,11 +9,16 @@ assembler. A lane is a ``cursor`` (stream buffer and cursors), an ``rle`` set
 (RLE v2 and byte-RLE decoders) and a ``gather`` (offset builder, dictionary
 and direct copy), all on the 75 MHz core clock.
 
-Each lane is designed for one row, eight input bytes and eight output bytes a
-core cycle. The eight lanes therefore give 600 M rows/s against the 160 M
-rows/s of the worst case in the specification's rate table, so a lane may
-lose up to half of its cycles to run headers, refills and seeks without
-limiting the design.
+The worst case of the specification's rate table needs 160 M rows/s and
+900 MB/s of output from eight lanes at 75 MHz, which is 0.27 rows and 1.5
+output bytes a core cycle for each lane. A lane copies up to eight bytes a
+cycle, but it decodes at most one value at a time and sizes its steps for
+area rather than for peak rate. Measured in the lane testbench without
+back-pressure, it gives 0.48 rows a cycle on DIRECT_V2 columns of 1- and
+2-byte strings, 7 to 8 bytes a cycle on long strings and on resident
+dictionaries with long entries, and 0.5 rows a cycle on dictionaries with
+entries of 8 bytes or less. That leaves a lane about 1.8 times the rows and
+4 times the bytes that the worst case asks of it.
 
 Streams and the stream buffer
 -----------------------------
@@ -38,7 +43,9 @@ offset, the offset of the first byte in its region, and the count of bytes
 requested but not yet consumed.
 
 A cursor requests a read whenever its region has room for a whole request
-and its stream has bytes left, so read data never has to wait. A stream is
+and its stream has bytes left, so read data never has to wait. A region asks
+for more words only while fewer than 64 of its 128 words are requested and
+not yet read, so at most 127 words of a region are ever reserved. A stream is
 read only when a value is needed, so a stream whose position equals its
 length is never read at all, and a column with an empty stream (an all-null
 column) is legal.
@@ -144,6 +151,14 @@ most 248 bytes), and only then streams the packed values through the region.
 The cursor skips the list's bytes when it reaches them. This keeps every run
 decodable through a 2 KiB region, whatever its width.
 
+Values. The RLE decoders hand each value on as 32 bits with a flag that the
+value is 2\ :sup:`32` or more. No valid stripe holds such a value, because a
+length is bounded by the stripe and a code by the 32-bit dictionary size, so
+a flagged length fails the span with cause 3 and a flagged code with cause 4,
+exactly as a 32-bit value over the limit does. A length with bit 31 set also
+fails with cause 3, and a length above the DATA bytes left with cause 2.
+Offsets are 32 bits. A discarded value is not checked.
+
 Lane output
 -----------
 
@@ -172,11 +187,13 @@ batch_flags        out  2      bit 0 dictionary-encoded, bit 1 dictionary
 A plain batch has validity, offsets and values buffers, a dictionary-encoded
 batch has validity and indices, and a dictionary batch has offsets and values.
 Within one kind the words come in buffer order, and only the last word of a
-buffer may be short. Words of different kinds interleave freely. Every buffer
-of a batch ends with exactly one ``out_last`` word. An empty values buffer is
-sent as a single ``out_last`` word with ``out_bytes`` of 0, the only case in
-which ``out_bytes`` is 0. The batch record follows the last word of each of
-the batch's buffers, and the lane emits no word of its next batch until that
+buffer may be short. Bytes of ``out_data`` from ``out_bytes`` upward are
+undefined, and only the padding bits of the last validity byte are zero. Words
+of different kinds interleave freely. Every buffer of a batch ends with
+exactly one ``out_last`` word. An empty values buffer is sent as a single
+``out_last`` word with ``out_bytes`` of 0, the only case in which
+``out_bytes`` is 0. The batch record follows the last word of each of the
+batch's buffers, and the lane emits no word of its next batch until that
 record has been taken. Offsets are relative to the batch, starting at zero.
 
 Failure and abort
@@ -199,12 +216,15 @@ done_row_group    out  12     the row group that failed
 
 A lane that meets a malformed run, an overrun, a bad length or code, a bad
 position or an inconsistent dictionary stops emitting at once, raises
-``done_valid`` with ``done_failed`` and the cause, and drops the batch in
-progress (no batch record). The causes are those of the interface
+``done_valid`` with ``done_failed`` and the cause in the next cycle, and
+drops the batch in progress (no batch record). ``done_valid`` is never raised
+in a cycle in which ``abort`` is high. The causes are those of the interface
 specification's close cause table. An ``abort`` ends the span the same way
 but without ``done_valid``. From the cycle after ``abort`` or ``done_valid`` is
 high, the lane offers no output word, batch record or read request for that
-span. In both cases the lane returns to idle once its
+span. A read request that was offered but not yet taken is withdrawn at that
+point, which is the one exception to the rule of the unit interfaces that a
+valid is held until it is taken. In both cases the lane returns to idle once its
 outstanding read requests have been answered, so no read data arrives for a
 later span, and the resident dictionary is marked invalid if the failure
 happened while loading it.
