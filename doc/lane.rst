@@ -157,7 +157,14 @@ length is bounded by the stripe and a code by the 32-bit dictionary size, so
 a flagged length fails the span with cause 3 and a flagged code with cause 4,
 exactly as a 32-bit value over the limit does. A length with bit 31 set also
 fails with cause 3, and a length above the DATA bytes left with cause 2.
-Offsets are 32 bits. A discarded value is not checked.
+Offsets are 32 bits. A discarded value is not checked. The flag is also
+raised, though the value is below 2\ :sup:`32`, on every value of a DELTA run
+after a flagged one (discarded or not), on a DELTA run whose delta is
+2\ :sup:`32` or more in magnitude, and on a PATCHED_BASE value whose base or
+whose packed value with its patch is that large. Each of these needs a value,
+base or delta of 2\ :sup:`32` or more in the stream, so no valid stripe fails
+through them. The reference model flags only the values themselves, and no
+lane testbench case holds such a value.
 
 Lane output
 -----------

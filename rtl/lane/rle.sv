@@ -57,11 +57,13 @@ module rle
 );
 
   // Present rows each take one value. Demand reaches the decoders a cycle late,
-  // which only delays their first run.
+  // which only delays their first run. The sum is registered, so that it does not
+  // feed the integer decoder's own sum in the same cycle, and the ones are
+  // registered before it, off the PRESENT decoder's credit logic. They come a
+  // cycle later than row counts, which is safe because the integer decoder is
+  // never restarted while PRESENT rows are being credited.
   logic [4:0]  ones;
   logic [4:0]  ones_held;
-  logic        rows_held;
-  logic [21:0] count_held;
   logic        present_held;
   logic [20:0] present_rows_held;
   logic        demand_valid;
@@ -70,12 +72,12 @@ module rle
   always_ff @(posedge clk)
     if (rst || clear) begin
       ones_held    <= '0;
-      rows_held    <= 1'b0;
+      demand_valid <= 1'b0;
       present_held <= 1'b0;
     end else begin
       ones_held         <= ones;
-      rows_held         <= integer_demand_valid;
-      count_held        <= integer_demand_count;
+      demand_valid      <= integer_demand_valid || ones_held != 5'd0;
+      demand_count      <= (integer_demand_valid ? integer_demand_count : 22'd0) + 22'(ones_held);
       present_held      <= present_demand_valid;
       present_rows_held <= present_demand_rows;
     end
@@ -114,9 +116,6 @@ module rle
       integer_restart_held <= integer_restart;
       present_restart_held <= present_restart;
     end
-
-  assign demand_valid = rows_held || ones_held != 0;
-  assign demand_count = (rows_held ? count_held : 22'd0) + 22'(ones_held);
 
   rle_v2 integer_decoder (
     .clk, .rst, .clear, .halt,

@@ -33,6 +33,24 @@ module rle_byte (
   output logic        error
 );
 
+  // Narrow sums and comparisons are written out bit by bit. They then map to a
+  // few LUTs, where a carry chain would take its own cells and about four more at
+  // its ends.
+  function automatic logic [8:0] ripple_sum(input logic [8:0] a, input logic [8:0] b, input logic carry_in);
+    logic carry;
+    carry = carry_in;
+    for (int i = 0; i < 9; i++) begin
+      ripple_sum[i] = a[i] ^ b[i] ^ carry;
+      carry         = (a[i] && b[i]) || (carry && (a[i] || b[i]));
+    end
+  endfunction
+
+  function automatic logic ripple_less(input logic [8:0] a, input logic [8:0] b);
+    ripple_less = 1'b0;
+    for (int i = 0; i < 9; i++)
+      ripple_less = (!a[i] && b[i]) || (a[i] == b[i] && ripple_less);
+  endfunction
+
   typedef enum logic [2:0] {
     S_IDLE, S_HEADER, S_REPEAT_VALUE, S_REPEAT, S_LITERAL, S_FAILED
   } state_e;
@@ -51,49 +69,49 @@ module rle_byte (
   logic [4:0]  queue_count;
   logic [4:0]  credited;
 
-  logic [6:0]  advance;
+  logic        advance;
 
-  // The decoder only ever stands on a byte boundary
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [5:0]  bit_pointer;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [63:0] first_chunk;
+  // Byte reader over one chunk. The next chunk is taken only once this one is
+  // used up, which costs two cycles every eight bytes but keeps the pop off the
+  // decode logic. PRESENT needs at most two bytes for eight rows, a one-byte
+  // literal and its header.
+  logic [63:0] chunk;
+  logic        chunk_full;
+  logic [2:0]  byte_index;
   logic [7:0]  peek;
   logic        peek_valid;
 
-  // Not every window output is needed by each user
-  /* verilator lint_off PINCONNECTEMPTY */
-  chunk_window window (
-    .clk, .rst,
-    .restart     (restart || clear),
-    .start_bit   ({start_lane, 3'b000}),
-    .chunk_valid, .chunk_data, .chunk_pop,
-    .next_pointer({1'b0, bit_pointer} + advance),
-    .bits        (),
-    .first_chunk,
-    .second_chunk(),
-    .bit_pointer,
-    .first_valid (peek_valid),
-    .second_valid()
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
+  assign chunk_pop  = chunk_valid && !chunk_full && !(restart || clear);
+  assign peek_valid = chunk_full;
+  assign peek       = chunk[8 * byte_index +: 8];
 
-  assign peek       = first_chunk[8 * bit_pointer[5:3] +: 8];
+  always_ff @(posedge clk)
+    if (chunk_pop) chunk <= chunk_data;
+
+  always_ff @(posedge clk)
+    if (rst || restart || clear) begin
+      chunk_full <= 1'b0;
+      byte_index <= rst ? 3'd0 : start_lane;
+    end else begin
+      if (chunk_pop) chunk_full <= 1'b1;
+      else if (advance && byte_index == 3'd7) chunk_full <= 1'b0;
+      if (advance) byte_index <= 3'(ripple_sum(9'(byte_index), 9'd1, 1'b0));
+    end
 
   // Credit up to two queued bits a cycle against wanted rows, which keeps the
-  // integer decoder's demand ahead of a row a cycle
+  // integer decoder's demand ahead of a row a cycle. The count of queued bits not
+  // yet credited and the place of the next one are kept in registers of their
+  // own, off the credit decision.
   logic [4:0] uncredited;
   logic [1:0] credit;
   logic [3:0] credit_at;
   logic       first_credit;
   logic       second_credit;
 
-  assign uncredited    = queue_count - credited;
-  assign credit        = (uncredited >= 5'd2 && wanted >= 22'd2) ? 2'd2
+  assign credit        = (uncredited[4:1] != 4'd0 && wanted[21:1] != 21'd0) ? 2'd2
                        : (uncredited != 5'd0 && wanted != 22'd0) ? 2'd1 : 2'd0;
-  assign credit_at     = read_pointer + credited[3:0];
   assign first_credit  = queue[credit_at];
-  assign second_credit = queue[credit_at + 4'd1];
+  assign second_credit = queue[4'(ripple_sum(9'(credit_at), 9'd1, 1'b0))];
   assign ones          = 5'(credit != 2'd0 && first_credit) + 5'(credit == 2'd2 && second_credit);
 
   assign bit_valid = credited != 0;
@@ -108,8 +126,9 @@ module rle_byte (
   // space. More bits changes only with a load or new demand, so it is exact but
   // for the cycle after a load, and a new header waits out that cycle because a
   // header read that is not needed could fail at the stream's end.
-  logic just_loaded;
-  logic load;
+  logic       just_loaded;
+  logic       load;
+  logic [3:0] loaded_bits;
 
   always_ff @(posedge clk)
     if (rst || clear || restart) begin
@@ -117,8 +136,9 @@ module rle_byte (
       room        <= 1'b1;
       just_loaded <= 1'b0;
     end else begin
-      more_bits   <= wanted > {17'd0, uncredited};
-      room        <= 5'(read_pointer[2:0]) + queue_count + (load ? 5'd8 - 5'(skip_bits) : 5'd0) <= 5'd8;
+      more_bits   <= wanted[21:5] != 17'd0 || ripple_less(9'(uncredited), 9'(wanted[4:0]));
+      room        <= !ripple_less(9'd8, ripple_sum(ripple_sum(9'(read_pointer[2:0]), 9'(queue_count), 1'b0),
+                                                   9'(loaded_bits), 1'b0));
       just_loaded <= load;
     end
 
@@ -127,6 +147,7 @@ module rle_byte (
   // Decoding. A header byte is taken before its length check, whose failure lands
   // a cycle later with nothing loaded in between.
   logic [7:0] load_byte;
+  logic [7:0] run_less;
   logic       take;
   logic [7:0] repeat_take;
   logic       header_take;
@@ -135,28 +156,30 @@ module rle_byte (
   logic [8:0] literal_end;
 
   assign header_take = state == S_HEADER && need_byte && !no_bytes && peek_valid;
-  assign literal_end = {1'b0, bytes_left[7:0]} + {1'b0, peek};
+  assign loaded_bits = load ? 4'(ripple_sum(9'd8, ~9'(skip_bits), 1'b1)) : 4'd0;
+  assign run_less    = 8'(ripple_sum(9'(run_count), 9'h1FF, 1'b0));
+  assign literal_end = ripple_sum(9'(bytes_left[7:0]), 9'(peek), 1'b0);
   assign short       = peek[7] ? bytes_left[25:8] == 0 && (!literal_end[8] || literal_end == 9'd256)
                                : bytes_left[25:1] == 0;
 
   always_comb begin
-    advance     = 7'd0;
+    advance     = 1'b0;
     load        = 1'b0;
     load_byte   = run_value;
     take        = 1'b0;
-    repeat_take = (discard_left < run_count) ? discard_left : run_count;
+    repeat_take = ripple_less(9'(discard_left), 9'(run_count)) ? discard_left : run_count;
     case (state)
-      S_REPEAT_VALUE: if (peek_valid) advance = 7'd8;
+      S_REPEAT_VALUE: if (peek_valid) advance = 1'b1;
       S_REPEAT:       if (!halt && !fail_pending && discard_left == 0 && more_bits && room) load = 1'b1;
       S_LITERAL:
         if (!halt && !fail_pending && peek_valid && (discard_left != 0 || (more_bits && room))) begin
-          advance   = 7'd8;
+          advance   = 1'b1;
           take      = 1'b1;
           load      = discard_left == 0;
           load_byte = peek;
         end
       S_HEADER:
-        if (header_take) advance = 7'd8;
+        if (header_take) advance = 1'b1;
       default: ;
     endcase
   end
@@ -197,7 +220,7 @@ module rle_byte (
           if (header_take) begin
             if (peek[7]) state <= S_LITERAL;
             else state <= S_REPEAT_VALUE;
-            run_count  <= peek[7] ? 8'(-peek) : peek + 8'd3;
+            run_count  <= peek[7] ? 8'(ripple_sum(9'(~peek), 9'd0, 1'b1)) : 8'(ripple_sum(9'(peek), 9'd3, 1'b0));
             bytes_left <= bytes_left - 26'd1;
           end
 
@@ -210,19 +233,19 @@ module rle_byte (
 
         S_REPEAT:
           if (!halt && discard_left != 0) begin
-            discard_left <= discard_left - repeat_take;
-            run_count    <= run_count - repeat_take;
+            discard_left <= 8'(ripple_sum(9'(discard_left), 9'(~repeat_take), 1'b1));
+            run_count    <= 8'(ripple_sum(9'(run_count), 9'(~repeat_take), 1'b1));
             if (run_count == repeat_take) state <= S_HEADER;
           end else if (load) begin
-            run_count <= run_count - 8'd1;
+            run_count <= run_less;
             if (run_count == 8'd1) state <= S_HEADER;
           end
 
         S_LITERAL:
           if (take) begin
             bytes_left <= bytes_left - 26'd1;
-            run_count  <= run_count - 8'd1;
-            if (discard_left != 0) discard_left <= discard_left - 8'd1;
+            run_count  <= run_less;
+            if (discard_left != 0) discard_left <= 8'(ripple_sum(9'(discard_left), 9'h1FF, 1'b0));
             if (run_count == 8'd1) state <= S_HEADER;
           end
 
@@ -236,24 +259,25 @@ module rle_byte (
   logic        write_byte;
   logic [15:0] queue_next;
   logic [3:0]  pointer_next;
+  logic [3:0]  pointer_stay;
 
   assign write_byte   = queue_count == 0 ? read_pointer[3] : !read_pointer[3];
-  assign pointer_next = read_pointer + 4'(bit_pop) + (load ? {1'b0, skip_bits} : 4'd0);
+  assign pointer_next = 4'(ripple_sum(9'(pointer_stay), 9'd0, bit_pop));
 
-  always_comb begin
-    queue_next = queue;
-    if (load)
-      for (int i = 0; i < 8; i++) queue_next[{write_byte, 3'(i)}] = load_byte[7 - i];
-  end
+  logic [7:0] load_bits;
+
+  always_comb
+    for (int i = 0; i < 8; i++) load_bits[i] = load_byte[7 - i];
+
+  assign queue_next[15:8] = load && write_byte ? load_bits : queue[15:8];
+  assign queue_next[7:0]  = load && !write_byte ? load_bits : queue[7:0];
 
   // Both possible head bits are formed before the pop is known
-  logic [3:0] pointer_stay;
-
-  assign pointer_stay = read_pointer + (load ? {1'b0, skip_bits} : 4'd0);
+  assign pointer_stay = 4'(ripple_sum(9'(read_pointer), load ? 9'(skip_bits) : 9'd0, 1'b0));
 
   always_ff @(posedge clk) begin
     queue    <= queue_next;
-    head_bit <= bit_pop ? queue_next[pointer_stay + 4'd1] : queue_next[pointer_stay];
+    head_bit <= bit_pop ? queue_next[4'(ripple_sum(9'(pointer_stay), 9'd0, 1'b1))] : queue_next[pointer_stay];
   end
 
   always_ff @(posedge clk)
@@ -261,12 +285,16 @@ module rle_byte (
       read_pointer <= '0;
       queue_count  <= '0;
       credited     <= '0;
+      uncredited   <= '0;
+      credit_at    <= '0;
       wanted       <= '0;
       skip_bits    <= restart ? start_discard_bits : 3'd0;
     end else begin
       read_pointer <= pointer_next;
-      queue_count  <= queue_count - 5'(bit_pop) + (load ? 5'd8 - 5'(skip_bits) : 5'd0);
-      credited     <= credited + 5'(credit) - 5'(bit_pop);
+      queue_count  <= 5'(ripple_sum(ripple_sum(9'(queue_count), 9'(loaded_bits), 1'b0), {9{bit_pop}}, 1'b0));
+      credited     <= 5'(ripple_sum(ripple_sum(9'(credited), 9'(credit), 1'b0), {9{bit_pop}}, 1'b0));
+      uncredited   <= 5'(ripple_sum(ripple_sum(9'(uncredited), 9'(loaded_bits), 1'b0), ~9'(credit), 1'b1));
+      credit_at    <= 4'(ripple_sum(ripple_sum(9'(credit_at), 9'(credit), 1'b0), load ? 9'(skip_bits) : 9'd0, 1'b0));
       wanted       <= wanted - 22'(credit) + (demand_valid ? {1'b0, demand_rows} : 22'd0);
       if (load) skip_bits <= 3'd0;
     end

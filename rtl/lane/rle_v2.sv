@@ -1,12 +1,12 @@
 // RLE v2 decoder for the unsigned LENGTH and DATA streams
 //
-// Run headers and varints are read a byte a cycle from a two-chunk window, and
-// every other field (values, SHORT_REPEAT and PATCHED_BASE bases, patch entries)
-// goes through a three-stage extractor that returns up to 64 bits ending anywhere
-// in the window, one field a cycle. A PATCHED_BASE run fetches its patch list into
-// the patch region and checks every entry first, then reads the list again to
-// apply each patch as its value streams past. A run is started only while the
-// consumer still wants values, so a stream is never read beyond what it needs.
+// Headers and varints are read a byte a cycle from a two-chunk window, and every
+// other field goes through a three-stage extractor that reads up to 24 bits a
+// cycle, so a wider field takes two or three ops. Values are formed in 32 bits
+// with a flag for 2^32 or more. A PATCHED_BASE run fetches its patch list into
+// the patch region and checks every entry before it reads the list again to
+// apply each patch. A run is started only while the consumer still wants values,
+// so a stream is never read beyond what it needs.
 module rle_v2
   import penacova_pkg::*;
 (
@@ -61,6 +61,8 @@ module rle_v2
   localparam logic [2:0] TAG_PATCH = 3'd3;
   localparam logic [2:0] TAG_SHIFT = 3'd4;
   localparam logic [2:0] TAG_BASE  = 3'd5;
+  localparam logic [2:0] TAG_HIGH  = 3'd6;
+  localparam logic [2:0] TAG_SIGN  = 3'd7;
 
   localparam logic [1:0] FORM_BASE        = 2'd0;
   localparam logic [1:0] FORM_FIXED_DELTA = 2'd1;
@@ -71,14 +73,56 @@ module rle_v2
 
   typedef enum logic [4:0] {
     S_IDLE, S_RUN, S_HEADER1, S_HEADER2, S_HEADER3, S_VALUES_CHECK, S_LIST_CHECK,
-    S_BASE, S_BASE_WAIT, S_PATCH_FETCH, S_PASS1, S_PASS1_WAIT, S_REWIND, S_RESTART, S_ENTRY, S_ENTRY_PATCH,
-    S_ENTRY_WAIT, S_ENTRY_DECIDE, S_SHIFT_WAIT, S_VARINT, S_DELTA_CHECK, S_EMIT, S_SKIP, S_SKIP_STEP,
+    S_SIGN, S_BASE, S_BASE_WAIT, S_PATCH_FETCH, S_PASS1, S_PASS1_WAIT, S_REWIND, S_RESTART, S_ENTRY, S_ENTRY_PATCH,
+    S_ENTRY_WAIT, S_ENTRY_DECIDE, S_SHIFT, S_SHIFT_WAIT, S_VARINT, S_DELTA_CHECK, S_EMIT, S_SKIP, S_SKIP_STEP,
     S_FAILED
   } state_e;
 
+  // Narrow sums and comparisons off the critical paths are written out bit by bit.
+  // They then map to a few LUTs, where a carry chain would take its own cells and
+  // about four more at its ends.
+  function automatic logic [11:0] ripple_sum(input logic [11:0] a, input logic [11:0] b);
+    logic carry;
+    carry = 1'b0;
+    for (int i = 0; i < 12; i++) begin
+      ripple_sum[i] = a[i] ^ b[i] ^ carry;
+      carry         = (a[i] && b[i]) || (carry && (a[i] || b[i]));
+    end
+  endfunction
+
+  function automatic logic ripple_less(input logic [11:0] a, input logic [11:0] b);
+    ripple_less = 1'b0;
+    for (int i = 0; i < 12; i++)
+      ripple_less = (!a[i] && b[i]) || (a[i] == b[i] && ripple_less);
+  endfunction
+
+  // Written as a table, so that it maps to LUTs rather than to a carry chain
   function automatic logic [6:0] decode_width(input logic [4:0] code);
-    if (code <= 5'd23) return {2'b00, code} + 7'd1;
     case (code)
+      5'd0:    return 7'd1;
+      5'd1:    return 7'd2;
+      5'd2:    return 7'd3;
+      5'd3:    return 7'd4;
+      5'd4:    return 7'd5;
+      5'd5:    return 7'd6;
+      5'd6:    return 7'd7;
+      5'd7:    return 7'd8;
+      5'd8:    return 7'd9;
+      5'd9:    return 7'd10;
+      5'd10:   return 7'd11;
+      5'd11:   return 7'd12;
+      5'd12:   return 7'd13;
+      5'd13:   return 7'd14;
+      5'd14:   return 7'd15;
+      5'd15:   return 7'd16;
+      5'd16:   return 7'd17;
+      5'd17:   return 7'd18;
+      5'd18:   return 7'd19;
+      5'd19:   return 7'd20;
+      5'd20:   return 7'd21;
+      5'd21:   return 7'd22;
+      5'd22:   return 7'd23;
+      5'd23:   return 7'd24;
       5'd24:   return 7'd26;
       5'd25:   return 7'd28;
       5'd26:   return 7'd30;
@@ -91,48 +135,63 @@ module rle_v2
   endfunction
 
   function automatic logic [6:0] closest_width(input logic [6:0] bits);
-    if (bits <= 7'd24) return bits;
-    if (bits <= 7'd26) return 7'd26;
-    if (bits <= 7'd28) return 7'd28;
-    if (bits <= 7'd30) return 7'd30;
-    if (bits <= 7'd32) return 7'd32;
-    if (bits <= 7'd40) return 7'd40;
-    if (bits <= 7'd48) return 7'd48;
-    if (bits <= 7'd56) return 7'd56;
+    if (!ripple_less(12'd24, 12'(bits))) return bits;
+    if (!ripple_less(12'd26, 12'(bits))) return 7'd26;
+    if (!ripple_less(12'd28, 12'(bits))) return 7'd28;
+    if (!ripple_less(12'd30, 12'(bits))) return 7'd30;
+    if (!ripple_less(12'd32, 12'(bits))) return 7'd32;
+    if (!ripple_less(12'd40, 12'(bits))) return 7'd40;
+    if (!ripple_less(12'd48, 12'(bits))) return 7'd48;
+    if (!ripple_less(12'd56, 12'(bits))) return 7'd56;
     return 7'd64;
   endfunction
 
-  // Low bits set below a width of 0 to 64, split into byte and bit parts to keep
-  // it one LUT deep
-  function automatic logic [63:0] field_mask(input logic [6:0] bits);
-    logic [7:0] byte_above;
-    logic [7:0] byte_equal;
-    logic [7:0] bit_above;
-    for (int i = 0; i < 8; i++) begin
-      byte_above[i] = bits[5:3] > 3'(i);
-      byte_equal[i] = bits[5:3] == 3'(i);
-      bit_above[i]  = bits[2:0] > 3'(i);
-    end
-    for (int i = 0; i < 64; i++)
-      field_mask[i] = bits[6] || byte_above[i / 8] || (byte_equal[i / 8] && bit_above[i % 8]);
+  // Low bits set below a width of 0 to 24
+  function automatic logic [23:0] field_mask(input logic [4:0] bits);
+    for (int i = 0; i < 24; i++) field_mask[i] = ripple_less(12'(i), 12'(bits));
+  endfunction
+
+  // A field of up to 64 bits is read 24 bits an op, the odd part first
+  function automatic logic [1:0] high_parts(input logic [6:0] bits);
+    return ripple_less(12'd48, 12'(bits)) ? 2'd2 : ripple_less(12'd24, 12'(bits)) ? 2'd1 : 2'd0;
+  endfunction
+
+  function automatic logic [4:0] first_part(input logic [6:0] bits);
+    return 5'(ripple_sum(12'(bits), ripple_less(12'd48, 12'(bits)) ? 12'hFD0
+                                    : ripple_less(12'd24, 12'(bits)) ? 12'hFE8 : 12'd0));
+  endfunction
+
+  function automatic logic [23:0] reversed24(input logic [23:0] bits);
+    for (int i = 0; i < 24; i++) reversed24[i] = bits[23 - i];
+  endfunction
+
+  function automatic logic [31:0] reversed32(input logic [31:0] bits);
+    for (int i = 0; i < 32; i++) reversed32[i] = bits[31 - i];
+  endfunction
+
+  function automatic logic [87:0] reversed88(input logic [87:0] bits);
+    for (int i = 0; i < 88; i++) reversed88[i] = bits[87 - i];
   endfunction
 
   // Windows, whose next pointers are chosen among sums formed ahead of the choice.
   // A header byte is taken before its length check, since a failure stops the run anyway.
   logic [6:0]   value_next;
   logic [6:0]   patch_next;
-  logic [127:0] value_bits;
   logic [63:0]  value_first;
   logic [5:0]   value_pointer;
   logic         value_first_valid;
   logic         value_second_valid;
   logic         patch_restart;
   logic [5:0]   patch_start_bit;
-  logic [6:0]   patch_advance;
-  logic [127:0] patch_bits;
   logic [5:0]   patch_pointer;
   logic         patch_first_valid;
   logic         patch_second_valid;
+
+  // Ops never reach the last five bytes of a window
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [127:0] value_bits;
+  logic [127:0] patch_bits;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Not every window output is needed by each user
   /* verilator lint_off PINCONNECTEMPTY */
@@ -182,8 +241,6 @@ module rle_v2
   logic [4:0]  width_code;
   logic        length_high;
   logic [6:0]  width;
-  logic [6:0]  value_room;
-  logic [6:0]  entry_room;
   logic        value_tail_fits;
   logic        entry_tail_fits;
   logic        value_still;
@@ -193,10 +250,12 @@ module rle_v2
   logic        field_move;
   logic        skip_move;
   logic [9:0]  run_length;
-  logic [9:0]  remaining;
+  logic [8:0]  last_index;
   logic [9:0]  index;
+  logic [9:0]  next_index;
   logic [3:0]  base_bytes;
   logic [6:0]  patch_width;
+  logic        patch_has_high;
   logic [4:0]  patch_count;
   logic [3:0]  gap_width;
   logic        fields_fresh;
@@ -205,43 +264,57 @@ module rle_v2
   logic [2:0]  packed_pad;
   logic [7:0]  list_bytes;
   logic [11:0] skip_left;
-  logic [63:0] accumulator;
-  logic [63:0] base;
+  logic [34:0] varint_groups;
+  logic        accumulator_big;
+  logic [31:0] base;
   logic        base_negative;
-  logic [63:0] delta_base;
-  logic [63:0] patch_shifted;
-  logic [63:0] patch_value;
+  logic        base_big;
+  logic [31:0] delta_base;
+  logic        delta_negative;
+  logic        delta_big;
+  logic [31:0] patch_shifted;
+  logic        patch_shifted_big;
+  logic [31:0] patch_value;
+  logic        patch_value_big;
+  logic [1:0]  parts_done;
   logic        patch_marker;
   logic        varint_second;
   logic [3:0]  varint_count;
   logic [4:0]  entries_left;
+  logic [4:0]  entries_less;
   logic [10:0] target;
   logic [10:0] gap_total;
   logic        first_patch;
   logic [1:0]  emit_form;
-  logic [2:0]  mult_wait;
+  logic [3:0]  mult_wait;
+  logic        mult_start;
 
-  // Product of a count and a width, two cycles after the operands settle
+  // Product of a count and a width, one width bit a cycle. The bytes are ready
+  // nine cycles after the operands are written. The product starts at 7, so that
+  // its bytes are rounded up without a second adder.
+  localparam logic [3:0] MULT_CYCLES = 4'd9;
+
   logic [9:0]  mult_a;
   logic [6:0]  mult_b;
-  logic [15:0] mult_low;
-  logic [15:0] mult_high;
+  logic [15:0] multiplicand;
+  logic [6:0]  multiplier;
   logic [15:0] product;
   logic [12:0] product_bytes;
   logic [2:0]  product_pad;
-  logic [15:0] product_sum;
 
   always_ff @(posedge clk) begin
-    mult_low  <= (mult_b[0] ? 16'(mult_a)      : 16'd0) + (mult_b[1] ? 16'(mult_a) << 1 : 16'd0)
-               + (mult_b[2] ? 16'(mult_a) << 2 : 16'd0) + (mult_b[3] ? 16'(mult_a) << 3 : 16'd0);
-    mult_high <= (mult_b[4] ? 16'(mult_a) << 4 : 16'd0) + (mult_b[5] ? 16'(mult_a) << 5 : 16'd0)
-               + (mult_b[6] ? 16'(mult_a) << 6 : 16'd0);
-    product   <= product_sum;
-    product_bytes <= 13'((product + 16'd7) >> 3);
-    product_pad   <= 3'(-product[2:0]);
+    if (mult_start) begin
+      product      <= 16'd7;
+      multiplicand <= 16'(mult_a);
+      multiplier   <= mult_b;
+    end else begin
+      if (multiplier[0]) product <= product + multiplicand;
+      multiplicand <= multiplicand << 1;
+      multiplier   <= multiplier >> 1;
+    end
+    product_bytes <= product[15:3];
+    product_pad   <= ~product[2:0];
   end
-
-  assign product_sum = mult_low + mult_high;
 
   // Extractor issue
   logic        run_take;
@@ -251,50 +324,71 @@ module rle_v2
   logic        index_zero;
   logic [10:0] next_target;
   logic        emit_issue;
+  logic        emit_high_issue;
   logic        emit_patched;
+  logic        emit_field;
   logic        first_values;
   logic        base_issue;
+  logic        base_high_issue;
+  logic        sign_issue;
   logic        gap_issue;
   logic        patch_issue;
+  logic        patch_high_issue;
   logic        shift_issue;
-  logic [6:0]  issue_mask;
+  logic        shift_high_issue;
+  logic [4:0]  issue_mask;
   logic [1:0]  value_form;
   logic        issue_patched;
-  logic [6:0]  issue_shift;
+  logic        issue_high;
+  logic        issue_first;
+  logic [6:0]  issue_end;
+  logic [1:0]  issue_source;
 
 
-  // Extractor stages
-  logic [127:0] stage0_bits;
+  // Extractor stages. The window is the first chunk and the first three bytes of
+  // the second in stream order, bit 0 first, since every op starts in the first
+  // chunk and is at most 24 bits. An op is given by the end of its field, and the
+  // field is taken below that end and turned round into a value.
+  logic [87:0]  stage0_bits;
   logic [6:0]   stage0_shift;
-  logic [6:0]   stage0_mask;
+  logic [4:0]   stage0_mask;
   logic [2:0]   stage0_tag;
   logic [1:0]   stage0_form;
   logic         stage0_patched;
+  logic         stage0_high;
+  logic         stage0_first;
   logic         stage0_first_pass;
-  logic [63:0]  stage0_operand;
-  logic         stage0_carry;
-  logic [70:0]  stage1_bits;
+  logic [31:0]  stage0_operand;
+  logic         stage0_negative;
+  logic         stage0_big;
+  logic [30:0]  stage1_bits;
   logic [2:0]   stage1_shift;
-  logic [63:0]  stage1_mask;
+  logic [23:0]  stage1_mask;
   logic [2:0]   stage1_tag;
   logic [1:0]   stage1_form;
   logic         stage1_patched;
+  logic         stage1_high;
+  logic         stage1_first;
   logic         stage1_first_pass;
-  logic [63:0]  stage1_operand;
-  logic         stage1_carry;
-  logic [63:0]  result;
+  logic [31:0]  stage1_operand;
+  logic         stage1_negative;
+  logic         stage1_big;
+  logic [23:0]  result;
   logic [2:0]   result_tag;
   logic [1:0]   result_form;
   logic         result_patched;
+  logic         result_high;
+  logic         result_first;
   logic         result_first_pass;
-  logic [63:0]  result_operand;
-  logic         result_carry;
+  logic [31:0]  result_operand;
+  logic         result_negative;
+  logic         result_big;
 
   logic [2:0]   values_in_flight;
+  logic         value_out;
   logic         push_held;
   logic [31:0]  push_value;
   logic         push_wide;
-  logic [31:0]  push_high;
   logic [8:0]   discard_left;
   logic [4:0]   fifo_count;
   logic         can_emit;
@@ -302,7 +396,7 @@ module rle_v2
 
   // Room in the value queue is judged a cycle late, which the limit allows for
   always_ff @(posedge clk)
-    credit <= ({2'b00, fifo_count} + {4'd0, values_in_flight}) < 7'(FIFO_LIMIT - 1);
+    credit <= ripple_less(ripple_sum(12'(fifo_count), 12'(values_in_flight)), 12'(FIFO_LIMIT - 1));
 
   // Whether values are wanted is kept exactly in a register. The sum with new
   // demand is formed beside the issue, and only its last step waits on it.
@@ -313,41 +407,78 @@ module rle_v2
 
   always_ff @(posedge clk)
     if (rst || clear) has_wanted <= 1'b0;
-    else if (restart) has_wanted <= 22'(start_discard) + (demand_valid ? demand_count : 22'd0) != 0;
+    else if (restart) has_wanted <= start_discard != 9'd0 || (demand_valid && demand_count != 22'd0);
     else has_wanted <= wanted_plus != 0 && !(emit_issue && wanted_plus == 22'd1);
 
   assign can_emit = !halt && has_wanted && credit;
 
   // The run's base or delta rides with each op, because the next run's header can
   // replace them before the op reaches the forming stage
+  localparam logic [1:0] SOURCE_VALUES  = 2'd0;
+  localparam logic [1:0] SOURCE_PATCHES = 2'd1;
+  localparam logic [1:0] SOURCE_SHIFT   = 2'd2;
+
   always_ff @(posedge clk) begin
-    if (gap_issue || patch_issue)  stage0_bits <= patch_bits;
-    else if (shift_issue)          stage0_bits <= {patch_value, 64'd0};
-    else if (emit_issue || base_issue) stage0_bits <= value_bits;
-    stage0_shift      <= issue_shift;
+    case (issue_source)
+      SOURCE_PATCHES: stage0_bits <= reversed88(patch_bits[127:40]);
+      SOURCE_SHIFT:   stage0_bits <= {56'd0, reversed32(patch_value)};
+      default:        stage0_bits <= reversed88(value_bits[127:40]);
+    endcase
+    stage0_shift      <= issue_end;
     stage0_mask       <= issue_mask;
     stage0_form       <= value_form;
     stage0_patched    <= issue_patched;
+    stage0_high       <= issue_high;
+    stage0_first      <= issue_first;
     stage0_first_pass <= state == S_PASS1;
     stage0_operand    <= value_form == FORM_BASE ? base : delta_base;
-    stage0_carry      <= value_form == FORM_BASE && base_negative;
+    stage0_negative   <= value_form == FORM_BASE ? base_negative : delta_negative;
+    stage0_big        <= value_form == FORM_BASE ? base_big : delta_big;
 
-    stage1_bits       <= 71'(stage0_bits >> {stage0_shift[6:3], 3'b000});
+    // Fields end by bit 88, so eleven byte positions are enough. A patch shifted
+    // beyond them reads zeros, which is what it holds there.
+    stage1_bits       <= '0;
+    for (int step = 0; step < 11; step++)
+      if (stage0_shift[6:3] == 4'(step)) stage1_bits <= 31'({stage0_bits, 24'd0} >> (8 * step));
     stage1_shift      <= stage0_shift[2:0];
     stage1_mask       <= field_mask(stage0_mask);
     stage1_form       <= stage0_form;
     stage1_patched    <= stage0_patched;
+    stage1_high       <= stage0_high;
+    stage1_first      <= stage0_first;
     stage1_first_pass <= stage0_first_pass;
     stage1_operand    <= stage0_operand;
-    stage1_carry      <= stage0_carry;
+    stage1_negative   <= stage0_negative;
+    stage1_big        <= stage0_big;
 
-    result            <= 64'(stage1_bits >> stage1_shift) & stage1_mask;
+    result            <= reversed24(24'(stage1_bits >> stage1_shift)) & stage1_mask;
     result_form       <= stage1_form;
     result_patched    <= stage1_patched;
+    result_high       <= stage1_high;
+    result_first      <= stage1_first;
     result_first_pass <= stage1_first_pass;
     result_operand    <= stage1_operand;
-    result_carry      <= stage1_carry;
+    result_negative   <= stage1_negative;
+    result_big        <= stage1_big;
   end
+
+  // High parts of a field over 24 bits. The low byte of the last one is kept, and
+  // of the rest only whether any bit is set, since they lie at 2^32 and above.
+  logic [23:0] high_word;
+  logic        high_big;
+  logic [31:0] field_word;
+  logic        field_word_big;
+
+  always_ff @(posedge clk)
+    if (result_tag == TAG_HIGH) begin
+      high_word <= result;
+      high_big  <= !result_first && (high_big || high_word != 24'd0);
+    end
+
+  assign field_word     = {result_high ? high_word[7:0] : 8'd0, result};
+  assign field_word_big = result_high && (high_big || high_word[23:8] != 16'd0);
+
+  assign value_out = push_held || (result_tag == TAG_VALUE && discard_left != 0);
 
   always_ff @(posedge clk)
     if (rst || clear || restart) begin
@@ -357,48 +488,53 @@ module rle_v2
       values_in_flight <= '0;
     end else begin
       stage0_tag       <= ({3{emit_issue}} & TAG_VALUE) | ({3{base_issue}} & TAG_BASE) | ({3{gap_issue}} & TAG_GAP)
-                          | ({3{patch_issue}} & TAG_PATCH) | ({3{shift_issue}} & TAG_SHIFT);
+                          | ({3{patch_issue}} & TAG_PATCH) | ({3{shift_issue}} & TAG_SHIFT)
+                          | ({3{emit_high_issue || base_high_issue || patch_high_issue || shift_high_issue}} & TAG_HIGH)
+                          | ({3{sign_issue}} & TAG_SIGN);
       stage1_tag       <= stage0_tag;
       result_tag       <= stage1_tag;
-      values_in_flight <= values_in_flight + 3'(emit_issue) - 3'(push_held || (result_tag == TAG_VALUE && discard_left != 0));
+      values_in_flight <= 3'(ripple_sum(12'(values_in_flight),
+                                        {{11{value_out && !emit_issue}}, value_out != emit_issue}));
     end
 
-  // Value forming
-  logic [63:0] previous;
-  logic [63:0] addend_a;
-  logic [63:0] addend_b;
+  // Value forming in 32 bits. A value is wide when the 32-bit sum carries out, or
+  // borrows for a negative addend, or an input is 2^32 or more. In a DELTA run every
+  // value after a wide one is wide too, since its high half is not kept.
+  logic [31:0] previous;
+  logic        previous_wide;
+  logic [31:0] field;
+  logic        field_big;
+  logic [31:0] addend_a;
+  logic [31:0] addend_b;
   logic        carry_in;
-  logic [63:0] formed;
+  logic [31:0] formed;
+  logic        carry_out;
+  logic        formed_wide;
   logic        push;
 
-  always_comb begin
-    addend_a = previous;
-    addend_b = result_operand;
-    carry_in = 1'b0;
-    case (result_form)
-      FORM_BASE: begin
-        addend_a = result_operand;
-        addend_b = result | (result_patched ? patch_shifted : 64'd0);
-        carry_in = result_carry;
-      end
-      FORM_DELTA: begin
-        addend_b = result_operand[63] ? ~result : result;
-        carry_in = result_operand[63];
-      end
-      default: ;
-    endcase
-  end
+  assign field     = field_word | (result_patched ? patch_shifted : 32'd0);
+  assign field_big = field_word_big || (result_patched && patch_shifted_big);
 
-  assign formed = addend_a + addend_b + 64'(carry_in);
+  // A negative base or delta is kept as its magnitude and inverted here, with a
+  // carry in where the two's complement needs one
+  logic base_form;
+  logic fixed_form;
+
+  assign base_form  = result_form == FORM_BASE;
+  assign fixed_form = result_form == FORM_FIXED_DELTA;
+  assign addend_a   = base_form ? result_operand ^ {32{result_negative}} : previous;
+  assign addend_b   = (fixed_form ? result_operand : field) ^ {32{result_negative && !base_form}};
+  assign carry_in   = result_negative && !fixed_form;
+
+  assign {carry_out, formed} = 33'(addend_a) + 33'(addend_b) + 33'(carry_in);
+  assign formed_wide = (result_form != FORM_BASE && previous_wide) || result_big || field_big
+                       || (carry_out != result_negative);
 
   // Formed values are registered once more before the queue, off the adder
-
   always_ff @(posedge clk) begin
-    push_value <= formed[31:0];
-    push_high  <= formed[63:32];
+    push_value <= formed;
+    push_wide  <= formed_wide;
   end
-
-  assign push_wide = |push_high;
 
   always_ff @(posedge clk)
     if (rst || clear || restart) push_held <= 1'b0;
@@ -407,7 +543,10 @@ module rle_v2
   assign push = push_held;
 
   always_ff @(posedge clk)
-    if (result_tag == TAG_VALUE) previous <= formed;
+    if (result_tag == TAG_VALUE) begin
+      previous      <= formed;
+      previous_wide <= formed_wide;
+    end
 
   always_ff @(posedge clk)
     if (rst || clear)
@@ -415,7 +554,7 @@ module rle_v2
     else if (restart)
       discard_left <= start_discard;
     else if (result_tag == TAG_VALUE && discard_left != 0)
-      discard_left <= discard_left - 9'd1;
+      discard_left <= 9'(ripple_sum(12'(discard_left), 12'hFFF));
 
   fifo_distributed #(.WIDTH(33), .DEPTH(16)) value_fifo (
     .clk, .rst,
@@ -442,16 +581,18 @@ module rle_v2
   logic        check_first;
   logic        check_failed;
   logic [4:0]  check_count;
+  logic [4:0]  check_next_count;
   logic [11:0] check_sum;
   logic [11:0] check_next;
 
   always_ff @(posedge clk)
     if (result_tag == TAG_GAP) begin
-      gap_is_marker <= result == 64'd255;
-      gap_result    <= (|result[63:11]) ? 11'h7FF : result[10:0];
+      gap_is_marker <= result == 24'd255;
+      gap_result    <= (|result[23:11]) ? 11'h7FF : result[10:0];
     end
 
-  assign entry_marker = gap_is_marker && result == 64'd0;
+  assign check_next_count = 5'(ripple_sum(12'(check_count), 12'd1));
+  assign entry_marker = gap_is_marker && field_word == 32'd0 && !field_word_big;
   assign check_sum    = {1'b0, check_gap} + {1'b0, check_value};
   assign check_next   = {1'b0, check_target} + {1'b0, check_sum[11] ? 11'h7FF : check_sum[10:0]};
 
@@ -471,10 +612,10 @@ module rle_v2
     end else begin
       check_valid <= result_tag == TAG_PATCH && result_first_pass;
       if (check_valid) begin
-        check_count <= check_count + 5'd1;
+        check_count <= check_next_count;
         if (check_marker) begin
           check_gap <= check_sum[11] ? 11'h7FF : check_sum[10:0];
-          if (check_count + 5'd1 == patch_count) check_failed <= 1'b1;
+          if (check_next_count == patch_count) check_failed <= 1'b1;
         end else begin
           check_gap    <= '0;
           check_first  <= 1'b0;
@@ -554,16 +695,11 @@ module rle_v2
     if (rst || clear || restart) late_consume <= '0;
     else late_consume <= run_take && peek[7:6] == KIND_SHORT_REPEAT ? {1'b0, peek[5:3]} + 4'd2 : 4'd0;
 
-  // Sign and magnitude of a PATCHED_BASE base
-  logic [5:0]  sign_index;
-  logic [63:0] magnitude;
+  // A PATCHED_BASE base is read as its sign bit and then its magnitude
+  logic base_sign;
 
-  assign sign_index = {base_bytes[2:0] - 3'd1, 3'b111};
-
-  always_comb begin
-    magnitude             = result;
-    magnitude[sign_index] = 1'b0;
-  end
+  always_ff @(posedge clk)
+    if (result_tag == TAG_SIGN) base_sign <= result[0];
 
   // Control
   logic         fail_pending;
@@ -572,7 +708,8 @@ module rle_v2
   logic         fail;
   close_cause_e fail_cause;
   logic         fail_exhausted;
-  logic [63:0]  varint_value;
+  logic [32:0]  varint_value;
+  logic         varint_big;
   logic         pass1_patch_next;
   logic         pass1_done;
   logic [12:0]  skip_end;
@@ -583,12 +720,26 @@ module rle_v2
   logic         value_fits;
   logic         entry_fits;
   logic [6:0]   value_end;
-  logic [6:0]   entry_end;
+  logic [4:0]   value_width;
+  logic         value_has_high;
+  logic         value_high_phase;
+  logic [4:0]   patch_width_now;
+  logic         patch_high_phase;
+  logic         patch_any;
+  logic         shift_last;
+
+  // Ops take at most 24 bits, so a wider field is read in parts, high part first
+  assign value_has_high   = high_parts(width) != 2'd0;
+  assign value_high_phase = parts_done != high_parts(width);
+  assign value_width      = parts_done == 2'd0 ? first_part(width) : 5'd24;
+  assign patch_has_high   = high_parts(patch_width) != 2'd0;
+  assign patch_high_phase = parts_done != high_parts(patch_width);
+  assign patch_width_now  = parts_done == 2'd0 ? first_part(patch_width) : 5'd24;
+  assign shift_last       = parts_done == 2'd2;
 
   assign list_bits    = entry_width - patch_width;
   assign skip_end     = {7'd0, value_pointer} + {1'b0, skip_left};
-  assign value_end    = {1'b0, value_pointer} + width;
-  assign entry_end    = {1'b0, patch_pointer} + entry_width;
+  assign value_end    = {1'b0, value_pointer} + {2'b00, value_width};
   assign value_fits   = value_first_valid && (value_second_valid || (value_tail_fits && value_still));
   assign entry_fits   = patch_first_valid && (patch_second_valid || (entry_tail_fits && entry_still));
 
@@ -596,36 +747,55 @@ module rle_v2
   // chunk. The comparison is registered and trusted only when neither the pointer
   // nor the width moved in the cycle before, which costs at most a cycle there.
   always_ff @(posedge clk) begin
-    value_tail_fits <= {1'b0, value_pointer} <= value_room;
-    entry_tail_fits <= {1'b0, patch_pointer} <= entry_room;
+    value_tail_fits <= !value_end[6] || value_end[5:0] == 6'd0;
+    entry_tail_fits <= !ripple_less(12'd64, ripple_sum(12'(patch_pointer), 12'(entry_width)));
     value_still     <= !(field_move || header_move || skip_move || width_written || restart || clear);
-    entry_still     <= !(patch_issue || patch_restart || restart || clear);
+    entry_still     <= !(gap_issue || patch_issue || patch_high_issue || patch_restart || restart || clear);
   end
 
   assign width_written = run_take || (state == S_HEADER1 && peek_valid) || (state == S_LIST_CHECK && mult_wait == 0)
-                         || (state == S_BASE_WAIT && result_tag == TAG_BASE);
+                         || sign_issue || (state == S_BASE_WAIT && result_tag == TAG_BASE);
 
-  // Shift amounts of every kind of op, formed beside the choice of op
-  logic [6:0] value_shift;
-  logic [6:0] gap_shift;
-  logic [6:0] patch_shift;
-  logic [6:0] result_shift;
+  // High parts read so far of the current field. A SHORT_REPEAT value keeps the
+  // count for the whole run, because its last part is read again for every value
+  // without moving.
+  always_ff @(posedge clk)
+    if (rst || clear || restart || run_take) parts_done <= 2'd0;
+    else if (emit_high_issue || base_high_issue || patch_high_issue || shift_high_issue)
+      parts_done <= parts_done == 2'd0 ? 2'd1 : 2'd2;
+    else if (base_issue || patch_issue || shift_issue || (emit_issue && kind != KIND_SHORT_REPEAT))
+      parts_done <= 2'd0;
 
-  assign value_shift  = 7'(8'd128 - {1'b0, value_end});
-  assign gap_shift    = 7'(8'd128 - {2'b00, patch_pointer} - {1'b0, list_bits});
-  assign patch_shift  = 7'(8'd128 - {1'b0, entry_end});
-  assign result_shift = 7'd64 - width;
+  // Field ends of every kind of op, formed beside the choice of op
+  logic [6:0] gap_end;
+  logic [6:0] patch_end;
+
+  assign gap_end   = {1'b0, patch_pointer} + list_bits;
+  assign patch_end = {1'b0, patch_pointer} + {2'b00, patch_width_now};
+
+  // A patch is shifted up by the value width by reading it as a 64-bit field
+  // that ends 32 bits past the width, in a window of the patch and zeros. The
+  // first part ends below the window for a width under 16 and wraps round to
+  // an end that reads zeros, as it should.
+  logic [11:0] shift_offset;
 
   always_comb
-    if (shift_issue) issue_shift = result_shift;
-    else if (patch_issue) issue_shift = patch_shift;
-    else if (gap_issue) issue_shift = gap_shift;
-    else issue_shift = value_shift;
+    case (parts_done)
+      2'd0:    shift_offset = 12'hFF0;
+      2'd1:    shift_offset = 12'd8;
+      default: shift_offset = 12'd32;
+    endcase
+
+  always_comb
+    if (shift_high_issue || shift_issue) issue_end = 7'(ripple_sum(12'(width), shift_offset));
+    else if (patch_any) issue_end = patch_end;
+    else if (gap_issue) issue_end = gap_end;
+    else issue_end = value_end;
 
   assign header_move = run_take || varint_take
                        || ((state == S_HEADER1 || state == S_HEADER2 || state == S_HEADER3) && peek_valid);
-  assign field_move  = base_issue || (emit_issue && (emit_form == FORM_BASE ? kind != KIND_SHORT_REPEAT || last_value
-                                                                            : !(first_values || emit_form == FORM_FIXED_DELTA)));
+  assign field_move  = sign_issue || base_issue || base_high_issue || emit_high_issue
+                       || (emit_issue && emit_field && (kind != KIND_SHORT_REPEAT || last_value));
   assign skip_move   = state == S_SKIP_STEP && (skip_short || value_first_valid);
 
   always_comb begin
@@ -633,36 +803,54 @@ module rle_v2
     else if (header_move) value_next = {1'b0, value_pointer} + 7'd8;
     else if (skip_move)   value_next = skip_short ? {1'b0, skip_target} : 7'd64;
     else                  value_next = {1'b0, value_pointer};
-    patch_next = patch_advance != 0 ? entry_end : {1'b0, patch_pointer};
+    if (gap_issue)      patch_next = gap_end;
+    else if (patch_any) patch_next = patch_end;
+    else                patch_next = {1'b0, patch_pointer};
   end
 
   assign pass1_done   = stage0_tag == TAG_NONE && stage1_tag == TAG_NONE && result_tag == TAG_NONE
                         && !check_valid && check_count == patch_count;
 
-  always_comb begin
-    varint_value = accumulator;
-    for (int bit_index = 0; bit_index < 64; bit_index++)
-      if (4'(bit_index / 7) == varint_count) varint_value[bit_index] = peek[bit_index % 7];
-  end
+  // Varints keep 33 bits, which a delta needs for its sign, and whether any bit
+  // above them is set. Groups are written in place and read as zero above the
+  // current one, so nothing is cleared between varints.
+  always_ff @(posedge clk)
+    for (int group = 0; group < 5; group++)
+      if (varint_take && varint_count == 4'(group)) varint_groups[7 * group +: 7] <= peek[6:0];
+
+  always_comb
+    for (int bit_index = 0; bit_index < 33; bit_index++)
+      if (4'(bit_index / 7) < varint_count) varint_value[bit_index] = varint_groups[bit_index];
+      else if (4'(bit_index / 7) == varint_count) varint_value[bit_index] = peek[bit_index % 7];
+      else varint_value[bit_index] = 1'b0;
+
+  assign varint_big = accumulator_big || (varint_count == 4'd4 && peek[6:5] != 2'd0)
+                      || (varint_count > 4'd4 && peek[6:0] != 7'd0);
 
   // Form of a value op from the run's registers alone, since no other op uses it
   assign value_form = emit_form != FORM_BASE && (first_values || emit_form == FORM_FIXED_DELTA)
                       ? (index_zero ? FORM_BASE : FORM_FIXED_DELTA) : emit_form;
+  assign emit_field = !(emit_form != FORM_BASE && (first_values || emit_form == FORM_FIXED_DELTA));
 
   // Op fields straight from the issue signals of each kind
   always_comb begin
     issue_patched = emit_issue && emit_patched;
-    patch_advance = patch_issue ? entry_width : 7'd0;
+    issue_high    = ((emit_issue && emit_field) || base_issue) && value_has_high || (patch_issue && patch_has_high)
+                    || shift_issue;
+    issue_first   = parts_done == 2'd0;
     patch_request = state == S_PATCH_FETCH;
     patch_rewind  = state == S_REWIND;
     patch_restart = (state == S_PATCH_FETCH && patch_opened) || state == S_RESTART;
 
-    if (patch_issue)      issue_mask = patch_width;
-    else if (gap_issue)   issue_mask = list_bits;
-    else if (shift_issue) issue_mask = 7'd64;
-    else if (base_issue)  issue_mask = width;
-    else                  issue_mask = emit_form != FORM_BASE && (first_values || emit_form == FORM_FIXED_DELTA)
-                                       ? 7'd0 : width;
+    if (patch_any)                            issue_mask = patch_width_now;
+    else if (gap_issue)                       issue_mask = list_bits[4:0];
+    else if (shift_high_issue || shift_issue) issue_mask = 5'd24;
+    else if (emit_field)                      issue_mask = value_width;
+    else                                      issue_mask = 5'd0;
+
+    if (gap_issue || patch_any)            issue_source = SOURCE_PATCHES;
+    else if (shift_issue || shift_high_issue) issue_source = SOURCE_SHIFT;
+    else                                   issue_source = SOURCE_VALUES;
 
     if (fail_pending) begin
       patch_request = 1'b0;
@@ -670,6 +858,9 @@ module rle_v2
       patch_restart = 1'b0;
     end
   end
+
+  assign next_index   = index + 10'd1;
+  assign entries_less = 5'(ripple_sum(12'(entries_left), 12'hFFF));
 
   // Per-value flags kept in registers, off the issue loop
   assign next_target = (first_patch ? 11'd0 : target) + gap_total + gap_result;
@@ -690,8 +881,8 @@ module rle_v2
     end else if (state == S_ENTRY_DECIDE && !patch_marker) begin
       patched_now <= next_target == {1'b0, index};
     end else if (emit_issue) begin
-      patched_now  <= !emit_patched && target == {1'b0, index} + 11'd1;
-      last_value   <= remaining == 10'd2;
+      patched_now  <= !emit_patched && target == {1'b0, next_index};
+      last_value   <= next_index == {1'b0, last_index};
       index_zero   <= 1'b0;
       first_values <= index_zero;
     end
@@ -701,14 +892,22 @@ module rle_v2
 
   // Each state's issue has its own signal, because the run counters and the state
   // hang on it and must not wait on the other states' checks
-  assign base_issue  = state == S_BASE && value_fits && !fail_pending;
-  assign gap_issue   = (state == S_ENTRY || (state == S_PASS1 && !pass1_patch_next && entries_left != 0))
-                       && entry_fits && !fail_pending;
-  assign patch_issue = (state == S_ENTRY_PATCH || (state == S_PASS1 && pass1_patch_next)) && !fail_pending;
-  assign shift_issue = state == S_ENTRY_DECIDE && !patch_marker && !fail_pending;
-  assign emit_patched = emit_form == FORM_BASE && patched_now;
-  assign emit_issue   = state == S_EMIT && can_emit && !fail_pending
-                        && (value_fits || (emit_form != FORM_BASE && (first_values || emit_form == FORM_FIXED_DELTA)));
+  assign sign_issue       = state == S_SIGN && value_fits && !fail_pending;
+  assign base_high_issue  = state == S_BASE && value_fits && !fail_pending && value_high_phase;
+  assign base_issue       = state == S_BASE && value_fits && !fail_pending && !value_high_phase;
+  assign gap_issue        = (state == S_ENTRY || (state == S_PASS1 && !pass1_patch_next && entries_left != 0))
+                            && entry_fits && !fail_pending;
+  assign patch_any        = (state == S_ENTRY_PATCH || (state == S_PASS1 && pass1_patch_next)) && !fail_pending;
+  assign patch_high_issue = patch_any && patch_high_phase;
+  assign patch_issue      = patch_any && !patch_high_phase;
+  assign shift_high_issue = ((state == S_ENTRY_DECIDE && !patch_marker) || (state == S_SHIFT && !shift_last))
+                            && !fail_pending;
+  assign shift_issue      = state == S_SHIFT && shift_last && !fail_pending;
+  assign emit_patched     = emit_form == FORM_BASE && patched_now;
+  assign emit_high_issue  = state == S_EMIT && can_emit && !fail_pending && emit_field && value_high_phase
+                            && value_fits;
+  assign emit_issue       = state == S_EMIT && can_emit && !fail_pending && !(emit_field && value_high_phase)
+                            && (value_fits || !emit_field);
 
   // Malformed runs
   always_comb begin
@@ -734,7 +933,8 @@ module rle_v2
       S_VALUES_CHECK:
         if (kind == KIND_PATCHED_BASE && fields_fresh) begin
           fail_cause = CAUSE_RUN_HEADER;
-          fail       = width + patch_width > 7'd64 || {3'd0, gap_width} + patch_width > 7'd64 || patch_count == 5'd0;
+          fail       = ripple_less(12'd64, ripple_sum(12'(width), 12'(patch_width)))
+                       || ripple_less(12'd64, ripple_sum(12'(gap_width), 12'(patch_width))) || patch_count == 5'd0;
         end else begin
           fail = mult_wait == 0 && kind == KIND_DIRECT && short;
         end
@@ -771,14 +971,13 @@ module rle_v2
 
   always_ff @(posedge clk)
     if (rst || clear || restart) pass1_patch_next <= 1'b0;
-    else pass1_patch_next <= state == S_PASS1 && gap_issue;
+    else pass1_patch_next <= state == S_PASS1 && (gap_issue || patch_high_issue);
 
   // The entry width follows from registered fields, several cycles before the
   // list length needs it
   always_ff @(posedge clk) begin
     fields_fresh <= state == S_HEADER3 && peek_valid;
-    entry_width  <= closest_width(7'(gap_width) + patch_width);
-    entry_room   <= 7'd64 - entry_width;
+    entry_width  <= closest_width(7'(ripple_sum(12'(gap_width), 12'(patch_width))));
   end
 
   // A failure takes effect a cycle after its check. The checking states issue
@@ -799,6 +998,7 @@ module rle_v2
       no_bytes        <= 1'b1;
       wanted          <= '0;
       mult_wait       <= '0;
+      mult_start      <= 1'b0;
       error           <= 1'b0;
       error_cause     <= CAUSE_COMPLETE;
       error_exhausted <= 1'b0;
@@ -809,6 +1009,7 @@ module rle_v2
       no_bytes        <= start_bytes_left == 0;
       wanted          <= 22'(start_discard) + (demand_valid ? demand_count : 22'd0);
       mult_wait       <= '0;
+      mult_start      <= 1'b0;
       error           <= 1'b0;
       error_cause     <= CAUSE_COMPLETE;
       error_exhausted <= 1'b0;
@@ -817,7 +1018,8 @@ module rle_v2
       position   <= position + 26'(consume);
       bytes_left <= bytes_left - 26'(consume);
       no_bytes   <= bytes_left == 26'(consume);
-      if (mult_wait != 0) mult_wait <= mult_wait - 3'd1;
+      mult_start <= 1'b0;
+      if (mult_wait != 0) mult_wait <= mult_wait - 4'd1;
 
       if (fail_pending) begin
         state           <= S_FAILED;
@@ -833,13 +1035,13 @@ module rle_v2
               length_high   <= peek[0];
               base          <= '0;
               base_negative <= 1'b0;
+              base_big      <= 1'b0;
               emit_form     <= FORM_BASE;
               index         <= '0;
               target        <= NO_TARGET;
               if (peek[7:6] == KIND_SHORT_REPEAT) begin
                 width      <= {peek[5:3], 3'b000} + 7'd8;
-                value_room <= 7'd56 - {peek[5:3], 3'b000};
-                remaining  <= {7'd0, peek[2:0]} + 10'd3;
+                last_index <= 9'(ripple_sum(12'(peek[2:0]), 12'd2));
                 state      <= S_EMIT;
               end else begin
                 state <= S_HEADER1;
@@ -849,25 +1051,23 @@ module rle_v2
           S_HEADER1:
             if (peek_valid) begin
               run_length <= {length_high, peek} + 10'd1;
-              remaining  <= {length_high, peek} + 10'd1;
+              last_index <= {length_high, peek};
               case (kind)
                 KIND_DIRECT: begin
                   width      <= decode_width(width_code);
-                  value_room <= 7'd64 - decode_width(width_code);
                   mult_a     <= {length_high, peek} + 10'd1;
                   mult_b     <= decode_width(width_code);
-                  mult_wait  <= 3'd4;
+                  mult_wait  <= MULT_CYCLES;
+                  mult_start <= 1'b1;
                   state      <= S_VALUES_CHECK;
                 end
                 KIND_PATCHED_BASE: begin
                   width      <= decode_width(width_code);
-                  value_room <= 7'd64 - decode_width(width_code);
                   state      <= S_HEADER2;
                 end
                 default: begin
                   width         <= width_code == 5'd0 ? 7'd0 : decode_width(width_code);
-                  value_room    <= width_code == 5'd0 ? 7'd64 : 7'd64 - decode_width(width_code);
-                  accumulator   <= '0;
+                  accumulator_big <= 1'b0;
                   varint_count  <= '0;
                   varint_second <= 1'b0;
                   state         <= S_VARINT;
@@ -888,7 +1088,8 @@ module rle_v2
               gap_width   <= {1'b0, peek[7:5]} + 4'd1;
               mult_a      <= run_length;
               mult_b      <= width;
-              mult_wait   <= 3'd4;
+              mult_wait   <= MULT_CYCLES;
+              mult_start  <= 1'b1;
               state       <= S_VALUES_CHECK;
             end
 
@@ -902,7 +1103,8 @@ module rle_v2
               end else begin
                 mult_a    <= {5'd0, patch_count};
                 mult_b    <= entry_width;
-                mult_wait <= 3'd5;
+                mult_wait  <= MULT_CYCLES + 4'd1;
+                mult_start <= 1'b1;
                 state     <= S_LIST_CHECK;
               end
             end
@@ -913,9 +1115,14 @@ module rle_v2
             if (mult_wait == 0) begin
               list_bytes <= product_bytes[7:0];
               skip_left  <= 12'(packed_pad) + {1'b0, product_bytes[7:0], 3'b000};
-              width      <= {base_bytes, 3'b000};
-              value_room <= 7'd64 - {base_bytes, 3'b000};
-              state      <= S_BASE;
+              width      <= 7'd1;
+              state      <= S_SIGN;
+            end
+
+          S_SIGN:
+            if (sign_issue) begin
+              width <= {base_bytes, 3'b000} - 7'd1;
+              state <= S_BASE;
             end
 
           S_BASE:
@@ -926,10 +1133,10 @@ module rle_v2
 
           S_BASE_WAIT:
             if (result_tag == TAG_BASE) begin
-              base_negative <= result[sign_index];
-              base          <= result[sign_index] ? ~magnitude : magnitude;
+              base_negative <= base_sign;
+              base_big      <= field_word_big;
+              base          <= field_word;
               width         <= decode_width(width_code);
-              value_room    <= 7'd64 - decode_width(width_code);
               state         <= S_PATCH_FETCH;
             end
 
@@ -943,7 +1150,7 @@ module rle_v2
 
           S_PASS1:
             if (patch_issue)
-              entries_left <= entries_left - 5'd1;
+              entries_left <= entries_less;
             else if (!gap_issue && !pass1_patch_next && entries_left == 0)
               state <= S_PASS1_WAIT;
 
@@ -967,15 +1174,16 @@ module rle_v2
             if (gap_issue) state <= S_ENTRY_PATCH;
 
           S_ENTRY_PATCH:
-            state <= S_ENTRY_WAIT;
+            if (patch_issue) state <= S_ENTRY_WAIT;
 
           // The patch value and its marker flag are registered before the
           // shift op is chosen, off the zero test of the extractor's result
           S_ENTRY_WAIT:
             if (result_tag == TAG_PATCH) begin
-              entries_left <= entries_left - 5'd1;
-              patch_value  <= result;
-              patch_marker <= entry_marker;
+              entries_left <= entries_less;
+              patch_value     <= field_word;
+              patch_value_big <= field_word_big;
+              patch_marker    <= entry_marker;
               state        <= S_ENTRY_DECIDE;
             end
 
@@ -987,32 +1195,40 @@ module rle_v2
               target      <= next_target;
               gap_total   <= '0;
               first_patch <= 1'b0;
-              state       <= S_SHIFT_WAIT;
+              state       <= S_SHIFT;
             end
+
+          S_SHIFT:
+            if (shift_issue) state <= S_SHIFT_WAIT;
 
           S_SHIFT_WAIT:
             if (result_tag == TAG_SHIFT) begin
-              patch_shifted <= result;
-              state         <= S_EMIT;
+              patch_shifted     <= field_word;
+              patch_shifted_big <= patch_value_big || field_word_big;
+              state             <= S_EMIT;
             end
 
           S_VARINT:
             if (varint_take) begin
               if (peek[7]) begin
-                accumulator  <= varint_value;
-                varint_count <= varint_count + 4'd1;
+                accumulator_big <= varint_big;
+                varint_count    <= 4'(ripple_sum(12'(varint_count), 12'd1));
               end else begin
-                accumulator   <= '0;
-                varint_count  <= '0;
-                varint_second <= 1'b1;
+                accumulator_big <= 1'b0;
+                varint_count    <= '0;
+                varint_second   <= 1'b1;
                 if (!varint_second) begin
-                  base <= varint_value;
+                  base     <= varint_value[31:0];
+                  base_big <= varint_value[32] || varint_big;
                 end else begin
-                  delta_base <= {1'b0, varint_value[63:1]} ^ {64{varint_value[0]}};
+                  delta_base     <= varint_value[32:1];
+                  delta_negative <= varint_value[0];
+                  delta_big      <= varint_big;
                   emit_form  <= width == 7'd0 ? FORM_FIXED_DELTA : FORM_DELTA;
                   mult_a     <= run_length - 10'd2;
                   mult_b     <= width;
-                  mult_wait  <= 3'd4;
+                  mult_wait  <= MULT_CYCLES;
+                  mult_start <= 1'b1;
                   state      <= S_DELTA_CHECK;
                 end
               end
@@ -1029,8 +1245,7 @@ module rle_v2
 
           S_EMIT:
             if (emit_issue) begin
-              index     <= index + 10'd1;
-              remaining <= remaining - 10'd1;
+              index     <= next_index;
               if (last_value && kind == KIND_SHORT_REPEAT)
                 state <= S_RUN;
               else if (last_value)
@@ -1048,7 +1263,7 @@ module rle_v2
             end else begin
               skip_short  <= skip_end[12:6] == 7'd0;
               skip_target <= skip_end[5:0];
-              skip_rest   <= 12'(skip_end - 13'd64);
+              skip_rest   <= {6'(ripple_sum(12'(skip_end[12:6]), 12'hFFF)), skip_end[5:0]};
               state       <= S_SKIP_STEP;
             end
 
