@@ -213,6 +213,9 @@ def random_column(rng):
                "encoding": rng.choice(("direct", "dictionary", "auto")),
                "int_mode": rng.choice(("auto",) * 4 + RLE_KINDS),
                "aligned": rng.random() < 0.7}
+    # A stripe holds at most 4,095 row groups
+    if len(values) > 4095 * options["stride"]:
+        values = values[:4095 * options["stride"]]
     if not any(value is None for value in values):
         options["present"] = rng.choice(("auto", "auto", "always"))
     return encode_string_column(values, **options)
