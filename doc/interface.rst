@@ -480,7 +480,9 @@ Address  Name                   Type  Content
 0x010    INGRESS_CRC_ERRORS     RC    frames with a bad CRC or a length
                                       or type out of range
 0x014    INGRESS_DROPPED        RC    stripes dropped at ingress, causes
-                                      8 to 13
+                                      8 to 11 (cause 12 counts in
+                                      INGRESS_LOST_STRIPES, cause 13 only
+                                      in STRIPES_FAILED)
 0x018    INGRESS_LOST_STRIPES   RC    stripe numbers skipped
 0x01C    INGRESS_CLOCK_LOSSES   RC    forwarded clock stops seen
 0x020    STRIPES_COMPLETE       RC    stripes closed complete

@@ -58,6 +58,10 @@ module clocking_unit #(
   output logic       return_freeze,
   input  logic       return_drained,
 
+  // Egress drain before a register reset, egress clocks
+  output logic [1:0] egress_drain,
+  input  logic [1:0] egress_quiet,
+
   // Register requests, core clock
   input  logic [4:0] domain_reset_request,
 
@@ -432,6 +436,16 @@ module clocking_unit #(
   logic [1:0] egress_gearing_hold;
   logic [1:0] egress_logic_hold;
 
+  // A link whose PLL has lost lock cannot answer its drain
+  logic [1:0] egress_quiet_seen;
+
+  cdc_bit_sync #(.WIDTH(2)) egress_quiet_sync (
+    .clk     (osc_clk),
+    .reset   (osc_reset),
+    .data_in (egress_quiet),
+    .data_out(egress_quiet_seen)
+  );
+
   for (genvar link = 0; link < 2; link++) begin : gen_egress
     link_sequencer #(
       .FORWARDED  (1'b0),
@@ -443,8 +457,8 @@ module clocking_unit #(
       .clock_ready   (lock_held[PLL_EGRESS_A + link]),
       .start_allowed (1'b1),
       .register_reset(register_reset[DOMAIN_EGRESS_A + link]),
-      .drain_request (),
-      .drain_done    (1'b1),
+      .drain_request (egress_drain[link]),
+      .drain_done    (egress_quiet_seen[link] || !lock_held[PLL_EGRESS_A + link]),
       .stop          (egress_stop[link]),
       .divider_reset (egress_divider_reset[link]),
       .gearing_hold  (egress_gearing_hold[link]),

@@ -49,6 +49,7 @@ module control #(
 
   input  logic [3:0]       ingress_crc_errors_gray,
   input  logic [3:0]       ingress_dropped_gray,
+  input  logic             drain_dropped = 1'b0,
   input  logic [3:0]       ingress_lost_stripes_gray,
   input  logic [3:0]       ingress_clock_losses_gray,
   input  logic [3:0]       sdram_busy_cycles_gray,
@@ -169,7 +170,7 @@ module control #(
   end
 
   assign count_increment[0]  = crossed[0];
-  assign count_increment[1]  = crossed[1];
+  assign count_increment[1]  = crossed[1] + {3'd0, drain_dropped};
   assign count_increment[2]  = crossed[2];
   assign count_increment[3]  = crossed[3];
   assign count_increment[4]  = {3'd0, stripe_closed && !stripe_failed};

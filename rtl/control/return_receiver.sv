@@ -227,6 +227,10 @@ module return_receiver (
     logic       other_epoch;
     logic       resync_flip;
 
+    // A reset withdraws a waiting command by flipping the resync bit, so the
+    // flag must start clear or the first reset flips a bit nobody set.
+    initial resync_waiting = 1'b0;
+
     assign taken       = credit_valid[link] && credit_ready[link];
     assign credit_here = credit_frame && frame_link[0] == 1'(link);
     assign resync_here = resync_frame && frame_link[0] == 1'(link);

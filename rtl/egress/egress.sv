@@ -33,7 +33,11 @@ module egress (
   input  logic             egress_b_reset,
   input  logic             egress_b_gearing_reset,
   output logic             egb_clk,
-  output logic [7:0]       egb_data
+  output logic [7:0]       egb_data,
+
+  // Drain before a register reset of a link, from and to the oscillator domain
+  input  logic [1:0]       drain = '0,
+  output logic [1:0]       quiet
 );
 
   logic [1:0]  eclk;
@@ -76,6 +80,8 @@ module egress (
       .credit_limit   (credit_limit[link]),
       .clk_link       (clk_link[link]),
       .link_reset     (link_reset[link]),
+      .drain          (drain[link]),
+      .quiet          (quiet[link]),
       .link_word      (link_word)
     );
 

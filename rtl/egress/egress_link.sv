@@ -31,6 +31,8 @@ module egress_link (
   input  logic        clk_link,
   input  logic        link_reset,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic        drain,
+  output logic        quiet,
   output logic [31:0] link_word
 );
 
@@ -394,6 +396,7 @@ module egress_link (
   logic [31:0] crc;
   logic        link_synced;
   logic        free_cycle;
+  logic        drain_seen;
   logic        counted_ready;
   logic        next_slot;
   logic        apply_resync;
@@ -407,7 +410,7 @@ module egress_link (
   logic [31:0] limit_step;
   logic [31:0] credit_step;
 
-  assign free_cycle    = !frame_active && awake && !idle_owed;
+  assign free_cycle    = !frame_active && awake && !idle_owed && !drain_seen;
   assign apply_resync  = free_cycle && resync_pending;
   assign start_sync    = free_cycle && !resync_pending && !link_synced && (sync_due || interval_expired);
   assign start_counted = free_cycle && !resync_pending && counted_ready;
@@ -420,6 +423,27 @@ module egress_link (
   assign limit_step  = payload_limit - limit;
   assign credit_step = limit - sequence_number;
 
+  // Drain before a register reset. No frame starts once the request is
+  // seen, and quiet is reported when the last word of the frame on the wire
+  // has left the word pipeline, so the reset never cuts a frame.
+  logic [3:0] quiet_count;
+
+  cdc_bit_sync drain_sync (
+    .clk     (clk_link),
+    .reset   (link_reset),
+    .data_in (drain),
+    .data_out(drain_seen)
+  );
+
+  always_ff @(posedge clk_link)
+    if (link_reset || !drain_seen || frame_active) begin
+      quiet_count <= '0;
+      quiet       <= 1'b0;
+    end else begin
+      if (quiet_count != 4'd15) quiet_count <= quiet_count + 4'd1;
+      quiet <= quiet_count == 4'd15;
+    end
+
   // A rising reset of the FIFO read side outside a link reset is a core
   // reset. The frames it lost never had sequence numbers, so the link
   // resynchronises to let the query node fail their stripes.
@@ -430,6 +454,16 @@ module egress_link (
     else            fifo_reset_previous <= fifo_read_in_reset;
 
   assign core_lost = fifo_read_in_reset && !fifo_reset_previous;
+
+  // A link reset is reported to the core when it begins, from the core side
+  // of the FIFO, because the frames it loses are gone at once and the core
+  // must fail their stripes before it sends any close record. The
+  // resynchronisation that follows the reset is then not reported again.
+  logic reset_reported;
+
+  always_ff @(posedge clk_link)
+    if (link_reset)        reset_reported <= 1'b1;
+    else if (apply_resync) reset_reported <= 1'b0;
 
   // Credits and resynchronisation. A credit is compared in one cycle and
   // applied in the next, when its epoch is checked again in case a
@@ -487,7 +521,7 @@ module egress_link (
 
     if (resync_request || (credit_held && held_epoch == epoch)) epoch_confirmed <= 1'b1;
 
-    if (apply_resync) resync_toggle <= !resync_toggle;
+    if (apply_resync && !reset_reported) resync_toggle <= !resync_toggle;
 
     if (apply_resync && epoch_confirmed) begin
       epoch           <= epoch + 8'd1;
@@ -666,15 +700,21 @@ module egress_link (
     .data_out(core_seen)
   );
 
+  logic write_reset_previous;
+  logic link_down;
+
+  assign link_down = fifo_write_in_reset && !write_reset_previous;
+
   always_ff @(posedge clk_core) begin
-    core_previous <= core_seen[1:0];
+    core_previous        <= core_seen[1:0];
+    write_reset_previous <= fifo_write_in_reset;
     if (core_reset) begin
       synced     <= 1'b0;
       resync     <= 1'b0;
       frame_sent <= 1'b0;
     end else begin
-      synced     <= core_seen[2];
-      resync     <= core_seen[1] != core_previous[1];
+      synced     <= core_seen[2] && !fifo_write_in_reset;
+      resync     <= core_seen[1] != core_previous[1] || link_down;
       frame_sent <= core_seen[0] != core_previous[0];
     end
   end

@@ -412,6 +412,15 @@ module sdram #(
   logic [3:0] read_binary  = '0;
   /* verilator lint_on PROCASSINIT */
 
+  // The Gray copies start equal to the counters, or the core would count the
+  // difference as events
+  initial begin
+    busy_count  = '0;
+    cycle_count = '0;
+    write_count = '0;
+    read_count  = '0;
+  end
+
   always_ff @(posedge clk_sdram) begin
     if (busy_cycle) busy_binary <= busy_binary + 4'd1;
     cycle_binary <= cycle_binary + 4'd1;

@@ -479,11 +479,12 @@ module sdram_buffers (
       end
     end
 
-  // Buffer states for the status register: free, ingress, committed, core
+  // Buffer states for the status register. A buffer whose token ingress
+  // holds has no stripe in it yet, so it reads as free until its start word.
   always_comb
     for (int b = 0; b < 2; b++)
       case (owner[b])
-        OWNER_TOKEN, OWNER_WRITE: buffer_state[2 * b +: 2] = 2'd1;
+        OWNER_WRITE:              buffer_state[2 * b +: 2] = 2'd1;
         OWNER_COMMIT:             buffer_state[2 * b +: 2] = 2'd2;
         OWNER_CORE:               buffer_state[2 * b +: 2] = 2'd3;
         default:                  buffer_state[2 * b +: 2] = 2'd0;

@@ -99,6 +99,8 @@ module penacova_top #(
   logic       pll_locked;
   logic       ingress_clock_present;
   logic [3:0] ingress_clock_losses_gray;
+  logic [1:0] egress_drain;
+  logic [1:0] egress_quiet;
 
   clocking_unit #(
     .CORE_COPIES  (CORE_COPIES),
@@ -139,6 +141,8 @@ module penacova_top #(
     .drain_ready,
     .return_freeze,
     .return_drained,
+    .egress_drain,
+    .egress_quiet,
     .domain_reset_request,
     .pll_locked,
     .ingress_clock_present,
@@ -327,6 +331,15 @@ module penacova_top #(
     delivered_stream <= read_stream;
     delivered_patch  <= read_patch;
   end
+
+  // The sdram side drops the partial stripe of a lost clock or an ingress
+  // reset, so ingress never counts it. It is counted here as its event is
+  // taken, next to the drops that ingress counts itself.
+  logic drain_dropped;
+
+  always_ff @(posedge clk_core)
+    drain_dropped <= !reset_core[CORE_TOP] && event_valid && event_ready && event_dropped
+                     && event_cause == 8'(penacova_pkg::CAUSE_INGRESS_CLOCK);
 
   // Read requests: lanes 0 to 7 are sources 0 to 7, the scheduler is source 8
   localparam int SOURCES = 9;
@@ -635,11 +648,26 @@ module penacova_top #(
     end
   end
 
+  // A link that is about to be reset by register takes no more register
+  // responses, which would be lost with its frame FIFO. The assembler sees
+  // it as unsynced from the write until the link itself reports the loss.
+  logic [1:0] egress_synced;
+  logic [1:0] egress_resetting;
+  logic [1:0] egress_usable;
+
+  always_ff @(posedge clk_core)
+    if (reset_core[CORE_TOP]) egress_resetting <= '0;
+    else
+      for (int link = 0; link < 2; link++)
+        if (domain_reset_request[3 + link]) egress_resetting[link] <= 1'b1;
+        else if (!egress_synced[link]) egress_resetting[link] <= 1'b0;
+
+  assign egress_usable = egress_synced & ~egress_resetting;
+
   // Assembler
   logic [1:0]       frame_valid;
   logic [1:0]       frame_ready;
   logic [1:0][71:0] frame_data;
-  logic [1:0]       egress_synced;
   logic [1:0]       egress_resync;
   logic [1:0]       egress_frame_sent;
   logic             stripe_closed;
@@ -707,7 +735,7 @@ module penacova_top #(
     .frame_valid,
     .frame_ready,
     .frame_data,
-    .link_synced         (egress_synced),
+    .link_synced         (egress_usable),
     .link_resync         (egress_resync)
   );
 
@@ -751,7 +779,9 @@ module penacova_top #(
     .egress_b_reset        (reset_egress_b),
     .egress_b_gearing_reset(reset_egress_b_gearing),
     .egb_clk,
-    .egb_data
+    .egb_data,
+    .drain                 (egress_drain),
+    .quiet                 (egress_quiet)
   );
 
   // Control
@@ -790,6 +820,7 @@ module penacova_top #(
     .buffer_state,
     .ingress_crc_errors_gray,
     .ingress_dropped_gray,
+    .drain_dropped,
     .ingress_lost_stripes_gray,
     .ingress_clock_losses_gray,
     .sdram_busy_cycles_gray,

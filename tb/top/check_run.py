@@ -15,6 +15,7 @@ from orcmodel.links import (IDLE_NIBBLE, START_NIBBLE, START_OF_FRAME, FrameRece
 
 EGRESS_HEADER_WORDS = 4
 RESYNC_CAUSE = 15
+CORE_RESET_CAUSE = 14
 
 # Kinds a resynchronised link may leave behind in a stripe it failed with cause 15
 RESYNC_DEBRIS = {"uncovered", "close_count", "missing_close_copy", "missing_close", "batch_content"}
@@ -112,8 +113,10 @@ class TopChecker(EgressChecker):
         super().finish_stripe(record)
 
     def tolerated(self, mismatch, uncovered):
-        """Debris of a stripe that a resynchronisation failed with cause 15. Wrong content is only
-        accepted in a batch that also lost bytes."""
+        """Debris of a stripe that a resynchronisation failed with cause 15, or that a core reset
+        failed with cause 14 where the scenario allows it. A core reset empties both frame FIFOs and
+        the assembler's batch counts, so such a stripe may also lose frames and close with a batch
+        count of its own. Wrong content is only accepted in a batch that also lost bytes."""
         if mismatch.kind not in RESYNC_DEBRIS or mismatch.stripe is None:
             return False
         if mismatch.kind == "batch_content" and (mismatch.stripe & 0xFFF, mismatch.column,
@@ -121,7 +124,13 @@ class TopChecker(EgressChecker):
             return False
         number = self.resynced.get(mismatch.stripe & 0xFFF)
         record = self.records.get(number)
-        return record is not None and record.status == STATUS_FAILED and record.cause == RESYNC_CAUSE
+        if record is not None and record.status == STATUS_FAILED and record.cause == RESYNC_CAUSE:
+            return True
+        for number, record in self.records.items():
+            if (number & 0xFFF == mismatch.stripe & 0xFFF and record.status == STATUS_FAILED
+                    and record.cause == CORE_RESET_CAUSE and CORE_RESET_CAUSE in self.allowed.get(number, ())):
+                return True
+        return False
 
 
 def check_egress(expected, directory, problems):
@@ -183,11 +192,14 @@ def check_registers(expected, checker, report, problems, arrivals, requested):
     failed = [record for record in closes if record.status == STATUS_FAILED]
     checked = unchecked = 0
     for tag, address, name, expect in expected["registers"]:
+        kind = expect[0]
         if tag not in responses:
-            problems.append(f"register: no response to the read of {name} (tag {tag})")
+            if kind == "optional":
+                checked += 1
+            else:
+                problems.append(f"register: no response to the read of {name} (tag {tag})")
             continue
         link, answered, status, value = responses[tag]
-        kind = expect[0]
         if answered != address:
             problems.append(f"register: tag {tag} answered for address {answered:#x}, read {address:#x}")
             continue
@@ -198,6 +210,8 @@ def check_registers(expected, checker, report, problems, arrivals, requested):
             good, want = False, "status 0"
         elif kind == "any":
             good, want = True, "any value"
+        elif kind == "optional":
+            good, want = value == expect[1], f"{expect[1]:#x} or no response"
         elif kind == "equal":
             if expected["counters_reset"] and name.startswith(("INGRESS_", "STRIPES_", "RETURN_")):
                 unchecked += 1

@@ -82,7 +82,8 @@ class RegisterCheck:
     address: int
     name: str
     expect: tuple            # ("equal", v), ("mask", m, v), ("unmapped",), ("any",), ("at_least", v),
-                             # or ("run", what) for a value the checker takes from the run itself
+                             # ("optional", v) for a read that may go unanswered, or ("run", what)
+                             # for a value the checker takes from the run itself
 
 
 class Scenario:
@@ -167,8 +168,11 @@ class Scenario:
         self.extra_us += ns / 1000
 
     def settle(self):
-        """The sender waits until every stripe so far has closed, so both buffers are free."""
+        """The sender waits until every stripe so far has closed, so both buffers are free. The query
+        node waits for the same closes first, under the longer limit of a close wait, because a heavy
+        stripe decodes for longer than a sender wait may last."""
         self.ingress.append((SEND_WAIT_CLOSED, self.distinct_closes()))
+        self.node.append((NODE_WAIT_CLOSED, self.distinct_closes()))
         self.ingress.append((SEND_PAUSE, 2000))
         while self.model.held:
             self.model.feed([BUFFER_FREED])
@@ -504,6 +508,12 @@ def resets(scenario):
     scenario.wait_frames(LINK_A, 3)
     scenario.query_reset(LINK_A)
     scenario.send_stripe(mixed_stripe(0x502, rng, 300, 100))
+
+    # A stripe sent once both links are back must decode in full
+    scenario.node.append((NODE_WAIT_TIME, 60000))
+    scenario.extra_us += 60
+    scenario.sender_waits_for_node()
+    scenario.send_stripe(mixed_stripe(0x503, rng, 300, 100))
     scenario.dump()
 
 
@@ -528,7 +538,14 @@ def domain_reset(scenario, bit, cause, counters_reset=False):
     if bit == RESET_SDRAM:
         scenario.node.append((NODE_LAPSE, 1))
     scenario.write("DOMAIN_RESET", bit)
-    scenario.read("ID", ("equal", ID_VALUE), wait=False)
+
+    # A command that reaches the core while it is in reset gets no response, and a core reset
+    # resynchronises both links
+    if bit == RESET_CORE:
+        scenario.read("ID", ("optional", ID_VALUE), wait=False)
+        scenario.resync_allowed = True
+    else:
+        scenario.read("ID", ("equal", ID_VALUE), wait=False)
     scenario.node.append((NODE_WAIT_TIME, 200000 if bit == RESET_SDRAM else 20000))
     if bit == RESET_SDRAM:
         scenario.node.append((NODE_LAPSE, 0))

@@ -70,7 +70,7 @@ build_with() {
     mkdir -p "$objects"
     if [ "$1" = verilator ]; then
         # shellcheck disable=SC2086
-        verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --build-jobs 3 $define \
+        verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --build-jobs 2 $define \
             --x-assign unique --x-initial unique \
             --top-module tb_top -Mdir "$objects" -o tb_top $testbench $design tb/top/tb_top.sv \
             > "$objects/build.log" 2>&1 || { grep -m 20 '%Error' "$objects/build.log"; return 1; }

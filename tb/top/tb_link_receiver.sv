@@ -21,6 +21,7 @@ module tb_link_receiver
   output logic [4095:0] closed_stripes,
   output logic [255:0]  answered_tags,
   output int            first_headers,
+  output int            last_headers,
   output int            errors
 );
 
@@ -76,6 +77,7 @@ module tb_link_receiver
     closed_stripes = '0;
     answered_tags  = '0;
     first_headers  = 0;
+    last_headers   = 0;
     errors         = 0;
     synced         = 1'b0;
     ever_aligned   = 1'b0;
@@ -181,6 +183,7 @@ module tb_link_receiver
     words[word_count] = word;
     word_count++;
     if (INGRESS && word_count == 4 && words[1][8]) first_headers++;
+    if (INGRESS && word_count == 4 && words[1][9]) last_headers++;
     if (word_count == 2) begin
       if (!length_ok(word)) begin
         in_frame = 1'b0;

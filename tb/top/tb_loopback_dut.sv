@@ -208,6 +208,7 @@ module tb_loopback_dut
   logic [4095:0] unused_closed;
   logic [255:0]  unused_tags;
   int            first_headers;
+  int            last_headers;
   int            ingress_errors;
 
   tb_link_receiver #(.HEADER_WORDS(3), .INGRESS(1'b1), .NAME("ingress"), .FILE_ARGUMENT("loop_ingress=%s"))
@@ -223,11 +224,14 @@ module tb_loopback_dut
     .closed_stripes (unused_closed),
     .answered_tags  (unused_tags),
     .first_headers,
+    .last_headers,
     .errors         (ingress_errors)
   );
 
-  // Ready is low for a while in every period and after every first frame
-  // header, the way a design that has just given away its last buffer acts.
+  // Ready is low for a while in every period and after the header of every
+  // first and every last frame, the way a design that has just given away
+  // its last buffer acts. The low time outlasts a whole frame, so ready is
+  // still low when the sender looks after a last frame.
   real ready_period;
   real ready_low;
   real ready_low_until = 0.0;
@@ -248,7 +252,7 @@ module tb_loopback_dut
     end
   end
 
-  always @(first_headers) if (plant != "ready") begin
+  always @(first_headers or last_headers) if (plant != "ready") begin
     ready_low_until = $realtime + ready_low;
     ing_ready = 1'b0;
   end

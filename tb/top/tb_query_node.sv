@@ -64,6 +64,7 @@ module tb_query_node
   logic [7:0]  sent_epoch [2];
   real         sent_time  [2];
   bit          ever_sent  [2];
+  real         resync_time [2];
 
   initial begin
     clk  = 1'b0;
@@ -87,6 +88,7 @@ module tb_query_node
       sent_epoch[link] = '0;
       sent_time[link]  = -1.0e9;
       ever_sent[link]  = 1'b0;
+      resync_time[link] = -1.0e9;
     end
     if (!$value$plusargs("return_ppm=%f", ppm)) ppm = 0.0;
     if (!$value$plusargs("return_wander_ppm=%f", wander)) wander = 0.0;
@@ -179,6 +181,17 @@ module tb_query_node
     end
     for (int turn = 0; turn < 2; turn++) begin
       link = (next_link + turn) % 2;
+
+      // The resynchronise request names our epoch and repeats until a sync of another epoch comes
+      if (awaiting[link] && sync_count(link) <= awaited_sync[link] && $realtime - resync_time[link] >= repeat_ns) begin
+        next_link         = 1 - link;
+        resync_time[link] = $realtime;
+        $fwrite(log_file, "%0.3f send type 4 tag_or_link %0d address 000 value 00000000 epoch %0d\n", $realtime,
+                link, epoch(link));
+        load_frame(body(8'd4, 8'(link), epoch(link), 16'h0000, 32'h0));
+        return;
+      end
+
       if (credit_due(link)) begin
         next_link        = 1 - link;
         sent_limit[link] = limit(link);
@@ -348,7 +361,7 @@ module tb_query_node
         NODE_RESYNC: begin
           awaiting[link]     = 1'b1;
           awaited_sync[link] = sync_count(link);
-          enqueue(body(8'd4, 8'(link), 8'h00, 16'h0000, 32'h0));
+          resync_time[link]  = -1.0e9;
         end
         NODE_CLOCK_STOP: begin
           clock_stop_duration = real'(value);

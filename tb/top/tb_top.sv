@@ -240,6 +240,7 @@ module tb_top
     .closed_stripes (closed_a),
     .answered_tags  (answered_a),
     .first_headers  (),
+    .last_headers   (),
     .errors         (errors_a)
   );
 
@@ -255,6 +256,7 @@ module tb_top
     .closed_stripes (closed_b),
     .answered_tags  (answered_b),
     .first_headers  (),
+    .last_headers   (),
     .errors         (errors_b)
   );
 
