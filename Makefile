@@ -3,7 +3,7 @@ VENV   ?= .venv
 PYTHON ?= $(if $(wildcard $(VENV)/bin/python),$(VENV)/bin/python,python3)
 SEEDS  ?= 1 2 3 4
 
-.PHONY: setup test test-model test-docs lint test-lane test-ingress test-sdram test-egress test-top \
+.PHONY: setup test test-model test-docs lint test-lane test-ingress test-sdram test-scheduler test-egress test-top \
         planted synth pack model pnr release clean
 
 setup:
@@ -32,6 +32,9 @@ test-ingress:
 test-sdram:
 	$(PYTHON) scripts/run_suite.py sdram -- bash tb/sdram/run.sh
 	$(PYTHON) scripts/run_suite.py sdram_unit -- bash tb/sdram_unit/run.sh
+
+test-scheduler:
+	$(PYTHON) scripts/run_suite.py scheduler -- bash tb/scheduler/run.sh
 
 test-egress:
 	$(PYTHON) scripts/run_suite.py egress -- sh tb/egress/run.sh

@@ -32,6 +32,7 @@ suite lane       "$python" scripts/run_suite.py lane -- bash tb/lane/run.sh
 suite ingress    "$python" scripts/run_suite.py ingress -- bash tb/ingress/run.sh
 suite sdram      "$python" scripts/run_suite.py sdram -- bash tb/sdram/run.sh
 suite sdram_unit "$python" scripts/run_suite.py sdram_unit -- bash tb/sdram_unit/run.sh
+suite scheduler  "$python" scripts/run_suite.py scheduler -- bash tb/scheduler/run.sh
 suite egress     "$python" scripts/run_suite.py egress -- sh tb/egress/run.sh
 suite top        "$python" scripts/run_suite.py top -- bash tb/top/run.sh
 suite planted    "$python" scripts/plant_bugs.py run

@@ -120,9 +120,9 @@ module scheduler
   logic [31:0] slot_length [2];
   logic [1:0]  slot_failed;
   logic [1:0]  slot_lost;
-  logic [7:0]  slot_cause [2];
+  logic [3:0]  slot_cause [2];
   logic [5:0]  slot_column [2];
-  logic [31:0] slot_row_group [2];
+  logic [11:0] slot_row_group [2];
   logic [22:0] slot_size [2];
   logic [6:0]  slot_columns [2];
   logic [11:0] slot_row_groups [2];
@@ -132,70 +132,51 @@ module scheduler
   logic [4:0]  slot_queued [2];
   logic        older;
 
-  function automatic logic [26:0] buffer_base(input logic buffer);
-    return {buffer, 26'd0};
-  endfunction
-
   function automatic logic [1:0] tag_of(input logic buffer, input logic [1:0] generations);
     return {generations[buffer], buffer};
   endfunction
 
-  // Readers, one per stream: 0 checker, 1 cutter, 2 issuer, 3 row counts
-  logic [3:0]         reader_job_valid;
-  logic [3:0]         reader_job_ready;
-  logic [3:0][26:0]   reader_job_address;
-  logic [3:0][11:0]   reader_job_units;
-  logic [3:0]         reader_request_valid;
-  logic [3:0]         reader_request_ready;
-  logic [3:0][26:0]   reader_request_address;
-  logic [3:0][5:0]    reader_request_words;
-  logic [3:0]         reader_unit_valid;
-  logic [3:0][127:0]  reader_unit;
-  // Only the checker and the cutter wait for their reader to drain
+  // One reader for the engines: 0 checker, 1 cutter, 2 issuer, 3 row counts.
+  // The row counts come first because a lane waits on them.
+  logic [3:0]        reader_job_valid;
+  logic [3:0]        reader_job_ready;
+  logic [3:0][23:0]  reader_job_address;
+  logic [3:0][5:0]   reader_job_units;
+  logic [3:0]        reader_unit_valid;
+  logic [127:0]      reader_unit;
+  // Only the checker and the cutter wait for their reads to drain
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0]         reader_idle;
+  logic [3:0]        reader_pending;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic               flush;
+  logic              flush;
 
   assign flush = memory_lost;
 
-  // The issuer and the row counts read at most three units a job
-  for (genvar stream = 0; stream < 4; stream++) begin : gen_reader
-    localparam int UNIT_BITS = stream < 2 ? 12 : 2;
+  scheduler_reader reader (
+    .clk, .rst, .flush,
+    .job_valid      (reader_job_valid),
+    .job_ready      (reader_job_ready),
+    .job_address    (reader_job_address),
+    .job_units      (reader_job_units),
+    .request_valid  (read_request_valid),
+    .request_ready  (read_request_ready),
+    .request_address(read_request_address),
+    .request_words  (read_request_words),
+    .data_valid     (read_data_valid),
+    .data           (read_data),
+    .unit_valid     (reader_unit_valid),
+    .unit           (reader_unit),
+    .pending        (reader_pending)
+  );
 
-    scheduler_reader #(
-      .JOBS       (stream == 2 ? 2 : 4),
-      .OUTSTANDING(stream < 2 ? 64 : 8),
-      .UNIT_BITS  (UNIT_BITS)
-    ) reader (
-      .clk, .rst, .flush,
-      .job_valid      (reader_job_valid[stream]),
-      .job_ready      (reader_job_ready[stream]),
-      .job_address    (reader_job_address[stream]),
-      .job_units      (reader_job_units[stream][UNIT_BITS-1:0]),
-      .request_valid  (reader_request_valid[stream]),
-      .request_ready  (reader_request_ready[stream]),
-      .request_address(reader_request_address[stream]),
-      .request_words  (reader_request_words[stream]),
-      .data_valid     (read_data_valid && read_data_stream == 2'(stream)),
-      .data           (read_data),
-      .unit_valid     (reader_unit_valid[stream]),
-      .unit           (reader_unit[stream]),
-      .idle           (reader_idle[stream])
-    );
-  end
+  // Every descriptor read is on stream 0, so the stream of read data is not looked at
+  assign read_request_stream = 2'd0;
 
-  // Row counts come first because a lane waits on them, then span commands
-  always_comb begin
-    reader_request_ready = '0;
-    read_request_stream  = 2'd3;
-    for (int stream = 0; stream < 4; stream++)
-      if (reader_request_valid[stream]) read_request_stream = 2'(stream);
-    read_request_valid   = reader_request_valid != 0;
-    read_request_address = reader_request_address[read_request_stream];
-    read_request_words   = reader_request_words[read_request_stream];
-    reader_request_ready[read_request_stream] = read_request_ready;
-  end
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0] unused_stream;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign unused_stream = read_data_stream;
 
   // Stripe events
   logic        drop_pending;
@@ -214,7 +195,7 @@ module scheduler
   logic [7:0]  held_cause;
   logic [23:0] held_frame;
 
-  assign event_ready = !held_valid && !memory_lost;
+  assign event_ready = !held_valid && !memory_lost && !rst;
   assign event_take  = held_valid && !memory_lost
                     && (held_dropped ? !drop_pending : slot_state[held_buffer] == S_IDLE);
 
@@ -245,7 +226,6 @@ module scheduler
   logic [11:0] check_row_groups;
   logic [22:0] check_row_table;
   logic [22:0] check_position_table;
-  logic [31:0] check_rows;
   logic        check_pick;
 
   // The older stripe is checked first. The slot is picked a cycle ahead, and
@@ -259,7 +239,7 @@ module scheduler
   scheduler_check check (
     .clk, .rst, .flush,
     .start          (check_start),
-    .start_base     (buffer_base(check_pick)),
+    .start_buffer   (check_pick),
     .start_length   (slot_length[check_pick]),
     .start_stripe   (slot_stripe[check_pick]),
     .abort          (check_busy && slot_failed[check_slot]),
@@ -273,14 +253,13 @@ module scheduler
     .row_group_count(check_row_groups),
     .row_group_table(check_row_table),
     .position_table (check_position_table),
-    .selected_rows  (check_rows),
     .job_valid      (reader_job_valid[0]),
     .job_ready      (reader_job_ready[0]),
     .job_address    (reader_job_address[0]),
     .job_units      (reader_job_units[0]),
     .unit_valid_in  (reader_unit_valid[0]),
-    .unit_in        (reader_unit[0]),
-    .reader_idle    (reader_idle[0])
+    .unit_in        (reader_unit),
+    .reader_pending (reader_pending[0])
   );
 
   // Cutter and the span queue
@@ -288,6 +267,7 @@ module scheduler
   logic        cut_slot;
   logic        cut_busy;
   logic        cut_done;
+  logic [31:0] cut_rows;
   logic        cut_pick;
   logic        cut_span_valid;
   logic        cut_span_dictionary;
@@ -296,19 +276,20 @@ module scheduler
   logic [11:0] cut_span_count;
   logic [22:0] cut_span_position;
   logic [4:0]  span_count;
-  logic [4:0]  span_free;
+  logic        span_room;
 
   always_ff @(posedge clk)
     if (slot_state[older] == S_CUT_WAIT) cut_pick <= older;
     else cut_pick <= !older;
 
   assign cut_start = !cut_busy && slot_state[cut_pick] == S_CUT_WAIT && !slot_failed[cut_pick];
-  assign span_free = 5'd16 - span_count;
+  // Room for the eight spans of a row group and one leaving its register
+  assign span_room = span_count <= 5'd7;
 
   scheduler_cut #(.MIN_TARGET(MIN_TARGET)) cut (
     .clk, .rst, .flush,
     .start                (cut_start),
-    .start_base           (buffer_base(cut_pick)),
+    .start_buffer         (cut_pick),
     .start_columns        (slot_columns[cut_pick]),
     .start_row_groups     (slot_row_groups[cut_pick]),
     .start_row_group_table(slot_row_table[cut_pick]),
@@ -316,20 +297,21 @@ module scheduler
     .abort                (cut_busy && slot_failed[cut_slot]),
     .busy                 (cut_busy),
     .done                 (cut_done),
+    .selected_rows        (cut_rows),
     .span_valid           (cut_span_valid),
     .span_dictionary      (cut_span_dictionary),
     .span_column          (cut_span_column),
     .span_first           (cut_span_first),
     .span_count           (cut_span_count),
     .span_position        (cut_span_position),
-    .span_free            (span_free),
+    .span_room            (span_room),
     .job_valid            (reader_job_valid[1]),
     .job_ready            (reader_job_ready[1]),
     .job_address          (reader_job_address[1]),
     .job_units            (reader_job_units[1]),
     .unit_valid_in        (reader_unit_valid[1]),
-    .unit_in              (reader_unit[1]),
-    .reader_idle          (reader_idle[1])
+    .unit_in              (reader_unit),
+    .reader_pending       (reader_pending[1])
   );
 
   typedef struct packed {
@@ -381,14 +363,14 @@ module scheduler
 
   always_comb begin
     reader_job_valid[2]   = 1'b0;
-    reader_job_address[2] = buffer_base(issue_slot) + 27'd64 + {15'd0, issue_span.column, 6'd0};
-    reader_job_units[2]   = 12'd3;
+    reader_job_address[2] = {issue_slot, 10'd0, issue_span.column + 7'd1, 6'd0};
+    reader_job_units[2]   = 6'd3;
     case (issue_state)
       I_COLUMN: reader_job_valid[2] = 1'b1;
       I_POSITION: begin
         reader_job_valid[2]   = !issue_span.dictionary;
-        reader_job_address[2] = buffer_base(issue_slot) + 27'(issue_span.position);
-        reader_job_units[2]   = 12'd1;
+        reader_job_address[2] = {issue_slot, issue_span.position};
+        reader_job_units[2]   = 6'd1;
       end
       default: ;
     endcase
@@ -405,7 +387,6 @@ module scheduler
   logic [1:0]  resident_tag [8];
   logic [5:0]  resident_column [8];
   logic [7:0]  rows_pending;
-  logic [7:0]  rows_start;
   logic [7:0]  rows_stop;
 
   // Lane choice: the holder of the column's dictionary, else a lane holding
@@ -425,20 +406,30 @@ module scheduler
       lane_empty[lane]  = lane_idle[lane] && !resident_valid[lane];
     end
 
+  // The candidates are registered, and a span waits a cycle in I_READY for
+  // them to reflect its own column. A lane stays idle and ready once it is,
+  // since only we start it and the assembler lowers span_ready only when it
+  // takes a span.
+  logic issue_settled;
+  logic choice_holds;
+
+  always_ff @(posedge clk) begin
+    issue_choice  <= lane_holder != 0 ? lane_holder : lane_empty != 0 ? lane_empty : lane_idle;
+    choice_holds  <= lane_holder != 0;
+    issue_settled <= issue_state == I_READY;
+  end
+
   always_comb begin
-    issue_choice = lane_holder != 0 ? lane_holder : lane_empty != 0 ? lane_empty : lane_idle;
-    issue_pick   = '0;
+    issue_pick = '0;
     for (int lane = 7; lane >= 0; lane--)
       if (issue_choice[lane]) issue_pick = 3'(lane);
   end
 
-  // The lane is chosen a cycle before the span is sent, off the wide fanout
-  // of the send. A chosen lane stays idle and ready, since only we start it
-  // and the assembler lowers span_ready only when it takes a span.
+  // The lane is chosen a cycle before the span is sent, off the wide fanout of the send
   always_ff @(posedge clk)
     if (issue_state == I_READY) begin
       issue_lane   <= issue_pick;
-      issue_holder <= lane_holder[issue_pick];
+      issue_holder <= choice_holds;
     end
 
   assign issue_sent = issue_state == I_GO && !slot_failed[issue_slot];
@@ -463,8 +454,11 @@ module scheduler
             else issue_state <= I_POSITION;
           end
 
-        I_POSITION:
+        // The column entry can arrive before the position job is taken
+        I_POSITION: begin
+          if (reader_unit_valid[2]) issue_unit <= issue_unit + 2'd1;
           if (reader_job_ready[2]) issue_state <= I_DATA;
+        end
 
         I_DATA:
           if (reader_unit_valid[2]) begin
@@ -474,7 +468,7 @@ module scheduler
 
         I_READY:
           if (issue_drop) issue_state <= I_IDLE;
-          else if (issue_choice != 0) issue_state <= I_GO;
+          else if (issue_settled && issue_choice != 0) issue_state <= I_GO;
 
         I_GO:
           if (issue_drop) issue_state <= I_IDLE;
@@ -491,7 +485,7 @@ module scheduler
   logic [127:0] issue_data;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign issue_data = reader_unit[2];
+  assign issue_data = reader_unit;
 
   always_ff @(posedge clk) begin
     if (issue_state == I_COLUMN) begin
@@ -502,7 +496,7 @@ module scheduler
       data_offset           <= '0;
       rle_discard           <= '0;
     end
-    if (issue_state == I_DATA && reader_unit_valid[2])
+    if ((issue_state == I_POSITION || issue_state == I_DATA) && reader_unit_valid[2])
       case (issue_unit)
         2'd0: begin
           issue_orc_column <= issue_data[15:0];
@@ -533,12 +527,15 @@ module scheduler
       endcase
   end
 
-  // Oversize is decided as the column entry's last unit arrives
+  // Oversize, over 4,096 entries or 16,384 bytes, is decided as the column
+  // entry's last unit arrives
   always_ff @(posedge clk)
-    if (issue_state == I_DATA && reader_unit_valid[2] && issue_unit == 2'd2)
-      issue_oversize <= issue_span_encoding && (dictionary_size > 32'd4096 || issue_data[63:32] > 32'd16384);
+    if ((issue_state == I_POSITION || issue_state == I_DATA) && reader_unit_valid[2] && issue_unit == 2'd2)
+      issue_oversize <= issue_span_encoding
+                     && (dictionary_size[31:13] != 0 || (dictionary_size[12] && dictionary_size[11:0] != 0)
+                         || issue_data[63:47] != 0 || (issue_data[46] && issue_data[45:32] != 0));
 
-  assign stream_area_base = buffer_base(issue_slot) + 27'(slot_size[issue_slot]);
+  assign stream_area_base = {issue_slot, 3'd0, slot_size[issue_slot]};
   assign column_index     = issue_span.column;
   assign encoding         = issue_span_encoding;
   assign has_present      = issue_present;
@@ -562,25 +559,45 @@ module scheduler
       end
     end
 
-  // Lane failures of each slot, the lowest lane first when two end in one
-  // cycle, registered before they reach the slot
-  logic [1:0]  lane_fail;
-  logic [7:0]  lane_fail_cause [2];
-  logic [5:0]  lane_fail_column [2];
-  logic [11:0] lane_fail_row_group [2];
+  // Lane failures are held per lane and passed on one a cycle, the lowest lane
+  // first, so two failing lanes never need two selections. A failed lane
+  // stays stopped until its failure has been passed on.
+  logic [7:0]       failure_held;
+  logic [7:0][3:0]  failure_cause;
+  logic [7:0][11:0] failure_row_group;
+  logic             failure_any;
+  logic [2:0]       failure_lane;
+  logic             lane_fail;
+  logic             lane_fail_slot;
+  logic [3:0]       lane_fail_cause;
+  logic [5:0]       lane_fail_column;
+  logic [11:0]      lane_fail_row_group;
+
+  always_comb begin
+    failure_any  = failure_held != 0;
+    failure_lane = '0;
+    for (int lane = 7; lane >= 0; lane--)
+      if (failure_held[lane]) failure_lane = 3'(lane);
+  end
 
   always_ff @(posedge clk)
-    for (int slot = 0; slot < 2; slot++) begin
-      lane_fail[slot] <= 1'b0;
-      for (int lane = 7; lane >= 0; lane--)
-        if (!rst && lane_state[lane] == L_RUN && done_valid[lane] && done_failed[lane]
-            && lane_tag[lane][0] == 1'(slot)) begin
-          lane_fail[slot]           <= 1'b1;
-          lane_fail_cause[slot]     <= 8'(done_cause[lane]);
-          lane_fail_column[slot]    <= lane_column[lane];
-          lane_fail_row_group[slot] <= done_row_group[lane];
-        end
-    end
+    for (int lane = 0; lane < 8; lane++)
+      if (rst || memory_lost) failure_held[lane] <= 1'b0;
+      else if (lane_state[lane] == L_RUN && done_valid[lane] && done_failed[lane]) begin
+        failure_held[lane]      <= 1'b1;
+        failure_cause[lane]     <= done_cause[lane];
+        failure_row_group[lane] <= done_row_group[lane];
+      end else if (failure_any && failure_lane == 3'(lane)) begin
+        failure_held[lane] <= 1'b0;
+      end
+
+  always_ff @(posedge clk) begin
+    lane_fail           <= !rst && !memory_lost && failure_any;
+    lane_fail_slot      <= lane_tag[failure_lane][0];
+    lane_fail_cause     <= failure_cause[failure_lane];
+    lane_fail_column    <= lane_column[failure_lane];
+    lane_fail_row_group <= failure_row_group[failure_lane];
+  end
 
   // Lane states
   logic [2:0] discard_owner;
@@ -594,7 +611,6 @@ module scheduler
 
   always_comb
     for (int lane = 0; lane < 8; lane++) begin
-      rows_start[lane] = issue_sent && issue_lane == 3'(lane) && !issue_span.dictionary;
       rows_stop[lane]  = lane_state[lane] == L_RUN
                       && (done_valid[lane] || slot_failed[lane_tag[lane][0]] || memory_lost);
     end
@@ -635,7 +651,8 @@ module scheduler
             end
 
           L_STOP:
-            if (command_ready[lane] && !rows_pending[lane] && !lane_reset[lane] && !memory_lost)
+            if (command_ready[lane] && !rows_pending[lane] && !failure_held[lane] && !lane_reset[lane]
+                && !memory_lost)
               lane_state[lane] <= L_DISCARD;
 
           default:
@@ -673,19 +690,20 @@ module scheduler
       end
 
   // Row counts
-  logic [1:0][26:0] table_address;
+  logic [1:0][22:0] table_offset;
 
-  assign table_address[0] = buffer_base(1'b0) + 27'(slot_row_table[0]);
-  assign table_address[1] = buffer_base(1'b1) + 27'(slot_row_table[1]);
+  assign table_offset[0] = slot_row_table[0];
+  assign table_offset[1] = slot_row_table[1];
 
   scheduler_rows rows (
     .clk, .rst, .flush,
-    .start          (rows_start),
+    .start          (issue_sent && !issue_span.dictionary),
+    .start_lane     (issue_lane),
     .start_buffer   (issue_slot),
     .start_row_group(issue_span.first),
     .start_count    (issue_span.count),
     .stop           (rows_stop),
-    .table_address  (table_address),
+    .table_offset   (table_offset),
     .pending        (rows_pending),
     .rows_valid,
     .rows_ready,
@@ -693,10 +711,11 @@ module scheduler
     .job_valid      (reader_job_valid[3]),
     .job_ready      (reader_job_ready[3]),
     .job_address    (reader_job_address[3]),
-    .job_units      (reader_job_units[3]),
     .unit_valid     (reader_unit_valid[3]),
-    .unit           (reader_unit[3])
+    .unit           (reader_unit)
   );
+
+  assign reader_job_units[3] = 6'd1;
 
   // A slot is quiet when no engine, queued span or lane is still at work for it
   logic [1:0] slot_quiet;
@@ -727,9 +746,9 @@ module scheduler
     close_row_group = '0;
     close_rows      = slot_rows[close_slot];
     if (slot_failed[close_slot]) begin
-      close_cause     = slot_cause[close_slot];
+      close_cause     = 8'(slot_cause[close_slot]);
       close_column    = slot_column[close_slot];
-      close_row_group = slot_row_group[close_slot];
+      close_row_group = 32'(slot_row_group[close_slot]);
       close_rows      = '0;
     end
     if (close_source == CLOSE_DROP) begin
@@ -771,26 +790,26 @@ module scheduler
   // Slot failures from the checker, the lanes and a link resynchronisation
   logic [1:0]  slot_open;
   logic [1:0]  fail_now;
-  logic [7:0]  fail_cause [2];
+  logic [3:0]  fail_cause [2];
   logic [5:0]  fail_column [2];
-  logic [31:0] fail_row_group [2];
+  logic [11:0] fail_row_group [2];
 
   always_comb
     for (int slot = 0; slot < 2; slot++) begin
       slot_open[slot]      = slot_state[slot] != S_IDLE && slot_state[slot] != S_CLOSE
                           && slot_state[slot] != S_RELEASE;
       fail_now[slot]       = 1'b1;
-      fail_cause[slot]     = 8'(CAUSE_EGRESS_RESYNC);
+      fail_cause[slot]     = CAUSE_EGRESS_RESYNC;
       fail_column[slot]    = '0;
       fail_row_group[slot] = '0;
       if (check_done && check_slot == 1'(slot) && !check_passed) begin
-        fail_cause[slot]     = 8'(CAUSE_DESCRIPTOR);
+        fail_cause[slot]     = CAUSE_DESCRIPTOR;
         fail_column[slot]    = check_column;
-        fail_row_group[slot] = 32'(check_row_group);
-      end else if (lane_fail[slot]) begin
-        fail_cause[slot]     = lane_fail_cause[slot];
-        fail_column[slot]    = lane_fail_column[slot];
-        fail_row_group[slot] = 32'(lane_fail_row_group[slot]);
+        fail_row_group[slot] = check_row_group;
+      end else if (lane_fail && lane_fail_slot == 1'(slot)) begin
+        fail_cause[slot]     = lane_fail_cause;
+        fail_column[slot]    = lane_fail_column;
+        fail_row_group[slot] = lane_fail_row_group;
       end else if (!fail_open) begin
         fail_now[slot] = 1'b0;
       end
@@ -832,7 +851,7 @@ module scheduler
           if (memory_lost) begin
             slot_failed[slot]    <= 1'b1;
             slot_lost[slot]      <= 1'b1;
-            slot_cause[slot]     <= 8'(CAUSE_SDRAM_RESET);
+            slot_cause[slot]     <= CAUSE_SDRAM_RESET;
             slot_column[slot]    <= '0;
             slot_row_group[slot] <= '0;
           end else if (!slot_failed[slot] && fail_now[slot]) begin
@@ -869,7 +888,6 @@ module scheduler
               slot_row_groups[slot]     <= check_row_groups;
               slot_row_table[slot]      <= check_row_table;
               slot_position_table[slot] <= check_position_table;
-              slot_rows[slot]           <= check_rows;
             end else if (memory_lost) begin
               slot_state[slot] <= S_RUN;
             end
@@ -878,8 +896,10 @@ module scheduler
             if (slot_failed[slot] || memory_lost) slot_state[slot] <= S_RUN;
             else if (cut_start && cut_pick == 1'(slot)) slot_state[slot] <= S_CUT;
 
-          S_CUT:
+          S_CUT: begin
             if (cut_done || memory_lost) slot_state[slot] <= S_RUN;
+            if (cut_done) slot_rows[slot] <= cut_rows;
+          end
 
           S_RUN:
             if (slot_quiet[slot] && !memory_lost) slot_state[slot] <= S_CLOSE;

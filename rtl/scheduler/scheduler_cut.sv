@@ -17,7 +17,7 @@ module scheduler_cut #(
 
   // Stripe to cut
   input  logic         start,
-  input  logic [26:0]  start_base,
+  input  logic         start_buffer,
   input  logic [6:0]   start_columns,
   input  logic [11:0]  start_row_groups,
   input  logic [22:0]  start_row_group_table,
@@ -25,6 +25,7 @@ module scheduler_cut #(
   input  logic         abort,
   output logic         busy,
   output logic         done,
+  output logic [31:0]  selected_rows,
 
   // Spans
   output logic         span_valid,
@@ -33,21 +34,18 @@ module scheduler_cut #(
   output logic [11:0]  span_first,
   output logic [11:0]  span_count,
   output logic [22:0]  span_position,
-  input  logic [4:0]   span_free,
+  input  logic         span_room,
 
   // Reader. Offsets and lengths have passed the check against a stream area
   // of at most 48 MiB, so only their low 26 bits are read.
   output logic         job_valid,
   input  logic         job_ready,
-  output logic [26:0]  job_address,
-  output logic [11:0]  job_units,
+  output logic [23:0]  job_address,
+  output logic [5:0]   job_units,
   input  logic         unit_valid_in,
   input  logic [127:0] unit_in,
-  input  logic         reader_idle
+  input  logic         reader_pending
 );
-
-  localparam logic [31:0] MAX_ENTRIES     = 32'd4096;
-  localparam logic [31:0] MAX_DICTIONARY  = 32'd16_384;
 
   typedef enum logic [3:0] {
     U_IDLE, U_GROUP, U_GROUP_DATA, U_ROW, U_ROW_POSITIONS, U_ROW_DATA, U_END_WAIT, U_END, U_DRAIN,
@@ -64,7 +62,7 @@ module scheduler_cut #(
   } ring_t;
 
   cut_e        state;
-  logic [26:0] base;
+  logic        buffer;
   logic [6:0]  columns;
   logic [11:0] row_groups;
   logic [22:0] row_group_table;
@@ -121,7 +119,10 @@ module scheduler_cut #(
   assign row_bytes  = 28'(present_length) + 28'(data_length) + (dictionary ? 28'd0 : 28'(length_length));
   assign eighth     = 25'(row_bytes >> 3);
   assign target     = eighth > 25'(MIN_TARGET) ? eighth : 25'(MIN_TARGET);
-  assign oversize   = dictionary && (entry_count > MAX_ENTRIES || 32'(unit[63:32]) > MAX_DICTIONARY);
+
+  // Over 4,096 entries or 16,384 bytes
+  assign oversize = dictionary && (entry_count[31:13] != 0 || (entry_count[12] && entry_count[11:0] != 0)
+                                   || unit[63:47] != 0 || (unit[46] && unit[45:32] != 0));
 
   // Position entries
   logic        close;
@@ -190,23 +191,23 @@ module scheduler_cut #(
   // Reader jobs
   logic room;
 
-  assign room = span_free >= 5'd9 && reader_idle && !unit_valid;
+  assign room = span_room && !reader_pending && !unit_valid;
 
   always_comb begin
     job_valid   = 1'b0;
-    job_address = base + 27'd64 + {14'd0, group, 6'd0};
-    job_units   = 12'd32;
+    job_address = {buffer, 10'd0, group[6:3], 3'b001, 6'd0};
+    job_units   = 6'd32;
     case (state)
       U_GROUP: job_valid = room && !abort;
       U_ROW: begin
         job_valid   = room && !abort;
-        job_address = base + 27'(row_group_table) + {12'd0, row, 3'd0};
-        job_units   = 12'd1;
+        job_address = {buffer, row_group_table + {8'd0, row, 3'd0}};
+        job_units   = 6'd1;
       end
       U_ROW_POSITIONS: begin
         job_valid   = !abort;
-        job_address = base + 27'(row_address);
-        job_units   = 12'd8;
+        job_address = {buffer, row_address};
+        job_units   = 6'd8;
       end
       default: ;
     endcase
@@ -222,7 +223,7 @@ module scheduler_cut #(
       case (state)
         U_IDLE:
           if (start) begin
-            base            <= start_base;
+            buffer          <= start_buffer;
             columns         <= start_columns;
             row_groups      <= start_row_groups;
             row_group_table <= start_row_group_table;
@@ -251,14 +252,21 @@ module scheduler_cut #(
 
         U_ROW:
           if (abort) state <= U_DRAIN;
-          else if (job_valid && job_ready) state <= U_ROW_POSITIONS;
-
-        U_ROW_POSITIONS:
-          if (abort) state <= U_DRAIN;
-          else if (job_ready) begin
+          else if (job_valid && job_ready) begin
             row_unit      <= '0;
             entry_address <= row_address;
-            state         <= U_ROW_DATA;
+            state         <= U_ROW_POSITIONS;
+          end
+
+        // The row group entry can arrive before the position job is taken
+        U_ROW_POSITIONS:
+          if (abort) state <= U_DRAIN;
+          else begin
+            if (unit_valid) begin
+              row_unit <= 4'd1;
+              selected <= unit[32];
+            end
+            if (job_ready) state <= U_ROW_DATA;
           end
 
         U_ROW_DATA:
@@ -281,7 +289,7 @@ module scheduler_cut #(
 
         // Spans still open close in one pass of the ring after the last row group
         U_END_WAIT:
-          if (span_free >= 5'd9) state <= U_END;
+          if (span_room) state <= U_END;
 
         U_END: begin
           end_slot <= end_slot + 3'd1;
@@ -293,7 +301,7 @@ module scheduler_cut #(
         end
 
         U_DRAIN:
-          if (reader_idle && !unit_valid) state <= U_DONE;
+          if (!reader_pending && !unit_valid) state <= U_DONE;
 
         default: begin
           done  <= 1'b1;
@@ -301,6 +309,15 @@ module scheduler_cut #(
         end
       endcase
     end
+
+  // Rows of the selected row groups, summed on the first group's pass
+  logic row_entry;
+
+  assign row_entry = unit_valid && (state == U_ROW_POSITIONS || (state == U_ROW_DATA && row_unit == 0));
+
+  always_ff @(posedge clk)
+    if (state == U_IDLE) selected_rows <= '0;
+    else if (row_entry && group == 0 && unit[32]) selected_rows <= selected_rows + 32'(unit[20:0]);
 
   // Ring loads and rotation
   always_ff @(posedge clk)
