@@ -202,25 +202,17 @@ Batch assembler
 
 Each lane has a 4 KiB output buffer in the assembler, built from two block
 RAMs side by side as 512 words of 72 bits. A word holds 8 data bytes, the
-count of valid bytes and the last flag. The buffer is split into three
-circular regions, one for each buffer kind a batch can have:
-
-======  =========  ============================================
-Region  Size       Kinds
-======  =========  ============================================
-0       1 KiB      validity
-1       2 KiB      offsets, or indices for a dictionary-encoded
-                   batch
-2       1 KiB      values
-======  =========  ============================================
-
-A batch never has both offsets and indices, so they share a region. A frame is
-cut when a region holds 1,024 bytes that are not yet framed, or when the last
-word of a buffer is written. A buffer that ends with no bytes left over adds
-no frame. Every region is a power of two, so its fill is a pointer
-difference. Offsets are the densest kind in the worst-case column, so their
-region has a whole spare frame, and a one-frame region fills completely and
-is refilled as its frame is read.
+count of valid bytes and the last flag. The buffer holds four frame slots of
+128 words (1 KiB of data each). Validity, offsets (or indices) and values
+each fill an open slot, and the fourth slot is spare. A batch never has both
+offsets and indices, so they share a kind. A slot becomes a frame when it
+holds 1,024 bytes or when the last word of a buffer is written, and its kind
+moves on to the spare slot. A buffer that ends with no bytes left over adds
+no frame. A slot comes free once a merge path has read it, and while a kind
+has no free slot the lane waits. A lane therefore holds at most two frames
+ready to send, and its frame queue at most three entries. The slot RAM is
+never written at an address that a path is reading, so it is built without
+read-during-write logic.
 
 Two merge paths, one for each link, move frames from the lane output buffers
 into the egress frame FIFOs at 8 bytes a core cycle. A path takes the next

@@ -2,11 +2,12 @@
 //
 // Each lane writes into its own output buffer, which cuts frames and queues
 // them with the batch close entries. A dispatcher hands the oldest frame of
-// the next lane in turn to whichever merge path is free, and keeps each
-// frame's byte offset and each batch's per-link frame counts in small tables.
-// Close records and register responses are written by a record writer that
-// pushes the same words into both paths while both are idle, so a close
-// record follows everything of its batch or stripe on each link.
+// the next lane in turn to whichever merge path is free, and keeps frame
+// indexes, per-link frame counts, row groups and stripe numbers in small
+// distributed RAM tables. Close records and register responses are written by
+// a record writer that pushes the same words into both paths while both are
+// idle, so a close record follows everything of its batch or stripe on each
+// link. Wide selections are ORs of registers that are zero unless selected.
 module assembler
   import penacova_pkg::*;
 (
@@ -119,21 +120,25 @@ module assembler
   logic [7:0]        span_context;
   logic [7:0]        head_valid;
   logic [7:0]        head_close;
-  logic [7:0][1:0]   head_kind;
-  logic [7:0][6:0]   head_words;
-  logic [7:0][2:0]   head_tail_bytes;
-  logic [7:0]        head_buffer_last;
-  logic [7:0][11:0]  head_row_group;
+  logic [7:0][1:0]   taken_kind;
+  logic [7:0][6:0]   taken_words;
+  logic [7:0][2:0]   taken_tail_bytes;
+  logic [7:0]        taken_buffer_last;
+  logic [7:0]        taken_context;
+  logic [7:0][1:0]   taken_tag;
   logic [7:0]        head_context;
   logic [7:0][1:0]   head_tag;
   logic [7:0]        pop;
+  logic [7:0][2:0]   record_select;
+  logic [7:0]        frame_done;
   logic [7:0][20:0]  record_rows;
   logic [7:0][20:0]  record_nulls;
   logic [7:0][31:0]  record_value_bytes;
   logic [7:0][1:0]   record_flags;
   logic [7:0]        read;
   logic [7:0][63:0]  read_data;
-  logic [7:0][3:0]   holds_tag;
+  logic [7:0]        holds_pending;
+  logic [1:0]        pending_tag;
   logic [7:0]        lane_discard;
   logic [7:0]        discard_clears;
 
@@ -156,38 +161,48 @@ module assembler
       .batch_flags         (batch_flags[lane]),
       .span_take           (span_take[lane]),
       .span_tag            (span_tag),
-      .span_first_row_group(span_first_row_group),
       .span_ready          (span_ready[lane]),
       .span_context        (span_context[lane]),
       .head_valid          (head_valid[lane]),
       .head_close          (head_close[lane]),
-      .head_kind           (head_kind[lane]),
-      .head_words          (head_words[lane]),
-      .head_tail_bytes     (head_tail_bytes[lane]),
-      .head_buffer_last    (head_buffer_last[lane]),
-      .head_row_group      (head_row_group[lane]),
       .head_context        (head_context[lane]),
       .head_tag            (head_tag[lane]),
       .pop                 (pop[lane]),
+      .taken_kind          (taken_kind[lane]),
+      .taken_words         (taken_words[lane]),
+      .taken_tail_bytes    (taken_tail_bytes[lane]),
+      .taken_buffer_last   (taken_buffer_last[lane]),
+      .taken_context       (taken_context[lane]),
+      .taken_tag           (taken_tag[lane]),
+      .record_select       (record_select[lane]),
       .record_rows         (record_rows[lane]),
       .record_nulls        (record_nulls[lane]),
       .record_value_bytes  (record_value_bytes[lane]),
       .record_flags        (record_flags[lane]),
       .read                (read[lane]),
       .read_data           (read_data[lane]),
-      .holds_tag           (holds_tag[lane]),
+      .frame_done          (frame_done[lane]),
+      .pending_tag         (pending_tag),
+      .holds_pending       (holds_pending[lane]),
       .discard             (lane_discard[lane]),
       .discard_clears      (discard_clears[lane])
     );
   end
 
   // Stripe numbers by tag, and column index and ORC column id by lane and span context
-  logic [31:0] tag_stripe [4];
+  logic [1:0]  tag_address;
+  logic [31:0] tag_stripe;
   logic [3:0]  context_address;
   logic [21:0] context_entry;
 
-  always_ff @(posedge clk)
-    if (span_valid) tag_stripe[span_tag] <= span_stripe;
+  ram_distributed #(.WIDTH(32), .DEPTH(4)) stripe_table (
+    .clk,
+    .write_enable (span_valid),
+    .write_address(span_tag),
+    .write_data   (span_stripe),
+    .read_address (tag_address),
+    .read_data    (tag_stripe)
+  );
 
   ram_distributed #(.WIDTH(22), .DEPTH(16)) context_table (
     .clk,
@@ -196,6 +211,24 @@ module assembler
     .write_data   ({span_orc_column, span_column}),
     .read_address (context_address),
     .read_data    (context_entry)
+  );
+
+  // Row group of the batch at the head of each lane and span context. A span
+  // writes its first row group, and each batch close record moves it on.
+  // Both share the write port, so the move waits while a span is written,
+  // and the lane counts as busy until it is done.
+  logic [11:0] row_group_value;
+  logic        bump_pending;
+  logic [3:0]  bump_address;
+  logic [11:0] bump_value;
+
+  ram_distributed #(.WIDTH(12), .DEPTH(16)) row_group_table (
+    .clk,
+    .write_enable (span_valid || bump_pending),
+    .write_address(span_valid ? {span_lane, span_context[span_lane]} : bump_address),
+    .write_data   (span_valid ? span_first_row_group : bump_value),
+    .read_address (context_address),
+    .read_data    (row_group_value)
   );
 
   // Close entry written in the last cycle, to leave its lane in this one
@@ -220,13 +253,30 @@ module assembler
   logic [43:0] count_value;
   logic [43:0] count_next;
 
-  ram_distributed #(.WIDTH(21), .DEPTH(32)) index_table (
+  // Validity needs 7 bits of frame index (2^20 rows), so it has a table of its own
+  logic [1:0]  frame_region;
+  logic [6:0]  validity_index;
+  logic [20:0] buffer_index;
+
+  assign frame_region = region_of(frame_kind);
+  assign index_value  = frame_region == 2'd0 ? 21'(validity_index) : buffer_index;
+
+  ram_distributed #(.WIDTH(7), .DEPTH(8)) validity_table (
     .clk,
-    .write_enable (index_write),
-    .write_address(index_address),
+    .write_enable (index_write && index_address[1:0] == 2'd0),
+    .write_address(index_address[4:2]),
+    .write_data   (index_next[6:0]),
+    .read_address (frame_lane),
+    .read_data    (validity_index)
+  );
+
+  ram_distributed #(.WIDTH(21), .DEPTH(16)) index_table (
+    .clk,
+    .write_enable (index_write && index_address[1:0] != 2'd0),
+    .write_address({index_address[4:2], index_address[1]}),
     .write_data   (index_next),
-    .read_address ({frame_lane, region_of(frame_kind)}),
-    .read_data    (index_value)
+    .read_address ({frame_lane, frame_region[1]}),
+    .read_data    (buffer_index)
   );
 
   ram_distributed #(.WIDTH(44), .DEPTH(8)) count_table (
@@ -241,6 +291,7 @@ module assembler
   // Paths
   logic [1:0]       path_start;
   logic [1:0]       path_busy;
+  logic [1:0]       path_end;
   logic [1:0]       advance;
   logic [1:0]       insert_valid;
   logic [71:0]      insert_data;
@@ -260,6 +311,7 @@ module assembler
       .start_header(start_header),
       .start_offset(start_offset),
       .busy        (path_busy[path]),
+      .frame_end   (path_end[path]),
       .read        (path_read[path]),
       .lane_data   (read_data),
       .advance     (advance[path]),
@@ -275,6 +327,11 @@ module assembler
   end
 
   assign read = path_read[0] | path_read[1];
+
+  // A lane's frame slot comes free once its path has passed on the last word
+  always_comb
+    for (int lane = 0; lane < 8; lane++)
+      frame_done[lane] = (path_end[0] && path_lanes[0][lane]) || (path_end[1] && path_lanes[1][lane]);
 
   // Lanes in use by a path, the dispatcher, the record writer or a discard
   typedef enum logic [2:0] {JOB_NONE, JOB_RESPONSE, JOB_LOAD, JOB_BATCH, JOB_STRIPE} job_e;
@@ -292,12 +349,28 @@ module assembler
 
   assign dispatching = fetch_valid || frame_valid_d || count_valid_d;
 
+  // Table clear after reset. Distributed RAM has no reset, and a lane's first
+  // frame reads its frame index and link counts before anything has written
+  // them, so every entry is zeroed while dispatch and records are held off.
+  logic       clearing;
+  logic [4:0] clear_slot;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      clearing   <= 1'b1;
+      clear_slot <= '0;
+    end else if (clearing) begin
+      clear_slot <= clear_slot + 5'd1;
+      if (clear_slot == 5'd31) clearing <= 1'b0;
+    end
+
   always_comb
     for (int lane = 0; lane < 8; lane++) begin
       lane_busy[lane] = (path_busy[0] && path_lanes[0][lane]) || (path_busy[1] && path_lanes[1][lane])
                      || (fetch_valid && fetch_lane == 3'(lane)) || (frame_valid_d && frame_lane == 3'(lane))
                      || ((job == JOB_LOAD || job == JOB_BATCH) && job_lane == 3'(lane))
-                     || (close_pop && close_pop_lane == 3'(lane));
+                     || (close_pop && close_pop_lane == 3'(lane))
+                     || (bump_pending && bump_address[3:1] == 3'(lane));
       lane_locked[lane] = discard_valid && discard_lane == 3'(lane);
     end
 
@@ -318,7 +391,6 @@ module assembler
   // its close has been asked for.
   logic        pending_valid;
   logic        pending_held;
-  logic [1:0]  pending_tag;
   logic [31:0] pending_stripe;
   logic        pending_status;
   logic [7:0]  pending_cause;
@@ -328,10 +400,7 @@ module assembler
   logic        pending_clear;
   logic        stripe_due;
   logic        stripe_quiet;
-  logic [7:0]  holds_pending;
-
-  always_comb
-    for (int lane = 0; lane < 8; lane++) holds_pending[lane] = |(holds_tag[lane] & (4'd1 << pending_tag));
+  logic        resync_now;
 
   assign stripe_quiet = holds_pending == 0;
 
@@ -356,7 +425,7 @@ module assembler
 
   assign response_wanted = response_valid && link_synced != 0;
   assign response_path   = !link_synced[0];
-  assign writer_free     = job == JOB_NONE && !dispatching && !discard_busy;
+  assign writer_free     = job == JOB_NONE && !dispatching && !discard_busy && !clearing;
 
   // Dispatch, first stage: a lane and a path
   logic [1:0] path_allowed;
@@ -374,7 +443,7 @@ module assembler
 
   always_comb
     for (int path = 0; path < 2; path++)
-      path_allowed[path] = path_idle[path] && job == JOB_NONE && !discard_valid && !close_wanted
+      path_allowed[path] = path_idle[path] && job == JOB_NONE && !discard_valid && !close_wanted && !clearing
                            && !record_starting && !(response_wanted && response_path == 1'(path));
 
   assign data_pick   = rotate_pick(data_ready, data_turn);
@@ -396,11 +465,11 @@ module assembler
       end
     end
 
-  // Dispatch, second stage: the chosen lane's queue head
+  // Dispatch, second stage: the chosen lane's queue head, which the lane
+  // registers for the OR below
   logic [6:0]  frame_words;
   logic [2:0]  frame_tail;
   logic        frame_last;
-  logic [11:0] frame_row_group;
   logic        frame_context;
   logic [1:0]  frame_tag;
 
@@ -409,24 +478,34 @@ module assembler
     else begin
       frame_valid_d <= fetch_valid;
       if (fetch_valid) begin
-        frame_lane      <= fetch_lane;
-        frame_path      <= fetch_path;
-        frame_kind      <= head_kind[fetch_lane];
-        frame_words     <= head_words[fetch_lane];
-        frame_tail      <= head_tail_bytes[fetch_lane];
-        frame_last      <= head_buffer_last[fetch_lane];
-        frame_row_group <= head_row_group[fetch_lane];
-        frame_context   <= head_context[fetch_lane];
-        frame_tag       <= head_tag[fetch_lane];
+        frame_lane <= fetch_lane;
+        frame_path <= fetch_path;
       end
     end
+
+  always_comb begin
+    frame_kind    = '0;
+    frame_words   = '0;
+    frame_tail    = '0;
+    frame_last    = 1'b0;
+    frame_context = 1'b0;
+    frame_tag     = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      frame_kind    = frame_kind | taken_kind[lane];
+      frame_words   = frame_words | taken_words[lane];
+      frame_tail    = frame_tail | taken_tail_bytes[lane];
+      frame_last    = frame_last | taken_buffer_last[lane];
+      frame_context = frame_context | taken_context[lane];
+      frame_tag     = frame_tag | taken_tag[lane];
+    end
+  end
 
   // Dispatch, third stage: the frame's header, offset and counts
   logic [10:0] frame_length;
   logic [31:0] frame_word3;
 
   assign frame_length = {1'b0, frame_words, 3'd0} + (frame_tail == 0 ? 11'd8 : 11'(frame_tail));
-  assign frame_word3  = {frame_kind, context_entry[5:0], frame_row_group, tag_stripe[frame_tag][11:0]};
+  assign frame_word3  = {frame_kind, context_entry[5:0], row_group_value, tag_stripe[11:0]};
 
   assign path_start   = {frame_valid_d && frame_path, frame_valid_d && !frame_path};
   assign start_lane   = 8'd1 << frame_lane;
@@ -462,33 +541,25 @@ module assembler
   logic [2:0]  job_index;
   logic        job_path;
   logic [1:0]  job_tag;
-  logic [3:0]  close_pick;
+  logic        job_context;
   logic [2:0]  close_turn;
-  logic [7:0]  job_type;
-  logic [5:0]  job_length;
-  logic [31:0] job_word3;
-  logic [63:0] job_payload [4];
   logic        job_push;
   logic        job_end;
-  logic [19:0] tag_batches [4];
+  logic [19:0] tag_batches;
 
-  // The next close lane is picked a cycle ahead and checked again at the start
-  logic [3:0] close_next;
+  // Lanes are looked at for a close entry one a cycle, which is quick enough
+  // for one record a batch and needs no priority encoder
+  logic close_here;
 
-  assign close_next = rotate_pick(close_lanes, close_turn);
-
-  always_ff @(posedge clk)
-    if (rst) close_pick <= 4'b1000;
-    else close_pick <= close_next;
+  assign close_here = close_lanes[close_turn];
 
   logic start_response;
   logic start_batch;
   logic start_stripe;
 
   assign start_response = writer_free && response_wanted && path_idle[response_path];
-  assign start_batch    = writer_free && !start_response && !close_pick[3] && close_lanes[close_pick[2:0]]
-                          && path_idle == 2'b11;
-  assign start_stripe   = writer_free && !start_response && close_pick[3] && stripe_due && path_idle == 2'b11;
+  assign start_batch    = writer_free && !start_response && close_here && path_idle == 2'b11;
+  assign start_stripe   = writer_free && !start_response && !close_here && stripe_due && path_idle == 2'b11;
   assign record_starting = start_batch || start_stripe;
 
   // A record is pushed into both paths in the same cycle, or into the
@@ -510,22 +581,28 @@ module assembler
     else insert_valid = {2{job_push}};
   end
 
-  always_comb
-    case (job_index)
-      3'd0:    insert_data = {TAG_HEADER, job_word3, 16'd0, 2'd0, job_length, job_type};
-      3'd1:    insert_data = {TAG_OFFSET, 64'd0};
-      default: insert_data = {job_end ? TAG_LAST : TAG_PAYLOAD, job_payload[0]};
+  // Every record starts with a load cycle, so the word registers below are
+  // loaded from registered state and never from the start decision.
+  job_e       job_next;
+  job_e       job_after;
+  logic [2:0] word_next;
+
+  always_comb begin
+    job_next  = job;
+    word_next = job_index;
+    case (job)
+      JOB_NONE: begin
+        word_next = '0;
+        if (start_response || start_batch || start_stripe) job_next = JOB_LOAD;
+      end
+      JOB_LOAD: job_next = job_after;
+      default:
+        if (job_push) begin
+          word_next = job_index + 3'd1;
+          if (job_end) job_next = JOB_NONE;
+        end
     endcase
-
-  assign response_ready = start_response;
-
-  // Tables are read with the lane of the dispatch's third stage or of the
-  // record being loaded, both registered. The close entry's own fields are
-  // taken when its record is chosen.
-  logic        job_context;
-  logic [11:0] job_row_group;
-
-  assign context_address = frame_valid_d ? {frame_lane, frame_context} : {job_lane, job_context};
+  end
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -533,56 +610,151 @@ module assembler
       job_index  <= '0;
       close_turn <= '0;
     end else begin
-      case (job)
-        JOB_NONE:
-          if (start_response) begin
-            job            <= JOB_RESPONSE;
-            job_path       <= response_path;
-            job_index      <= '0;
-            job_type       <= TYPE_RESPONSE;
-            job_length     <= 6'd8;
-            job_word3      <= '0;
-            job_payload[0] <= {response_data, response_status, response_tag, response_address};
-          end else if (start_batch) begin
-            job           <= JOB_LOAD;
-            job_lane      <= close_pick[2:0];
-            job_tag       <= head_tag[close_pick[2:0]];
-            job_context   <= head_context[close_pick[2:0]];
-            job_row_group <= head_row_group[close_pick[2:0]];
-            close_turn    <= close_pick[2:0] + 3'd1;
-          end else if (start_stripe) begin
-            job            <= JOB_STRIPE;
-            job_index      <= '0;
-            job_type       <= TYPE_STRIPE_CLOSE;
-            job_length     <= 6'd32;
-            job_word3      <= {20'd0, pending_stripe[11:0]};
-            job_payload[0] <= {8'd0, 2'd0, pending_column, pending_cause, 7'd0, pending_status, pending_stripe};
-            job_payload[1] <= {12'd0, pending_held ? tag_batches[pending_tag] : 20'd0, pending_row_group};
-            job_payload[2] <= {32'd0, pending_rows};
-            job_payload[3] <= '0;
-          end
-
-        JOB_LOAD: begin
-          job            <= JOB_BATCH;
-          job_index      <= '0;
-          job_type       <= TYPE_BATCH_CLOSE;
-          job_length     <= 6'd32;
-          job_word3      <= {2'd0, context_entry[5:0], job_row_group, tag_stripe[job_tag][11:0]};
-          job_payload[0] <= {11'd0, record_nulls[job_lane], 11'd0, record_rows[job_lane]};
-          job_payload[1] <= {10'd0, count_value[21:0], record_value_bytes[job_lane]};
-          job_payload[2] <= {8'd0, 6'd0, record_flags[job_lane], context_entry[21:6], 10'd0, count_value[43:22]};
-          job_payload[3] <= {32'd0, tag_stripe[job_tag]};
+      job       <= job_next;
+      job_index <= word_next;
+      if (!close_here || start_batch) close_turn <= close_turn + 3'd1;
+      if (job == JOB_NONE) begin
+        job_after <= start_response ? JOB_RESPONSE : start_batch ? JOB_BATCH : JOB_STRIPE;
+        if (start_response) job_path <= response_path;
+        if (!start_response && start_batch) begin
+          job_lane    <= close_turn;
+          job_tag     <= head_tag[close_turn];
+          job_context <= head_context[close_turn];
         end
-
-        default:
-          if (job_push) begin
-            job_index <= job_index + 3'd1;
-            if (job_index >= 3'd2)
-              for (int word = 0; word < 3; word++) job_payload[word] <= job_payload[word + 1];
-            if (job_end) job <= JOB_NONE;
-          end
-      endcase
+      end
     end
+
+  // Record words. Each field is loaded into a register of its own in the
+  // cycle before its word can be pushed and is zero at any other time, so a
+  // word is the OR of the registers, and of the selected lane's record
+  // fields, which the lane clears the same way. Every source holds still
+  // until the record's last word: the response by its handshake, the stripe
+  // close in the pending registers, and the batch close in the lane's
+  // record, the tables and the table addresses.
+  logic [15:0] word_type;
+  logic [29:0] word_batch_header;
+  logic [11:0] word_stripe_header;
+  logic [63:0] word_response;
+  logic [53:0] word_stripe_status;
+  logic [21:0] word_count_a;
+  logic [31:0] word_stripe_row_group;
+  logic [19:0] word_stripe_batches;
+  logic [15:0] word_orc_column;
+  logic [21:0] word_count_b;
+  logic [31:0] word_stripe_rows;
+  logic [31:0] word_batch_stripe;
+
+  // Word index of the next cycle, from registered state only
+  logic [2:0] index_ahead;
+
+  assign index_ahead = job_push ? job_index + 3'd1 : job_index;
+
+  function automatic logic due(input job_e wanted, input logic [2:0] word);
+    return (job == JOB_LOAD && job_after == wanted && word == 3'd0)
+        || (job == wanted && index_ahead == word && !job_end);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (due(JOB_RESPONSE, 3'd0)) word_type <= {8'd8, TYPE_RESPONSE};
+    else if (due(JOB_BATCH, 3'd0)) word_type <= {8'd32, TYPE_BATCH_CLOSE};
+    else if (due(JOB_STRIPE, 3'd0)) word_type <= {8'd32, TYPE_STRIPE_CLOSE};
+    else word_type <= '0;
+
+    if (!due(JOB_BATCH, 3'd0)) word_batch_header <= '0;
+    else word_batch_header <= {context_entry[5:0], row_group_value, tag_stripe[11:0]};
+
+    if (!due(JOB_STRIPE, 3'd0)) word_stripe_header <= '0;
+    else word_stripe_header <= pending_stripe[11:0];
+
+    if (!due(JOB_RESPONSE, 3'd2)) word_response <= '0;
+    else word_response <= {response_data, response_status, response_tag, response_address};
+
+    if (!due(JOB_STRIPE, 3'd2)) word_stripe_status <= '0;
+    else word_stripe_status <= {pending_column, pending_cause, 7'd0, pending_status, pending_stripe};
+
+    if (!due(JOB_BATCH, 3'd3)) word_count_a <= '0;
+    else word_count_a <= count_value[21:0];
+
+    if (!due(JOB_STRIPE, 3'd3)) word_stripe_row_group <= '0;
+    else word_stripe_row_group <= pending_row_group;
+
+    if (!(due(JOB_STRIPE, 3'd3) && pending_held)) word_stripe_batches <= '0;
+    else word_stripe_batches <= tag_batches;
+
+    if (!due(JOB_BATCH, 3'd4)) begin
+      word_orc_column <= '0;
+      word_count_b    <= '0;
+    end else begin
+      word_orc_column <= context_entry[21:6];
+      word_count_b    <= count_value[43:22];
+    end
+
+    if (!due(JOB_STRIPE, 3'd4)) word_stripe_rows <= '0;
+    else word_stripe_rows <= pending_rows;
+
+    if (!due(JOB_BATCH, 3'd5)) word_batch_stripe <= '0;
+    else word_batch_stripe <= tag_stripe;
+  end
+
+  // A lane's record field is selected from the word before its own, so the
+  // select comes from registered state alone, and is masked here to its word
+  always_comb
+    for (int lane = 0; lane < 8; lane++)
+      for (int field = 0; field < 3; field++)
+        record_select[lane][field] = job == JOB_BATCH && job_lane == 3'(lane)
+                                     && (job_index == 3'(field + 1) || job_index == 3'(field + 2));
+
+  logic [20:0] any_rows;
+  logic [20:0] any_nulls;
+  logic [31:0] any_value_bytes;
+  logic [1:0]  any_flags;
+
+  always_comb begin
+    any_rows        = '0;
+    any_nulls       = '0;
+    any_value_bytes = '0;
+    any_flags       = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      any_rows        = any_rows | record_rows[lane];
+      any_nulls       = any_nulls | record_nulls[lane];
+      any_value_bytes = any_value_bytes | record_value_bytes[lane];
+      any_flags       = any_flags | record_flags[lane];
+    end
+    if (job_index != 3'd2) begin
+      any_rows  = '0;
+      any_nulls = '0;
+    end
+    if (job_index != 3'd3) any_value_bytes = '0;
+    if (job_index != 3'd4) any_flags = '0;
+  end
+
+  logic [63:0] job_word;
+
+  assign job_word = {2'd0, word_batch_header, 16'd0, word_type}
+                  | {20'd0, word_stripe_header, 32'd0}
+                  | word_response
+                  | {10'd0, word_stripe_status}
+                  | {11'd0, any_nulls, 11'd0, any_rows}
+                  | {10'd0, word_count_a, any_value_bytes}
+                  | {12'd0, word_stripe_batches, word_stripe_row_group}
+                  | {14'd0, any_flags, word_orc_column, 10'd0, word_count_b}
+                  | {32'd0, word_stripe_rows}
+                  | {32'd0, word_batch_stripe};
+
+  always_comb
+    case (job_index)
+      3'd0:    insert_data = {TAG_HEADER, job_word};
+      3'd1:    insert_data = {TAG_OFFSET, job_word};
+      default: insert_data = {job_end ? TAG_LAST : TAG_PAYLOAD, job_word};
+    endcase
+
+  assign response_ready = job == JOB_RESPONSE && job_end;
+
+  // Tables are read with the lane of the dispatch's third stage or of the
+  // record being written, both registered. The close entry's own fields are
+  // taken when its record is chosen.
+  assign context_address = frame_valid_d ? {frame_lane, frame_context} : {job_lane, job_context};
+  assign tag_address     = frame_valid_d ? frame_tag : job_tag;
 
   // Batches closed per stripe tag
   logic batch_closed;
@@ -590,12 +762,23 @@ module assembler
   assign batch_closed  = job == JOB_BATCH && job_end;
   assign pending_clear = job == JOB_STRIPE && job_end;
 
+  ram_distributed #(.WIDTH(20), .DEPTH(4)) batch_table (
+    .clk,
+    .write_enable (clearing || batch_closed || (pending_clear && pending_held)),
+    .write_address(clearing ? clear_slot[1:0] : batch_closed ? job_tag : pending_tag),
+    .write_data   (batch_closed && !clearing ? tag_batches + 20'd1 : 20'd0),
+    .read_address (job == JOB_BATCH ? job_tag : pending_tag),
+    .read_data    (tag_batches)
+  );
+
   always_ff @(posedge clk)
-    if (rst) begin
-      for (int tag = 0; tag < 4; tag++) tag_batches[tag] <= '0;
-    end else begin
-      if (batch_closed) tag_batches[job_tag] <= tag_batches[job_tag] + 20'd1;
-      if (pending_clear && pending_held) tag_batches[pending_tag] <= '0;
+    if (rst) bump_pending <= 1'b0;
+    else if (batch_closed) begin
+      bump_pending <= 1'b1;
+      bump_address <= {job_lane, job_context};
+      bump_value   <= row_group_value + 12'd1;
+    end else if (!span_valid) begin
+      bump_pending <= 1'b0;
     end
 
   // A written close entry leaves its lane a cycle later, off the paths'
@@ -615,14 +798,33 @@ module assembler
 
   // Stripe close records, failed with cause 15 when a link resynchronised while open
   logic [1:0] resync_seen;
-  logic       resync_now;
   logic       close_take;
   logic       resync_fails_close;
 
-  assign resync_now         = link_resync != 0;
-  assign close_ready        = !pending_valid;
+  // A link that drops out of sync has lost whatever its frame FIFO held, so
+  // the fall of link_synced fails the open stripes at once. The resync event
+  // itself arrives only after the link domain has woken again, by which time
+  // a stripe could have closed complete over the lost frames.
+  logic [1:0] synced_previous;
+
+  always_ff @(posedge clk)
+    if (rst) synced_previous <= '0;
+    else synced_previous <= link_synced;
+
+  assign resync_now         = link_resync != 0 || (synced_previous & ~link_synced) != 0;
+  assign close_ready        = !pending_valid && !rst;
   assign close_take         = close_valid && close_ready;
   assign resync_fails_close = close_held && !close_status && (resync_now || resync_seen[close_tag[0]]);
+
+  // Once the status word of a stripe record is loaded to be pushed, the record stands
+  logic stripe_word_sent;
+
+  assign stripe_word_sent = job == JOB_STRIPE && index_ahead >= 3'd2;
+
+  logic pending_fail;
+
+  assign pending_fail = (close_take && resync_fails_close)
+                     || (resync_now && pending_valid && !pending_status && !stripe_word_sent);
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -631,31 +833,35 @@ module assembler
       fail_open     <= 1'b0;
     end else begin
       fail_open <= resync_now;
-
-      if (resync_now) begin
-        resync_seen <= resync_seen | stripe_held;
-        if (pending_valid && !pending_status) begin
-          pending_status    <= 1'b1;
-          pending_cause     <= 8'(CAUSE_EGRESS_RESYNC);
-          pending_column    <= '0;
-          pending_row_group <= '0;
-        end
-      end
+      if (resync_now) resync_seen <= resync_seen | stripe_held;
 
       if (close_take) begin
-        pending_valid     <= 1'b1;
-        pending_held      <= close_held;
-        pending_tag       <= close_tag;
-        pending_stripe    <= close_stripe;
-        pending_rows      <= close_rows;
-        pending_status    <= close_status || resync_fails_close;
-        pending_cause     <= resync_fails_close ? 8'(CAUSE_EGRESS_RESYNC) : close_cause;
-        pending_column    <= resync_fails_close ? 6'd0 : close_column;
-        pending_row_group <= resync_fails_close ? 32'd0 : close_row_group;
+        pending_valid <= 1'b1;
         if (close_held) resync_seen[close_tag[0]] <= 1'b0;
       end else if (pending_clear) begin
         pending_valid <= 1'b0;
       end
+    end
+
+  always_ff @(posedge clk)
+    if (pending_fail) begin
+      pending_status    <= 1'b1;
+      pending_cause     <= 8'(CAUSE_EGRESS_RESYNC);
+      pending_column    <= '0;
+      pending_row_group <= '0;
+    end else if (close_take) begin
+      pending_status    <= close_status;
+      pending_cause     <= close_cause;
+      pending_column    <= close_column;
+      pending_row_group <= close_row_group;
+    end
+
+  always_ff @(posedge clk)
+    if (close_take) begin
+      pending_held   <= close_held;
+      pending_tag    <= close_tag;
+      pending_stripe <= close_stripe;
+      pending_rows   <= close_rows;
     end
 
   always_ff @(posedge clk)
@@ -688,7 +894,8 @@ module assembler
     else
       case (discard_state)
         DISCARD_IDLE:
-          if (discard_valid && !lane_busy[discard_lane] && job == JOB_NONE && !dispatching && !record_starting)
+          if (discard_valid && !lane_busy[discard_lane] && job == JOB_NONE && !dispatching && !record_starting
+              && !clearing)
             discard_state <= DISCARD_APPLY;
         DISCARD_APPLY:
           if (discard_clears[discard_lane]) discard_state <= DISCARD_CLEAR_0;
@@ -710,13 +917,20 @@ module assembler
     count_write   = 1'b0;
     count_address = job_lane;
     count_next    = count_seen;
-    if (count_valid_d) begin
+    if (clearing) begin
+      index_address = clear_slot;
+      count_address = clear_slot[2:0];
+      index_write   = 1'b1;
+      count_write   = 1'b1;
+      index_next    = '0;
+      count_next    = '0;
+    end else if (count_valid_d) begin
       count_address = count_lane;
       index_write   = 1'b1;
       count_write   = 1'b1;
       if (count_path) count_next[43:22] = count_seen[43:22] + 22'd1;
       else count_next[21:0] = count_seen[21:0] + 22'd1;
-    end else if (job == JOB_LOAD) begin
+    end else if (batch_closed) begin
       count_write = 1'b1;
       count_next  = '0;
     end else if (discard_busy) begin

@@ -1,11 +1,13 @@
-// One lane output buffer: three circular regions, frame cutting and the frame queue
+// One lane output buffer: four frame slots, frame cutting and the frame queue
 //
-// Lane words are written into the region of their buffer kind. A frame is cut
-// when a region holds 128 words (1,024 bytes) that are not yet framed, or at
-// the last word of a buffer, and is queued behind the frames cut before it. A
-// batch record queues a close entry behind the batch's frames. A discard rolls
-// the region pointers and the queue back to the last batch record, except for
-// frames a path has already taken.
+// The 512-word buffer is four slots of 128 words, one frame each. Validity,
+// offsets and values each own an open slot that lane words fill in order,
+// and the fourth slot is spare. A slot is cut into a frame when it holds 128
+// words or at the last word of a buffer, queued behind the frames cut before
+// it, and its buffer kind moves on to the spare slot. The slot comes free
+// again once a merge path has read it. A batch record queues a close entry
+// behind the batch's frames, and a discard drops the queued frames of the
+// unfinished batch.
 module assembler_lane
   import penacova_pkg::*;
 (
@@ -29,79 +31,54 @@ module assembler_lane
   // Span context
   input  logic        span_take,
   input  logic [1:0]  span_tag,
-  input  logic [11:0] span_first_row_group,
   output logic        span_ready,
   output logic        span_context,
 
   // Queue head
   output logic        head_valid,
   output logic        head_close,
-  output logic [1:0]  head_kind,
-  output logic [6:0]  head_words,
-  output logic [2:0]  head_tail_bytes,
-  output logic        head_buffer_last,
-  output logic [11:0] head_row_group,
   output logic        head_context,
   output logic [1:0]  head_tag,
   input  logic        pop,
 
-  // Record of the queued close entry
+  // Frame entry popped in the last cycle, zero after any other cycle
+  output logic [1:0]  taken_kind,
+  output logic [6:0]  taken_words,
+  output logic [2:0]  taken_tail_bytes,
+  output logic        taken_buffer_last,
+  output logic        taken_context,
+  output logic [1:0]  taken_tag,
+
+  // Record of the queued close entry, each field zero unless selected
+  input  logic [2:0]  record_select,
   output logic [20:0] record_rows,
   output logic [20:0] record_nulls,
   output logic [31:0] record_value_bytes,
   output logic [1:0]  record_flags,
 
-  // Reads by a merge path
+  // Reads by a merge path, and the end of the frame being read
   input  logic        read,
   output logic [63:0] read_data,
+  input  logic        frame_done,
 
-  // Stripe tags with entries still queued
-  output logic [3:0]  holds_tag,
+  // Entries still queued for the stripe whose close record waits
+  input  logic [1:0]  pending_tag,
+  output logic        holds_pending,
 
   // Discard of the unfinished batch
   input  logic        discard,
   output logic        discard_clears
 );
 
-  localparam int QUEUE = 16;
-
-  // Regions: validity 1 KiB at word 0, values 1 KiB at 128, offsets or indices 2 KiB at 256
-  localparam logic [1:0] REGION_VALIDITY = 2'd0;
-  localparam logic [1:0] REGION_OFFSETS  = 2'd1;
-  localparam logic [1:0] REGION_VALUES   = 2'd2;
+  localparam int QUEUE = 4;
 
   function automatic logic [1:0] region_of(input logic [1:0] kind);
     case (kind)
-      KIND_VALIDITY: return REGION_VALIDITY;
-      KIND_VALUES:   return REGION_VALUES;
-      default:       return REGION_OFFSETS;
+      KIND_VALIDITY: return 2'd0;
+      KIND_VALUES:   return 2'd2;
+      default:       return 2'd1;
     endcase
   endfunction
-
-  // Pointers carry one bit above the region size, so write minus read is the fill
-  function automatic logic [8:0] pointer_mask(input logic [1:0] region);
-    return region == REGION_OFFSETS ? 9'h1FF : 9'h0FF;
-  endfunction
-
-  function automatic logic [8:0] fill_limit(input logic [1:0] region);
-    return region == REGION_OFFSETS ? 9'd256 : 9'd128;
-  endfunction
-
-  function automatic logic [8:0] address_of(input logic [1:0] region, input logic [7:0] pointer);
-    case (region)
-      REGION_VALIDITY: return {2'b00, pointer[6:0]};
-      REGION_VALUES:   return {2'b01, pointer[6:0]};
-      default:         return {1'b1, pointer[7:0]};
-    endcase
-  endfunction
-
-  logic [8:0] write_pointer [3];
-  logic [8:0] read_pointer [3];
-  logic [8:0] record_pointer [3];
-  logic [6:0] unframed [3];
-  logic [2:0] frame_due;
-  logic [2:0] has_words;
-  logic [2:0] open_read;
 
   // Queue entries
   typedef struct packed {
@@ -110,14 +87,13 @@ module assembler_lane
     logic [6:0]  words;
     logic [2:0]  tail_bytes;
     logic        buffer_last;
-    logic [11:0] row_group;
-    logic        context_select;
+    logic [1:0]  slot;
   } entry_t;
 
-  logic [3:0] queue_write;
-  logic [3:0] queue_read;
-  logic [4:0] queue_count;
-  logic [4:0] older;
+  logic [1:0] queue_write;
+  logic [1:0] queue_read;
+  logic [1:0] close_next;
+  logic       queued;
   logic       push;
   entry_t     push_entry;
   entry_t     head;
@@ -138,25 +114,23 @@ module assembler_lane
       head_valid <= 1'b0;
       head_close <= 1'b0;
     end else begin
-      head_valid <= queue_count != 0 && !pop && !discard;
+      head_valid <= queued && !pop && !discard;
       head_close <= head.close;
     end
 
-  assign head_kind        = head.kind;
-  assign head_words       = head.words;
-  assign head_tail_bytes  = head.tail_bytes;
-  assign head_buffer_last = head.buffer_last;
-  assign head_row_group   = head.row_group;
-  assign head_context     = head.context_select;
+  // Span contexts, two so that a new span can start behind the last one's
+  // frames. The queue holds frames of at most two batches, the one with its
+  // record taken and the one being written, so the head's context is the
+  // record's while one is held.
+  logic        current_context;
+  logic [1:0]  context_tag [2];
+  logic        record_full;
+  logic        record_context;
 
-  // Span contexts, two so that a new span can start behind the last one's frames
-  logic       current_context;
-  logic [1:0] context_tag [2];
-  logic [11:0] row_group;
-
-  assign span_context = !current_context;
-  assign span_ready   = queue_count == 0 || head.context_select == current_context;
-  assign head_tag     = context_tag[head.context_select];
+  assign head_context   = record_full ? record_context : current_context;
+  assign head_tag       = context_tag[head_context];
+  assign span_context   = !current_context;
+  assign span_ready     = !rst && (!queued || head_context == current_context);
 
   always_ff @(posedge clk)
     if (rst) current_context <= 1'b0;
@@ -165,11 +139,46 @@ module assembler_lane
   always_ff @(posedge clk)
     if (span_take) context_tag[!current_context] <= span_tag;
 
-  always_comb
-    for (int tag = 0; tag < 4; tag++)
-      holds_tag[tag] = queue_count != 0
-                       && (context_tag[head.context_select] == 2'(tag)
-                           || context_tag[current_context] == 2'(tag));
+  // The dispatcher ORs every lane's copy, so a copy is cleared unless its
+  // lane was popped, which costs the flip-flops no logic
+  always_ff @(posedge clk)
+    if (!(pop && !head.close)) begin
+      taken_kind        <= '0;
+      taken_words       <= '0;
+      taken_tail_bytes  <= '0;
+      taken_buffer_last <= 1'b0;
+      taken_context     <= 1'b0;
+      taken_tag         <= '0;
+    end else begin
+      taken_kind        <= head.kind;
+      taken_words       <= head.words;
+      taken_tail_bytes  <= head.tail_bytes;
+      taken_buffer_last <= head.buffer_last;
+      taken_context     <= head_context;
+      taken_tag         <= head_tag;
+    end
+
+  assign holds_pending = queued && (context_tag[head_context] == pending_tag
+                                    || context_tag[current_context] == pending_tag);
+
+  // Slots of the three buffer kinds
+  logic [2:0]       open;
+  logic [2:0][1:0]  slot;
+  logic [2:0][6:0]  level;
+  logic [2:0]       frame_due;
+  logic [3:0]       free;
+  logic [3:0]       unfinished;
+  logic [1:0]       free_pick;
+  logic [3:0]       free_next;
+  logic [3:0]       unfinished_next;
+  logic [6:0]       word_level;
+  logic [6:0]       next_level;
+
+  always_comb begin
+    free_pick = 2'd3;
+    for (int index = 2; index >= 0; index--)
+      if (free[index]) free_pick = 2'(index);
+  end
 
   // Word acceptance
   logic       word_take;
@@ -178,46 +187,37 @@ module assembler_lane
   logic       word_stored;
   logic       word_cut;
   logic       ready_word;
-  logic       record_full;
 
   assign word_take   = out_valid && out_ready;
   assign word_region = region_of(out_kind);
   assign word_stored = word_take && out_bytes != 0;
 
-  // The empty last word of a buffer stores nothing, but still ends a frame of
-  // full words that is waiting, which the lane contract rules out.
-  always_comb begin
-    word_cut = 1'b0;
-    if (word_take) begin
-      if (out_bytes != 0) word_cut = frame_due[word_region] || out_last;
-      else word_cut = out_last && has_words[word_region];
-    end
-  end
+  // An empty last word stores nothing and cuts nothing. The lane sends one
+  // only for an empty buffer, so no words of that buffer can be waiting.
+  assign word_cut = word_stored && (frame_due[word_region] || out_last);
 
   assign out_ready   = ready_word;
   assign record_take = batch_valid && batch_ready;
   assign batch_ready = ready_word && !record_full && !word_take;
 
+  // A close entry carries whatever the word fields hold, and nothing reads them
   always_comb begin
-    push_entry                = '0;
-    push_entry.context_select = current_context;
-    push_entry.row_group      = row_group;
-    push_entry.kind           = out_kind;
-    if (record_take) begin
-      push_entry.close = 1'b1;
-    end else if (out_bytes != 0) begin
-      push_entry.words       = unframed[word_region];
-      push_entry.tail_bytes  = out_bytes[2:0];
-      push_entry.buffer_last = out_last;
-    end else begin
-      push_entry.words       = unframed[word_region] - 7'd1;
-      push_entry.buffer_last = 1'b1;
-    end
+    push_entry.close       = record_take;
+    push_entry.kind        = out_kind;
+    push_entry.words       = word_level;
+    push_entry.tail_bytes  = out_bytes[2:0];
+    push_entry.buffer_last = out_last;
+    push_entry.slot        = slot[word_region];
   end
 
   assign push = word_cut || record_take;
 
   // Record register, one batch at a time
+  logic [20:0] held_rows;
+  logic [20:0] held_nulls;
+  logic [31:0] held_value_bytes;
+  logic [1:0]  held_flags;
+
   always_ff @(posedge clk)
     if (rst) record_full <= 1'b0;
     else if (record_take) record_full <= 1'b1;
@@ -225,142 +225,146 @@ module assembler_lane
 
   always_ff @(posedge clk)
     if (record_take) begin
-      record_rows        <= batch_rows;
-      record_nulls       <= batch_nulls;
-      record_value_bytes <= batch_value_bytes;
-      record_flags       <= batch_flags;
+      held_rows        <= batch_rows;
+      held_nulls       <= batch_nulls;
+      held_value_bytes <= batch_value_bytes;
+      held_flags       <= batch_flags;
+      record_context   <= current_context;
     end
 
-  always_ff @(posedge clk)
-    if (span_take) row_group <= span_first_row_group;
-    else if (record_take) row_group <= row_group + 12'd1;
+  // The record writer ORs every lane's copy into the word it is writing, so
+  // a field is cleared unless its lane and word are selected, which costs
+  // the flip-flops no logic.
+  always_ff @(posedge clk) begin
+    if (!record_select[0]) begin
+      record_rows  <= '0;
+      record_nulls <= '0;
+    end else begin
+      record_rows  <= held_rows;
+      record_nulls <= held_nulls;
+    end
 
-  // Reads
-  logic [1:0] read_region;
+    if (!record_select[1]) record_value_bytes <= '0;
+    else record_value_bytes <= held_value_bytes;
+
+    if (!record_select[2]) record_flags <= '0;
+    else record_flags <= held_flags;
+  end
+
+  // Storage. A slot is never written while a path reads it, so the RAM need
+  // not resolve a read and a write of one address in a cycle.
+  (* no_rw_check *) logic [63:0] storage [512];
+
   logic [8:0] write_address;
   logic [8:0] read_address;
+  logic [1:0] read_slot;
+  logic [6:0] read_offset;
 
-  assign write_address = address_of(word_region, write_pointer[word_region][7:0]);
-  assign read_address  = address_of(read_region, read_pointer[read_region][7:0]);
-
-  ram_block #(.WIDTH(64), .DEPTH(512)) storage (
-    .clk,
-    .write_enable (word_stored),
-    .write_address(write_address),
-    .write_data   (out_data),
-    .read_enable  (read),
-    .read_address (read_address),
-    .read_data    (read_data)
-  );
+  assign word_level    = level[word_region];
+  assign next_level    = word_level + 7'd1;
+  assign write_address = {slot[word_region], word_level};
+  assign read_address  = {read_slot, read_offset};
 
   always_ff @(posedge clk)
-    if (pop && !head.close) read_region <= region_of(head.kind);
+    if (word_stored) storage[write_address] <= out_data;
 
-  // Region pointers. A word read in one cycle is written over at the
-  // earliest in the next, after its read has completed.
-  logic [8:0] write_next [3];
-  logic [8:0] read_next [3];
+  always_ff @(posedge clk)
+    if (read) read_data <= storage[read_address];
+
+  always_ff @(posedge clk)
+    if (pop && !head.close) begin
+      read_slot   <= head.slot;
+      read_offset <= '0;
+    end else if (read) begin
+      read_offset <= read_offset + 7'd1;
+    end
+
+  // Slot state. Only one kind at a time can be without a slot, because the
+  // word that leaves it so drops the registered ready for the next cycle.
+  logic [2:0] need;
+  logic [2:0] open_next;
 
   always_comb
     for (int region = 0; region < 3; region++) begin
-      write_next[region] = write_pointer[region];
-      if (discard)
-        write_next[region] = open_read[region] ? read_pointer[region] : record_pointer[region];
-      else if (word_stored && word_region == 2'(region))
-        write_next[region] = (write_pointer[region] + 9'd1) & pointer_mask(2'(region));
-
-      read_next[region] = read_pointer[region];
-      if (read && read_region == 2'(region))
-        read_next[region] = (read_pointer[region] + 9'd1) & pointer_mask(2'(region));
+      need[region]      = !open[region] || (word_cut && word_region == 2'(region));
+      open_next[region] = need[region] ? free != 0 : open[region];
     end
 
   always_ff @(posedge clk)
     if (rst) begin
+      open       <= '1;
+      slot       <= {2'd2, 2'd1, 2'd0};
+      free       <= 4'b1000;
+      unfinished <= '0;
       for (int region = 0; region < 3; region++) begin
-        write_pointer[region]  <= '0;
-        read_pointer[region]   <= '0;
-        record_pointer[region] <= '0;
-        unframed[region]       <= '0;
-        frame_due[region]      <= 1'b0;
-        has_words[region]      <= 1'b0;
+        level[region]     <= '0;
+        frame_due[region] <= 1'b0;
       end
     end else begin
       for (int region = 0; region < 3; region++) begin
-        write_pointer[region] <= write_next[region];
-        read_pointer[region]  <= read_next[region];
-
-        // The flags follow the count a cycle ahead of any word that needs them
         if (discard || (word_cut && word_region == 2'(region))) begin
-          unframed[region]  <= '0;
+          level[region]     <= '0;
           frame_due[region] <= 1'b0;
-          has_words[region] <= 1'b0;
         end else if (word_stored && word_region == 2'(region)) begin
-          unframed[region]  <= unframed[region] + 7'd1;
-          frame_due[region] <= unframed[region] == 7'd126;
-          has_words[region] <= 1'b1;
+          level[region]     <= next_level;
+          frame_due[region] <= next_level == 7'd127;
         end
 
-        if (discard || record_take) record_pointer[region] <= write_next[region];
+        if (need[region]) begin
+          open[region] <= free != 0;
+          slot[region] <= free_pick;
+        end
       end
+
+      free       <= free_next;
+      unfinished <= unfinished_next;
     end
 
-  // Queue pointers and the count of entries older than the unfinished batch
-  logic [4:0] count_next;
+  // The frames of the unfinished batch still queued are dropped with it
+  always_comb begin
+    free_next       = free;
+    unfinished_next = unfinished;
+    if (need != 0 && free != 0) free_next[free_pick] = 1'b0;
+    if (frame_done) free_next[read_slot] = 1'b1;
+    if (word_cut) unfinished_next[slot[word_region]] = 1'b1;
+    if (pop && !head.close) unfinished_next[head.slot] = 1'b0;
+    if (record_take) unfinished_next = '0;
+    if (discard) begin
+      free_next       = free_next | unfinished;
+      unfinished_next = '0;
+    end
+  end
 
-  assign count_next = queue_count + 5'(push) - 5'(pop);
+  // Queue pointers. The queue never holds more than three entries (two
+  // frames while a kind waits for a slot, and one close), so it is empty
+  // exactly when its pointers are equal. A discard drops the entries behind
+  // a queued close entry, or all of them once the close has left.
+  logic open_read;
+
+  assign queued = queue_write != queue_read;
 
   always_ff @(posedge clk)
     if (rst) begin
       queue_write <= '0;
       queue_read  <= '0;
-      queue_count <= '0;
-      older       <= '0;
-      open_read   <= '0;
+      open_read   <= 1'b0;
     end else if (discard) begin
-      queue_write <= queue_read + older[3:0];
-      queue_count <= older;
-      open_read   <= '0;
+      queue_write <= record_full ? close_next : queue_read;
+      open_read   <= 1'b0;
     end else begin
-      if (push) queue_write <= queue_write + 4'd1;
-      if (pop) queue_read <= queue_read + 4'd1;
-      queue_count <= count_next;
-
-      // A record is never taken with a word, so its push is the only one
-      if (record_take) begin
-        older     <= queue_count + 5'd1 - 5'(pop);
-        open_read <= '0;
-      end else if (pop) begin
-        if (older != 0) older <= older - 5'd1;
-        else if (!head.close) open_read[region_of(head.kind)] <= 1'b1;
-      end
+      if (push) queue_write <= queue_write + 2'd1;
+      if (pop) queue_read <= queue_read + 2'd1;
+      if (record_take) open_read <= 1'b0;
+      else if (pop && !head.close && !record_full) open_read <= 1'b1;
     end
 
-  assign discard_clears = open_read != 0;
+  always_ff @(posedge clk)
+    if (record_take) close_next <= queue_write + 2'd1;
 
-  // Room for the next cycle. A region of one frame is cut only at its 128th
-  // word, so it must be able to fill completely, and the region test is
-  // exact: the present fill, less a word read now, plus a word written now.
-  // The queue test uses the present count and leaves space for two entries.
-  logic room;
-  logic [8:0] fill [3];
-
-  always_comb begin
-    room = queue_count <= 5'(QUEUE - 4);
-    for (int region = 0; region < 3; region++) begin
-      logic writing;
-      logic reading;
-      writing      = word_stored && word_region == 2'(region);
-      reading      = read && read_region == 2'(region);
-      fill[region] = (write_pointer[region] - read_pointer[region]) & pointer_mask(2'(region));
-      if (fill[region] > fill_limit(2'(region)) - 9'd2
-          && !(fill[region] == fill_limit(2'(region)) - 9'd1 && (reading || !writing))
-          && !(fill[region] == fill_limit(2'(region)) && reading && !writing))
-        room = 1'b0;
-    end
-  end
+  assign discard_clears = open_read;
 
   always_ff @(posedge clk)
     if (rst) ready_word <= 1'b0;
-    else ready_word <= room && !discard;
+    else ready_word <= open_next == 3'b111 && !discard;
 
 endmodule
