@@ -83,6 +83,53 @@ about 1,100, which leaves about 1,700 for the dispatcher, its tables, the
 record writer and the stripe close logic. The budget was an estimate of the
 plan, and it did not allow for per-lane pointer logic eight times over.
 
+Area rebuild
+------------
+
+The whole design did not fit the device, and the assembler was three times
+its estimate, so we rebuilt the parts that grow with the lane count. Each
+lane buffer is now four frame slots of 128 words (three open, one spare) in
+place of three circular regions with pointer arithmetic, and the lane RAM is
+built without read-during-write logic, because a slot is never written while
+a path reads it. Row-group counters, batch counters and stripe numbers moved
+into shared tables, and the merge paths OR their header, offset and record
+words into the last stage. The record writer builds each word from field
+registers that are zero unless their word is due. The same run, on the
+rebuilt RTL:
+
+.. code-block:: sh
+
+   OOC_DIR=build/assembler_work/ooc_final SEEDS="1 2 3" scripts/ooc.sh assembler \
+       rtl/common/penacova_pkg.sv rtl/common/ram_block.sv rtl/common/ram_distributed.sv \
+       rtl/assembler/assembler_lane.sv rtl/assembler/assembler_path.sv \
+       rtl/assembler/assembler.sv
+
+.. code-block:: text
+
+   Info: Max frequency for clock 'clk': 111.32 MHz (PASS at 100.00 MHz)
+   Info: Max frequency for clock 'clk': 108.62 MHz (PASS at 100.00 MHz)
+   Info: Max frequency for clock 'clk': 109.73 MHz (PASS at 100.00 MHz)
+   Info:          TRELLIS_COMB:    3239/  83640     3%
+
+========================  ==============  ==============  ========
+Figure                    Before          After           Budget
+========================  ==============  ==============  ========
+LUT4 sites                7,371           3,137           2,200
+flip-flops                5,487           4,611
+DP16KD                    16              16              16
+Fmax, seeds 1 / 2 / 3     109.4 / 107.7   111.3 / 108.6   100 MHz
+                          / 100.5 MHz     / 109.7 MHz
+========================  ==============  ==============  ========
+
+The LUT4 sites count logic, carry (two a cell) and distributed RAM (six a
+16 x 4 cell). One lane buffer went from 548 to 147 of them and one merge path
+from 554 to 355, as synthesised alone. The worst paths now end at a lane's
+fetch choice (seed 1, 6.65 ns of it routing), the discard state (seed 2) and
+a record word's reset (seed 3). The unit is still about 940 LUT4 sites over
+its estimate. Most of that is the record-field OR over eight lanes (about
+190), the count and index tables with their incrementers (about 150) and each
+path's OR tree and skid buffer (about 300 a path).
+
 Not checked
 -----------
 
@@ -91,4 +138,7 @@ response port are not timed, and nextpnr places the eight buffers side by
 side. On the device the buffers sit near their lanes, across the die, and
 only the top-level run times the per-lane read registers and the two OR
 stages of the merge against that distance. Hold was not reported. The LUT
-budget is not met and is listed with the known issues.
+budget is not met. The rebuilt buffers hold at most two frames ready a lane,
+and their effect on the egress rate has not been measured, because the
+full-length rate runs are not built. No top-level scenario discards a batch
+with frames already queued.

@@ -79,6 +79,45 @@ small ones, and about 1,000 for the slots, the issuer and the lane states.
 Carry chains, for the checker's 33-bit extent sums and 32-bit compares, are
 half of the checker.
 
+Area rebuild
+------------
+
+The whole design did not fit the device, so we cut the scheduler down. The
+four descriptor readers became one shared reader that serves the engines in
+priority order, row counts first, and always asks for 1 to 32 units. The row
+count state lives in small distributed RAMs, compares are no wider than the
+values that can pass them, constant limits are plain logic in place of carry
+chains, and lane failures are passed on one a cycle. A checker that walks
+the fields one at a time was estimated and not built: on this device a 2:1
+operand multiplexer costs about as much as the carry chain it would share, and
+the position and column checks would need a buffer of eight units or
+one-unit reads. The same command on seeds 1 to 3:
+
+.. code-block:: text
+
+   scheduler seed 1: Max frequency for clock 'clk': 110.23 MHz (PASS at 100.00 MHz)
+   scheduler seed 2: Max frequency for clock 'clk': 103.50 MHz (PASS at 100.00 MHz)
+   scheduler seed 3: Max frequency for clock 'clk': 110.77 MHz (PASS at 100.00 MHz)
+   Info:          TRELLIS_COMB:    4588/  83640     5%
+
+=====================  ===================  ===================  ========
+Figure                 Before               After                Estimate
+=====================  ===================  ===================  ========
+LUT4 sites             6,526                4,326                3,000
+flip-flops             5,243                4,790
+Fmax, seeds 1 / 2 / 3  105.7 / 105.9 /      110.2 / 103.5 /      100 MHz
+                       104.0 MHz            110.8 MHz
+=====================  ===================  ===================  ========
+
+By part, synthesised without flattening, the checker went from 2,017 to
+1,413, the cutter from 865 to 721, the row counts from 1,174 to 400, the
+readers from 1,299 to 468, and the scheduler's own logic from 1,573 to 1,298.
+The worst path of seed 2 is the row-count refill priority encoder, with 3.5%
+margin. The unit is still 1,326 over its estimate. Merging the checker and
+the cutter into one engine (about 400 less, but a stripe's check would wait
+for the other stripe's cut) and per-column state in block RAM (300 to 400
+less, four to six DP16KD) are the next steps we estimated.
+
 Not checked
 -----------
 
