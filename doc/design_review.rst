@@ -147,6 +147,14 @@ Findings
 Departures from the plan
 ------------------------
 
+Rows 24 to 30 review the rebuilds of the lane, the batch assembler and the
+stripe scheduler for area. In them the first column gives the change and the
+case worked through it, and the second the severity, the fix and the test or
+run that must cover it. Lane figures come from the lane testbench on the
+committed lane, with its profile fixed at one-cycle reads and no
+back-pressure unless a row says otherwise, so a lane in the device can only be
+slower.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 48 48
@@ -203,6 +211,133 @@ Departures from the plan
      - The forwarded clock edges must sit in the middle of the data eyes,
        and the clock pin's gearing register cannot shift by half a bit on the
        data edge clock (clock and reset plan, section PLL settings).
+   * - 24
+     - The lane decodes one value at a time, and every DIRECT header waits for
+       the sequential multiplier. A DIRECT_V2 column whose lengths repeat 0,
+       1, 1, 1 is written, by pyarrow as by the reference model, as a
+       one-value DIRECT run and a SHORT_REPEAT for every four rows. 10,000
+       rows then have 12,500 LENGTH and 7,500 DATA bytes (2.0 a row) and
+       decode to 48,754 bytes, ratio 2.44, so 320 MB/s needs 160 M rows/s,
+       0.267 rows a cycle in each of eight lanes. The committed lane takes
+       50,365 cycles for them (0.199 rows a cycle) with one-cycle reads and no
+       back-pressure, so eight lanes give 119 M rows/s and 238 MB/s, 26%
+       short. The lane before the RLE rebuild took 37,865 cycles (0.264), also
+       just short.
+     - Serious, open. Four rows take 20 cycles, about 16 of them in the
+       one-value DIRECT run, which must come down to about 7 so that four rows
+       take 11 cycles (0.36 rows a cycle). Count times width can be formed in
+       a MULT18X18D (the device has 156 and the design uses none), or the
+       run's values extracted while the product forms, because only the next
+       header needs it. Both header bytes should also be read in one cycle.
+       Covered by a lane testbench rate case on this column bounded at 30,000
+       cycles, and the full-length rate run.
+   * - 25
+     - The same lane rate meets the 256 KiB floor of the span target in a
+       stripe that projects one column of the rate table's worst kind. With 1-
+       and 2-byte strings at 21,116 encoded bytes per 10,000-row group, 37 row
+       groups make 781,292 bytes, which are cut into spans of 13, 13 and 11
+       row groups for three lanes. At the 25,660 cycles a row group of row 26
+       the longest span takes 4.45 ms. The next stripe is written in 1.66 ms
+       at 470.7 MB/s and decodes on three other lanes, so the two buffers pass
+       2 x 781,292 bytes every 6.11 ms, 256 MB/s, 20% short. At the plan's one
+       row a cycle the span took 1.73 ms and the pair 461 MB/s.
+     - Serious, fixed. The floor is now 64 KiB (``MIN_TARGET`` of the
+       scheduler and the design specification, section Descriptor and spans),
+       and the scheduler testbench's target case checks that bound.
+       This stripe then has a target of 97,662 bytes and eight spans of at
+       most 5 row groups, 1.71 ms, while the next stripe is written in
+       1.66 ms, so it passes at about 450 MB/s. A 4,096-entry
+       dictionary load (0.16 ms, row 27) adds 27% to a 64 KiB dictionary span,
+       which still decodes at 2.8 times the egress-paced need. Covered by a
+       top-level rate run of back-to-back stripes of this one column.
+   * - 26
+     - The lane specification's 0.48 rows a cycle, and its margin of 1.8
+       times, were measured before the RLE rebuild added the sequential
+       multiplier. On the committed lane 10,000 random 1- and 2-byte strings
+       (21,116 encoded bytes, 963 DIRECT runs) take 25,660 cycles, 0.39 rows a
+       cycle, against 20,845 cycles before, about 5 cycles more per DIRECT
+       run. For this column 320 MB/s needs 151.5 M rows/s. One lane gives 29.2
+       M rows/s, so the column needs six lanes, and a 48 MiB stripe of it is
+       cut into eight spans of 6 MiB, which give 234 M rows/s, 1.54 times the
+       need. The design specification's rate table and section Lanes still
+       give one row a cycle a lane, 600 M rows/s and 3.75 times, and its
+       section SDRAM still reads row counts eight at a time (row 29).
+     - Minor, open. Both documents must carry the committed lane's figures,
+       and the lane's rate cases must be rerun after every decoder change.
+       Covered by lane testbench rate cases, with cycle bounds, on the columns
+       of rows 24, 26 and 27.
+   * - 27
+     - Checked, and holds. A PATCHED_BASE run wider than 24 bits takes two
+       extractor operations a value (512 codes take 1,463 cycles at width 32
+       and 956 at width 24), but no valid stripe holds one. A packed width
+       over 24 needs values of 2\ :sup:`24` or more, so either a length over 16
+       MiB, which takes 2.1 M cycles to copy, or more than 2\ :sup:`24`
+       dictionary entries, whose distinct strings alone need 50,265,600 of the
+       stream area's 50,331,648 bytes, too few left for their lengths and
+       codes. A dictionary of 4,096 entries of 1 to 3 bytes (11,798 bytes)
+       loads in 11,722 cycles and then decodes 0.75 rows a cycle. Its rows
+       take 2.0 encoded bytes and decode to 7.0, ratio 3.5, so egress paces
+       the column at 128 M rows/s, 0.214 rows a cycle a lane, and a 256 KiB
+       span with its own load still runs at 0.70, 3.3 times that. Just before
+       a region asks again, 63 words are reserved and at most 32 are in
+       flight, so the 31 buffered words last 62 cycles at 8 bytes a cycle. The
+       request in flight left 64 cycles earlier, so reads that return within
+       126 cycles keep a copy at full speed. With read latencies spread over 1
+       to 300 cycles, 200-byte strings still ran at 4.9 bytes a cycle, 9 times
+       the 0.53 that a lane needs at 320 MB/s.
+     - None needed. Covered by the lane PATCHED_BASE cases at widths 32, 56
+       and 64, the lane dictionary cases and the full-length rate run.
+   * - 28
+     - Checked, and holds. A lane output buffer is four 1 KiB frame slots with
+       at most two frames ready. In the worst case on eight lanes a lane
+       writes 1.56 offset bytes a cycle (4 a row at 0.39 rows a cycle), so an
+       offsets slot fills in 656 cycles. A path needs about 127 cycles a
+       frame, so a lane waits at most for four frames of other lanes on each
+       path and one batch close that empties both paths, about 650 cycles, in
+       which the spare slot takes its offsets. The committed assembler was run
+       alone with eight lanes writing 10,000-row batches of 1.5-byte strings
+       and the frame FIFOs always ready. Saturated, the two paths carried 15.0
+       bytes a cycle (1,127 MB/s), and 952 MB/s with 1,000-row batches, above
+       the 914 MB/s that the links carry then. With each lane offering a word
+       on 19% of cycles (912 MB/s offered) they carried 889 MB/s, and the
+       lanes were held back in 2.3% of the cycles in which they offered a
+       word. With both links stalled for 10,000 of every 40,000 cycles, each
+       stall stopped the lanes once their slots were full, and traffic resumed
+       after every one (845 MB/s saturated, 75% of 1,127).
+     - None needed. Covered by the full-length rate run of a dense column and
+       a top-level case that holds both links without credit.
+   * - 29
+     - A lane's row counts are fetched two at a time (one 16-byte unit), and
+       only when the lane holds none. Every fetch costs at least one 64-byte
+       burst, because read beats outside a request are dropped. The worst
+       legal stripe, 64 columns of 4,095 row groups, then takes 131,040
+       fetches and at least 8.0 MiB of bursts, where the design
+       specification's section SDRAM reads eight counts in each 64-byte read,
+       2.0 MiB. The extra 6.0 MiB a stripe is 40 MB/s at 320 MB/s, so that
+       stripe needs 81% SDRAM efficiency instead of 77%, over the 80% design
+       figure.
+     - Moderate, open. Fetch four units (eight counts) when a lane holds none
+       and keep them in an 8 x 8 x 21-bit distributed RAM, or carry the new
+       need into the specification's SDRAM budget. Covered by
+       ``SDRAM_READ_BYTES`` from a full-length rate run of the worst legal
+       stripe.
+   * - 30
+     - Checked, and holds. One reader serves the checker, cutter, issuer and
+       row counts, row counts first. A row-count fetch that arrives during the
+       other stripe's checking pass is taken once the job being issued has
+       gone out, and a request is offered only while at most 32 words are
+       outstanding, so at most 96 descriptor words (1,536 bytes) return ahead
+       of it. At 470 MB/s (800 MB/s less the lanes' 330) that is 245 core
+       cycles, and with about 40 cycles of request, crossing and return and
+       about 8 for each of seven other lanes' fetches, about 340 by this
+       estimate, which no run has measured. The fetch starts when the lane
+       takes the second count of its pair, so it has one row group's decode in
+       which to arrive. A 650-row group, below which the specification already
+       lets credits pace dense columns, takes at least 1,668 cycles, 4.9 times
+       the wait. A span command waits the same way, against at least 256 KiB
+       of decode.
+     - None needed. Covered by the full-length rate run of the worst legal
+       stripe, which overlaps a checking pass with decoding.
 
 Status of covering tests
 ------------------------
@@ -258,4 +393,8 @@ fails, recorded in the known-misses list.
    * - full-length rate run with the sender at full link rate
      - not built yet
    * - full-length rate run of a dense column at ratio 2.8
+     - not built yet
+   * - lane testbench rate cases with cycle bounds (rows 24, 26 and 27)
+     - not built yet
+   * - top-level rate run of back-to-back one-column stripes (row 25)
      - not built yet

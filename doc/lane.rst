@@ -13,12 +13,14 @@ The worst case of the specification's rate table needs 160 M rows/s and
 900 MB/s of output from eight lanes at 75 MHz, which is 0.27 rows and 1.5
 output bytes a core cycle for each lane. A lane copies up to eight bytes a
 cycle, but it decodes at most one value at a time and sizes its steps for
-area rather than for peak rate. Measured in the lane testbench without
-back-pressure, it gives 0.48 rows a cycle on DIRECT_V2 columns of 1- and
-2-byte strings, 7 to 8 bytes a cycle on long strings and on resident
-dictionaries with long entries, and 0.5 rows a cycle on dictionaries with
-entries of 8 bytes or less. That leaves a lane about 1.8 times the rows and
-4 times the bytes that the worst case asks of it.
+area rather than for peak rate. With reads answered at once and no
+back-pressure it gives 0.39 rows a cycle on random 1- and 2-byte strings,
+7.8 bytes a cycle on 200-byte strings and 0.75 rows a cycle on a resident
+dictionary of 4,096 short entries, as run for the design review. That is 1.46
+times the rows and about 5 times the bytes that the worst case asks of a
+lane. A LENGTH stream of one-value DIRECT runs between short repeats (lengths
+0, 1, 1, 1 repeating) gives only 0.2 rows a cycle, because each DIRECT header
+waits for its count times width product, and misses the rate.
 
 Streams and the stream buffer
 -----------------------------

@@ -205,7 +205,7 @@ Case                                Stimulus
                                     200 KiB row groups with row group 5 skipped
 ``cut_target_bounds``               spans that reach the target exactly, stop one
                                     byte short, pass it, and a column held to
-                                    the 256 KiB lower bound. The dictionary
+                                    the 64 KiB lower bound. The dictionary
                                     column has a 4 MiB LENGTH stream, which must
                                     not count.
 ``cut_mixed_columns``               six columns of every kind, 40 row groups of
@@ -265,7 +265,7 @@ Assumptions
 The specification leaves these points open, and the testbench takes them as
 follows.
 
-* The target is the larger of 256 KiB and an eighth of the column's row stream
+* The target is the larger of 64 KiB and an eighth of the column's row stream
   bytes, rounded down. The generator rejects any column where rounding up
   would end a span elsewhere.
 * A span reaches its target when its size is at least the target.
@@ -413,7 +413,7 @@ its close record from the device.
 Not covered
 -----------
 
-* The span target's lower bound is tested at its specified 256 KiB only. The
+* The span target's lower bound is tested at its specified 64 KiB only. The
   ``MIN_TARGET`` parameter is left at its default.
 * Two lanes failing one stripe in the same cycle, a lane failure during a
   memory loss, and a core reset during a memory loss.

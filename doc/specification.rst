@@ -97,7 +97,7 @@ LENGTH for DIRECT_V2), of the distance from its recorded offset to the next
 row group's offset, or to the stream's end after the last row group. A span
 grows row group by row group and is closed when its size reaches the column's
 target, when the next row group is skipped, or at the last row group. The
-target is an eighth of the bytes in the column's row streams, but at least 256
+target is an eighth of the bytes in the column's row streams, but at least 64
 KiB.
 
 For example, a column of 12 row groups of about 200 KiB each, with row group
@@ -236,8 +236,8 @@ ingress link       470.7 MB/s of payload                320 MB/s             47%
 SDRAM              1,000 MB/s peak, at least 800 MB/s   about 650 MB/s       23%
                    at 80% efficiency
 SDRAM to core      128 bits x 75 MHz = 1,200 MB/s       at most 1,000 MB/s   20%
-eight lanes        8 x 75 M rows/s, 4.8 GB/s out        160 M rows/s,        3.75x
-                                                        900 MB/s out
+eight lanes        8 x 29.2 M rows/s on 1- and          160 M rows/s,        1.46x
+                   2-byte strings, 4.7 GB/s out         900 MB/s out
 core to egress     2 x 64 bits x 75 MHz = 1,200 MB/s    900 MB/s             33%
 egress links       935.1 MB/s of payload                900 MB/s             4%
 return link        60 MB/s                              at most 18.6 MB/s    large
@@ -260,14 +260,15 @@ The SDRAM moves 64 bits at 125 MHz, 1,000 MB/s at its peak. A 48 MiB stripe
 is written once and read once, so sustaining 320 MB/s takes 640 MB/s. On top
 come the descriptor (written, then read twice), dictionary loads by each lane
 that takes a dictionary column, the bytes before a span's first value that a
-seek reads, and the row counts, which the scheduler reads eight at a time in
-64-byte reads. A stripe of 16 columns and 500 row groups, four of them
+seek reads, and the row counts, which the scheduler reads two at a time, each
+fetch a 64-byte read. A stripe of 16 columns and 500 row groups, four of them
 dictionary columns taken by all eight lanes, has a 130 KiB descriptor, and
 these extras add about 1.5 MiB a stripe, or 10 MB/s. The need is then about
 650 MB/s and the memory must reach 65% efficiency. The worst legal stripe, 64
 dictionary columns of 4,095 row groups with the largest descriptor, adds about
-20 MiB a stripe, or 130 MB/s, and needs 77%. It still fits the 80% design
-figure, with little to spare.
+26 MiB a stripe, of which 8 MiB are row-count fetches, and needs about 81%.
+That is over the 80% design figure (design review, departures), and fetching
+eight counts a read would bring it back to 77%.
 
 We design the controller for at least 80%. Accesses are 512 bytes, eight
 bursts of eight beats inside one 4 KiB row, so each access has 64 data cycles.
@@ -299,13 +300,24 @@ reads.
 Lanes
 ~~~~~
 
-A lane is designed for one row, 8 input bytes and 8 output bytes a core cycle
-(lane specification), so 75 M rows/s and 600 MB/s each way. The worst case
-is decoded output 2.8 times the encoded input, as for 1.5-byte strings. Each
-row then costs 2 encoded bytes, so 320 MB/s is 160 M rows/s, and it produces 4 offset
-bytes, 1.5 value bytes and one validity bit, 5.625 bytes in all, so 900 MB/s
-out. The eight lanes have 3.75 times the rows needed, and a column cut into
-eight spans gets all of them.
+The worst case is decoded output 2.8 times the encoded input, as for 1.5-byte
+strings. Each row then costs 2 encoded bytes, so 320 MB/s is 160 M rows/s,
+and it produces 4 offset bytes, 1.5 value bytes and one validity bit, 5.625
+bytes in all, so 900 MB/s out.
+
+A lane decodes at most one value at a time and copies up to 8 bytes a core
+cycle (lane specification). Runs of the lane testbench's decode on single
+columns of 10,000 rows, with reads answered at once and no back-pressure,
+give 0.39 rows a cycle on random 1- and 2-byte strings (29.2 M rows/s, so
+eight lanes give 1.46 times the rows needed) and 7.8 bytes a cycle on
+200-byte strings. Lengths that repeat 0, 1, 1, 1 are the slowest legal case
+found: the writer emits a one-value DIRECT run before each short repeat, and
+each DIRECT header waits for the count times width product, so four rows take
+20 cycles and eight lanes reach only 119 M rows/s, 238 MB/s of this column.
+That case misses the rate and is listed with the design review's findings.
+A column reaches all eight lanes only if it is cut into at least eight spans,
+which the 64 KiB floor of the span target allows for columns of 512 KiB and
+more.
 
 Egress
 ~~~~~~

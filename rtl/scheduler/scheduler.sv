@@ -10,10 +10,10 @@
 module scheduler
   import penacova_pkg::*;
 #(
-  // A span target below 256 KiB would make the seek and refill at a span's
+  // A span target below 64 KiB would make the seek and refill at a span's
   // start a large share of its decode time. Testbenches lower it to cut
   // small stripes into many spans.
-  parameter int MIN_TARGET = 262_144
+  parameter int MIN_TARGET = 65_536
 ) (
   input  logic                 clk,
   input  logic                 rst,

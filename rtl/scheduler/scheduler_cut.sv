@@ -9,7 +9,7 @@
 // last row group. One row group is read at a time, and only while the span
 // queue has room for eight spans, so a closed span never waits.
 module scheduler_cut #(
-  parameter int MIN_TARGET = 262_144
+  parameter int MIN_TARGET = 65_536
 ) (
   input  logic         clk,
   input  logic         rst,

@@ -22,7 +22,7 @@ GENERATOR = "tb/scheduler/gen_cases.py"
 
 KIB = 1024
 MIB = 1024 * KIB
-MIN_TARGET = 256 * KIB
+MIN_TARGET = 64 * KIB
 DICTIONARY_ROW_GROUP = 4095
 
 CAUSE_DESCRIPTOR = 7
@@ -524,7 +524,7 @@ def example_stripe(number):
 def target_stripe(number):
     """Spans that reach the target exactly, just under and just over it, and a target at its
     lower bound. Columns 0 and 1 hold 8 MiB of row streams (a 1 MiB target), column 2 holds
-    1 MiB (the 256 KiB bound)."""
+    250 KiB (the 64 KiB bound)."""
     rng = random.Random(number)
     groups = [512 * KIB, 512 * KIB, MIB - 8, 8, MIB + 8, 300 * KIB, 300 * KIB, 300 * KIB, 124 * KIB]
     groups.append(8 * MIB - sum(groups))
@@ -534,7 +534,7 @@ def target_stripe(number):
     shifted = groups[1:] + groups[:1]
     dictionary = synthetic_column(rng, "DICTIONARY_V2", rows, [(size // 8, 0, size - size // 8) for size in shifted],
                                   dictionary_size=900, dictionary_bytes=9000, dictionary_lengths=4 * MIB)
-    small = [100 * KIB] * 10
+    small = [25 * KIB] * 10
     bound = synthetic_column(rng, "DIRECT_V2", rows, [stream_sizes(rng, size, False) for size in small])
     image = good(image_of(number, [(1, direct), (2, dictionary), (3, bound)]), number)
     descriptor = read_descriptor(image)
