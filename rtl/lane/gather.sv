@@ -633,16 +633,26 @@ module gather
     if (rows_start) stream_remaining <= data_left;
     else if (check && s4_present) stream_remaining <= remaining_after[25:0];
 
-  // Batch end checks of a dictionary batch
+  // Batch end checks of a dictionary batch. The byte count is compared with the
+  // dictionary length a cycle late, off the lane's failure logic, and the check
+  // waits for a cycle in which the offset did not move.
+  logic offset_mismatch;
+  logic offset_settled;
+  logic flush_checked;
+
+  always_ff @(posedge clk) begin
+    offset_mismatch <= offset != 32'(dictionary_length);
+    offset_settled  <= !(start_now || (check && !encoded));
+  end
+
   assign flush_fail = batch_state == B_FLUSH && batch_of_dictionary && !halt
                       && (value_error || (value_quiet && (!value_at_end || offset_overflow
-                                                          || offset != 32'(dictionary_length))));
-
-  logic flush_checked;
+                                                          || (offset_settled && offset_mismatch))));
 
   always_ff @(posedge clk)
     if (rst || clear || start_now) flush_checked <= 1'b0;
-    else if (batch_state == B_FLUSH && (value_quiet || !batch_of_dictionary) && !flush_fail) flush_checked <= 1'b1;
+    else if (batch_state == B_FLUSH && (value_quiet || !batch_of_dictionary) && offset_settled && !flush_fail)
+      flush_checked <= 1'b1;
 
   assign values_flush = batch_state == B_FLUSH && flush_checked && !encoded;
 

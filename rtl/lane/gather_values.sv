@@ -113,8 +113,23 @@ module gather_values (
     if (rst || clear || copy_restart) copy_byte <= copy_lane;
     else if (copy_step) copy_byte <= copy_byte + copy_count[2:0];
 
-  // The count's size flags are registered from its next value, off the step loop
-  assign granted_next = granted - (copy_step ? 26'(copy_count) : 26'd0) + grant_bytes;
+  // The count's size flags are registered from its next value, off the step loop.
+  // They are formed from the count with the new grant, before and after a step,
+  // and the step only picks one.
+  logic [25:0] granted_plus;
+  logic        plus_high;
+  logic        step_big;
+  logic        step_some;
+  logic        still_big;
+  logic        still_some;
+
+  assign granted_plus = granted + grant_bytes;
+  assign granted_next = granted_plus - (copy_step ? 26'(copy_count) : 26'd0);
+  assign plus_high    = granted_plus[25:5] != 0;
+  assign step_big     = plus_high || granted_plus[4:0] >= 5'(copy_count) + 5'd8;
+  assign step_some    = plus_high || granted_plus[4:0] != 5'(copy_count);
+  assign still_big    = plus_high || granted_plus[4:3] != 0;
+  assign still_some   = plus_high || granted_plus[4:0] != 0;
 
   always_ff @(posedge clk)
     if (rst || clear || copy_restart) begin
@@ -123,8 +138,8 @@ module gather_values (
       granted_some <= 1'b0;
     end else begin
       granted      <= granted_next;
-      granted_big  <= granted_next[25:3] != 0;
-      granted_some <= granted_next != 0;
+      granted_big  <= copy_step ? step_big : still_big;
+      granted_some <= copy_step ? step_some : still_some;
     end
 
   // Entry queue and gather steps

@@ -260,6 +260,9 @@ module rle_byte (
   logic [15:0] queue_next;
   logic [3:0]  pointer_next;
   logic [3:0]  pointer_stay;
+  logic [3:0]  pointer_after;
+  logic        empty;
+  logic [7:0]  next_bits;
 
   assign write_byte   = queue_count == 0 ? read_pointer[3] : !read_pointer[3];
   assign pointer_next = 4'(ripple_sum(9'(pointer_stay), 9'd0, bit_pop));
@@ -272,12 +275,25 @@ module rle_byte (
   assign queue_next[15:8] = load && write_byte ? load_bits : queue[15:8];
   assign queue_next[7:0]  = load && !write_byte ? load_bits : queue[7:0];
 
-  // Both possible head bits are formed before the pop is known
+  // Pointer after this cycle's load
   assign pointer_stay = 4'(ripple_sum(9'(read_pointer), load ? 9'(skip_bits) : 9'd0, 1'b0));
 
+  // The next head bit is picked from bits read ahead of the pop and the load. A
+  // load lands in the byte after the one being read, or at the head of an empty
+  // queue, which is also the only time that bits are skipped. Only a pop from
+  // the last bit of a byte reaches the byte being loaded.
+  assign empty         = queue_count == 5'd0;
+  assign pointer_after = 4'(ripple_sum(9'(read_pointer), 9'd0, 1'b1));
+
+  always_comb
+    for (int i = 0; i < 8; i++) next_bits[i] = state == S_LITERAL ? peek[7 - i] : run_value[7 - i];
+
   always_ff @(posedge clk) begin
-    queue    <= queue_next;
-    head_bit <= bit_pop ? queue_next[4'(ripple_sum(9'(pointer_stay), 9'd0, 1'b1))] : queue_next[pointer_stay];
+    queue <= queue_next;
+    if (empty) head_bit <= next_bits[skip_bits];
+    else if (!bit_pop) head_bit <= queue[read_pointer];
+    else if (read_pointer[2:0] == 3'd7 && load) head_bit <= next_bits[0];
+    else head_bit <= queue[pointer_after];
   end
 
   always_ff @(posedge clk)

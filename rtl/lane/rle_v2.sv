@@ -161,12 +161,23 @@ module rle_v2
                                     : ripple_less(12'd24, 12'(bits)) ? 12'hFE8 : 12'd0));
   endfunction
 
+  // Part count and first part of a width, kept beside the width itself so that
+  // the issue does not wait on them
+  function automatic logic [6:0] split_width(input logic [6:0] bits);
+    return {high_parts(bits), first_part(bits)};
+  endfunction
+
   function automatic logic [23:0] reversed24(input logic [23:0] bits);
     for (int i = 0; i < 24; i++) reversed24[i] = bits[23 - i];
   endfunction
 
   function automatic logic [31:0] reversed32(input logic [31:0] bits);
     for (int i = 0; i < 32; i++) reversed32[i] = bits[31 - i];
+  endfunction
+
+  // Stream order puts chunk byte 0 first, most significant bit first
+  function automatic logic [63:0] stream_order(input logic [63:0] chunk);
+    for (int i = 0; i < 8; i++) stream_order[63 - 8 * i -: 8] = chunk[8 * i +: 8];
   endfunction
 
   function automatic logic [87:0] reversed88(input logic [87:0] bits);
@@ -178,6 +189,7 @@ module rle_v2
   logic [6:0]   value_next;
   logic [6:0]   patch_next;
   logic [63:0]  value_first;
+  logic [23:0]  value_second;
   logic [5:0]   value_pointer;
   logic         value_first_valid;
   logic         value_second_valid;
@@ -193,22 +205,44 @@ module rle_v2
   logic [127:0] patch_bits;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Value window, a ring of two chunks with a moving head. Consuming a chunk only
+  // moves the head, so the chunk registers load from the port alone and their
+  // enables stay off the issue logic. A chunk goes into the first free slot from
+  // the head, judged at the start of the cycle.
+  logic [63:0] value_slot [2];
+  logic        value_head;
+  logic        value_shift;
+  logic        value_first_after;
+  logic        value_second_after;
+
+  assign chunk_pop = chunk_valid && !restart && !clear && !(value_first_valid && value_second_valid);
+
+  always_ff @(posedge clk)
+    if (chunk_pop) value_slot[value_head ^ value_first_valid] <= chunk_data;
+
+  assign value_shift        = value_next[6];
+  assign value_first_after  = value_shift ? value_second_valid : value_first_valid;
+  assign value_second_after = !value_shift && value_second_valid;
+
+  always_ff @(posedge clk)
+    if (rst || restart || clear) begin
+      value_pointer      <= rst ? 6'd0 : {start_lane, 3'b000};
+      value_head         <= 1'b0;
+      value_first_valid  <= 1'b0;
+      value_second_valid <= 1'b0;
+    end else begin
+      value_pointer      <= value_next[5:0];
+      value_head         <= value_head ^ value_shift;
+      value_first_valid  <= value_first_after || chunk_pop;
+      value_second_valid <= value_second_after || (chunk_pop && value_first_after);
+    end
+
+  assign value_first  = value_slot[value_head];
+  assign value_second = value_slot[!value_head][23:0];
+  assign value_bits   = {stream_order(value_first), stream_order({40'd0, value_second})};
+
   // Not every window output is needed by each user
   /* verilator lint_off PINCONNECTEMPTY */
-  chunk_window values_window (
-    .clk, .rst,
-    .restart     (restart || clear),
-    .start_bit   ({start_lane, 3'b000}),
-    .chunk_valid, .chunk_data, .chunk_pop,
-    .next_pointer(value_next),
-    .bits        (value_bits),
-    .first_chunk (value_first),
-    .second_chunk(),
-    .bit_pointer (value_pointer),
-    .first_valid (value_first_valid),
-    .second_valid(value_second_valid)
-  );
-
   chunk_window patch_window (
     .clk, .rst,
     .restart     (patch_restart || restart || clear),
@@ -226,10 +260,19 @@ module rle_v2
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // The peeked byte is picked by a one-hot copy of the pointer's byte lane, which
+  // takes a level off the header logic. The copy moves with the pointer, its
+  // next value chosen among lanes decoded ahead of the choice.
   logic [7:0] peek;
   logic       peek_valid;
+  logic [7:0] peek_lane;
 
-  assign peek       = value_first[8 * value_pointer[5:3] +: 8];
+  always_comb begin
+    peek = 8'd0;
+    for (int lane = 0; lane < 8; lane++)
+      peek = peek | ({8{peek_lane[lane]}} & value_slot[value_head][8 * lane +: 8]);
+  end
+
   assign peek_valid = value_first_valid;
 
   // Run state
@@ -241,6 +284,8 @@ module rle_v2
   logic [4:0]  width_code;
   logic        length_high;
   logic [6:0]  width;
+  logic [1:0]  width_parts;
+  logic [4:0]  width_first;
   logic        value_tail_fits;
   logic        entry_tail_fits;
   logic        value_still;
@@ -254,7 +299,10 @@ module rle_v2
   logic [9:0]  index;
   logic [9:0]  next_index;
   logic [3:0]  base_bytes;
+  logic [4:0]  patch_code;
   logic [6:0]  patch_width;
+  logic [1:0]  patch_parts;
+  logic [4:0]  patch_first;
   logic        patch_has_high;
   logic [4:0]  patch_count;
   logic [3:0]  gap_width;
@@ -398,12 +446,15 @@ module rle_v2
   always_ff @(posedge clk)
     credit <= ripple_less(ripple_sum(12'(fifo_count), 12'(values_in_flight)), 12'(FIFO_LIMIT - 1));
 
-  // Whether values are wanted is kept exactly in a register. The sum with new
-  // demand is formed beside the issue, and only its last step waits on it.
+  // Whether values are wanted is kept exactly in a register. The count after new
+  // demand is formed with and without this cycle's issue, and the issue only
+  // picks one of them.
   logic        has_wanted;
   logic [21:0] wanted_plus;
+  logic [21:0] wanted_less;
 
   assign wanted_plus = wanted + (demand_valid ? demand_count : 22'd0);
+  assign wanted_less = wanted_plus - 22'd1;
 
   always_ff @(posedge clk)
     if (rst || clear) has_wanted <= 1'b0;
@@ -627,24 +678,34 @@ module rle_v2
     end
 
   // Stream bytes, moved by one amount
-  logic [13:0] need;
   logic [13:0] consume;
   logic        short;
   logic        no_bytes;
 
-  // Header needs are at most 9 bytes and come from the byte just peeked, so they get
-  // a short comparison of their own, off the long one
+  // Header needs are at most 9 bytes, so they get a short comparison of their own,
+  // off the long one. A SHORT_REPEAT header's need comes from the byte just
+  // peeked, so all eight of its checks are formed from the bytes left, and the
+  // byte only picks one.
   logic        few_bytes;
   logic [3:0]  late_consume;
-  logic [3:0]  header_need;
+  logic [7:0]  repeat_short;
   logic        header_short;
   logic [13:0] body_need;
   logic [13:0] list_need;
 
-  assign few_bytes    = bytes_left[25:4] == 0;
-  assign header_short = few_bytes && bytes_left[3:0] < header_need;
-  assign short        = (state == S_RUN || state == S_HEADER1) ? header_short
-                      : bytes_left[25:14] == 0 && bytes_left[13:0] < body_need;
+  assign few_bytes = bytes_left[25:4] == 0;
+
+  always_comb
+    for (int count = 0; count < 8; count++)
+      repeat_short[count] = few_bytes && bytes_left[3:0] < 4'(count + 2);
+
+  always_comb
+    if (state == S_RUN && peek[7:6] == KIND_SHORT_REPEAT) header_short = repeat_short[peek[5:3]];
+    else if (state == S_HEADER1 && kind == KIND_PATCHED_BASE) header_short = few_bytes && bytes_left[3:0] < 4'd4;
+    else header_short = few_bytes && bytes_left[3:0] < 4'd2;
+
+  assign short = (state == S_RUN || state == S_HEADER1) ? header_short
+                 : bytes_left[25:14] == 0 && bytes_left[13:0] < body_need;
 
   // Body needs come from registers only
   assign body_need = state == S_LIST_CHECK ? list_need : 14'(product_bytes);
@@ -652,48 +713,71 @@ module rle_v2
   always_ff @(posedge clk)
     list_need <= 14'(base_bytes) + 14'(packed_bytes) + 14'(product_bytes);
 
-  always_comb
-    if (state == S_RUN && peek[7:6] == KIND_SHORT_REPEAT) header_need = {1'b0, peek[5:3]} + 4'd2;
-    else if (state == S_HEADER1 && kind == KIND_PATCHED_BASE) header_need = 4'd4;
-    else header_need = 4'd2;
+  // Whether the stream ends with this cycle's bytes is picked from comparisons
+  // with every amount that can be consumed, made ahead of the choice. A late
+  // count never meets another consumption, since its run is then emitting.
+  logic       ends_with_one;
+  logic       ends_with_two;
+  logic       ends_with_four;
+  logic       ends_with_product;
+  logic       ends_with_list;
+  logic       ends_with_late;
+  logic       ends_now;
+
+  assign ends_with_one     = bytes_left == 26'd1;
+  assign ends_with_two     = bytes_left == 26'd2;
+  assign ends_with_four    = bytes_left == 26'd4;
+  assign ends_with_product = bytes_left == 26'(product_bytes);
+  assign ends_with_list    = bytes_left == 26'(list_need);
+  assign ends_with_late    = bytes_left == 26'(late_consume);
 
   always_comb begin
-    need    = 14'd2;
-    consume = 14'd0;
+    consume  = 14'd0;
+    ends_now = no_bytes;
     case (state)
-      S_RUN:
-        if (peek[7:6] == KIND_SHORT_REPEAT) need = 14'({1'b0, peek[5:3]} + 4'd2);
       S_HEADER1:
-        if (kind == KIND_PATCHED_BASE) need = 14'd4;
-        else if (peek_valid) consume = 14'd2;
+        if (kind != KIND_PATCHED_BASE && peek_valid) begin
+          consume  = 14'd2;
+          ends_now = ends_with_two;
+        end
       S_HEADER3:
-        if (peek_valid) consume = 14'd4;
-      S_VALUES_CHECK: begin
-        need = 14'(product_bytes);
-        if (mult_wait == 0 && kind == KIND_DIRECT) consume = need;
-      end
-      S_LIST_CHECK: begin
-        need = list_need;
-        if (mult_wait == 0) consume = need;
-      end
-      S_VARINT: begin
-        need = 14'd1;
-        if (varint_take) consume = 14'd1;
-      end
-      S_DELTA_CHECK: begin
-        need = 14'(product_bytes);
-        if (width != 0 && mult_wait == 0) consume = need;
-      end
+        if (peek_valid) begin
+          consume  = 14'd4;
+          ends_now = ends_with_four;
+        end
+      S_VALUES_CHECK:
+        if (mult_wait == 0 && kind == KIND_DIRECT) begin
+          consume  = 14'(product_bytes);
+          ends_now = ends_with_product;
+        end
+      S_LIST_CHECK:
+        if (mult_wait == 0) begin
+          consume  = list_need;
+          ends_now = ends_with_list;
+        end
+      S_VARINT:
+        if (varint_take) begin
+          consume  = 14'd1;
+          ends_now = ends_with_one;
+        end
+      S_DELTA_CHECK:
+        if (width != 0 && mult_wait == 0) begin
+          consume  = 14'(product_bytes);
+          ends_now = ends_with_product;
+        end
       default: ;
     endcase
-    consume = consume | 14'(late_consume);
+    if (late_consume != 4'd0) begin
+      consume  = 14'(late_consume);
+      ends_now = ends_with_late;
+    end
   end
 
   // A SHORT_REPEAT run's bytes are counted a cycle after its header, off the peek.
   // The next header is several cycles away.
   always_ff @(posedge clk)
     if (rst || clear || restart) late_consume <= '0;
-    else late_consume <= run_take && peek[7:6] == KIND_SHORT_REPEAT ? {1'b0, peek[5:3]} + 4'd2 : 4'd0;
+    else late_consume <= run_take && peek[7:6] == KIND_SHORT_REPEAT ? 4'(ripple_sum(12'(peek[5:3]), 12'd2)) : 4'd0;
 
   // A PATCHED_BASE base is read as its sign bit and then its magnitude
   logic base_sign;
@@ -729,12 +813,12 @@ module rle_v2
   logic         shift_last;
 
   // Ops take at most 24 bits, so a wider field is read in parts, high part first
-  assign value_has_high   = high_parts(width) != 2'd0;
-  assign value_high_phase = parts_done != high_parts(width);
-  assign value_width      = parts_done == 2'd0 ? first_part(width) : 5'd24;
-  assign patch_has_high   = high_parts(patch_width) != 2'd0;
-  assign patch_high_phase = parts_done != high_parts(patch_width);
-  assign patch_width_now  = parts_done == 2'd0 ? first_part(patch_width) : 5'd24;
+  assign value_has_high   = width_parts != 2'd0;
+  assign value_high_phase = parts_done != width_parts;
+  assign value_width      = parts_done == 2'd0 ? width_first : 5'd24;
+  assign patch_has_high   = patch_parts != 2'd0;
+  assign patch_high_phase = parts_done != patch_parts;
+  assign patch_width_now  = parts_done == 2'd0 ? patch_first : 5'd24;
   assign shift_last       = parts_done == 2'd2;
 
   assign list_bits    = entry_width - patch_width;
@@ -786,10 +870,21 @@ module rle_v2
       default: shift_offset = 12'd32;
     endcase
 
+  // The operands of an op are chosen by the state alone, which names the kind of
+  // op that it can issue. They are only used where an op is issued, so the issue
+  // decisions need not reach them.
+  logic shift_state;
+  logic patch_state;
+  logic gap_state;
+
+  assign shift_state = state == S_ENTRY_DECIDE || state == S_SHIFT;
+  assign patch_state = state == S_ENTRY_PATCH || (state == S_PASS1 && pass1_patch_next);
+  assign gap_state   = state == S_ENTRY || (state == S_PASS1 && !pass1_patch_next);
+
   always_comb
-    if (shift_high_issue || shift_issue) issue_end = 7'(ripple_sum(12'(width), shift_offset));
-    else if (patch_any) issue_end = patch_end;
-    else if (gap_issue) issue_end = gap_end;
+    if (shift_state) issue_end = 7'(ripple_sum(12'(width), shift_offset));
+    else if (patch_state) issue_end = patch_end;
+    else if (gap_state) issue_end = gap_end;
     else issue_end = value_end;
 
   assign header_move = run_take || varint_take
@@ -797,6 +892,22 @@ module rle_v2
   assign field_move  = sign_issue || base_issue || base_high_issue || emit_high_issue
                        || (emit_issue && emit_field && (kind != KIND_SHORT_REPEAT || last_value));
   assign skip_move   = state == S_SKIP_STEP && (skip_short || value_first_valid);
+
+  logic [7:0] end_lane;
+  logic [7:0] skip_lane;
+
+  always_comb
+    for (int lane = 0; lane < 8; lane++) begin
+      end_lane[lane]  = value_end[5:3] == 3'(lane);
+      skip_lane[lane] = skip_short ? skip_target[5:3] == 3'(lane) : lane == 0;
+    end
+
+  always_ff @(posedge clk)
+    if (rst || restart || clear)
+      for (int lane = 0; lane < 8; lane++) peek_lane[lane] <= !rst ? start_lane == 3'(lane) : lane == 0;
+    else if (field_move)  peek_lane <= end_lane;
+    else if (header_move) peek_lane <= {peek_lane[6:0], peek_lane[7]};
+    else if (skip_move)   peek_lane <= skip_lane;
 
   always_comb begin
     if (field_move)       value_next = value_end;
@@ -808,8 +919,11 @@ module rle_v2
     else                patch_next = {1'b0, patch_pointer};
   end
 
-  assign pass1_done   = stage0_tag == TAG_NONE && stage1_tag == TAG_NONE && result_tag == TAG_NONE
-                        && !check_valid && check_count == patch_count;
+  // The end of the first pass is seen a cycle late. Nothing is issued from the
+  // last cycle of S_PASS1 on, so a late view of an empty pipeline is still exact.
+  always_ff @(posedge clk)
+    pass1_done <= stage0_tag == TAG_NONE && stage1_tag == TAG_NONE && result_tag == TAG_NONE
+                  && !check_valid && check_count == patch_count;
 
   // Varints keep 33 bits, which a delta needs for its sign, and whether any bit
   // above them is set. Groups are written in place and read as zero above the
@@ -832,25 +946,25 @@ module rle_v2
                       ? (index_zero ? FORM_BASE : FORM_FIXED_DELTA) : emit_form;
   assign emit_field = !(emit_form != FORM_BASE && (first_values || emit_form == FORM_FIXED_DELTA));
 
-  // Op fields straight from the issue signals of each kind
+  // A high part ignores its own high flag, and so does a sign or a gap
   always_comb begin
-    issue_patched = emit_issue && emit_patched;
-    issue_high    = ((emit_issue && emit_field) || base_issue) && value_has_high || (patch_issue && patch_has_high)
-                    || shift_issue;
+    issue_patched = state == S_EMIT && emit_patched;
+    issue_high    = (state == S_EMIT && emit_field || state == S_BASE) && value_has_high
+                    || (patch_state && patch_has_high) || shift_state;
     issue_first   = parts_done == 2'd0;
     patch_request = state == S_PATCH_FETCH;
     patch_rewind  = state == S_REWIND;
     patch_restart = (state == S_PATCH_FETCH && patch_opened) || state == S_RESTART;
 
-    if (patch_any)                            issue_mask = patch_width_now;
-    else if (gap_issue)                       issue_mask = list_bits[4:0];
-    else if (shift_high_issue || shift_issue) issue_mask = 5'd24;
-    else if (emit_field)                      issue_mask = value_width;
-    else                                      issue_mask = 5'd0;
+    if (shift_state)      issue_mask = 5'd24;
+    else if (patch_state) issue_mask = patch_width_now;
+    else if (gap_state)   issue_mask = list_bits[4:0];
+    else if (emit_field)  issue_mask = value_width;
+    else                  issue_mask = 5'd0;
 
-    if (gap_issue || patch_any)            issue_source = SOURCE_PATCHES;
-    else if (shift_issue || shift_high_issue) issue_source = SOURCE_SHIFT;
-    else                                   issue_source = SOURCE_VALUES;
+    if (shift_state)                   issue_source = SOURCE_SHIFT;
+    else if (patch_state || gap_state) issue_source = SOURCE_PATCHES;
+    else                               issue_source = SOURCE_VALUES;
 
     if (fail_pending) begin
       patch_request = 1'b0;
@@ -973,11 +1087,20 @@ module rle_v2
     if (rst || clear || restart) pass1_patch_next <= 1'b0;
     else pass1_patch_next <= state == S_PASS1 && (gap_issue || patch_high_issue);
 
-  // The entry width follows from registered fields, several cycles before the
-  // list length needs it
+  // The base width, the run length and the patch width follow a cycle after the
+  // header bytes that give them, and the entry width a cycle after those. None
+  // is needed earlier, and the header's peek then reaches no sum.
+  logic [6:0] base_width;
+  logic [6:0] base_split;
+
   always_ff @(posedge clk) begin
-    fields_fresh <= state == S_HEADER3 && peek_valid;
-    entry_width  <= closest_width(7'(ripple_sum(12'(gap_width), 12'(patch_width))));
+    base_width                 <= {base_bytes, 3'b000} - 7'd1;
+    base_split                 <= split_width({base_bytes, 3'b000} - 7'd1);
+    run_length                 <= 10'(last_index) + 10'd1;
+    patch_width                <= decode_width(patch_code);
+    {patch_parts, patch_first} <= split_width(decode_width(patch_code));
+    fields_fresh               <= state == S_HEADER3 && peek_valid;
+    entry_width                <= closest_width(7'(ripple_sum(12'(gap_width), 12'(patch_width))));
   end
 
   // A failure takes effect a cycle after its check. The checking states issue
@@ -1014,10 +1137,10 @@ module rle_v2
       error_cause     <= CAUSE_COMPLETE;
       error_exhausted <= 1'b0;
     end else begin
-      wanted     <= wanted_plus - 22'(emit_issue);
+      wanted     <= emit_issue ? wanted_less : wanted_plus;
       position   <= position + 26'(consume);
       bytes_left <= bytes_left - 26'(consume);
-      no_bytes   <= bytes_left == 26'(consume);
+      no_bytes   <= ends_now;
       mult_start <= 1'b0;
       if (mult_wait != 0) mult_wait <= mult_wait - 4'd1;
 
@@ -1040,7 +1163,8 @@ module rle_v2
               index         <= '0;
               target        <= NO_TARGET;
               if (peek[7:6] == KIND_SHORT_REPEAT) begin
-                width      <= {peek[5:3], 3'b000} + 7'd8;
+                width      <= {4'(ripple_sum(12'(peek[5:3]), 12'd1)), 3'b000};
+                {width_parts, width_first} <= split_width({4'(ripple_sum(12'(peek[5:3]), 12'd1)), 3'b000});
                 last_index <= 9'(ripple_sum(12'(peek[2:0]), 12'd2));
                 state      <= S_EMIT;
               end else begin
@@ -1050,11 +1174,11 @@ module rle_v2
 
           S_HEADER1:
             if (peek_valid) begin
-              run_length <= {length_high, peek} + 10'd1;
               last_index <= {length_high, peek};
               case (kind)
                 KIND_DIRECT: begin
                   width      <= decode_width(width_code);
+                  {width_parts, width_first} <= split_width(decode_width(width_code));
                   mult_a     <= {length_high, peek} + 10'd1;
                   mult_b     <= decode_width(width_code);
                   mult_wait  <= MULT_CYCLES;
@@ -1063,10 +1187,12 @@ module rle_v2
                 end
                 KIND_PATCHED_BASE: begin
                   width      <= decode_width(width_code);
+                  {width_parts, width_first} <= split_width(decode_width(width_code));
                   state      <= S_HEADER2;
                 end
                 default: begin
                   width         <= width_code == 5'd0 ? 7'd0 : decode_width(width_code);
+                  {width_parts, width_first} <= split_width(width_code == 5'd0 ? 7'd0 : decode_width(width_code));
                   accumulator_big <= 1'b0;
                   varint_count  <= '0;
                   varint_second <= 1'b0;
@@ -1077,15 +1203,15 @@ module rle_v2
 
           S_HEADER2:
             if (peek_valid) begin
-              base_bytes  <= {1'b0, peek[7:5]} + 4'd1;
-              patch_width <= decode_width(peek[4:0]);
+              base_bytes  <= 4'(ripple_sum(12'(peek[7:5]), 12'd1));
+              patch_code  <= peek[4:0];
               state       <= S_HEADER3;
             end
 
           S_HEADER3:
             if (peek_valid) begin
               patch_count <= peek[4:0];
-              gap_width   <= {1'b0, peek[7:5]} + 4'd1;
+              gap_width   <= 4'(ripple_sum(12'(peek[7:5]), 12'd1));
               mult_a      <= run_length;
               mult_b      <= width;
               mult_wait   <= MULT_CYCLES;
@@ -1116,12 +1242,14 @@ module rle_v2
               list_bytes <= product_bytes[7:0];
               skip_left  <= 12'(packed_pad) + {1'b0, product_bytes[7:0], 3'b000};
               width      <= 7'd1;
+              {width_parts, width_first} <= split_width(7'd1);
               state      <= S_SIGN;
             end
 
           S_SIGN:
             if (sign_issue) begin
-              width <= {base_bytes, 3'b000} - 7'd1;
+              width <= base_width;
+              {width_parts, width_first} <= base_split;
               state <= S_BASE;
             end
 
@@ -1137,6 +1265,7 @@ module rle_v2
               base_big      <= field_word_big;
               base          <= field_word;
               width         <= decode_width(width_code);
+              {width_parts, width_first} <= split_width(decode_width(width_code));
               state         <= S_PATCH_FETCH;
             end
 
@@ -1280,7 +1409,13 @@ module rle_v2
 
   assign patch_bytes     = list_bytes;
   assign patch_start_bit = {stream_lane + patch_position[2:0], 3'b000};
-  assign seek_done       = discard_left == 0 && state != S_IDLE;
+
+  // The end of the seek is reported a cycle late, off the lane's phase logic. The
+  // decoder is idle from the clear that comes before every restart, so the late
+  // copy is never left over from an earlier seek.
+  always_ff @(posedge clk)
+    if (rst || clear) seek_done <= 1'b0;
+    else seek_done <= discard_left == 0 && state != S_IDLE;
 
   // Status for the end of a dictionary load, a cycle late and taken together
   always_ff @(posedge clk)

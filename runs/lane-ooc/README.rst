@@ -9,95 +9,168 @@ is the margin we want before eight lanes spread across the die.
 What was run
 ------------
 
-Every figure below comes from ``scripts/ooc.sh`` with Yosys 0.69 (``read_slang``,
-``synth_ecp5 -nowidelut``) and nextpnr-ecp5 0.11.1 (``--out-of-context --freq
-100 --placer static``)::
+Every figure below comes from ``scripts/ooc.sh`` with Yosys 0.69+post
+(``read_slang``, ``synth_ecp5 -nowidelut``) and nextpnr-ecp5 0.11.1
+(``--out-of-context --freq 100 --placer static``). The lane was run on seeds 1
+to 3 with::
 
-    SEEDS="1 2 3" scripts/ooc.sh lane rtl/common/*.sv rtl/lane/*.sv
-    scripts/ooc.sh cursor rtl/common/*.sv rtl/lane/chunk_window.sv rtl/lane/cursor.sv
-    scripts/ooc.sh rle rtl/common/*.sv rtl/lane/chunk_window.sv rtl/lane/rle_v2.sv \
-        rtl/lane/rle_byte.sv rtl/lane/rle.sv
-    scripts/ooc.sh gather rtl/common/*.sv rtl/lane/chunk_window.sv \
-        rtl/lane/gather_values.sv rtl/lane/gather.sv
+    D=rtl/lane
+    SEEDS="1 2 3" scripts/ooc.sh lane rtl/common/*.sv $D/chunk_window.sv \
+        $D/cursor_buffer.sv $D/cursor.sv $D/rle_byte.sv $D/rle_v2.sv $D/rle.sv \
+        $D/gather_ram.sv $D/gather_queue.sv $D/gather_values.sv $D/gather.sv $D/lane.sv
 
-The units ran on seed 1 only. LUTs are nextpnr's ``TRELLIS_COMB`` cells, which
-count every LUT4 and both halves of every carry cell. Distributed RAM takes
-``TRELLIS_RAMW`` slices on top of its LUTs.
+and the units alone with::
+
+    scripts/ooc.sh cursor rtl/common/*.sv $D/cursor_buffer.sv $D/cursor.sv
+    scripts/ooc.sh rle rtl/common/*.sv $D/chunk_window.sv $D/rle_v2.sv \
+        $D/rle_byte.sv $D/rle.sv
+    scripts/ooc.sh gather rtl/common/*.sv $D/gather_ram.sv $D/gather_queue.sv \
+        $D/gather_values.sv $D/gather.sv
+
+LUTs are nextpnr's ``TRELLIS_COMB`` cells, which count every LUT4 and both
+halves of every carry cell. Distributed RAM takes ``TRELLIS_RAMW`` slices on
+top of its LUTs.
 
 Results
 -------
 
-The lane meets neither target. It closes at 93.8 to 95.9 MHz against 100 MHz,
-which is 25 % to 28 % above the 75 MHz core clock, and it takes about twice the
-LUT budget. The block RAM count matches the budget.
+The lane now closes at 100 MHz on all three seeds, with 6,556 LUTs against the
+6,600 that the area rebuild left room for. It is still about 1.3 times the LUT
+budget of its three units. The block RAM count matches the budget.
 
-======  =========  ======  =====  ======  ======  =====  ================================
-Unit    LUTs       Budget  FFs    DP16KD  Budget  RAMW   Fmax (MHz)
-======  =========  ======  =====  ======  ======  =====  ================================
-cursor  2,669      1,200   1,125  4       4       64     99.67
-rle     4,327      2,600   2,168  0       0       9      97.12
-gather  3,033      1,300   1,896  12      12      36     104.58
-lane    10,654     5,100   5,646  16      16      109    94.68, 95.85, 93.83 (seeds 1-3)
-======  =========  ======  =====  ======  ======  =====  ================================
+==============  ======  ======  =====  ======  ======  =====  ==============================
+Unit            LUTs    Budget  FFs    DP16KD  Budget  RAMW   Fmax (MHz), seeds 1, 2, 3
+==============  ======  ======  =====  ======  ======  =====  ==============================
+cursor, before  2,669   1,200   1,125  4       4       64     99.67
+cursor          1,191   1,200   767    4       4       28     111.25, 115.04
+rle, before     4,327   2,600   2,168  0       0       9      97.12
+rle             3,080   2,600   1,662  0       0       9      106.42, 105.39, 102.99
+gather, before  3,033   1,300   1,896  12      12      36     104.58
+gather          1,645   1,300   1,274  12      12      16     110.14, 109.63
+lane, before    10,654  5,100   5,646  16      16      109    94.68, 95.85, 93.83
+lane, area      6,364   5,100   4,238  16      16      53     89.23, 93.88, 92.37
+lane            6,556   5,100   4,282  16      16      53     105.76, 104.18, 101.94
+==============  ======  ======  =====  ======  ======  =====  ==============================
 
-The ``lane`` row includes about 620 LUTs of span control on top of the three
-units. Four chunk queues of 16 x 64 bits cost the cursor about 510 LUTs. The
-rle's field extractor (a 128-bit window shifted by up to 127 bits into a 64-bit
-field) costs about 920 when synthesized alone.
+"Before" is the first complete lane, "area" the lane after its rebuild for
+area, and the rows without a suffix are the current RTL. The unit rows are
+from the area rebuild. The timing work below changed ``rle_v2``, ``rle_byte``,
+``gather`` and ``gather_values`` after those unit runs, and the units were not
+run alone again.
+
+Timing after the area rebuild
+-----------------------------
+
+The area rebuild left the lane at 89 to 94 MHz. Every worst path started in the
+issue logic of ``rle_v2``. The value window shifted its second chunk into the
+first when a field was consumed, so the 64-bit chunk registers took their
+enables from the issue decision, through the pointer sum. The issue decision
+itself waited on the width's part count, which was worked out from the width
+in the same cycle, and it fed the 22-bit count of wanted values through a carry
+chain.
+
+We fixed these one at a time over nine runs of the lane:
+
+* The value window is a ring of two chunks with a moving head, so a chunk
+  register loads from the cursor port alone. The peeked header byte is picked
+  by a one-hot copy of the pointer's byte lane, which moves with the pointer.
+* A width's part count and first part are registered beside the width. The
+  count of wanted values is formed with and without the issue, which then only
+  picks one. Whether the stream ends with this cycle's bytes is picked the same
+  way, from comparisons with each amount that can be consumed.
+* The extractor's operands (source, field end, mask, high part) are chosen by
+  the state alone, since the state names the one kind of op that it can issue.
+* The SHORT_REPEAT length check takes all eight checks from the bytes left and
+  lets the peeked byte pick one. Run length, patch width and base width follow
+  a cycle after the header bytes that give them, so the peek reaches no sum.
+* The end of the first patch pass and the end of the integer seek are reported
+  a cycle late. This costs a cycle per PATCHED_BASE run and a cycle per span.
+* In ``gather``, the dictionary batch compares its byte count with the
+  dictionary length a cycle late, and its check waits for a cycle in which the
+  offset did not move. In ``gather_values``, the grant count's size flags are
+  formed before and after a copy step, and the step picks one.
+* In ``rle_byte``, the next PRESENT head bit is read from the queue ahead of the
+  pop and the load.
+
+The lane testbench's CI set takes 0.12 %, 0.35 % and -0.02 % more cycles than
+before on seeds 1, 2 and 3. The largest change in one case is on seed 3, where
+``tail_split_5777`` takes 602 cycles in place of 475. Its back-pressure and read
+latency are drawn at random, so a shift of one cycle changes the draws.
+
+==========  ======================================================  =====  =====  ======================
+Run         Change                                                  LUTs   FFs    Fmax (MHz), seeds 1-3
+==========  ======================================================  =====  =====  ======================
+area        none                                                    6,364  4,238  89.23, 93.88, 92.37
+1           width parts registered, wanted count picked by issue    6,380  4,246  94.48, 95.89, 89.88
+2           ring window, operands by state, first pass end late     6,443  4,248  77.48, 75.35, 74.58
+3           SHORT_REPEAT check picked by the peeked byte            6,479  4,248  91.89, 92.48, 87.12
+4           header fields a cycle late, one-hot peek lane           6,531  4,271  100.41, 95.68, 100.49
+5           stream end picked, dictionary length check late         6,568  4,273  92.76, 99.19, 100.48
+6           peek lane picked among decoded lanes, grant flags       6,561  4,273  100.75, 99.21, 98.79
+7           seek end late, header width split taken at the peek     6,573  4,286  100.87, 99.40, 96.41
+8           PRESENT head bit read ahead                             6,577  4,286  94.49, 100.97, 99.46
+9           header width split of run 7 withdrawn                   6,556  4,282  105.76, 104.18, 101.94
+==========  ======================================================  =====  =====  ======================
+
+Run 2 was a step back, because the ring made the peek a 16-way choice and put
+it ahead of the header length check and a carry chain. Runs 3 and 4 took the
+peek off those paths. In run 8 the worst path went from the peek through the
+width split that run 7 had moved into the header cycle, so run 9 withdrew that
+part of run 7.
 
 Three worst paths
 -----------------
 
 nextpnr reports one critical path for each clock, so these are the critical
-paths of the three seeds of the final lane run. All three are mostly routing
-(7.8 to 8.3 ns of the total).
+paths of the three seeds of run 9. Routing is 6.4 to 7.5 ns of each.
 
-=====  ========  ========================================================================
-Seed   Delay     Path
-=====  ========  ========================================================================
-1      10.56 ns  the lane's halt, then a copy step of ``gather_values``, into the
-                 registered flag that its byte grant is not empty
-2      10.43 ns  the state of ``rle_v2``, then the decision to issue a value and the
-                 cursor's queue pop, into the value window's chunk flags
-3      10.66 ns  the span's mode, then the gather's commit stall and row accept, into
-                 the PRESENT queue's read pointer in ``rle_byte``
-=====  ========  ========================================================================
+=====  =======  ========================================================================
+Seed   Delay    Path
+=====  =======  ========================================================================
+1      9.46 ns  the patch port's busy flag in ``cursor``, then the round robin over the
+                ports and the win, into the enable of a region's read count
+2      9.60 ns  the state of ``rle_v2``, then the bytes consumed and the position sum,
+                into the stream position
+3      9.81 ns  the byte index of ``rle_byte``, then the peeked byte and its run length
+                check, into the pending failure
+=====  =======  ========================================================================
 
 ::
 
-    Info:   clk-to-q  0.46  0.46 Source rle.integer_decoder.state
-    Info:                          Sink rle.integer_decoder.values_window.second_valid.DI
-    Info:      setup  0.00  10.43 Source rle.integer_decoder.values_window.second_valid_TRELLIS_FF_Q.DI
-    ERROR: Max frequency for clock 'clk': 95.85 MHz (FAIL at 100.00 MHz)
+    Info:   clk-to-q  0.46  0.46 Source cursor.ports[3].single.busy_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  9.45 Source cursor.read_count[3]_TRELLIS_FF_Q_6.CE
+    Info: Max frequency for clock 'clk': 105.76 MHz (PASS at 100.00 MHz)
+    Info:   clk-to-q  0.46  0.46 Source rle.integer_decoder.state_TRELLIS_FF_Q_2.Q
+    Info:      setup  0.00  9.60 Source rle.integer_decoder.position_TRELLIS_FF_Q_25.DI
+    Info: Max frequency for clock 'clk': 104.18 MHz (PASS at 100.00 MHz)
+    Info:   clk-to-q  0.46  0.46 Source rle.present_decoder.byte_index_TRELLIS_FF_Q_1.Q
+    Info:      setup  0.00  9.81 Source rle.present_decoder.fail_pending_TRELLIS_FF_Q.DI
+    Info: Max frequency for clock 'clk': 101.94 MHz (PASS at 100.00 MHz)
 
 History
 -------
 
-The first full run failed at 44.7 MHz. The lane's phase logic, the cursor's read
-arbitration and the rle's run control each sent a long chain of comparisons and
-adders into wide register enables in one cycle. We cut them one at a time over
-some forty runs of the units and the lane. Checks now fail a cycle after they
-are made, run-constant limits and flags are kept in registers, arbitration
-starts from registered inputs, and each unit's restart, halt and clear comes
-from a register.
-
-=============  ==========  ======  =====  ==========================
-Run            LUTs        FFs     RAMs   Fmax, seed 1 (MHz)
-=============  ==========  ======  =====  ==========================
-First          12,001      4,641   16     44.74
-Final          10,654      5,646   16     94.68 (95.85, 93.83)
-=============  ==========  ======  =====  ==========================
+The first full lane failed at 44.7 MHz, and some forty runs of the units and
+the lane brought it to 93.8 to 95.9 MHz at 10,654 LUTs by cutting long chains
+of comparisons and sums out of register enables. The rebuild for area then
+took it to 6,364 LUTs and 89 to 94 MHz, and the runs above brought it back to
+100 MHz.
 
 What failed or went unchecked
 -----------------------------
 
-* 100 MHz out of context is missed on all three seeds, and by the cursor and
-  the rle alone. What is left is the lane's own feedback loops: the value
-  window of ``rle_v2``, whose chunk registers shift when a value is taken, the
-  copy step of ``gather_values`` and the row accept of the gather. A ring of
-  chunks with a moving head, in place of the shifting window, is the next step.
-* The LUT budget is missed by a factor of about two in every unit.
-* Only seeds 1 to 3 of the lane were run, and the units on seed 1 alone. On
-  earlier versions the spread between seeds reached 9 MHz.
-* Hold time and I/O timing are not reported out of context.
-* These runs say nothing about the lane inside the full design at 75 MHz.
+* The margin is small and the spread between runs is large. Runs 8 and 9
+  differ only in the width split, yet seed 1 moved from 94.49 to 105.76 MHz.
+  Paths of 9.5 to 10.4 ns remain in the ``rle_v2`` issue logic, the cursor's
+  read arbitration and ``rle_byte``, so a small change elsewhere in the lane can
+  take a seed below 100 MHz again.
+* The LUT budget is missed by about a third, and only 44 LUTs remain below the
+  6,600 that the area rebuild allowed.
+* The units were not run alone after the timing work, and only seeds 1 to 3 of
+  the lane were run.
+* Hold time and I/O timing are not reported out of context, and these runs say
+  nothing about the lane inside the full design at 75 MHz.
+* The lane testbench does not catch every fault in the new logic. A wrong end
+  flag for a DELTA or DIRECT header that ends exactly at the stream's end, and
+  a dictionary batch check that ignores whether the offset has settled, both
+  pass the CI set on seeds 1 to 3.
