@@ -281,7 +281,8 @@ Every signal that crosses between domains goes through one of four
 synchronisers:
 
 * a dual-clock FIFO with Gray-coded pointers, each pointer passing through two
-  flops in the other domain (``cdc_fifo``)
+  flops in the other domain (``cdc_fifo``, and ``egress_fifo`` for the two
+  frame FIFOs, which reads its block RAM through the RAM's output register)
 * a two-flop synchroniser with a handshake, the request toggled and the
   bundled data held stable until the acknowledgement returns
   (``cdc_handshake``)

@@ -1,4 +1,5 @@
 rtl/common/penacova_pkg.sv
+rtl/common/ecp5_cells.sv
 rtl/ingress/ingress_pkg.sv
 rtl/common/ram_block.sv
 rtl/common/ram_distributed.sv
@@ -21,6 +22,7 @@ rtl/ingress/ingress.sv
 rtl/sdram/sdram_engine.sv
 rtl/sdram/sdram_reads.sv
 rtl/sdram/sdram_buffers.sv
+rtl/sdram/sdram_staging.sv
 rtl/sdram/sdram.sv
 rtl/scheduler/scheduler_reader.sv
 rtl/scheduler/scheduler_check.sv
@@ -42,6 +44,8 @@ rtl/assembler/assembler_lane.sv
 rtl/assembler/assembler_path.sv
 rtl/assembler/assembler.sv
 rtl/egress/egress_serialiser.sv
+rtl/egress/egress_ram.sv
+rtl/egress/egress_fifo.sv
 rtl/egress/egress_link.sv
 rtl/egress/egress.sv
 rtl/control/event_gray_sync.sv

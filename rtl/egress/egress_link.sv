@@ -108,35 +108,72 @@ module egress_link (
     end
 
   // Frame FIFO
-  logic        unused_published;
-  logic        unused_empty;
   logic        fifo_read_valid;
   logic        fifo_read_ready;
   logic [71:0] fifo_read_data;
   logic        fifo_read_in_reset;
 
-  cdc_fifo #(
-    .WIDTH (72),
-    .DEPTH (512),
-    .COMMIT(1'b1)
-  ) frame_fifo (
-    .write_clk      (clk_core),
-    .write_reset    (core_reset),
-    .write_valid    (fifo_write_valid),
-    .write_ready    (fifo_write_ready),
-    .write_data     (frame_data),
-    .write_commit   (fifo_write_commit),
-    .write_rewind   (1'b0),
-    .write_free     (fifo_write_free),
-    .write_published(unused_published),
-    .write_in_reset (fifo_write_in_reset),
-    .read_clk       (clk_link),
-    .read_reset     (link_reset),
-    .read_valid     (fifo_read_valid),
-    .read_ready     (fifo_read_ready),
-    .read_data      (fifo_read_data),
-    .read_empty     (unused_empty),
-    .read_in_reset  (fifo_read_in_reset)
+  egress_fifo #(.WIDTH(72)) frame_fifo (
+    .write_clk     (clk_core),
+    .write_reset   (core_reset),
+    .write_valid   (fifo_write_valid),
+    .write_ready   (fifo_write_ready),
+    .write_data    (frame_data),
+    .write_commit  (fifo_write_commit),
+    .write_free    (fifo_write_free),
+    .write_in_reset(fifo_write_in_reset),
+    .read_clk      (clk_link),
+    .read_reset    (link_reset),
+    .read_valid    (fifo_read_valid),
+    .read_ready    (fifo_read_ready),
+    .read_data     (fifo_read_data),
+    .read_in_reset (fifo_read_in_reset)
+  );
+
+  // A local copy of the link reset drives the link logic, so that the reset
+  // tree's long net has a single load here. The FIFO read side takes the
+  // port itself, because it must see a reset while the link clock is stopped.
+  logic reset_local;
+
+  always_ff @(posedge clk_link) reset_local <= link_reset;
+
+  // Handshake resets. Each side of a handshake is held in reset while either
+  // domain is, the other domain's reset reaching it through two flops, so
+  // the toggles on both sides are cleared together. Every domain reset lasts
+  // far longer than the synchronisers, so the two sides always overlap.
+  logic core_reset_link;
+  logic link_reset_core;
+  logic return_reset_link;
+  logic link_reset_return;
+
+  cdc_bit_sync #(.RESET_VALUE(1'b1)) core_reset_sync (
+    .clk     (clk_link),
+    .reset   (reset_local),
+    .data_in (core_reset),
+    .data_out(core_reset_link)
+  );
+
+  cdc_bit_sync #(.RESET_VALUE(1'b1)) link_reset_core_sync (
+    .clk     (clk_core),
+    .reset   (core_reset),
+    .data_in (link_reset),
+    .data_out(link_reset_core)
+  );
+
+  cdc_bit_sync #(.RESET_VALUE(1'b1)) return_reset_sync (
+    .clk     (clk_link),
+    .reset   (reset_local),
+    .data_in (return_reset),
+    .data_out(return_reset_link)
+  );
+
+  // The return side also keeps the credit port closed while the link is in
+  // reset, so the port never takes a credit that the link cannot receive.
+  cdc_bit_sync #(.RESET_VALUE(1'b1)) link_reset_sync (
+    .clk     (clk_return),
+    .reset   (return_reset),
+    .data_in (link_reset),
+    .data_out(link_reset_return)
   );
 
   // Status interval into the link domain. The core side offers its register
@@ -148,53 +185,37 @@ module egress_link (
 
   cdc_handshake #(.WIDTH(32)) interval_crossing (
     .source_clk       (clk_core),
-    .source_reset     (core_reset),
+    .source_reset     (core_reset || link_reset_core),
     .source_valid     (1'b1),
     .source_ready     (unused_interval_ready),
     .source_data      (status_interval),
     .destination_clk  (clk_link),
-    .destination_reset(link_reset),
+    .destination_reset(reset_local || core_reset_link),
     .destination_valid(interval_valid),
     .destination_ready(1'b1),
     .destination_data (interval_data)
   );
 
   always_ff @(posedge clk_link)
-    if (link_reset)          interval <= RESET_INTERVAL;
+    if (reset_local)         interval <= RESET_INTERVAL;
     else if (interval_valid) interval <= interval_data;
 
-  // Credits into the link domain. A transfer repeated by a one-sided reset
-  // is harmless, because limits only grow and a resynchronisation is a
-  // change of the resync bit, not its value.
+  // Credits into the link domain
   logic        credit_arrived;
   logic [41:0] credit_payload;
   logic        payload_resync;
   logic        payload_present;
   logic [7:0]  payload_epoch;
   logic [31:0] payload_limit;
-  logic        link_reset_return;
-  logic        credit_reset;
-
-  // The return side of the crossing is held in reset with the link, so the
-  // port never takes a credit that the link cannot receive. It also keeps
-  // both toggles equal over a link reset.
-  cdc_bit_sync #(.RESET_VALUE(1'b1)) link_reset_sync (
-    .clk     (clk_return),
-    .reset   (return_reset),
-    .data_in (link_reset),
-    .data_out(link_reset_return)
-  );
-
-  assign credit_reset = return_reset || link_reset_return;
 
   cdc_handshake #(.WIDTH(42)) credit_crossing (
     .source_clk       (clk_return),
-    .source_reset     (credit_reset),
+    .source_reset     (return_reset || link_reset_return),
     .source_valid     (credit_valid),
     .source_ready     (credit_ready),
     .source_data      ({credit_resync, credit_present, credit_epoch, credit_limit}),
     .destination_clk  (clk_link),
-    .destination_reset(link_reset),
+    .destination_reset(reset_local || return_reset_link),
     .destination_valid(credit_arrived),
     .destination_ready(1'b1),
     .destination_data (credit_payload)
@@ -221,7 +242,6 @@ module egress_link (
   logic [31:0] slot_target [2];
   logic [31:0] slot_offset [2];
   logic [8:0]  slot_words  [2];
-  logic        fifo_read_accept;
   logic        word_valid;
   logic        word_taken;
   logic [71:0] word_data;
@@ -235,16 +255,10 @@ module egress_link (
   logic        slot_sent;
   logic        send_slot;
 
-  // The block RAM output of the FIFO goes straight into a register, because
-  // its clock-to-output time leaves no room for logic at the link clock.
-  assign fifo_read_ready  = !word_valid || word_taken;
-  assign fifo_read_accept = fifo_read_valid && fifo_read_ready;
-
-  always_ff @(posedge clk_link)
-    if (link_reset || fifo_read_in_reset) word_valid <= 1'b0;
-    else if (fifo_read_ready)             word_valid <= fifo_read_valid;
-
-  always_ff @(posedge clk_link) if (fifo_read_accept) word_data <= fifo_read_data;
+  // The FIFO's output register holds the word in front of the fill
+  assign word_valid      = fifo_read_valid;
+  assign word_data       = fifo_read_data;
+  assign fifo_read_ready = word_ready;
 
   assign read_tag   = word_data[71:64];
   assign read_last  = read_tag[7];
@@ -267,7 +281,7 @@ module egress_link (
   // A FIFO reset in the middle of a copy abandons that slot. Full slots are
   // kept and sent.
   always_ff @(posedge clk_link)
-    if (link_reset || fifo_read_in_reset) begin
+    if (reset_local || fifo_read_in_reset) begin
       fill_state <= FILL_HEADER;
     end else begin
       case (fill_state)
@@ -275,23 +289,29 @@ module egress_link (
           if (word_taken && read_tag == TAG_HEADER) fill_state <= FILL_OFFSET;
         FILL_OFFSET:
           if (word_taken) begin
-            fill_address <= '0;
             if (read_last) fill_state <= FILL_HEADER;
             else           fill_state <= FILL_LOW;
           end
         FILL_LOW:
-          if (word_taken) begin
-            fill_high      <= word_data[63:32];
-            fill_high_last <= read_last;
-            fill_state     <= FILL_HIGH;
-          end
-        default: begin
-          fill_address <= fill_address + 8'd2;
+          if (word_taken) fill_state <= FILL_HIGH;
+        default:
           if (fill_high_last) fill_state <= FILL_HEADER;
           else                fill_state <= FILL_LOW;
-        end
       endcase
     end
+
+  // The address and the high half follow the state alone, so the FIFO's
+  // valid and reset never reach their enables. The high half is loaded in
+  // every cycle of the low state and keeps the word that was taken.
+  always_ff @(posedge clk_link)
+    case (fill_state)
+      FILL_LOW: begin
+        fill_high      <= word_data[63:32];
+        fill_high_last <= read_last;
+      end
+      FILL_HIGH: fill_address <= fill_address + 8'd2;
+      default:   fill_address <= '0;
+    endcase
 
   // A free slot takes the word in front of it on every cycle of its header
   // and offset states, and keeps the one that was accepted last. This keeps
@@ -307,7 +327,7 @@ module egress_link (
   end
 
   always_ff @(posedge clk_link)
-    if (link_reset) begin
+    if (reset_local) begin
       fill_slot <= 1'b0;
       send_slot <= 1'b0;
       slot_full <= '0;
@@ -324,20 +344,22 @@ module egress_link (
 
   logic        fetch;
   logic [8:0]  fetch_address;
-  logic [31:0] stage_read_data;
   logic [31:0] payload_word;
 
-  ram_block #(.WIDTH(32), .DEPTH(512)) staging (
-    .clk          (clk_link),
+  // The RAM's output register makes the second stage of the fetch, so the
+  // word of a fetch is ready two cycles later. A fill never writes the slot
+  // that is being sent, so the two ports never meet on one address.
+  egress_ram #(.WIDTH(32)) staging (
+    .write_clk    (clk_link),
     .write_enable (stage_write),
     .write_address(stage_write_address),
     .write_data   (stage_write_data),
+    .read_clk     (clk_link),
     .read_enable  (fetch),
     .read_address (fetch_address),
-    .read_data    (stage_read_data)
+    .output_enable(1'b1),
+    .read_data    (payload_word)
   );
-
-  always_ff @(posedge clk_link) payload_word <= stage_read_data;
 
   // Link state that a reset of the link domain keeps. A resynchronisation
   // moves to a new epoch only once the query node has confirmed the current
@@ -385,8 +407,8 @@ module egress_link (
   logic [8:0]  payload_left;
   logic [8:0]  fetch_left;
   logic        frame_counted;
-  logic [7:0]  frame_type;
-  logic [15:0] frame_length;
+  logic [31:0] header_word;
+  logic        payload_last;
   logic [31:0] frame_sequence;
   logic [31:0] frame_target;
   logic [31:0] frame_offset;
@@ -396,6 +418,7 @@ module egress_link (
   logic [31:0] crc;
   logic        link_synced;
   logic        free_cycle;
+  logic        link_free;
   logic        drain_seen;
   logic        counted_ready;
   logic        next_slot;
@@ -407,10 +430,15 @@ module egress_link (
   logic        start_status;
   logic        start_frame;
   logic        frame_end;
-  logic [31:0] limit_step;
-  logic [31:0] credit_step;
 
-  assign free_cycle    = !frame_active && awake && !idle_owed && !drain_seen;
+  // Sign of a difference modulo 2^32. Equality is tested apart from it, on
+  // the operands, so that no reduction of the difference follows the carry
+  // chain.
+  function automatic logic behind(input logic [31:0] value, input logic [31:0] reference);
+    return 1'((value - reference) >> 31);
+  endfunction
+
+  assign free_cycle    = link_free && !drain_seen;
   assign apply_resync  = free_cycle && resync_pending;
   assign start_sync    = free_cycle && !resync_pending && !link_synced && (sync_due || interval_expired);
   assign start_counted = free_cycle && !resync_pending && counted_ready;
@@ -418,10 +446,6 @@ module egress_link (
   assign start_frame   = start_sync || start_counted || start_status;
   assign frame_end     = frame_active && !in_payload && header_step == 3'd0;
   assign slot_sent     = frame_end && frame_counted;
-  assign fetch         = frame_active && (in_payload || header_step >= 3'd3) && fetch_left != 9'd0;
-
-  assign limit_step  = payload_limit - limit;
-  assign credit_step = limit - sequence_number;
 
   // Drain before a register reset. No frame starts once the request is
   // seen, and quiet is reported when the last word of the frame on the wire
@@ -430,13 +454,13 @@ module egress_link (
 
   cdc_bit_sync drain_sync (
     .clk     (clk_link),
-    .reset   (link_reset),
+    .reset   (reset_local),
     .data_in (drain),
     .data_out(drain_seen)
   );
 
   always_ff @(posedge clk_link)
-    if (link_reset || !drain_seen || frame_active) begin
+    if (reset_local || !drain_seen || frame_active) begin
       quiet_count <= '0;
       quiet       <= 1'b0;
     end else begin
@@ -450,10 +474,14 @@ module egress_link (
   logic fifo_reset_previous;
 
   always_ff @(posedge clk_link)
-    if (link_reset) fifo_reset_previous <= 1'b1;
-    else            fifo_reset_previous <= fifo_read_in_reset;
+    if (reset_local) fifo_reset_previous <= 1'b1;
+    else             fifo_reset_previous <= fifo_read_in_reset;
 
-  assign core_lost = fifo_read_in_reset && !fifo_reset_previous;
+  // The FIFO takes the link reset a cycle before the local copy does, and
+  // that cycle must not count as a core reset. Otherwise the resynchronisation
+  // it asks for is applied in the next cycle, ahead of the local reset, and
+  // reported to the core a second time.
+  assign core_lost = fifo_read_in_reset && !fifo_reset_previous && !link_reset;
 
   // A link reset is reported to the core when it begins, from the core side
   // of the FIFO, because the frames it loses are gone at once and the core
@@ -462,38 +490,46 @@ module egress_link (
   logic reset_reported;
 
   always_ff @(posedge clk_link)
-    if (link_reset)        reset_reported <= 1'b1;
+    if (reset_local)       reset_reported <= 1'b1;
     else if (apply_resync) reset_reported <= 1'b0;
 
-  // Credits and resynchronisation. A credit is compared in one cycle and
-  // applied in the next, when its epoch is checked again in case a
-  // resynchronisation came in between. A resynchronise command counts only
-  // when it names the current epoch.
+  // Credits and resynchronisation. A credit is held in one cycle, compared
+  // with the limit and its epoch in the next, and applied in the third. The
+  // compare drops a credit whose epoch is left in that cycle. Credits come at
+  // least six cycles apart, so the held fields stay put through all three. A
+  // resynchronise command counts only when it names the current epoch.
   logic        credit_held;
+  logic        credit_apply;
   logic        credit_larger;
   logic [7:0]  held_epoch;
   logic [31:0] held_limit;
 
-  assign resync_request = credit_arrived && payload_resync != resync_seen && payload_epoch == epoch;
+  // A resynchronise command is taken a cycle after it arrives, from a
+  // register, and is dropped if its epoch is left in that cycle. That is the
+  // same as its arriving a cycle later.
+  always_ff @(posedge clk_link)
+    resync_request <= !reset_local && credit_arrived && payload_resync != resync_seen
+                   && payload_epoch == epoch && !(apply_resync && epoch_confirmed);
 
   always_ff @(posedge clk_link) begin
-    credit_held   <= !link_reset && credit_arrived && payload_present;
-    credit_larger <= !limit_step[31] && limit_step != '0;
+    credit_held   <= !reset_local && credit_arrived && payload_present;
     held_epoch    <= payload_epoch;
     held_limit    <= payload_limit;
+    credit_apply  <= !reset_local && credit_held && held_epoch == epoch && !(apply_resync && epoch_confirmed);
+    credit_larger <= !behind(held_limit, limit) && held_limit != limit;
   end
 
   always_ff @(posedge clk_link)
-    if (link_reset) begin
+    if (reset_local) begin
       resync_pending <= 1'b1;
       link_synced    <= 1'b0;
       sync_due       <= 1'b0;
       limit          <= '0;
       credit_open    <= 1'b0;
     end else begin
-      credit_open <= !credit_step[31] && credit_step != '0;
+      credit_open <= !behind(limit, sequence_number) && limit != sequence_number;
 
-      if (credit_held && held_epoch == epoch) begin
+      if (credit_apply) begin
         link_synced <= 1'b1;
         if (credit_larger) limit <= held_limit;
       end
@@ -519,7 +555,7 @@ module egress_link (
   always_ff @(posedge clk_link) begin
     if (credit_arrived) resync_seen <= payload_resync;
 
-    if (resync_request || (credit_held && held_epoch == epoch)) epoch_confirmed <= 1'b1;
+    if (resync_request || credit_apply) epoch_confirmed <= 1'b1;
 
     if (apply_resync && !reset_reported) resync_toggle <= !resync_toggle;
 
@@ -537,34 +573,52 @@ module egress_link (
   assign next_slot = slot_sent ? !send_slot : send_slot;
 
   always_ff @(posedge clk_link)
-    if (link_reset) counted_ready <= 1'b0;
-    else            counted_ready <= !apply_resync && link_synced && credit_open && slot_full[next_slot];
+    if (reset_local) counted_ready <= 1'b0;
+    else             counted_ready <= !apply_resync && link_synced && credit_open && slot_full[next_slot];
 
   // Idle words after a reset, and the status interval
   always_ff @(posedge clk_link)
-    if (link_reset) begin
+    if (reset_local) begin
       wake_count       <= '0;
       awake            <= 1'b0;
-      idle_time        <= '0;
       interval_expired <= 1'b0;
     end else begin
       if (!awake) wake_count <= wake_count + 11'd1;
       awake <= awake || wake_count == 11'(WAKE_WORDS - 1);
-
       interval_expired <= idle_time >= {interval, 3'b000};
-      if (start_frame || frame_active) idle_time <= '0;
-      else if (!interval_expired)      idle_time <= idle_time + 35'd5;
     end
 
-  // Frame words
+  // A cycle with no frame, after the wake-up and with no idle word owed,
+  // worked out a cycle ahead from the next values of those registers
   always_ff @(posedge clk_link)
-    if (link_reset) begin
+    if (reset_local) link_free <= 1'b0;
+    else             link_free <= !start_frame && !(frame_active && !frame_end)
+                               && (awake || wake_count == 11'(WAKE_WORDS - 1))
+                               && (!idle_owed || (!frame_active && awake));
+
+  // The idle count is held at zero through a register of its own, which
+  // follows frame_active a cycle after the start decision. That keeps the
+  // decision off the 35 clear inputs, and the count is zero when a frame
+  // ends either way.
+  logic idle_clear;
+
+  always_ff @(posedge clk_link) begin
+    idle_clear <= reset_local || start_frame || (frame_active && !frame_end);
+    if (idle_clear)             idle_time <= '0;
+    else if (!interval_expired) idle_time <= idle_time + 35'd5;
+  end
+
+  // Frame words. The start word is put in at the link word, so the start
+  // decision drives only the frame state and the word kind.
+  always_ff @(posedge clk_link)
+    if (reset_local) begin
       idle_owed       <= 1'b0;
       frame_count     <= '0;
       sequence_number <= '0;
       frame_active    <= 1'b0;
       in_payload      <= 1'b0;
       header_step     <= '0;
+      fetch           <= 1'b0;
       fetch_left      <= '0;
       next_word       <= IDLE_WORD;
       next_kind       <= WORD_PLAIN;
@@ -575,36 +629,47 @@ module egress_link (
       if (apply_resync) sequence_number <= '0;
       if (!frame_active && awake) idle_owed <= 1'b0;
 
-      if (fetch) begin
-        fetch_address <= fetch_address + 9'd1;
-        fetch_left    <= fetch_left - 9'd1;
-      end
-
       if (start_frame) begin
-        next_word    <= START_WORD;
         next_kind    <= WORD_START;
         frame_active <= 1'b1;
         header_step  <= 3'd1;
         frame_count  <= frame_count + 4'd1;
         if (frame_count == 4'd15) idle_owed <= 1'b1;
-        if (start_counted) sequence_number <= sequence_number + 32'd1;
+      end
+
+      // A counted frame takes its number in its first header step, from a
+      // register rather than from the start decision. The next start is at
+      // least six cycles away, so the credit check sees the new number.
+      if (frame_active && header_step == 3'd1 && frame_counted)
+        sequence_number <= sequence_number + 32'd1;
+
+      // Payload words are fetched from header step 3 on, two cycles ahead
+      if (frame_active && !in_payload && header_step == 3'd2 && fetch_left != 9'd0)
+        fetch <= 1'b1;
+      else if (fetch_left == 9'd1)
+        fetch <= 1'b0;
+
+      if (fetch) begin
+        fetch_address <= fetch_address + 9'd1;
+        fetch_left    <= fetch_left - 9'd1;
       end
 
       // The fields of the frame that would start are loaded in every cycle
       // between frames, so that the start itself drives few registers.
       if (!frame_active) begin
         payload_left   <= counted_ready ? slot_words[send_slot] : 9'd0;
+        payload_last   <= counted_ready && slot_words[send_slot] == 9'd1;
         fetch_left     <= counted_ready ? slot_words[send_slot] : 9'd0;
         fetch_address  <= {send_slot, 8'd0};
         frame_counted  <= counted_ready;
-        frame_length   <= counted_ready ? slot_length[send_slot] : 16'd0;
         frame_target   <= counted_ready ? slot_target[send_slot] : 32'd0;
         frame_offset   <= counted_ready ? slot_offset[send_slot] : 32'd0;
         frame_sequence <= link_synced ? sequence_number : 32'd0;
 
-        if (counted_ready)    frame_type <= slot_type[send_slot];
-        else if (link_synced) frame_type <= TYPE_STATUS;
-        else                  frame_type <= TYPE_SYNC;
+        header_word[31:8] <= {counted_ready ? slot_length[send_slot] : 16'd0, epoch};
+        if (counted_ready)    header_word[7:0] <= slot_type[send_slot];
+        else if (link_synced) header_word[7:0] <= TYPE_STATUS;
+        else                  header_word[7:0] <= TYPE_SYNC;
 
         case (slot_length[send_slot][1:0])
           2'd1:    last_mask <= 32'h0000_00FF;
@@ -614,20 +679,24 @@ module egress_link (
         endcase
       end
 
-      // Header, payload, then the CRC word
+      // Header, payload, then the CRC word. The header word register moves
+      // on to the next field in each header step. The word left in the
+      // pipeline in the CRC step is replaced by the CRC at the link word.
       if (frame_active) begin
         next_kind <= WORD_COVERED;
         if (in_payload) begin
-          next_word    <= payload_left == 9'd1 ? payload_word & last_mask : payload_word;
+          next_word    <= payload_last ? payload_word & last_mask : payload_word;
           payload_left <= payload_left - 9'd1;
-          if (payload_left == 9'd1) in_payload <= 1'b0;
+          payload_last <= payload_left == 9'd2;
+          if (payload_last) in_payload <= 1'b0;
         end else begin
+          next_word <= header_word;
           case (header_step)
-            3'd1:    next_word <= {frame_length, epoch, frame_type};
-            3'd2:    next_word <= frame_sequence;
-            3'd3:    next_word <= frame_target;
-            3'd4:    next_word <= frame_offset;
-            default: next_kind <= WORD_CRC;
+            3'd0:    next_kind   <= WORD_CRC;
+            3'd1:    header_word <= frame_sequence;
+            3'd2:    header_word <= frame_target;
+            3'd3:    header_word <= frame_offset;
+            default: ;
           endcase
           header_step <= header_step == 3'd4 || header_step == 3'd0 ? 3'd0 : header_step + 3'd1;
           if (header_step == 3'd4 && payload_left != 9'd0) in_payload <= 1'b1;
@@ -674,7 +743,7 @@ module egress_link (
 
   // The CRC register is preset on every word outside a frame body
   always_ff @(posedge clk_link)
-    if (link_reset) begin
+    if (reset_local) begin
       word_delayed <= IDLE_WORD;
       kind_delayed <= WORD_PLAIN;
       link_word    <= IDLE_WORD;
@@ -682,7 +751,11 @@ module egress_link (
     end else begin
       word_delayed <= next_word;
       kind_delayed <= next_kind;
-      link_word    <= kind_delayed == WORD_CRC ? ~crc : word_delayed;
+      case (kind_delayed)
+        WORD_START: link_word <= START_WORD;
+        WORD_CRC:   link_word <= ~crc;
+        default:    link_word <= word_delayed;
+      endcase
       if (kind_delayed == WORD_COVERED)   crc <= crc_next;
       else if (kind_delayed != WORD_CRC)  crc <= '1;
     end

@@ -299,12 +299,11 @@ module sdram #(
     .writes_idle
   );
 
-  ram_block #(.WIDTH(64), .DEPTH(512)) staging (
+  sdram_staging staging (
     .clk          (clk_sdram),
     .write_enable (staging_write),
     .write_address(staging_write_address),
     .write_data   (staging_write_data),
-    .read_enable  (staging_read),
     .read_address (staging_read_address),
     .read_data    (staging_read_data)
   );

@@ -83,6 +83,7 @@ module sdram_buffers (
   logic [1:0]  stage_count;
   logic [71:0] stage_word [2];
   kind_e       stage_kind [2];
+  logic [1:0]  stage_data;
   logic        take_word;
   logic        push_word;
 
@@ -93,14 +94,17 @@ module sdram_buffers (
     if (take_word) begin
       stage_word[0] <= stage_word[1];
       stage_kind[0] <= stage_kind[1];
+      stage_data[0] <= stage_data[1];
     end
     if (push_word) begin
       if (stage_count == 2'd0 || (stage_count == 2'd1 && take_word)) begin
         stage_word[0] <= stripe_data;
         stage_kind[0] <= kind_of(stripe_data[71:64]);
+        stage_data[0] <= stripe_data[71:64] == 8'h00;
       end else begin
         stage_word[1] <= stripe_data;
         stage_kind[1] <= kind_of(stripe_data[71:64]);
+        stage_data[1] <= stripe_data[71:64] == 8'h00;
       end
     end
   end
@@ -164,19 +168,24 @@ module sdram_buffers (
   assign write_access_block = access_head[24:7];
   assign write_access_words = access_head[6:0];
 
-  // Room flags, registered with a margin for the words of the cycle
+  // Room flags, registered with a margin for the words of the cycle. Data
+  // words also need the rewind to be over, and the three are kept in one
+  // flag for a short take path.
   logic access_room;
-  logic staging_room;
+  logic data_room;
+  logic drained;
+  logic rewind_partial;
   logic event_free;
   logic any_lost;
 
   always_ff @(posedge clk)
     if (reset) begin
-      access_room  <= 1'b0;
-      staging_room <= 1'b0;
+      access_room <= 1'b0;
+      data_room   <= 1'b0;
     end else begin
-      access_room  <= access_count < 5'd14;
-      staging_room <= 9'(staging_pointer - engine_pointer) < 9'd509;
+      access_room <= access_count < 5'd14;
+      data_room   <= access_count < 5'd14 && 9'(staging_pointer - engine_pointer) < 9'd509
+                  && (!(rewind_partial || (drained && open)) || offset[5:0] == 6'd0);
     end
 
   assign any_lost   = core_lost != 0;
@@ -202,7 +211,6 @@ module sdram_buffers (
   // have stayed empty for a while, because ingress may still publish a few
   // words when the freeze comes from a register write.
   logic [4:0] quiet;
-  logic       drained;
   logic       ingress_down;
   logic       ingress_reset_seen;
 
@@ -213,7 +221,6 @@ module sdram_buffers (
   // Decisions on the head word
   logic commit_now;
   logic flush_partial;
-  logic rewind_partial;
 
   // The last block of a committing stripe has left the queue and the engine
   logic commit_ready;
@@ -224,13 +231,18 @@ module sdram_buffers (
 
   assign commit_now = commit_ready && event_free;
 
+  // Data words take a short path of their own
+  logic take_data;
+
+  assign take_data = head_valid && stage_data[0] && !reset && !drained && (!open || data_room);
+
   always_comb begin
     take_word      = 1'b0;
     flush_partial  = 1'b0;
     rewind_partial = 1'b0;
     if (head_valid && !reset && !drained) begin
       case (head_kind)
-        KIND_DATA:  take_word = !open || (staging_room && access_room && rewind == 0);
+        KIND_DATA:  take_word = take_data;
         KIND_START: if (marker_seen) begin
           take_word      = 1'b1;
           rewind_partial = open;
@@ -249,20 +261,15 @@ module sdram_buffers (
   end
 
   // Staging writes and write accesses
-  assign staging_write   = take_word && head_kind == KIND_DATA && open;
+  assign staging_write   = take_data && open;
   assign staging_address = staging_pointer;
   assign staging_data    = stage_word[0][63:0];
 
-  always_comb begin
-    access_push  = 1'b0;
-    access_entry = {open_buffer, offset[22:6], 7'd64};
-    if (staging_write && offset[5:0] == 6'd63) begin
-      access_push = 1'b1;
-    end else if (flush_partial) begin
-      access_push  = 1'b1;
-      access_entry = {open_buffer, offset[22:6], 1'b0, offset[5:0]};
-    end
-  end
+  // The entry follows the head word alone, because a block is pushed on a
+  // data word and a partial block only on an end word
+  assign access_push  = (staging_write && offset[5:0] == 6'd63) || flush_partial;
+  assign access_entry = head_kind == KIND_DATA ? {open_buffer, offset[22:6], 7'd64}
+                                               : {open_buffer, offset[22:6], 1'b0, offset[5:0]};
 
   always_ff @(posedge clk)
     if (reset) queue_push <= 1'b0;

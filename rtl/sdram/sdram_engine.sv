@@ -132,6 +132,10 @@ module sdram_engine #(
   logic [3:0]        timer       [TIMERS];
   logic [3:0]        timer_next  [TIMERS];
   logic [TIMERS-1:0] timer_ready;
+  logic [TIMERS-1:0] timer_soon;
+  logic [TIMERS-1:0] load_pending;
+  logic [TIMERS-1:0] load_short;
+  logic [3:0]        load_value [TIMERS];
   logic [3:0]        write_spacing;
   logic              write_ready;
 
@@ -184,7 +188,7 @@ module sdram_engine #(
   logic        settled;
   logic        column_soon;
 
-  assign column_soon = current_valid && timer[COLUMN_SPACING] <= 4'd1 && timer[COMMAND_HOLD] <= 4'd1
+  assign column_soon = current_valid && timer_soon[COLUMN_SPACING] && timer_soon[COMMAND_HOLD]
                     && (!current.write || write_spacing <= 4'd1);
 
   always_comb begin
@@ -218,16 +222,33 @@ module sdram_engine #(
     endcase
   end
 
+  // One flag per candidate kind, so that a go below is one gate
+  logic candidate_activate;
+  logic candidate_precharge;
+  logic candidate_precharge_all;
+  logic candidate_refresh;
+  logic candidate_mode;
+
   always_ff @(posedge clk)
     if (reset) begin
-      candidate <= COMMAND_NOP;
-      settled   <= 1'b0;
+      candidate               <= COMMAND_NOP;
+      candidate_activate      <= 1'b0;
+      candidate_precharge     <= 1'b0;
+      candidate_precharge_all <= 1'b0;
+      candidate_refresh       <= 1'b0;
+      candidate_mode          <= 1'b0;
+      settled                 <= 1'b0;
     end else begin
-      candidate <= candidate_next;
-      settled   <= command == COMMAND_NOP && !take && !promote;
-      candidate_address <= next.row;
-      candidate_bank    <= next_bank;
-      candidate_hit     <= 4'b0001 << next_bank;
+      candidate               <= candidate_next;
+      candidate_activate      <= candidate_next == COMMAND_ACTIVE;
+      candidate_precharge     <= candidate_next == COMMAND_PRECHARGE;
+      candidate_precharge_all <= candidate_next == COMMAND_PRECHARGE_ALL;
+      candidate_refresh       <= candidate_next == COMMAND_REFRESH;
+      candidate_mode          <= candidate_next == COMMAND_MODE;
+      settled                 <= command == COMMAND_NOP && !take && !promote;
+      candidate_address       <= next.row;
+      candidate_bank          <= next_bank;
+      candidate_hit           <= 4'b0001 << next_bank;
     end
 
   // What goes out this cycle
@@ -237,11 +258,19 @@ module sdram_engine #(
   logic go_refresh;
   logic go_mode;
 
-  assign go_activate      = settled && candidate == COMMAND_ACTIVE;
-  assign go_precharge     = settled && candidate == COMMAND_PRECHARGE;
-  assign go_precharge_all = settled && candidate == COMMAND_PRECHARGE_ALL;
-  assign go_refresh       = settled && candidate == COMMAND_REFRESH;
-  assign go_mode          = settled && candidate == COMMAND_MODE;
+  assign go_activate      = settled && candidate_activate;
+  assign go_precharge     = settled && candidate_precharge;
+  assign go_precharge_all = settled && candidate_precharge_all;
+  assign go_refresh       = settled && candidate_refresh;
+  assign go_mode          = settled && candidate_mode;
+
+  // A column command and a candidate never go together, so these equal the
+  // command compares
+  logic go_write;
+  logic go_read;
+
+  assign go_write = column_go && current.write;
+  assign go_read  = column_go && !current.write;
 
   always_comb
     if (column_go) begin
@@ -357,9 +386,10 @@ module sdram_engine #(
     if (reset) writes_idle <= 1'b0;
     else writes_idle <= !(next_valid && next.write) && !(current_valid && current.write) && !write_access_take;
 
-  // Bank state and timers. A timer is loaded with at least its minimum
-  // when its command goes out, and every load is longer than one cycle,
-  // so the ready flag only needs the old count and whether it was loaded.
+  // Bank state and timers. A timer takes its minimum a cycle after its
+  // command, already counted down by one, so the load starts from flops.
+  // The ready flag is cleared at once, and a minimum of one cycle lets it
+  // rise again straight after the late load.
   logic [TIMERS-1:0] timer_load;
   logic [3:0]        timer_minimum [TIMERS];
   logic [3:0]        current_hit;
@@ -373,20 +403,21 @@ module sdram_engine #(
       timer_load[PRECHARGE_WAIT + b]    = (go_activate && candidate_hit[b]) || (column_go && current_hit[b]);
       timer_minimum[PRECHARGE_WAIT + b] = !column_go ? 4'(T_RAS - 1) : current.write ? 4'(7 + T_WR - 1) : 4'd7;
       timer_load[ACTIVATE_WAIT + b]     = ((go_activate || go_precharge) && candidate_hit[b]) || go_precharge_all;
-      timer_minimum[ACTIVATE_WAIT + b]  = candidate == COMMAND_ACTIVE ? 4'(T_RC - 1) : 4'(T_RP - 1);
+      timer_minimum[ACTIVATE_WAIT + b]  = candidate_activate ? 4'(T_RC - 1) : 4'(T_RP - 1);
     end
 
     timer_load[ACTIVATE_SPACING]    = go_activate;
     timer_minimum[ACTIVATE_SPACING] = 4'(T_RRD - 1);
     timer_load[COMMAND_HOLD]        = go_refresh || go_mode;
-    timer_minimum[COMMAND_HOLD]     = candidate == COMMAND_MODE ? 4'(T_MRD - 1) : 4'(T_RFC - 1);
+    timer_minimum[COMMAND_HOLD]     = candidate_mode ? 4'(T_MRD - 1) : 4'(T_RFC - 1);
     timer_load[COLUMN_SPACING]      = column_go;
     timer_minimum[COLUMN_SPACING]   = 4'd7;
 
     for (int t = 0; t < TIMERS; t++) begin
       logic [3:0] left;
       left          = timer[t] == 0 ? 4'd0 : timer[t] - 4'd1;
-      timer_next[t] = timer_load[t] && left < timer_minimum[t] ? timer_minimum[t] : left;
+      timer_next[t] = load_pending[t] && timer[t] <= load_value[t] ? load_value[t] : left;
+      timer_soon[t] = timer[t] <= 4'd1 && (!load_pending[t] || load_short[t]);
     end
   end
 
@@ -394,16 +425,18 @@ module sdram_engine #(
     if (reset) begin
       bank_open     <= '0;
       timer_ready   <= '1;
+      load_pending  <= '0;
       write_spacing <= '0;
       write_ready   <= 1'b1;
       for (int t = 0; t < TIMERS; t++) timer[t] <= '0;
     end else begin
+      load_pending <= timer_load;
       for (int t = 0; t < TIMERS; t++) begin
         timer[t]       <= timer_next[t];
-        timer_ready[t] <= timer[t] <= 4'd1 && !timer_load[t];
+        timer_ready[t] <= timer_soon[t] && !timer_load[t];
       end
 
-      if (column_go && !current.write) begin
+      if (go_read) begin
         write_spacing <= 4'd11;
         write_ready   <= 1'b0;
       end else begin
@@ -417,6 +450,12 @@ module sdram_engine #(
       end
       if (go_precharge) bank_open[candidate_bank] <= 1'b0;
       if (go_precharge_all) bank_open <= '0;
+    end
+
+  always_ff @(posedge clk)
+    for (int t = 0; t < TIMERS; t++) begin
+      load_value[t] <= timer_minimum[t] - 4'd1;
+      load_short[t] <= timer_minimum[t] == 4'd1;
     end
 
   // Power-up sequence and refresh timer
@@ -434,12 +473,12 @@ module sdram_engine #(
 
       case (phase)
         PHASE_POWER:     if (power_done) phase <= PHASE_PRECHARGE;
-        PHASE_PRECHARGE: if (command == COMMAND_PRECHARGE_ALL) phase <= PHASE_REFRESH;
-        PHASE_REFRESH:   if (command == COMMAND_REFRESH) begin
+        PHASE_PRECHARGE: if (go_precharge_all) phase <= PHASE_REFRESH;
+        PHASE_REFRESH:   if (go_refresh) begin
           second_refresh <= 1'b1;
           if (second_refresh) phase <= PHASE_MODE;
         end
-        PHASE_MODE:      if (command == COMMAND_MODE) phase <= PHASE_RUN;
+        PHASE_MODE:      if (go_mode) phase <= PHASE_RUN;
         default: ;
       endcase
 
@@ -449,14 +488,15 @@ module sdram_engine #(
       end
 
       if (phase == PHASE_RUN && refresh_timer == 0) begin
-        if (command != COMMAND_REFRESH && refresh_pending != 2'd3) refresh_pending <= refresh_pending + 2'd1;
-      end else if (phase == PHASE_RUN && command == COMMAND_REFRESH) begin
+        if (!go_refresh && refresh_pending != 2'd3) refresh_pending <= refresh_pending + 2'd1;
+      end else if (phase == PHASE_RUN && go_refresh) begin
         refresh_pending <= refresh_pending - 2'd1;
       end
     end
 
-  // Write beats. The beat counter starts the cycle after the WRITE, so the
-  // staging RAM is read on a registered address.
+  // Write beats. The staging RAM reads its address every cycle and adds an
+  // output register, so the pointer steps from the WRITE on, a cycle ahead
+  // of the beat counter.
   logic [2:0] beat;
   logic       beat_active;
   logic [2:0] beat_last;
@@ -464,7 +504,11 @@ module sdram_engine #(
   logic [2:0] write_bus;
   logic [9:0] read_bus;
 
-  assign staging_read    = beat_active && beat <= beat_last;
+  // The buffer manager counts the words read a cycle late, which only
+  // makes its room check more careful
+  logic staging_step;
+
+  assign staging_step    = go_write || (beat_active && beat < beat_last);
   assign staging_address = staging_pointer;
 
   always_ff @(posedge clk)
@@ -473,10 +517,11 @@ module sdram_engine #(
       beat            <= '0;
       beat_last       <= '0;
       staging_pointer <= '0;
+      staging_read    <= 1'b0;
       write_bus       <= '0;
       read_bus        <= '0;
     end else begin
-      if (command == COMMAND_WRITE) begin
+      if (go_write) begin
         beat_active <= 1'b1;
         beat        <= 3'd0;
         beat_last   <= current.burst == current.last_burst ? current.last_beat : 3'd7;
@@ -485,22 +530,23 @@ module sdram_engine #(
         if (beat == 3'd7) beat_active <= 1'b0;
       end
 
-      if (staging_read) staging_pointer <= staging_pointer + 9'd1;
+      if (staging_step) staging_pointer <= staging_pointer + 9'd1;
+      staging_read <= staging_step;
 
       // Data on the bus in decision time. Write beats follow their WRITE at
       // once, read beats come three to ten cycles after their READ.
-      if (command == COMMAND_WRITE) write_bus <= 3'd7;
+      if (go_write) write_bus <= 3'd7;
       else if (write_bus != 0) write_bus <= write_bus - 3'd1;
-      read_bus <= (read_bus >> 1) | (command == COMMAND_READ ? 10'b11_1111_1100 : 10'd0);
+      read_bus <= (read_bus >> 1) | (go_read ? 10'b11_1111_1100 : 10'd0);
     end
 
   assign memory_ready = run;
   assign busy_cycle   = run && (command != COMMAND_NOP || write_bus != 0 || read_bus[0]);
-  assign write_burst = command == COMMAND_WRITE;
-  assign read_burst  = command == COMMAND_READ;
+  assign write_burst = go_write;
+  assign read_burst  = go_read;
 
   // Commands pass two registers before the pins, the second one to meet
-  // their write data, which leaves the staging RAM a cycle after the beat.
+  // their write data.
   logic        issue_cs_n;
   logic [2:0]  issue_strobes;
   logic [1:0]  issue_bank;
@@ -647,7 +693,7 @@ module sdram_engine #(
       capture_active <= 1'b0;
       capture_beat   <= '0;
     end else begin
-      pipe_valid <= {pipe_valid[READ_DELAY-3:0], command == COMMAND_READ};
+      pipe_valid <= {pipe_valid[READ_DELAY-3:0], go_read};
 
       if (pipe_valid[READ_DELAY - 2]) begin
         capture_active <= 1'b1;

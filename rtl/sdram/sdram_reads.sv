@@ -52,7 +52,7 @@ module sdram_reads (
   } entry_t;
 
   entry_t [POOL-1:0] pool;
-  logic [INDEX:0]   count;
+  logic [POOL-1:0]  occupied;
   logic [INDEX-1:0] winner;
 
   // Arrival register. A request that would run past its 4 KiB row is cut
@@ -78,45 +78,85 @@ module sdram_reads (
       incoming.waiting <= 9'(request_words);
     end
 
-  // Pool update: a new request adds its words to the older requests of its
-  // stream, a removal one cycle after the take closes the gap, and the new
-  // request joins at the tail.
-  logic             remove;
-  logic [INDEX-1:0] remove_index;
-  logic [INDEX:0]   count_after;
+  // Pool update: a removal one cycle after the take closes the gap, and the
+  // new request joins at the tail. The filled entries are a thermometer code
+  // and the entries that move down are decoded at the take, so that the
+  // update starts from flops. A new request adds its words to the older
+  // requests of its stream a cycle after it joins, which only delays a
+  // preference.
+  logic            remove;
+  logic [POOL-1:0] shift;
+  logic [POOL-1:0] place;
 
   always_ff @(posedge clk)
     if (reset) remove <= 1'b0;
     else remove <= read_access_take;
 
   always_ff @(posedge clk)
-    if (read_access_take) remove_index <= winner;
+    if (read_access_take)
+      for (int i = 0; i < POOL; i++) shift[i] <= i >= int'(winner) && i < POOL - 1;
 
-  assign count_after = count - (INDEX + 1)'(remove);
-  assign insert      = incoming_valid && (count < (INDEX + 1)'(POOL) || remove);
+  assign insert = incoming_valid && (!occupied[POOL - 1] || remove);
+
+  always_comb
+    for (int i = 0; i < POOL; i++) begin
+      logic below;
+      logic above;
+      below    = i == 0 || occupied[i - 1];
+      above    = i < POOL - 1 && occupied[i + 1];
+      place[i] = insert && (remove ? occupied[i] && !above : !occupied[i] && below);
+    end
+
+  // Which entries, where they land, share the new request's stream
+  logic [POOL-1:0] same_stream;
+  logic [POOL-1:0] landed_match;
+  logic [POOL-1:0] add_hit;
+  logic [8:0]      add_words;
+
+  always_comb
+    for (int i = 0; i < POOL; i++) same_stream[i] = pool[i].tag[5:0] == incoming.tag[5:0];
+
+  always_comb
+    for (int i = 0; i < POOL; i++)
+      if (i < POOL - 1 && remove && shift[i]) landed_match[i] = same_stream[i + 1];
+      else landed_match[i] = same_stream[i];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < POOL; i++)
+      add_hit[i] <= !reset && insert && !place[i] && landed_match[i];
+    add_words <= incoming.waiting;
+  end
+
+  // Older entries of the same stream, one bit per older slot. The bits move
+  // with the entries, so the oldest request of each stream is known without
+  // comparing tags in the choice.
+  logic [POOL-1:0] older [POOL];
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < POOL; i++)
+      for (int j = 0; j < POOL; j++)
+        if (j >= i) older[i][j] <= 1'b0;
+        else if (place[i]) older[i][j] <= landed_match[j];
+        else if (i < POOL - 1 && remove && shift[i]) older[i][j] <= shift[j] ? older[i + 1][j + 1] : older[i + 1][j];
 
   entry_t [POOL-1:0] grown;
 
   always_comb
     for (int i = 0; i < POOL; i++) begin
-      entry_t entry;
-      entry = pool[i];
-      if (insert && entry.tag[5:0] == incoming.tag[5:0]) entry.waiting = entry.waiting + incoming.waiting;
-      grown[i] = entry;
+      grown[i] = pool[i];
+      grown[i].waiting = pool[i].waiting + (add_hit[i] ? add_words : 9'd0);
     end
 
   always_ff @(posedge clk)
-    if (reset || core_in_reset) begin
-      count <= '0;
-    end else begin
-      for (int i = 0; i < POOL; i++) begin
-        entry_t kept;
-        kept = (remove && i >= int'(remove_index) && i < POOL - 1) ? grown[i + 1] : grown[i];
-        if (insert && i == int'(count_after)) kept = incoming;
-        pool[i] <= kept;
-      end
-      count <= count_after + (INDEX + 1)'(insert);
-    end
+    for (int i = 0; i < POOL; i++)
+      if (place[i]) pool[i] <= incoming;
+      else if (i < POOL - 1 && remove && shift[i]) pool[i] <= grown[i + 1];
+      else pool[i] <= grown[i];
+
+  always_ff @(posedge clk)
+    if (reset || core_in_reset) occupied <= '0;
+    else if (insert && !remove) occupied <= {occupied[POOL-2:0], 1'b1};
+    else if (remove && !insert) occupied <= {1'b0, occupied[POOL-1:1]};
 
   // Stage 1: which entries may go and how much they want it. The words
   // waiting are compared in steps of eight to keep the comparators short.
@@ -126,11 +166,9 @@ module sdram_reads (
     for (int i = 0; i < POOL; i++) begin
       logic first;
       logic clean;
-      first = i < int'(count);
-      for (int j = 0; j < POOL; j++)
-        if (j < i && pool[j].tag[5:0] == pool[i].tag[5:0]) first = 1'b0;
-      clean = !bank_in_use_valid || pool[i].address[13:12] != bank_in_use
-           || pool[i].address[26:14] == row_in_use;
+      first    = occupied[i] && older[i] == '0;
+      clean    = !bank_in_use_valid || pool[i].address[13:12] != bank_in_use
+              || pool[i].address[26:14] == row_in_use;
       score[i] <= {first, clean, pool[i].waiting[8:3]};
     end
 
@@ -195,7 +233,7 @@ module sdram_reads (
       taken_words <= read_access_take ? pool[winner].words : 6'd0;
       reserved    <= reserved + 10'(taken_words) - 10'(read_word_done);
       room        <= read_free >= reserved + 10'd32;
-      wanted      <= count != 0 && room && !read_discard;
+      wanted      <= occupied[0] && room && !read_discard;
     end
 
   // Words of reads issued before a core reset are dropped until the engine

@@ -96,3 +96,146 @@ clock's, so its summary reads as a pass while the run exits with a failure.
 The figures above are taken from the logs. The I/O registers are not placed
 in I/O cells out of context, so the pin timing of the clock and reset plan
 (section SDRAM clock phase) is not covered by this run.
+
+Second pass on the SDRAM clock
+------------------------------
+
+The unit was run again on seeds 1 and 2 at 167 MHz after the changes below.
+The staging RAM was a PDPW16KD placed by hand during this pass, so the ECP5
+cell declarations were read first:
+
+.. code-block:: sh
+
+   OOC_DIR=build/sdram_timing/ooc FREQ=167 SEEDS="1 2" scripts/ooc.sh sdram \
+     $(yosys-config --datdir)/ecp5/cells_bb.v rtl/common/penacova_pkg.sv \
+     rtl/common/fifo_distributed.sv rtl/common/ram_block.sv \
+     rtl/common/ram_distributed.sv rtl/cdc/cdc_bit_sync.sv rtl/cdc/cdc_fifo.sv \
+     rtl/cdc/cdc_handshake.sv rtl/cdc/cdc_reset_sync.sv \
+     rtl/sdram/sdram_buffers.sv rtl/sdram/sdram_reads.sv \
+     rtl/sdram/sdram_engine.sv rtl/sdram/sdram_staging.sv rtl/sdram/sdram.sv
+
+On the current tools and sources the unchanged unit gave 138.5 and 136.5 MHz
+on seeds 1 and 2, a little below the first record for seed 1. Its worst
+paths were the engine's timer update from the registered candidate (7.2 ns,
+seven LUTs) and the request pool update from the removal flag (7.3 ns). Once
+those were cut, the next limit was the staging RAM itself. Without its output
+register the block RAM needs about 5 ns from clock to data, and the route to
+the next register added another 1.1 ns.
+
+We made these changes, none of which alters what the memory sees:
+
+* Each timer takes its minimum a cycle after its command, already counted
+  down by one, so the load starts from flops. The ready flag still clears at
+  once. The candidate command is kept as one flag per kind, so each go
+  signal is a single gate.
+* The request pool keeps its filled entries as a thermometer code, decodes the
+  entries that move down at the take, and adds a new request's words to its
+  stream a cycle after it joins. A matrix of older entries of the same stream
+  moves with the pool, so the oldest request of each stream is known without
+  comparing tags in the choice, which stays four cycles long.
+* The staging RAM (``sdram_staging``) uses the output register of the block
+  RAM. The engine steps the staging pointer from the WRITE decision on, a
+  cycle ahead of the beat counter, so the write data still reaches the pins
+  with its command. The buffer manager counts the words read a cycle late.
+* The buffer manager takes data words on a short path of their own, with the
+  staging room, the queue room and the end of a rewind kept in one flag and
+  a data bit stored with each staged word.
+
+From the seed 1 log::
+
+   Info:         TRELLIS_COMB:    2976/  83640     3%
+   ERROR: Max frequency for clock 'clk_sdram': 156.62 MHz (FAIL at 167.00 MHz)
+   Info: Max frequency for clock  'clk_core': 210.00 MHz (PASS at 167.00 MHz)
+
+==============================  ======================  ======================
+Figure                          Before, seeds 1 and 2   After, seeds 1 and 2
+==============================  ======================  ======================
+Fmax ``clk_sdram``              138.5, 136.5 MHz        156.6, 155.1 MHz
+Fmax ``clk_core``               185.4, 198.7 MHz        210.0, 208.8 MHz
+LUT4                            2,389                   2,258
+CCU2C                           198                     198
+TRELLIS_COMB                    3,107                   2,976
+TRELLIS_FF                      2,786                   2,728
+Block RAMs                      6 DP16KD                6 DP16KD
+``mixed`` efficiency, CI set    96.8%, 96.7%            96.8%, 96.7%
+``mixed`` efficiency, long set  not run                 96.7%, 96.7%
+==============================  ======================  ======================
+
+The steps on the way, on seeds 1 and 2:
+
+===================================================  ==================
+Run                                                  ``clk_sdram``
+===================================================  ==================
+unchanged                                            138.5, 136.5 MHz
+timers, candidate flags, five-stage pool, rewind     144.1, 154.2 MHz
+data take path, staging word in a fabric register    158.1, 154.5 MHz
+staging RAM with its output register                 150.6, 151.4 MHz
+final                                                156.6, 155.1 MHz
+===================================================  ==================
+
+The spread from one placement to the next is several MHz, so two seeds do
+not separate changes of a few hundred picoseconds. The fabric register after
+the block RAM was replaced although its run was faster, because its path
+(6.3 to 6.5 ns, 5 ns of it inside the RAM) cannot be shortened in the fabric.
+
+Several trials were dropped. A fifth stage in the pool's choice cost
+efficiency in the ``mixed`` test (96.0% instead of 96.8%), and so did
+comparing the pool with the access taken last, so that a promotion would not
+restart the choice (96.2%). A further pass on the buffer manager gave 134.7 to
+157.3 MHz over five versions, no better than the kept version, and only its
+last version was run through the CI set (13 passed). It decided start, end and
+drop words a cycle ahead and kept the decision by kind, encoded the buffer
+owners one-hot, prepared grants a cycle ahead, registered the core reset
+locally and formed the rewound staging pointer early. Its worst paths moved
+into the ownership update (6.8 to 6.9 ns) and the pool update from the arrival
+register (7.1 ns). The rewound pointer alone, on the kept version, gave 144.9
+and 144.6 MHz, with the worst paths again in the ownership update and the word
+stage.
+
+The remaining worst paths of the kept version run through the buffer
+manager's marker decisions. From the event flags (``raised``, ``event_valid``)
+or the head word's kind they pass the free-event and take decisions into the
+rewind and ``data_room`` registers, about 6.4 ns with 1.3 to 1.5 ns of
+routing in single nets.
+
+After this pass the staging RAM became a DP16KD in its 36-bit mode, with the
+data pins in the order that Yosys uses for the RAMs it infers, as in the
+egress frame RAM. nextpnr lowers a PDPW16KD with its output halves the other
+way round, so the design held both orders, and at most one of them can match
+the silicon. Nothing here can tell which, so we keep the order of the 150
+inferred RAMs. The same mode and output register are used, and the run was
+repeated with the project's declaration of the cell in place of the
+library's:
+
+.. code-block:: sh
+
+   OOC_DIR=build/sdram_timing/ooc FREQ=167 SEEDS="1 2" scripts/ooc.sh sdram \
+     rtl/common/penacova_pkg.sv rtl/common/ecp5_cells.sv \
+     rtl/common/fifo_distributed.sv rtl/common/ram_block.sv \
+     rtl/common/ram_distributed.sv rtl/cdc/cdc_bit_sync.sv rtl/cdc/cdc_fifo.sv \
+     rtl/cdc/cdc_handshake.sv rtl/cdc/cdc_reset_sync.sv \
+     rtl/sdram/sdram_buffers.sv rtl/sdram/sdram_reads.sv \
+     rtl/sdram/sdram_engine.sv rtl/sdram/sdram_staging.sv rtl/sdram/sdram.sv
+
+::
+
+   ERROR: Max frequency for clock 'clk_sdram': 151.45 MHz (FAIL at 167.00 MHz)
+   ERROR: Max frequency for clock 'clk_sdram': 158.93 MHz (FAIL at 167.00 MHz)
+   ERROR: Max frequency for clock  'clk_core': 160.64 MHz (FAIL at 167.00 MHz)
+
+That is 151.5 and 158.9 MHz on seeds 1 and 2 with 2,973 TRELLIS_COMB, within
+the placement spread of the PDPW16KD runs. The core clock of seed 2 fell to
+160.6 MHz against its 167 MHz setting, which is still twice the 75 MHz it
+runs at.
+
+Not met or not checked in this pass
+-----------------------------------
+
+The 167 MHz target is still missed, by 6% and 7% on seeds 1 and 2. Seeds 3
+and 4 were not run. The unit now clears its 125 MHz clock by a quarter out of
+context, but no full-size place and route has been run with it, and the
+design was only elaborated with the top level, not synthesized whole. The
+unit testbench (CI set, long set and planted faults), the SDRAM model's
+testbench, the top-level CI run and lint were run on the final sources. The
+four-state Icarus run was not. The script's summary still prints only the
+core clock's Fmax line.
