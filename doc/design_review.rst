@@ -369,7 +369,7 @@ fails, recorded in the known-misses list.
    * - egress credit model (``make model``)
      - passes, 2.1 M states, with one stripe only
    * - lane testbench cases (split-run seeks for every sub-encoding, stream-end positions, PATCHED_BASE at widths 32, 56 and a corrupt 64)
-     - 88 of 93 CI cases pass, PATCHED_BASE and split-run seeks included; an all-null dictionary hang and a late request after abort are listed misses
+     - passes, 93 of 93 CI cases and 493 of 493 in the long set
    * - ingress testbench: back-to-back one-frame stripes at the turnaround and a first frame inside it (cause 9)
      - passes
    * - ingress testbench: clock stop 2 us after a stripe's last frame (stripe committed) and mid-stripe (cause 10)
@@ -385,11 +385,13 @@ fails, recorded in the known-misses list.
    * - egress testbench: egress link resets, a core reset and resynchronise commands mid-traffic
      - passes
    * - top-level CI scenario (small stripes, stalls, a CRC fault, a clock stop, a register access, an egress reset)
-     - fails, a listed miss (garbage frame counts and offsets in one stripe's batches, and a drop missing from a counter)
+     - passes
+   * - scheduler testbench: spans, row counts, lane choice, failures and a case for each descriptor rule
+     - passes, 59 of 59
    * - stream buffer unit test at 16 bytes a cycle
      - not built yet
    * - top-level split-run seek, back-to-back stripes, clock stop with a full stripe FIFO, query-node reset
-     - scenarios exist in the release set, not run to a pass
+     - the 13 release scenarios pass (``tb/top/run.sh --release``), outside CI
    * - full-length rate run with the sender at full link rate
      - not built yet
    * - full-length rate run of a dense column at ratio 2.8

@@ -57,11 +57,13 @@ mkdir -p "$run"
 # nextpnr reports a missed clock as a non-fatal error and still writes its
 # outputs, so the bitstream, the checks and the picture all run before the
 # exit status counts. The time limit turns a placer that never converges
-# into a failure.
+# into a failure. router2 runs on several threads, and router1 spent over 80
+# minutes on the whole design at 88% fill and stalled with 50,000 arcs left.
 status=0
 timeout 4h nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf "$lpf" \
   --json "$out/penacova_top.json" --pre-pack "$root/flow/pin_registers.py" \
   --pre-place "$root/flow/capacity.py" --placer static --seed "$seed" \
+  --router router2 --threads "${PNR_THREADS:-4}" \
   --write "$run/penacova_top_routed.json" --textcfg "$run/penacova_top.config" \
   --report "$run/report.json" --log "$run/nextpnr.log" > "$run/nextpnr.out" 2>&1 || status=$?
 
