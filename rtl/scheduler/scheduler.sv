@@ -711,11 +711,10 @@ module scheduler
     .job_valid      (reader_job_valid[3]),
     .job_ready      (reader_job_ready[3]),
     .job_address    (reader_job_address[3]),
+    .job_units      (reader_job_units[3]),
     .unit_valid     (reader_unit_valid[3]),
     .unit           (reader_unit)
   );
-
-  assign reader_job_units[3] = 6'd1;
 
   // A slot is quiet when no engine, queued span or lane is still at work for it
   logic [1:0] slot_quiet;
