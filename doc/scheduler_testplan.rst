@@ -29,7 +29,7 @@ File                              Content
 Running
 -------
 
-``tb/scheduler/run.sh`` runs the CI set of 59 cases. It prints one line per
+``tb/scheduler/run.sh`` runs the CI set of 61 cases. It prints one line per
 case and ends with ``N passed, M failed``. It exits non-zero when a case
 fails, the generator or the build fails, or the count line is missing. In CI
 it runs as ``scripts/run_suite.py scheduler -- bash tb/scheduler/run.sh``. The
@@ -108,6 +108,8 @@ Record          Fields
 ``close``       stripe, status, cause, column, row group, rows
 ``memory``      stripe, first word (0), word count, then one line of 32 hex
                 digits per 16-byte word, byte ``k`` in bits ``8k+7`` to ``8k``
+``fetches``     stripe, count, then one line per expected row count read:
+                byte offset in the image and 16-byte units
 ``reset``       stripe, spans given out, delay, cycles: a core reset once that
                 many spans of the stripe have been given out
 ``lost``        the same for ``memory_lost``
@@ -131,6 +133,11 @@ coverage                    every selected row group of every column is given
                             out once, and no skipped row group
 row counts                  each lane gets one count per row group of its span,
                             equal to the row group table
+row count reads             each read stays inside one 64-byte block on a
+                            16-byte boundary, and for a stripe with a
+                            ``fetches`` record the reads made equal the
+                            expected ones, as a multiset of (byte offset,
+                            units)
 dictionary batch            exactly one per oversize column, before the
                             column's first span
 stripe order                no span of a newer stripe while an older stripe
@@ -178,6 +185,20 @@ because a scheduler may decide a cycle or two before it offers the command,
 and accepts a choice that follows the rule in any of those cycles. Where several
 lanes hold the dictionary or hold none, any of them may be chosen.
 
+The expected row count reads follow the design specification (section
+Descriptor and spans). For every 64-byte block of the row group table that a
+span touches, the scheduler reads the 16-byte units holding the span's
+entries in that block, once. A span of 13 row groups whose first entry is
+entry 5 of its block, for example, takes three reads: units 2 to 3 of the
+first block (entries 5 to 7), the whole next block, and unit 0 of the block
+after (entries 0 and 1). Blocks shared by several lanes' spans are read once
+for each span. At the read request port a row count read looks like any
+other descriptor read, so the testbench takes them where the row count
+fetcher hands its jobs to the scheduler's read engine
+(``dut.reader_job_valid[3]`` and ``dut.reader_job_ready[3]``). The expected
+reads are written only for stripes that neither fail nor see a reset or a
+memory loss, because a lane that stops early leaves its later reads out.
+
 Cases
 -----
 
@@ -198,6 +219,13 @@ Case                                Stimulus
                                     16 KiB, and the position table placed ahead
                                     of the row group table with gaps
 ``row_groups_4095``                 one column of 4,095 row groups in one span
+``row_counts_4095``                 one span of 4,095 row groups with random
+                                    row counts of 1 to 2\ :sup:`20`, the row
+                                    group table starting at entry 5 of a block
+``row_counts_mid_block``            20 spans of 1 to 33 row groups in each of
+                                    three columns, one skipped row group apart,
+                                    that start and end at every entry of a
+                                    block, with fast lanes
 ``columns_64``                      64 columns, every other row group skipped
 ``nothing_selected``                no row group selected: a complete close with
                                     no span
@@ -366,6 +394,17 @@ no abort and no lane reset on memory     lane 0 is neither aborted nor reset
 loss                                     64 cycles after the memory was lost
 span contexts never sent                 no span context for lane 0 within 64
                                          cycles of its command
+row counts fetched two at a time, as in  stripe ... made 18 row count reads,
+the fetcher before the block rework      expected 6 (``rule_*``), row count
+                                         read at byte 488 is not 16-byte
+                                         aligned (55 cases fail)
+first fetch of a span taken to start at  lane 0 row count 0 for row group 0,
+entry 0 of its block (the table's        expected 774420
+offset in its block ignored)             (``row_counts_mid_block``); only the
+                                         two ``row_counts_*`` cases fail
+first fetch of a span read from the      row count read of stripe ... byte 160
+start of its block                       units 2 made 0 times, expected 1
+                                         (13 cases fail)
 ``close_valid`` raised in reset          transfer offered in reset: ... close 1
 failed stripe closes before its lanes    stripe ... closes as failed while lane
 stop                                     0 has not stopped

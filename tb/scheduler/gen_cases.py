@@ -506,6 +506,92 @@ def reorder_tables(image):
     return bytes(descriptor) + area
 
 
+def place_row_table(image, entry):
+    """Move the row group table so that its first entry is entry 0 to 7 of a 64-byte block,
+    with the position table after it."""
+    d = read_descriptor(image)
+    area = image[d.size:]
+    row_table = image[d.row_group_table:d.row_group_table + ROW_GROUP_ENTRY_SIZE * d.row_group_count]
+    entries = d.row_group_count * d.column_count
+    position_table = image[d.position_table:d.position_table + POSITION_ENTRY_SIZE * entries]
+    columns_end = HEADER_SIZE + COLUMN_ENTRY_SIZE * d.column_count
+    row_at = columns_end + (8 * entry - columns_end) % 64
+    position_at = row_at + len(row_table) + 8
+    size = position_at + len(position_table)
+    size += -size % DESCRIPTOR_ALIGN
+    descriptor = bytearray(size)
+    descriptor[:columns_end] = image[:columns_end]
+    descriptor[row_at:row_at + len(row_table)] = row_table
+    descriptor[position_at:position_at + len(position_table)] = position_table
+    put(descriptor, 16, "I", size)
+    put(descriptor, 24, "I", row_at)
+    put(descriptor, 28, "I", position_at)
+    return bytes(descriptor) + area
+
+
+def row_count_fetches(descriptor, spans):
+    """Reads of row counts that the spans call for: for each 64-byte block of the row group
+    table that a span touches, one read of the 16-byte units that hold the span's entries
+    there, as (byte offset, units)."""
+    fetches = []
+    for _, first, count in spans:
+        blocks = {}
+        for group in range(first, first + count):
+            offset = descriptor.row_group_table + ROW_GROUP_ENTRY_SIZE * group
+            low, high = blocks.get(offset // 64, (offset, offset))
+            blocks[offset // 64] = (min(low, offset), max(high, offset))
+        for low, high in blocks.values():
+            start = low - low % 16
+            fetches.append((start, (high - start) // 16 + 1))
+    return fetches
+
+
+# Row count stripes
+
+def row_count_stripe(rng, number):
+    """One span of 4,095 row groups, each with its own row count, whose first entry sits at
+    entry 5 of a block, so the first read takes three counts and the last four."""
+    rows = [rng.randrange(1, MAX_ROW_GROUP_ROWS + 1) for _ in range(4095)]
+    column = synthetic_column(rng, "DIRECT_V2", rows, [(0, 1, 1)] * 4095, present=False)
+    image = good(place_row_table(image_of(number, [(1, column)]), 5), number)
+    descriptor = read_descriptor(image)
+    if cut_spans(descriptor) != [(0, 0, 4095)] or descriptor.row_group_table % 64 != 40:
+        raise ValueError("row count stripe is not one span from entry 5")
+    return image
+
+
+MID_BLOCK_SPANS = [1, 7, 8, 2, 9, 16, 3, 17, 1, 6, 24, 5, 4, 33, 1, 12, 2, 10, 1, 8]
+
+
+def mid_block_stripe(rng, number):
+    """Spans of 1 to 33 row groups, one skipped row group apart, that start and end at every
+    entry of a block, among them a span of exactly one block. Three columns share the spans,
+    so three lanes read the same blocks."""
+    selected = []
+    for length in MID_BLOCK_SPANS:
+        selected += [False] * bool(selected) + [True] * length
+    groups = len(selected)
+    rows = [rng.randrange(1, MAX_ROW_GROUP_ROWS + 1) for _ in range(groups)]
+    columns = [
+        (1, synthetic_column(rng, "DIRECT_V2", rows, [(1, 2, 3)] * groups)),
+        (2, synthetic_column(rng, "DIRECT_V2", rows, [(0, 4, 5)] * groups, present=False)),
+        (3, synthetic_column(rng, "DICTIONARY_V2", rows, [(1, 0, 2)] * groups, dictionary_size=40,
+                             dictionary_bytes=200, dictionary_lengths=30)),
+    ]
+    image = good(place_row_table(image_of(number, columns, selected), 3), number)
+    descriptor = read_descriptor(image)
+    spans = cut_spans(descriptor)
+    entries = [(descriptor.row_group_table // 8 + first, count) for column, first, count in spans if column == 0]
+    if [count for _, count in entries] != MID_BLOCK_SPANS:
+        raise ValueError("mid-block stripe is not cut at its skipped row groups")
+    starts = {entry % 8 for entry, _ in entries}
+    ends = {(entry + count - 1) % 8 for entry, count in entries}
+    whole_block = (0, 8) in {(entry % 8, count) for entry, count in entries}
+    if starts != set(range(8)) or ends != set(range(8)) or not whole_block:
+        raise ValueError("mid-block stripe misses a start or end entry, or a span of one block")
+    return image
+
+
 # Span cutting stripes
 
 def example_stripe(number):
@@ -735,6 +821,14 @@ def ci_cases(seed):
         stripe.image = random_stripe(rng, stripe.number, 3, 16, 0.1, 12 * MIB)
     cases.append(Case("memory_lost_mid_stripe", alternate(stripes), profile="slow_lanes",
                       triggers=[Trigger("lost", 1, 4, 10, 200)]))
+
+    # Row counts, with a generator of their own so that the cases above keep their stripes
+    rows_rng = random.Random(seed + 4095)
+    stripe_number = next_number()
+    cases.append(Case("row_counts_4095", [CaseStripe(stripe_number, row_count_stripe(rows_rng, stripe_number))]))
+    stripe_number = next_number()
+    cases.append(Case("row_counts_mid_block", [CaseStripe(stripe_number, mid_block_stripe(rows_rng, stripe_number))],
+                      profile="fast_lanes"))
     return cases
 
 
@@ -806,11 +900,15 @@ def write_case(directory, case, rng):
             lines.append(f"close {index} 1 {CAUSE_DESCRIPTOR} {UNCHECKED} {UNCHECKED} 0")
             lines.append(f"memory {index} 0 {descriptor_bytes // 16}")
             lines += [f"{word:032x}" for word in hex_words(stripe.image[:descriptor_bytes])]
+            if not case.triggers:
+                lines.append(f"fetches {index} 0")
             effort += 40 * descriptor_bytes // 16
             continue
 
         descriptor = read_descriptor(stripe.image)
         spans = expected_spans(descriptor)
+        # Row count reads are known only where every span runs to its end
+        failure_free = not case.triggers and stripe.failure is None
         selected_rows = sum(rows for rows, flags in descriptor.row_groups if flags & 1)
         lines.append(f"stripe {index} 0 {stripe.number} {stripe.buffer} {length} 0 0 {descriptor.size} 1")
         for column, entry in enumerate(descriptor.columns):
@@ -827,6 +925,10 @@ def write_case(directory, case, rng):
                 descriptor.positions[first][column]
             lines.append(f"span {index} {column} {first} {count} {present_offset} {present_bytes} "
                          f"{present_bits} {length_offset} {data_offset} {discard}")
+        if failure_free:
+            fetches = row_count_fetches(descriptor, spans)
+            lines.append(f"fetches {index} {len(fetches)}")
+            lines += [f"{offset} {units}" for offset, units in fetches]
         failure = stripe.failure
         if failure is None:
             lines.append(f"close {index} 0 0 {UNCHECKED} {UNCHECKED} {selected_rows}")

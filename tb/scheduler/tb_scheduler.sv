@@ -141,6 +141,8 @@ module tb_scheduler;
   int     s_dictionaries [$];
   int     s_memory_first [$];
   int     s_memory_words [$];
+  int     s_fetches [$];
+  int     s_fetches_made [$];
   int     file_stripes;
 
   // Expected close record, failure plan
@@ -197,6 +199,10 @@ module tb_scheduler;
   int     d_column [$];
   int     d_issued [$];
   logic [127:0] memory_words [$];
+
+  // Row count reads by stripe, byte offset and units, and how often each is expected and made
+  int     fetch_expected [string];
+  int     fetch_made [string];
 
   // Resets and memory losses
   int     t_kind [$];
@@ -350,6 +356,7 @@ module tb_scheduler;
     p_rle_discard.delete(); p_issued.delete(); d_column.delete(); d_issued.delete(); memory_words.delete();
     t_kind.delete(); t_stripe.delete(); t_spans.delete(); t_delay.delete(); t_cycles.delete();
     t_state.delete(); t_count.delete();
+    s_fetches.delete(); s_fetches_made.delete(); fetch_expected.delete(); fetch_made.delete();
   endfunction
 
   function automatic void add_stripe(int dropped, longint number, int buffer, longint length, int cause,
@@ -372,6 +379,8 @@ module tb_scheduler;
     s_dictionaries.push_back(0);
     s_memory_first.push_back(memory_words.size());
     s_memory_words.push_back(0);
+    s_fetches.push_back(UNCHECKED);
+    s_fetches_made.push_back(0);
     e_status.push_back(1);
     e_cause.push_back(cause);
     e_column.push_back(UNCHECKED);
@@ -503,6 +512,15 @@ module tb_scheduler;
           if ($fscanf(file, "%h", line) != 1) break;
           memory_words.push_back(line);
         end
+      end else if (word == "fetches") begin
+        if (!read_ints(file, 2, v)) break;
+        if (v[0] >= s_number.size()) break;
+        s_fetches[v[0]] = int'(v[1]);
+        for (int index = 0; index < v[1]; index++) begin
+          longint fetch [16];
+          if (!read_ints(file, 2, fetch)) break;
+          fetch_expected[fetch_key(int'(v[0]), fetch[0], int'(fetch[1]))]++;
+        end
       end else if (word == "reset" || word == "lost") begin
         if (!read_ints(file, 4, v)) break;
         t_kind.push_back(word == "reset" ? 0 : 1);
@@ -535,6 +553,10 @@ module tb_scheduler;
   endfunction
 
   // Lookups
+  function automatic string fetch_key(int id, longint offset, int units);
+    return $sformatf("stripe %0d byte %0d units %0d", s_number[id], offset, units);
+  endfunction
+
   function automatic int column_entry(int id, int column);
     return s_column_first[id] + column;
   endfunction
@@ -1080,6 +1102,52 @@ module tb_scheduler;
     q_ready[read_request_stream].push_back(cycle + 2 + between(0, data_latency_max));
   endtask
 
+  // Row count reads are seen where the row count fetcher hands them to the scheduler's read
+  // engine, since at the read request port they look like any other descriptor read
+  task automatic take_fetch();
+    logic [23:0] address = dut.reader_job_address[3];
+    int units = int'(dut.reader_job_units[3]);
+    int id = buffer_holder[address[23]];
+    longint offset = longint'(address[22:0]);
+
+    if (offset % 16 != 0)
+      fail($sformatf("row count read at byte %0d is not 16-byte aligned", offset));
+    else if (units < 1 || offset % 64 + 16 * units > 64)
+      fail($sformatf("row count read of %0d units at byte %0d does not stay inside one 64-byte block", units,
+                     offset));
+    if (id >= 0 && s_fetches[id] != UNCHECKED) begin
+      fetch_made[fetch_key(id, offset, units)]++;
+      s_fetches_made[id]++;
+    end
+  endtask
+
+  // Every expected row count read was made as often as expected, and no other
+  function automatic void check_fetches();
+    string key;
+    for (int id = 0; id < s_fetches.size(); id++)
+      if (s_fetches[id] != UNCHECKED && s_fetches_made[id] != s_fetches[id]) begin
+        fail($sformatf("stripe %0d made %0d row count reads, expected %0d", s_number[id], s_fetches_made[id],
+                       s_fetches[id]));
+        return;
+      end
+    if (fetch_expected.first(key))
+      do
+        if (!fetch_made.exists(key) || fetch_made[key] != fetch_expected[key]) begin
+          fail($sformatf("row count read of %s made %0d times, expected %0d", key,
+                         fetch_made.exists(key) ? fetch_made[key] : 0, fetch_expected[key]));
+          return;
+        end
+      while (fetch_expected.next(key));
+    if (fetch_made.first(key))
+      do
+        if (!fetch_expected.exists(key)) begin
+          fail($sformatf("row count read of %s made %0d times, expected none", key,
+                         fetch_made[key]));
+          return;
+        end
+      while (fetch_made.next(key));
+  endfunction
+
   task automatic lane_ends(int lane);
     int id = lane_stripe[lane];
     int entry = column_entry(id, lane_column[lane]);
@@ -1155,6 +1223,7 @@ module tb_scheduler;
     end
 
     if (read_request_valid && read_request_ready) take_request();
+    if (dut.reader_job_valid[3] && dut.reader_job_ready[3]) take_fetch();
 
     // Lanes
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1381,6 +1450,7 @@ module tb_scheduler;
     rst = 1'b1;
     @(negedge clk);
 
+    if (errors == 0) check_fetches();
     if (errors == 0) begin
       passed++;
       $display("PASS %s (%0d stripes, %0d lane choices, %0d reads past the descriptor, %0d cycles)", case_name,
