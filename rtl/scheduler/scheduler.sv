@@ -195,9 +195,18 @@ module scheduler
   logic [7:0]  held_cause;
   logic [23:0] held_frame;
 
+  // The slot's idle state is taken a cycle late to keep the slot state decode
+  // off the path into the slot states. A slot leaves S_IDLE only by taking the
+  // held event, and the register is empty in the next cycle, so no second
+  // event can see the stale flag.
+  logic [1:0] slot_idle;
+
+  always_ff @(posedge clk)
+    for (int slot = 0; slot < 2; slot++) slot_idle[slot] <= slot_state[slot] == S_IDLE;
+
   assign event_ready = !held_valid && !memory_lost && !rst;
   assign event_take  = held_valid && !memory_lost
-                    && (held_dropped ? !drop_pending : slot_state[held_buffer] == S_IDLE);
+                    && (held_dropped ? !drop_pending : slot_idle[held_buffer]);
 
   always_ff @(posedge clk)
     if (rst || memory_lost) held_valid <= 1'b0;
