@@ -260,8 +260,7 @@ slower.
        M rows/s, so the column needs six lanes, and a 48 MiB stripe of it is
        cut into eight spans of 6 MiB, which give 234 M rows/s, 1.54 times the
        need. The design specification's rate table and section Lanes still
-       give one row a cycle a lane, 600 M rows/s and 3.75 times, and its
-       section SDRAM still reads row counts eight at a time (row 29).
+       give one row a cycle a lane, 600 M rows/s and 3.75 times.
      - Minor, open. Both documents must carry the committed lane's figures,
        and the lane's rate cases must be rerun after every decoder change.
        Covered by lane testbench rate cases, with cycle bounds, on the columns
@@ -316,11 +315,24 @@ slower.
        2.0 MiB. The extra 6.0 MiB a stripe is 40 MB/s at 320 MB/s, so that
        stripe needs 81% SDRAM efficiency instead of 77%, over the 80% design
        figure.
-     - Moderate, open. Fetch four units (eight counts) when a lane holds none
-       and keep them in an 8 x 8 x 21-bit distributed RAM, or carry the new
-       need into the specification's SDRAM budget. Covered by
-       ``SDRAM_READ_BYTES`` from a full-length rate run of the worst legal
-       stripe.
+     - Moderate, fixed. A read now takes the units from the lane's next entry
+       to the end of its 64-byte block, or to the span's last entry, and the
+       lane keeps up to eight counts in distributed RAM (design
+       specification, section Descriptor and spans). A span of N row groups
+       from entry e of a block takes (e + N + 7) / 8 reads, rounded down. In
+       the worst legal stripe with every row group selected a column has at
+       most nine spans, and its 4,095 entries lie in at most 513 blocks, so
+       a column takes at most 513 + 8 reads. The stripe takes at most 33,344
+       reads and 2.04 MiB of bursts, and needs 77% SDRAM efficiency again.
+       Skipped row groups cut more spans, and every span reads at least once,
+       so a stripe that skips every other row group still takes 131,072
+       one-unit reads (8.0 MiB), as before. Such a stripe leaves half of its
+       stream bytes unread, and its SDRAM need, with the column and position
+       entries that each span command reads, has not been worked through.
+       Covered by the scheduler testbench's row count read check in every
+       case that runs to its end, its cases ``row_counts_4095`` and
+       ``row_counts_mid_block``, and ``SDRAM_READ_BYTES`` from a full-length
+       rate run of the worst legal stripe.
    * - 30
      - Checked, and holds. One reader serves the checker, cutter, issuer and
        row counts, row counts first. A row-count fetch that arrives during the
@@ -329,12 +341,13 @@ slower.
        outstanding, so at most 96 descriptor words (1,536 bytes) return ahead
        of it. At 470 MB/s (800 MB/s less the lanes' 330) that is 245 core
        cycles, and with about 40 cycles of request, crossing and return and
-       about 8 for each of seven other lanes' fetches, about 340 by this
-       estimate, which no run has measured. The fetch starts when the lane
-       takes the second count of its pair, so it has one row group's decode in
-       which to arrive. A 650-row group, below which the specification already
-       lets credits pace dense columns, takes at least 1,668 cycles, 4.9 times
-       the wait. A span command waits the same way, against at least 256 KiB
+       about 11 for each of seven other lanes' fetches of up to four units,
+       about 360 by this estimate, which no run has measured. A lane's next
+       fetch starts when the last count of its store moves into its count
+       register, so it has at least one row group's decode in which to
+       arrive. A 650-row group, below which the specification already lets
+       credits pace dense columns, takes at least 1,668 cycles, 4.6 times the
+       wait. A span command waits the same way, against at least 256 KiB
        of decode.
      - None needed. Covered by the full-length rate run of the worst legal
        stripe, which overlaps a checking pass with decoding.
@@ -387,7 +400,9 @@ fails, recorded in the known-misses list.
    * - top-level CI scenario (small stripes, stalls, a CRC fault, a clock stop, a register access, an egress reset)
      - passes
    * - scheduler testbench: spans, row counts, lane choice, failures and a case for each descriptor rule
-     - passes, 59 of 59
+     - passes, 61 of 61
+   * - scheduler testbench: row count reads per 64-byte block, a 4,095-row-group span and spans from every entry of a block (row 29)
+     - passes
    * - stream buffer unit test at 16 bytes a cycle
      - not built yet
    * - top-level split-run seek, back-to-back stripes, clock stop with a full stripe FIFO, query-node reset

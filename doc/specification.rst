@@ -119,6 +119,19 @@ needs. For a span the scheduler reads the column's table entry and the span's
 first position entry again, builds the span command of the lane specification,
 and streams the span's row counts from the row group table.
 
+A 64-byte block of the row group table holds eight row counts, and every read
+of it costs one 64-byte burst (section SDRAM controller), so the scheduler reads the row
+counts a block at a time. When a lane has no counts left in its store, one
+read fetches the 16-byte units from the lane's next entry to the end of that
+entry's block, or to the span's last entry. Only a span's first read can start
+inside a block. A span of N row groups whose first entry is entry e of its
+block (0 to 7) therefore takes (e + N + 7) / 8 reads, rounded down. For
+example, a span of 13 row groups from entry 5 takes three reads, of entries 5
+to 7, 0 to 7 and 0 to 1. Each lane keeps up to eight counts, and the counts
+move one lane a cycle into the lanes' count registers. A lane's next read
+starts as soon as the last count of its store has moved, so it has the decode
+of at least one row group in which to arrive.
+
 Seeking
 -------
 
@@ -260,15 +273,14 @@ The SDRAM moves 64 bits at 125 MHz, 1,000 MB/s at its peak. A 48 MiB stripe
 is written once and read once, so sustaining 320 MB/s takes 640 MB/s. On top
 come the descriptor (written, then read twice), dictionary loads by each lane
 that takes a dictionary column, the bytes before a span's first value that a
-seek reads, and the row counts, which the scheduler reads two at a time, each
-fetch a 64-byte read. A stripe of 16 columns and 500 row groups, four of them
-dictionary columns taken by all eight lanes, has a 130 KiB descriptor, and
-these extras add about 1.5 MiB a stripe, or 10 MB/s. The need is then about
-650 MB/s and the memory must reach 65% efficiency. The worst legal stripe, 64
-dictionary columns of 4,095 row groups with the largest descriptor, adds about
-26 MiB a stripe, of which 8 MiB are row-count fetches, and needs about 81%.
-That is over the 80% design figure (design review, departures), and fetching
-eight counts a read would bring it back to 77%.
+seek reads, and the row counts, which the scheduler reads a 64-byte block
+(eight counts) at a time. A stripe of 16 columns and 500 row groups, four of
+them dictionary columns taken by all eight lanes, has a 130 KiB descriptor,
+and these extras add about 1.3 MiB a stripe, or 9 MB/s. The need is then
+about 650 MB/s and the memory must reach 65% efficiency. The worst legal
+stripe, 64 dictionary columns of 4,095 row groups with the largest
+descriptor, adds about 20 MiB a stripe, of which 2.0 MiB are row count reads,
+and needs about 77%.
 
 We design the controller for at least 80%. Accesses are 512 bytes, eight
 bursts of eight beats inside one 4 KiB row, so each access has 64 data cycles.

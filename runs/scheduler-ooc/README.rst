@@ -118,6 +118,62 @@ the cutter into one engine (about 400 less, but a stripe's check would wait
 for the other stripe's cut) and per-column state in block RAM (300 to 400
 less, four to six DP16KD) are the next steps we estimated.
 
+Row count reads by block
+------------------------
+
+The row count fetcher now reads a lane's counts a 64-byte block at a time,
+up to eight counts into a store of even and odd distributed RAMs, to cut the
+row count bursts of the worst legal stripe from 8.0 MiB to about 2.0 MiB
+(design review, row 29). We ran the same command on the commit before the
+change, on the change as first written, and on the final RTL, on seeds 1 to
+3. The scheduler RTL changed after the area rebuild figures above were
+recorded (the changes made with its unit testbench and the 64 KiB span target floor came
+later), and the commit before this change now gives 110.1, 114.8 and 108.9
+MHz, so the table compares these three runs only.
+
+The change as first written missed on seed 2:
+
+.. code-block:: text
+
+   scheduler seed 2: ERROR: Max frequency for clock 'clk': 99.56 MHz (FAIL at 100.00 MHz)
+   Info: 2.48 ns logic, 7.56 ns routing
+
+Its worst path was not in the row count fetcher. It ran from a slot state
+through the held stripe event's take and back into the slot states, seven
+LUTs with two routes of 1.7 ns across the die, and the new fetcher had only
+moved the placement. We now register each slot's idle state and use that
+for the take. A slot leaves ``S_IDLE`` only by taking the held event, and
+the holding register is empty in the cycle after, so the stale flag can
+never admit a second event. The final run:
+
+.. code-block:: text
+
+   scheduler seed 1: Max frequency for clock 'clk': 103.78 MHz (PASS at 100.00 MHz)
+   scheduler seed 2: Max frequency for clock 'clk': 113.55 MHz (PASS at 100.00 MHz)
+   scheduler seed 3: Max frequency for clock 'clk': 112.25 MHz (PASS at 100.00 MHz)
+   Info:          TRELLIS_COMB:    4839/  83640     5%
+
+=======================  ==================  ==================  ==================
+Figure                   Before the change   As first written    Final
+=======================  ==================  ==================  ==================
+TRELLIS_COMB (nextpnr)   4,595               4,787               4,839
+LUT4 / CCU2C (Yosys)     3,099 / 530         3,165 / 530         3,217 / 530
+distributed RAM          29 DPR16X4          50 DPR16X4          50 DPR16X4
+flip-flops               4,790               4,809               4,810
+Fmax, seeds 1 / 2 / 3    110.1 / 114.8 /     113.6 / 99.6 /      103.8 / 113.6 /
+                         108.9 MHz           110.1 MHz           112.3 MHz
+=======================  ==================  ==================  ==================
+
+The worst path of seed 1 now runs from the cutter's registered unit valid
+through the reader's engine grant to the cutter's entry address enable,
+eight LUTs with 7.5 ns of routing in 9.6 ns, 3.6% margin. Seed 2's is the
+stripe event take into the slot states again, now at 113.6 MHz, and seed 3's
+runs from the cutter's offset sum through its carry chain compare into its
+span ring. None of the worst paths is in the row count fetcher.
+Synthesised alone, the fetcher went from 286 to 383 LUT4 and from 13 to 34
+DPR16X4, the new RAMs being the count store, and the unit as a whole is 244
+TRELLIS_COMB larger and further over its 3,000 estimate.
+
 Not checked
 -----------
 
