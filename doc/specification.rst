@@ -120,17 +120,17 @@ first position entry again, builds the span command of the lane specification,
 and streams the span's row counts from the row group table.
 
 A 64-byte block of the row group table holds eight row counts, and every read
-of it costs one 64-byte burst (section SDRAM controller), so the scheduler reads the row
-counts a block at a time. When a lane has no counts left in its store, one
-read fetches the 16-byte units from the lane's next entry to the end of that
-entry's block, or to the span's last entry. Only a span's first read can start
-inside a block. A span of N row groups whose first entry is entry e of its
-block (0 to 7) therefore takes (e + N + 7) / 8 reads, rounded down. For
-example, a span of 13 row groups from entry 5 takes three reads, of entries 5
-to 7, 0 to 7 and 0 to 1. Each lane keeps up to eight counts, and the counts
-move one lane a cycle into the lanes' count registers. A lane's next read
-starts as soon as the last count of its store has moved, so it has the decode
-of at least one row group in which to arrive.
+of it costs one 64-byte burst (section SDRAM controller), so the scheduler
+reads the row counts a block at a time. When a lane has no counts left in its
+store, one read fetches the 16-byte units from the lane's next entry to the
+end of that entry's block, or to the span's last entry. Only a span's first
+read can start inside a block. A span of N row groups whose first entry is
+entry e of its block (0 to 7) therefore takes (e + N + 7) / 8 reads, rounded
+down. For example, a span of 13 row groups from entry 5 takes three reads, of
+entries 5 to 7, 0 to 7 and 0 to 1. Each lane keeps up to eight counts, and the
+counts move one lane a cycle into the lanes' count registers. A lane's next
+read starts as soon as the last count of its store has moved, so it has the
+decode of at least one row group in which to arrive.
 
 Seeking
 -------

@@ -77,7 +77,7 @@ module scheduler_rows (
   always_ff @(posedge clk)
     if (pick) pick_lane <= pick_next;
 
-  // Next row group, row groups left, and the next entry's place in its block
+  // Span state of each lane
   logic [11:0] next_row_group;
   logic [11:0] left;
   logic [2:0]  first;
@@ -123,8 +123,7 @@ module scheduler_rows (
       job_units   <= 6'(last[2:1] - first[2:1]) + 6'd1;
     end
 
-  // Fetches in flight, in order: the lane, the first 16-byte unit of its
-  // block and the last entry
+  // Fetches in flight, in order
   logic [2:0] fetch_lane;
   logic [1:0] fetch_first;
   logic [2:0] fetch_last;
@@ -163,8 +162,7 @@ module scheduler_rows (
       end
     end
 
-  // Each unit is registered with its lane and place before it is stored, and
-  // the fetch's last entry is marked
+  // Arrived units, the fetch's last entry marked
   logic        arrived;
   logic        arrived_last;
   logic [2:0]  arrived_lane;
@@ -215,9 +213,7 @@ module scheduler_rows (
 
   assign stored = refill_odd ? stored_odd : stored_even;
 
-  // Next entry of each lane's store. It is set by the fetch that starts a
-  // span and then only counts up, because every later fetch starts at entry
-  // 0, where the count wraps to after entry 7.
+  // Next entry of each lane's store, set to the first entry of each fetch
   logic [2:0] refill_next;
   logic [2:0] position;
 
