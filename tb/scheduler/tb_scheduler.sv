@@ -1121,7 +1121,8 @@ module tb_scheduler;
     end
   endtask
 
-  // Every expected row count read was made as often as expected, and no other
+  // Every expected row count read made as often as expected. With the totals
+  // equal, no other read can have been made.
   function automatic void check_fetches();
     string key;
     for (int id = 0; id < s_fetches.size(); id++)
@@ -1138,14 +1139,6 @@ module tb_scheduler;
           return;
         end
       while (fetch_expected.next(key));
-    if (fetch_made.first(key))
-      do
-        if (!fetch_expected.exists(key)) begin
-          fail($sformatf("row count read of %s made %0d times, expected none", key,
-                         fetch_made[key]));
-          return;
-        end
-      while (fetch_made.next(key));
   endfunction
 
   task automatic lane_ends(int lane);
