@@ -116,6 +116,8 @@ module tb_lane;
   int          buffer_start [$];
   byte unsigned expected_bytes [$];
   longint      effort;
+  int          rate_rows;
+  longint      rate_bound;
 
   // Options and totals
   int          seed = 1;
@@ -160,6 +162,9 @@ module tb_lane;
   bit          trigger_fired;
   bit          span_ended;
   longint      quiet_from;
+  longint      span_start_cycle;
+  longint      rate_cycles;
+  int          rate_spans;
 
   // SDRAM read model, one queue per stream and destination
   longint      queue_address [8][$];
@@ -258,6 +263,8 @@ module tb_lane;
     expected_bytes.delete();
     span_count = 0;
     effort = 0;
+    rate_rows = 0;
+    rate_bound = 0;
     case_name = path;
 
     forever begin
@@ -272,6 +279,8 @@ module tb_lane;
         void'($fgets(word, file));
       end else if (word == "case") begin
         void'($fscanf(file, "%s", case_name));
+      end else if (word == "rate") begin
+        void'($fscanf(file, "%d %d", rate_rows, rate_bound));
       end else if (word == "memory") begin
         void'($fscanf(file, "%h %d", base, words));
         for (int index = 0; index < words; index++) begin
@@ -437,6 +446,7 @@ module tb_lane;
     trigger_fired = 1'b0;
     span_ended = 1'b0;
     quiet_from = 0;
+    span_start_cycle = case_cycles;
   endtask
 
   task automatic drive_command();
@@ -676,6 +686,8 @@ module tb_lane;
     end
     span_ended = 1'b1;
     quiet_from = cycle + 1;
+    rate_cycles += case_cycles - span_start_cycle;
+    rate_spans++;
 
     if (span_trigger_kind[span_index] != TRIGGER_NONE) begin
       if (trigger_fired) error($sformatf("done_valid (%s) after abort", outcome));
@@ -908,6 +920,8 @@ module tb_lane;
   // Case loop
 
   task automatic run_case(string path, int number);
+    string rate = "";
+
     if (!read_case(path)) begin
       failed++;
       return;
@@ -922,6 +936,19 @@ module tb_lane;
     interleave_words = random_below(2) == 1;
     gap_max = pick(0, 3, 3, 20);
     cycle_limit = 50000 + 40 * effort;
+
+    // Rate cases run at the fastest setting, reads answered after one cycle
+    if (rate_bound > 0) begin
+      out_ready_percent = 100;
+      batch_ready_percent = 100;
+      request_ready_percent = 100;
+      data_stall_percent = 0;
+      latency_max = 1;
+      interleave_words = 1'b0;
+      gap_max = 0;
+    end
+    rate_cycles = 0;
+    rate_spans = 0;
 
     errors = 0;
     first_error = "";
@@ -942,13 +969,25 @@ module tb_lane;
     case_go = 1'b0;
     @(negedge clk);
 
+    // Span cycles run from the command's acceptance to done_valid
+    if (rate_bound > 0) begin
+      rate = $sformatf(", %0d rows in %0d span cycles, %.3f rows a cycle, bound %0d", rate_rows, rate_cycles,
+                       rate_cycles > 0 ? real'(rate_rows) / real'(rate_cycles) : 0.0, rate_bound);
+      if (rate_spans != span_count || rate_cycles > rate_bound) begin
+        errors++;
+        if (errors == 1) first_error = rate_spans != span_count
+            ? $sformatf("rate: %0d of %0d spans ended", rate_spans, span_count)
+            : "rate bound missed";
+      end
+    end
+
     if (errors == 0) begin
       passed++;
-      $display("PASS %s (%0d spans, %0d cycles)", case_name, span_count, case_cycles);
+      $display("PASS %s (%0d spans, %0d cycles%s)", case_name, span_count, case_cycles, rate);
     end else begin
       failed++;
-      $display("FAIL %s: %s%s", case_name, first_error,
-               errors > 1 ? $sformatf(" (%0d errors)", errors) : "");
+      $display("FAIL %s: %s%s%s", case_name, first_error,
+               errors > 1 ? $sformatf(" (%0d errors)", errors) : "", rate);
     end
   endtask
 
