@@ -72,7 +72,7 @@ module rle_v2
   localparam int          FIFO_LIMIT = 12;
 
   typedef enum logic [4:0] {
-    S_IDLE, S_RUN, S_HEADER1, S_HEADER2, S_HEADER3, S_VALUES_CHECK, S_LIST_CHECK,
+    S_IDLE, S_RUN, S_HEADER_TAIL, S_HEADER1, S_HEADER2, S_HEADER3, S_VALUES_CHECK, S_LIST_CHECK,
     S_SIGN, S_BASE, S_BASE_WAIT, S_PATCH_FETCH, S_PASS1, S_PASS1_WAIT, S_REWIND, S_RESTART, S_ENTRY, S_ENTRY_PATCH,
     S_ENTRY_WAIT, S_ENTRY_DECIDE, S_SHIFT, S_SHIFT_WAIT, S_VARINT, S_DELTA_CHECK, S_EMIT, S_SKIP, S_SKIP_STEP,
     S_FAILED
@@ -275,6 +275,18 @@ module rle_v2
 
   assign peek_valid = value_first_valid;
 
+  // The byte after the peeked one, for the second byte of a DIRECT header
+  logic [7:0] peek_next;
+  logic       peek_next_valid;
+
+  always_comb begin
+    peek_next = {8{peek_lane[7]}} & value_slot[!value_head][7:0];
+    for (int lane = 0; lane < 7; lane++)
+      peek_next = peek_next | ({8{peek_lane[lane]}} & value_slot[value_head][8 * lane + 8 +: 8]);
+  end
+
+  assign peek_next_valid = value_first_valid && (!peek_lane[7] || value_second_valid);
+
   // Run state
   state_e      state;
   logic [1:0]  kind;
@@ -309,7 +321,6 @@ module rle_v2
   logic        fields_fresh;
   logic [6:0]  entry_width;
   logic [12:0] packed_bytes;
-  logic [2:0]  packed_pad;
   logic [7:0]  list_bytes;
   logic [11:0] skip_left;
   logic [34:0] varint_groups;
@@ -334,35 +345,34 @@ module rle_v2
   logic [10:0] gap_total;
   logic        first_patch;
   logic [1:0]  emit_form;
-  logic [3:0]  mult_wait;
-  logic        mult_start;
 
-  // Product of a count and a width, one width bit a cycle. The bytes are ready
-  // nine cycles after the operands are written. The product starts at 7, so that
-  // its bytes are rounded up without a second adder.
-  localparam logic [3:0] MULT_CYCLES = 4'd9;
-
-  logic [9:0]  mult_a;
-  logic [6:0]  mult_b;
+  // Product of a count and a width, plus 7 so that its bytes are rounded up. It is
+  // formed one width bit a cycle and is ready once no width bit is left, so a
+  // width of 1 takes one cycle and a width of 64 seven. The ready flag is
+  // registered from the bits that the next shift leaves, because a zero test of
+  // the multiplier ahead of the byte count was the worst path.
+  //
+  // A DIRECT header gives its count less one, and we want no sum off the peek.
+  // With count_less set, step i holds ((count - 1) << i) with i ones below it
+  // and adds it with a carry in, which comes to count << i.
+  //
+  // A flag set with the operands says that the packed values of a DIRECT or DELTA
+  // run are consumed once the product is ready, which keeps the state decode off
+  // the byte count.
   logic [15:0] multiplicand;
   logic [6:0]  multiplier;
   logic [15:0] product;
   logic [12:0] product_bytes;
-  logic [2:0]  product_pad;
+  logic        product_ready;
+  logic        product_settled;
+  logic        count_less;
+  logic        product_due;
 
-  always_ff @(posedge clk) begin
-    if (mult_start) begin
-      product      <= 16'd7;
-      multiplicand <= 16'(mult_a);
-      multiplier   <= mult_b;
-    end else begin
-      if (multiplier[0]) product <= product + multiplicand;
-      multiplicand <= multiplicand << 1;
-      multiplier   <= multiplier >> 1;
-    end
-    product_bytes <= product[15:3];
-    product_pad   <= ~product[2:0];
-  end
+  assign product_bytes = product[15:3];
+
+  // A patch list's byte count is summed a cycle after its product
+  always_ff @(posedge clk)
+    product_settled <= product_ready;
 
   // Extractor issue
   logic        run_take;
@@ -745,13 +755,8 @@ module rle_v2
           consume  = 14'd4;
           ends_now = ends_with_four;
         end
-      S_VALUES_CHECK:
-        if (mult_wait == 0 && kind == KIND_DIRECT) begin
-          consume  = 14'(product_bytes);
-          ends_now = ends_with_product;
-        end
       S_LIST_CHECK:
-        if (mult_wait == 0) begin
+        if (product_ready && product_settled) begin
           consume  = list_need;
           ends_now = ends_with_list;
         end
@@ -760,24 +765,33 @@ module rle_v2
           consume  = 14'd1;
           ends_now = ends_with_one;
         end
-      S_DELTA_CHECK:
-        if (width != 0 && mult_wait == 0) begin
-          consume  = 14'(product_bytes);
-          ends_now = ends_with_product;
-        end
       default: ;
     endcase
+    if (product_due && product_ready) begin
+      consume  = 14'(product_bytes);
+      ends_now = ends_with_product;
+    end
     if (late_consume != 4'd0) begin
       consume  = 14'(late_consume);
       ends_now = ends_with_late;
     end
   end
 
-  // A SHORT_REPEAT run's bytes are counted a cycle after its header, off the peek.
-  // The next header is several cycles away.
+  // The stream position only places a patch list, which is read at least two
+  // cycles after its bytes are consumed, so it follows the consumption a cycle late
+  logic [13:0] consume_late;
+
+  always_ff @(posedge clk)
+    if (rst || clear || restart) consume_late <= '0;
+    else consume_late <= consume;
+
+  // The bytes of a SHORT_REPEAT run and of a DIRECT header are counted a cycle
+  // after the header, off the peek. Neither run consumes again in that cycle.
   always_ff @(posedge clk)
     if (rst || clear || restart) late_consume <= '0;
-    else late_consume <= run_take && peek[7:6] == KIND_SHORT_REPEAT ? 4'(ripple_sum(12'(peek[5:3]), 12'd2)) : 4'd0;
+    else if (!run_take) late_consume <= 4'd0;
+    else if (peek[7:6] == KIND_SHORT_REPEAT) late_consume <= 4'(ripple_sum(12'(peek[5:3]), 12'd2));
+    else late_consume <= peek[7:6] == KIND_DIRECT ? 4'd2 : 4'd0;
 
   // A PATCHED_BASE base is read as its sign bit and then its magnitude
   logic base_sign;
@@ -837,8 +851,9 @@ module rle_v2
     entry_still     <= !(gap_issue || patch_issue || patch_high_issue || patch_restart || restart || clear);
   end
 
-  assign width_written = run_take || (state == S_HEADER1 && peek_valid) || (state == S_LIST_CHECK && mult_wait == 0)
-                         || sign_issue || (state == S_BASE_WAIT && result_tag == TAG_BASE);
+  assign width_written = run_take || state == S_HEADER_TAIL || (state == S_HEADER1 && peek_valid)
+                         || (state == S_LIST_CHECK && product_ready && product_settled) || sign_issue
+                         || (state == S_BASE_WAIT && result_tag == TAG_BASE);
 
   // High parts read so far of the current field. A SHORT_REPEAT value keeps the
   // count for the whole run, because its last part is read again for every value
@@ -887,18 +902,26 @@ module rle_v2
     else if (gap_state) issue_end = gap_end;
     else issue_end = value_end;
 
-  assign header_move = run_take || varint_take
+  assign header_move = run_take || varint_take || state == S_HEADER_TAIL
                        || ((state == S_HEADER1 || state == S_HEADER2 || state == S_HEADER3) && peek_valid);
   assign field_move  = sign_issue || base_issue || base_high_issue || emit_high_issue
                        || (emit_issue && emit_field && (kind != KIND_SHORT_REPEAT || last_value));
   assign skip_move   = state == S_SKIP_STEP && (skip_short || value_first_valid);
+
+  // The last part of a run's last value takes the pointer on to the next whole
+  // byte, past the run's padding, so only a patch list is left to skip
+  logic       round_end;
+  logic [6:0] field_end;
+
+  assign round_end = state == S_EMIT && last_value && !value_high_phase;
+  assign field_end = round_end ? {value_end[6:3] + 4'(value_end[2:0] != 3'd0), 3'b000} : value_end;
 
   logic [7:0] end_lane;
   logic [7:0] skip_lane;
 
   always_comb
     for (int lane = 0; lane < 8; lane++) begin
-      end_lane[lane]  = value_end[5:3] == 3'(lane);
+      end_lane[lane]  = field_end[5:3] == 3'(lane);
       skip_lane[lane] = skip_short ? skip_target[5:3] == 3'(lane) : lane == 0;
     end
 
@@ -910,7 +933,7 @@ module rle_v2
     else if (skip_move)   peek_lane <= skip_lane;
 
   always_comb begin
-    if (field_move)       value_next = value_end;
+    if (field_move)       value_next = field_end;
     else if (header_move) value_next = {1'b0, value_pointer} + 7'd8;
     else if (skip_move)   value_next = skip_short ? {1'b0, skip_target} : 7'd64;
     else                  value_next = {1'b0, value_pointer};
@@ -987,7 +1010,7 @@ module rle_v2
       first_values <= 1'b1;
     end else if (state == S_RUN && run_take) begin
       patched_now  <= 1'b0;
-      last_value   <= 1'b0;
+      last_value   <= peek[7:6] == KIND_DIRECT && {peek[0], peek_next} == 9'd0;
       index_zero   <= 1'b1;
       first_values <= 1'b1;
     end else if (state == S_HEADER1 && peek_valid) begin
@@ -1001,7 +1024,7 @@ module rle_v2
       first_values <= index_zero;
     end
 
-  assign run_take    = state == S_RUN && !halt && has_wanted && !no_bytes && peek_valid;
+  assign run_take    = state == S_RUN && !halt && has_wanted && !no_bytes && peek_next_valid;
   assign varint_take = state == S_VARINT && peek_valid && !no_bytes;
 
   // Each state's issue has its own signal, because the run counters and the state
@@ -1050,11 +1073,11 @@ module rle_v2
           fail       = ripple_less(12'd64, ripple_sum(12'(width), 12'(patch_width)))
                        || ripple_less(12'd64, ripple_sum(12'(gap_width), 12'(patch_width))) || patch_count == 5'd0;
         end else begin
-          fail = mult_wait == 0 && kind == KIND_DIRECT && short;
+          fail = product_ready && kind == KIND_DIRECT && short;
         end
 
       S_LIST_CHECK:
-        fail = mult_wait == 0 && short;
+        fail = product_ready && product_settled && short;
 
       S_PASS1_WAIT: begin
         fail_cause = CAUSE_RUN_HEADER;
@@ -1075,7 +1098,7 @@ module rle_v2
             fail_cause = CAUSE_RUN_HEADER;
             fail       = 1'b1;
           end else begin
-            fail = mult_wait == 0 && short;
+            fail = product_ready && short;
           end
         end
 
@@ -1120,8 +1143,10 @@ module rle_v2
       state           <= S_IDLE;
       no_bytes        <= 1'b1;
       wanted          <= '0;
-      mult_wait       <= '0;
-      mult_start      <= 1'b0;
+      multiplier      <= '0;
+      product_ready   <= 1'b1;
+      count_less      <= 1'b0;
+      product_due     <= 1'b0;
       error           <= 1'b0;
       error_cause     <= CAUSE_COMPLETE;
       error_exhausted <= 1'b0;
@@ -1131,20 +1156,28 @@ module rle_v2
       bytes_left      <= start_bytes_left;
       no_bytes        <= start_bytes_left == 0;
       wanted          <= 22'(start_discard) + (demand_valid ? demand_count : 22'd0);
-      mult_wait       <= '0;
-      mult_start      <= 1'b0;
+      multiplier      <= '0;
+      product_ready   <= 1'b1;
+      count_less      <= 1'b0;
+      product_due     <= 1'b0;
       error           <= 1'b0;
       error_cause     <= CAUSE_COMPLETE;
       error_exhausted <= 1'b0;
     end else begin
       wanted     <= emit_issue ? wanted_less : wanted_plus;
-      position   <= position + 26'(consume);
+      position   <= position + 26'(consume_late);
       bytes_left <= bytes_left - 26'(consume);
       no_bytes   <= ends_now;
-      mult_start <= 1'b0;
-      if (mult_wait != 0) mult_wait <= mult_wait - 4'd1;
+
+      // Multiplier step
+      if (multiplier[0]) product <= product + multiplicand + 16'(count_less);
+      multiplicand  <= {multiplicand[14:0], count_less};
+      multiplier    <= multiplier >> 1;
+      product_ready <= multiplier[6:1] == 6'd0;
+      product_due   <= product_due && !product_ready;
 
       if (fail_pending) begin
+        product_due     <= 1'b0;
         state           <= S_FAILED;
         error           <= 1'b1;
         error_cause     <= pending_cause;
@@ -1167,24 +1200,32 @@ module rle_v2
                 {width_parts, width_first} <= split_width({4'(ripple_sum(12'(peek[5:3]), 12'd1)), 3'b000});
                 last_index <= 9'(ripple_sum(12'(peek[2:0]), 12'd2));
                 state      <= S_EMIT;
+              end else if (peek[7:6] == KIND_DIRECT) begin
+                last_index    <= {peek[0], peek_next};
+                multiplicand  <= 16'({peek[0], peek_next});
+                multiplier    <= decode_width(peek[5:1]);
+                product       <= 16'd7;
+                product_ready <= 1'b0;
+                count_less    <= 1'b1;
+                product_due   <= 1'b1;
+                state         <= S_HEADER_TAIL;
               end else begin
                 state <= S_HEADER1;
               end
             end
 
+          // The second header byte was read with the first, and the pointer moves
+          // past it now, which keeps the peek off the pointer sums
+          S_HEADER_TAIL: begin
+            width <= decode_width(width_code);
+            {width_parts, width_first} <= split_width(decode_width(width_code));
+            state <= S_VALUES_CHECK;
+          end
+
           S_HEADER1:
             if (peek_valid) begin
               last_index <= {length_high, peek};
               case (kind)
-                KIND_DIRECT: begin
-                  width      <= decode_width(width_code);
-                  {width_parts, width_first} <= split_width(decode_width(width_code));
-                  mult_a     <= {length_high, peek} + 10'd1;
-                  mult_b     <= decode_width(width_code);
-                  mult_wait  <= MULT_CYCLES;
-                  mult_start <= 1'b1;
-                  state      <= S_VALUES_CHECK;
-                end
                 KIND_PATCHED_BASE: begin
                   width      <= decode_width(width_code);
                   {width_parts, width_first} <= split_width(decode_width(width_code));
@@ -1210,37 +1251,39 @@ module rle_v2
 
           S_HEADER3:
             if (peek_valid) begin
-              patch_count <= peek[4:0];
-              gap_width   <= 4'(ripple_sum(12'(peek[7:5]), 12'd1));
-              mult_a      <= run_length;
-              mult_b      <= width;
-              mult_wait   <= MULT_CYCLES;
-              mult_start  <= 1'b1;
-              state       <= S_VALUES_CHECK;
+              patch_count   <= peek[4:0];
+              gap_width     <= 4'(ripple_sum(12'(peek[7:5]), 12'd1));
+              multiplicand  <= 16'(run_length);
+              multiplier    <= width;
+              product       <= 16'd7;
+              product_ready <= 1'b0;
+              count_less    <= 1'b0;
+              product_due   <= 1'b0;
+              state         <= S_VALUES_CHECK;
             end
 
           S_VALUES_CHECK:
-            if (mult_wait == 0) begin
+            if (product_ready) begin
               packed_bytes <= product_bytes;
-              packed_pad   <= product_pad;
               if (kind == KIND_DIRECT) begin
-                skip_left <= 12'(product_pad);
-                state     <= S_EMIT;
+                state <= S_EMIT;
               end else begin
-                mult_a    <= {5'd0, patch_count};
-                mult_b    <= entry_width;
-                mult_wait  <= MULT_CYCLES + 4'd1;
-                mult_start <= 1'b1;
-                state     <= S_LIST_CHECK;
+                multiplicand  <= 16'(patch_count);
+                multiplier    <= entry_width;
+                product       <= 16'd7;
+                product_ready <= 1'b0;
+                count_less    <= 1'b0;
+                product_due   <= 1'b0;
+                state         <= S_LIST_CHECK;
               end
             end
 
           // The base is read through the extractor as a field of whole bytes, so the
           // width stands for the base until its result is back
           S_LIST_CHECK:
-            if (mult_wait == 0) begin
+            if (product_ready && product_settled) begin
               list_bytes <= product_bytes[7:0];
-              skip_left  <= 12'(packed_pad) + {1'b0, product_bytes[7:0], 3'b000};
+              skip_left  <= {1'b0, product_bytes[7:0], 3'b000};
               width      <= 7'd1;
               {width_parts, width_first} <= split_width(7'd1);
               state      <= S_SIGN;
@@ -1353,32 +1396,28 @@ module rle_v2
                   delta_base     <= varint_value[32:1];
                   delta_negative <= varint_value[0];
                   delta_big      <= varint_big;
-                  emit_form  <= width == 7'd0 ? FORM_FIXED_DELTA : FORM_DELTA;
-                  mult_a     <= run_length - 10'd2;
-                  mult_b     <= width;
-                  mult_wait  <= MULT_CYCLES;
-                  mult_start <= 1'b1;
-                  state      <= S_DELTA_CHECK;
+                  emit_form      <= width == 7'd0 ? FORM_FIXED_DELTA : FORM_DELTA;
+                  multiplicand   <= 16'(run_length - 10'd2);
+                  multiplier     <= width;
+                  product        <= 16'd7;
+                  product_ready  <= 1'b0;
+                  count_less     <= 1'b0;
+                  product_due    <= width != 7'd0;
+                  state          <= S_DELTA_CHECK;
                 end
               end
             end
 
           S_DELTA_CHECK:
-            if (width == 7'd0) begin
-              skip_left <= '0;
-              state     <= S_EMIT;
-            end else if (mult_wait == 0) begin
-              skip_left <= 12'(product_pad);
-              state     <= S_EMIT;
-            end
+            if (width == 7'd0 || product_ready) state <= S_EMIT;
 
           S_EMIT:
             if (emit_issue) begin
               index     <= next_index;
-              if (last_value && kind == KIND_SHORT_REPEAT)
-                state <= S_RUN;
-              else if (last_value)
+              if (last_value && kind == KIND_PATCHED_BASE)
                 state <= S_SKIP;
+              else if (last_value)
+                state <= S_RUN;
               else if (emit_patched && entries_left != 0)
                 state <= S_ENTRY;
               if (emit_patched && entries_left == 0) target <= NO_TARGET;
