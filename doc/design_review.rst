@@ -218,19 +218,22 @@ slower.
        one-value DIRECT run and a SHORT_REPEAT for every four rows. 10,000
        rows then have 12,500 LENGTH and 7,500 DATA bytes (2.0 a row) and
        decode to 48,754 bytes, ratio 2.44, so 320 MB/s needs 160 M rows/s,
-       0.267 rows a cycle in each of eight lanes. The committed lane takes
-       50,365 cycles for them (0.199 rows a cycle) with one-cycle reads and no
-       back-pressure, so eight lanes give 119 M rows/s and 238 MB/s, 26%
-       short. The lane before the RLE rebuild took 37,865 cycles (0.264), also
-       just short.
-     - Serious, open. Four rows take 20 cycles, about 16 of them in the
-       one-value DIRECT run, which must come down to about 7 so that four rows
-       take 11 cycles (0.36 rows a cycle). Count times width can be formed in
-       a MULT18X18D (the device has 156 and the design uses none), or the
-       run's values extracted while the product forms, because only the next
-       header needs it. Both header bytes should also be read in one cycle.
-       Covered by a lane testbench rate case on this column bounded at 30,000
-       cycles, and the full-length rate run.
+       0.267 rows a cycle in each of eight lanes. The lane after the RLE
+       rebuild took 50,365 cycles for them (0.199 rows a cycle) with one-cycle
+       reads and no back-pressure, so eight lanes gave 119 M rows/s and
+       238 MB/s, 26% short. The lane before the RLE rebuild took 37,865 cycles
+       (0.264), also just short.
+     - Serious, fixed. Four rows took 20 cycles: 10 in the length check
+       waiting for the count times width product, 3 skipping the DIRECT run's
+       padding, a cycle for its second header byte, 2 run headers and 4
+       values. Both bytes of a DIRECT header are now taken in one cycle, the
+       sequential multiplier is ready once its width bits run out (one cycle
+       at width 1), and the run's last value moves the read pointer past the
+       padding. Four rows now take 8 cycles, and the lane testbench's rate
+       case on this column takes 20,360 cycles (0.491 rows a cycle) against
+       its bound of 30,000 (0.333), where the lane before the fix took 50,360.
+       Eight lanes then give 295 M rows/s, 1.84 times the need, without a
+       MULT18X18D. Covered by that rate case and the full-length rate run.
    * - 25
      - The same lane rate meets the 256 KiB floor of the span target in a
        stripe that projects one column of the rate table's worst kind. With 1-
@@ -265,7 +268,11 @@ slower.
      - Minor, open. Both documents must carry the committed lane's figures,
        and the lane's rate cases must be rerun after every decoder change.
        Covered by lane testbench rate cases, with cycle bounds, on the columns
-       of rows 24, 26 and 27.
+       of rows 24, 26 and 27. The case of this row decodes another draw of
+       10,000 random 1- and 2-byte strings (20,929 encoded bytes, 928 DIRECT
+       runs) against the rate table's 29.2 M rows/s a lane (25,685 cycles).
+       It took 25,089 cycles before the fix of row 24 and takes 15,092 (0.66
+       rows a cycle) after it.
    * - 27
      - Checked, and holds. A PATCHED_BASE run wider than 24 bits takes two
        extractor operations a value (512 codes take 1,463 cycles at width 32
@@ -369,7 +376,8 @@ fails, recorded in the known-misses list.
    * - egress credit model (``make model``)
      - passes, 2.1 M states, with one stripe only
    * - lane testbench cases (split-run seeks for every sub-encoding, stream-end positions, PATCHED_BASE at widths 32, 56 and a corrupt 64)
-     - passes, 93 of 93 CI cases and 493 of 493 in the long set
+     - passes, 95 of 95 CI cases and 295 of 295 in the long set (495 of 495
+       with 400 random seeds)
    * - ingress testbench: back-to-back one-frame stripes at the turnaround and a first frame inside it (cause 9)
      - passes
    * - ingress testbench: clock stop 2 us after a stripe's last frame (stripe committed) and mid-stripe (cause 10)
@@ -397,6 +405,7 @@ fails, recorded in the known-misses list.
    * - full-length rate run of a dense column at ratio 2.8
      - not built yet
    * - lane testbench rate cases with cycle bounds (rows 24, 26 and 27)
-     - not built yet
+     - the cases of rows 24 and 26 pass, at 20,360 of 30,000 and 15,092 of
+       25,685 cycles. The dictionary column of row 27 has no rate case yet.
    * - top-level rate run of back-to-back one-column stripes (row 25)
      - not built yet

@@ -13,14 +13,27 @@ The worst case of the specification's rate table needs 160 M rows/s and
 900 MB/s of output from eight lanes at 75 MHz, which is 0.27 rows and 1.5
 output bytes a core cycle for each lane. A lane copies up to eight bytes a
 cycle, but it decodes at most one value at a time and sizes its steps for
-area rather than for peak rate. With reads answered at once and no
-back-pressure it gives 0.39 rows a cycle on random 1- and 2-byte strings,
-7.8 bytes a cycle on 200-byte strings and 0.75 rows a cycle on a resident
-dictionary of 4,096 short entries, as run for the design review. That is 1.46
-times the rows and about 5 times the bytes that the worst case asks of a
-lane. A LENGTH stream of one-value DIRECT runs between short repeats (lengths
-0, 1, 1, 1 repeating) gives only 0.2 rows a cycle, because each DIRECT header
-waits for its count times width product, and misses the rate.
+area rather than for peak rate. The lane testbench's rate cases decode
+10,000-row columns with reads answered after one cycle and no back-pressure:
+
+=============================  =============  ======  ============  ======
+Column                         Encoded bytes  Cycles  Rows a cycle  Bound
+=============================  =============  ======  ============  ======
+lengths 0, 1, 1, 1 repeating   20,000         20,360  0.49          30,000
+random 1- and 2-byte strings   20,929         15,092  0.66          25,685
+=============================  =============  ======  ============  ======
+
+Cycles run from the command's acceptance to ``done_valid``. The column of
+lengths 0, 1, 1, 1 is the slowest legal case found. The writer emits a one-value DIRECT run
+before every three-value SHORT_REPEAT, so four rows are two run headers, and
+they take eight cycles: four for the DIRECT run (its header, the pointer
+passing its second byte, the length check and the value) and four for the
+SHORT_REPEAT (its header and three values). Its bound of 0.333 rows a cycle is
+1.25 times the 0.267 that 320 MB/s needs of this column (design review,
+departures). The bound on random strings is the rate table's 29.2 M rows/s a
+lane, 10,000 x 75 / 29.2 = 25,685 cycles. Earlier runs gave 7.8 bytes a cycle on 200-byte strings and 0.75 rows
+a cycle on a resident dictionary of 4,096 short entries, on the lane before
+DIRECT headers were read in one cycle, and these were not run again.
 
 Streams and the stream buffer
 -----------------------------
@@ -152,6 +165,15 @@ RAM (``read_request_patch``, at most 31 entries of at most 64 bits, so at
 most 248 bytes), and only then streams the packed values through the region.
 The cursor skips the list's bytes when it reaches them. This keeps every run
 decodable through a 2 KiB region, whatever its width.
+
+Run timing. Headers and varints are read a byte a cycle, except that both
+bytes of a DIRECT header are taken in one cycle. The packed bytes of a
+DIRECT, PATCHED_BASE or DELTA run are count times width, formed one width bit
+a cycle, so they are known a cycle after the header at width 1 and seven
+cycles after it at width 64, and they are checked against the bytes left
+before the first value is issued. The last value of a packed run moves the
+read pointer on past the run's padding to the next whole byte, so the next
+header is read in the cycle after it.
 
 Values. The RLE decoders hand each value on as 32 bits with a flag that the
 value is 2\ :sup:`32` or more. No valid stripe holds such a value, because a

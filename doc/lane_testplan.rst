@@ -67,6 +67,7 @@ keyword:
 Record        Fields
 ============  =================================================================
 ``case``      name
+``rate``      rows and cycle bound of a rate case
 ``memory``    first byte address (hex) and word count, then one line of 32 hex
               digits per 16-byte word, byte ``k`` in bits ``8k+7`` to ``8k``
 ``span``      starts a span
@@ -100,6 +101,10 @@ read latency             1 to 1, 8, 40 or 200 cycles per request
 interleaving             whole requests, or words of different streams mixed
 gap before a command     0 to 0, 3 or 20 cycles, also between row counts
 =======================  ===================================================
+
+A rate case draws nothing. Every ready is high, reads return after one cycle
+with no stall and whole requests, and there are no gaps, so the lane runs as
+fast as it can.
 
 The SDRAM read model keeps one queue for each stream and destination (region
 or patch RAM). Words of one queue come back in request order, while the queues
@@ -160,6 +165,9 @@ valid/ready hold               an offered word, record or request stays
                                document), except after an abort or span end
 watchdog                       a case fails when it runs past 50,000 cycles
                                plus 40 times its effort estimate
+rate                           a rate case fails when its span takes more
+                               cycles than its bound, counted from the
+                               command's acceptance to ``done_valid``
 =============================  ==============================================
 
 Cases
@@ -220,6 +228,9 @@ the model's standard cases         each standard column, one span over all   bat
 ``reset_mid_span``                 ``rst`` halfway through a span, next      ports quiet in reset, a command in
                                    command offered in the first cycle        the first cycle after it, next
                                    after it                                  span correct
+``rate_lengths_0111``,             10,000-row DIRECT_V2 columns of lengths   cycles against the bounds given in
+``rate_strings_1_2``               0, 1, 1, 1 repeating and of random 1-     the lane specification, and the
+                                   and 2-byte strings, one span each         batches as in every case
 ``random_NNNN`` (release only)     random columns (shapes, nulls, encoding,  batches against the model over many
                                    sub-encoding mode, stride, alignment),    layouts and profiles
                                    one to five random spans, restated
@@ -280,4 +291,7 @@ Run                    Case                                      Result
 =====================  ========================================  ============================================
 
 The span outcome, buffer content, batch field, reset, abort and
-span-without-buffer checks were seen to fail on the lane RTL itself.
+span-without-buffer checks were seen to fail on the lane RTL itself. The rate
+check failed on the lane before its DIRECT headers were read in one cycle,
+where ``rate_lengths_0111`` took 50,360 cycles against its bound of 30,000
+(``rate bound missed``).

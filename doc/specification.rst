@@ -306,15 +306,15 @@ and it produces 4 offset bytes, 1.5 value bytes and one validity bit, 5.625
 bytes in all, so 900 MB/s out.
 
 A lane decodes at most one value at a time and copies up to 8 bytes a core
-cycle (lane specification). Runs of the lane testbench's decode on single
-columns of 10,000 rows, with reads answered at once and no back-pressure,
-give 0.39 rows a cycle on random 1- and 2-byte strings (29.2 M rows/s, so
-eight lanes give 1.46 times the rows needed) and 7.8 bytes a cycle on
-200-byte strings. Lengths that repeat 0, 1, 1, 1 are the slowest legal case
-found: the writer emits a one-value DIRECT run before each short repeat, and
-each DIRECT header waits for the count times width product, so four rows take
-20 cycles and eight lanes reach only 119 M rows/s, 238 MB/s of this column.
-That case misses the rate and is listed with the design review's findings.
+cycle (lane specification). We design for 0.39 rows a cycle on random 1- and
+2-byte strings (29.2 M rows/s, so eight lanes give 1.46 times the rows
+needed), and the lane testbench's rate case holds the lane to that figure on
+a 10,000-row column with reads answered at once and no back-pressure. The
+lane measures 0.66 rows a cycle there, and an earlier run gave 7.8 bytes a
+cycle on 200-byte strings. Lengths that repeat 0, 1, 1, 1 are the slowest legal case
+found: the writer emits a one-value DIRECT run before each short repeat, so
+four rows take 8 cycles, 0.49 rows a cycle, and eight lanes reach 295 M
+rows/s, 1.84 times the need (design review, departures).
 A column reaches all eight lanes only if it is cut into at least eight spans,
 which the 64 KiB floor of the span target allows for columns of 512 KiB and
 more.
