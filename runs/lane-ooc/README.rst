@@ -34,9 +34,10 @@ top of its LUTs.
 Results
 -------
 
-The lane now closes at 100 MHz on all three seeds, with 6,556 LUTs against the
-6,600 that the area rebuild left room for. It is still about 1.3 times the LUT
-budget of its three units. The block RAM count matches the budget.
+The lane closes at 100 MHz on all three seeds, with 6,652 LUTs after the
+DIRECT header rework below, 52 over the 6,600 that the area rebuild left room
+for. It is still about 1.3 times the LUT budget of its three units. The block
+RAM count matches the budget.
 
 ==============  ======  ======  =====  ======  ======  =====  ==============================
 Unit            LUTs    Budget  FFs    DP16KD  Budget  RAMW   Fmax (MHz), seeds 1, 2, 3
@@ -49,11 +50,13 @@ gather, before  3,033   1,300   1,896  12      12      36     104.58
 gather          1,645   1,300   1,274  12      12      16     110.14, 109.63
 lane, before    10,654  5,100   5,646  16      16      109    94.68, 95.85, 93.83
 lane, area      6,364   5,100   4,238  16      16      53     89.23, 93.88, 92.37
-lane            6,556   5,100   4,282  16      16      53     105.76, 104.18, 101.94
+lane, timing    6,556   5,100   4,282  16      16      53     105.76, 104.18, 101.94
+lane            6,652   5,100   4,259  16      16      53     102.27, 100.50, 100.34
 ==============  ======  ======  =====  ======  ======  =====  ==============================
 
 "Before" is the first complete lane, "area" the lane after its rebuild for
-area, and the rows without a suffix are the current RTL. The unit rows are
+area, "timing" the lane after the timing work below, and the rows without a
+suffix are the current RTL. The unit rows are
 from the area rebuild. The timing work below changed ``rle_v2``, ``rle_byte``,
 ``gather`` and ``gather_values`` after those unit runs, and the units were not
 run alone again.
@@ -118,8 +121,8 @@ peek off those paths. In run 8 the worst path went from the peek through the
 width split that run 7 had moved into the header cycle, so run 9 withdrew that
 part of run 7.
 
-Three worst paths
------------------
+Three worst paths after the timing work
+---------------------------------------
 
 nextpnr reports one critical path for each clock, so these are the critical
 paths of the three seeds of run 9. Routing is 6.4 to 7.5 ns of each.
@@ -147,6 +150,77 @@ Seed   Delay    Path
     Info:      setup  0.00  9.81 Source rle.present_decoder.fail_pending_TRELLIS_FF_Q.DI
     Info: Max frequency for clock 'clk': 101.94 MHz (PASS at 100.00 MHz)
 
+DIRECT header rework
+--------------------
+
+The lane took 20 cycles for every four rows of a DIRECT_V2 column whose
+lengths repeat 0, 1, 1, 1, which the writer stores as a one-value DIRECT run
+and a SHORT_REPEAT (design review, departures). A count of the decoder's
+states in the lane testbench's rate case showed where they went: 10 in the
+DIRECT run's length check, waiting for the count times width product, 3 in
+the skip of its padding, 1 for its second header byte, and 2 run headers and
+4 values. ``rle_v2`` now takes both header bytes in one cycle through a second
+peeked byte, its multiplier is ready when the width bits run out instead of
+after a fixed nine cycles, and the last value of a packed run moves the
+pointer past the padding. Four rows take 8 cycles, and the rate case takes
+20,360 cycles in place of 50,360.
+
+The first run lost seed 1, on a path in ``gather`` that the change did not
+touch, and seed 2 went through a new zero test of the multiplier into the
+bytes consumed. Runs 2 to 5 worked on the new logic:
+
+* The multiplier's ready flag is registered from the bits that the next
+  shift leaves (run 2).
+* A DIRECT header holds its count less one. Run 3 added the missing width to
+  the product's start value, which put a table and a carry chain behind the
+  peek, and lost all three seeds on that path. Run 4 shifts ones in below the
+  multiplicand and adds with a carry in, so the header loads the count as
+  read.
+* The packed bytes of a DIRECT or DELTA run are consumed when a flag loaded
+  with the operands says so and the product is ready, not by a decode of the
+  state (run 5). In run 4 the state decode in front of the 26-bit byte count
+  was five or six LUTs deep on seeds 1 and 3.
+
+Runs 6 and 7 tried to take the padding step off the pointer, which lies on
+the worst paths of seeds 2 and 3 in run 5, and both were withdrawn. Writing
+the increment bit by bit (run 6) lost seed 1 through the issue logic, and a
+cycle of its own after the last value (run 7) cost a cycle per packed run
+and lost seeds 1 and 3 on paths in ``rle_byte`` and the lane's span control,
+which it did not touch. Run 5 is the committed RTL.
+
+==========  =========================================================  =====  =====  ========================
+Run         Change                                                     LUTs   FFs    Fmax (MHz), seeds 1-3
+==========  =========================================================  =====  =====  ========================
+timing      none                                                       6,556  4,282  105.76, 104.18, 101.94
+1           two header bytes a cycle, multiplier ends with its width,  6,680  4,256  91.61, 104.40, 103.10
+            padding passed by the last value
+2           ready flag registered                                      6,693  4,257  103.25, 102.13, 102.93
+3           width added to the product's start value                   6,677  4,257  93.89, 96.96, 97.39
+4           ones shifted in with a carry in, in place of run 3         6,674  4,258  97.82, 98.57, 98.37
+5           product bytes consumed by a flag                           6,652  4,259  102.27, 100.50, 100.34
+6           padding increment bit by bit (withdrawn)                   6,646  4,259  96.26, 100.02, 100.75
+7           padding in a cycle of its own (withdrawn)                  6,678  4,259  98.60, 104.54, 99.89
+==========  =========================================================  =====  =====  ========================
+
+The critical paths of run 5 are all in ``rle_v2``. Seed 1 runs from the
+window head through the peek and the varint's size flag into the DELTA base,
+seed 2 from the part count through the field end and the chunk pop into the
+patch window, and seed 3 from the halt through the issue and the padding
+step into the peek lane::
+
+    Info:   clk-to-q  0.46  0.46 Source rle.integer_decoder.value_head_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  9.78 Source rle.integer_decoder.base_big_TRELLIS_FF_Q.DI
+    Info: Max frequency for clock 'clk': 102.27 MHz (PASS at 100.00 MHz)
+    Info:   clk-to-q  0.46  0.46 Source rle.integer_decoder.parts_done_TRELLIS_FF_Q_1.Q
+    Info:      setup  0.00  9.95 Source rle.integer_decoder.patch_window.second_valid_TRELLIS_FF_Q.DI
+    Info: Max frequency for clock 'clk': 100.50 MHz (PASS at 100.00 MHz)
+    Info:   clk-to-q  0.46  0.46 Source halt_late_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  9.97 Source rle.integer_decoder.peek_lane_TRELLIS_FF_Q_7.DI
+    Info: Max frequency for clock 'clk': 100.34 MHz (PASS at 100.00 MHz)
+
+These runs used ``OOC_DIR=build/ooc/lane`` and the command above, with the
+same tool versions.
+
 History
 -------
 
@@ -161,11 +235,14 @@ What failed or went unchecked
 
 * The margin is small and the spread between runs is large. Runs 8 and 9
   differ only in the width split, yet seed 1 moved from 94.49 to 105.76 MHz.
+  After the DIRECT header rework seeds 2 and 3 pass by 0.05 and 0.03 ns, and
+  runs 6 and 7 show that a change of a few LUTs can lose a seed on a path in
+  another unit.
   Paths of 9.5 to 10.4 ns remain in the ``rle_v2`` issue logic, the cursor's
   read arbitration and ``rle_byte``, so a small change elsewhere in the lane can
   take a seed below 100 MHz again.
-* The LUT budget is missed by about a third, and only 44 LUTs remain below the
-  6,600 that the area rebuild allowed.
+* The LUT budget is missed by about a third, and the DIRECT header rework
+  took the lane 52 LUTs over the 6,600 that the area rebuild allowed.
 * The units were not run alone after the timing work, and only seeds 1 to 3 of
   the lane were run.
 * Hold time and I/O timing are not reported out of context, and these runs say
