@@ -376,8 +376,9 @@ fails, recorded in the known-misses list.
    * - egress credit model (``make model``)
      - passes, 2.1 M states, with one stripe only
    * - lane testbench cases (split-run seeks for every sub-encoding, stream-end positions, PATCHED_BASE at widths 32, 56 and a corrupt 64)
-     - passes, 95 of 95 CI cases and 295 of 295 in the long set (495 of 495
-       with 400 random seeds)
+     - passes, 95 of 95 CI cases and 295 of 295 in the long set, 495 of 495
+       with 400 random seeds and 1,095 of 1,095 with the release's 1,000
+       seeds and layout seed 2
    * - ingress testbench: back-to-back one-frame stripes at the turnaround and a first frame inside it (cause 9)
      - passes
    * - ingress testbench: clock stop 2 us after a stripe's last frame (stripe committed) and mid-stripe (cause 10)
