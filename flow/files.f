@@ -18,6 +18,7 @@ rtl/ingress/ingress_align.sv
 rtl/ingress/ingress_frame.sv
 rtl/ingress/ingress_stripe.sv
 rtl/ingress/ingress_writer.sv
+rtl/ingress/ingress_fifo.sv
 rtl/ingress/ingress.sv
 rtl/sdram/sdram_engine.sv
 rtl/sdram/sdram_reads.sv

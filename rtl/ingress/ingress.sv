@@ -181,7 +181,7 @@ module ingress
   // Stripe FIFO. Its write side is held whenever either side is in reset,
   // and the whole stripe logic of the link side resets with it, a cycle
   // later through a register because the reset reaches a thousand flops.
-  cdc_fifo #(.WIDTH(72), .DEPTH(FIFO_WORDS), .COMMIT(1'b1)) stripe_fifo (
+  ingress_fifo #(.DEPTH(FIFO_WORDS)) stripe_fifo (
     .write_clk      (clk_ingress),
     .write_reset    (reset_ingress),
     .write_valid    (fifo_valid),
@@ -192,6 +192,7 @@ module ingress
     .write_free     (fifo_free),
     .write_published(fifo_published),
     .write_in_reset (fifo_in_reset),
+    .freeze,
     .read_clk       (clk_sdram),
     .read_reset     (reset_sdram),
     .read_valid     (stripe_valid),

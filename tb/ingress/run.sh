@@ -44,7 +44,7 @@ options=""
 case "$plant" in
     word|ready|late_ready|token|counter|reset_word|fresh_word|buffer|aligned|ready_reset|link_down)
         objects=$build/obj_planted
-        options="-DINGRESS_TOP=ingress_planted tb/ingress/ingress_planted.sv" ;;
+        options="-DINGRESS_TOP=ingress_planted -DSTRIPE_FIFO=ingress.inner.stripe_fifo tb/ingress/ingress_planted.sv" ;;
 esac
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --build-jobs "$jobs" \
     -O2 --top-module tb_ingress -Mdir "$objects" -o tb_ingress $options \

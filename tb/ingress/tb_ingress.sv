@@ -5,6 +5,10 @@
 `define INGRESS_TOP ingress
 `endif
 
+`ifndef STRIPE_FIFO
+`define STRIPE_FIFO ingress.stripe_fifo
+`endif
+
 module tb_ingress;
 
   localparam logic [31:0] IDLE = 32'hCCCC_CCCC;
@@ -569,6 +573,30 @@ module tb_ingress;
       link_down_high_reported <= 1'b1;
     end
   end
+
+  // The drain takes the stripe FIFO's commit pointer in binary through two
+  // flops, which is safe only if the pointer has not moved for three sdram
+  // periods before each edge that takes it. A write-side reset also moves
+  // it, but the reset request reaches the read side first, as it does for
+  // the Gray pointer, so the check rests while the write side is in reset.
+  realtime     commit_moved = 0.0;
+  logic [10:0] commit_before = '0;
+  logic        commit_reported = 1'b0;
+
+  always @(posedge clk_ingress) begin
+    if (`STRIPE_FIFO.commit_pointer != commit_before) commit_moved = $realtime;
+    commit_before = `STRIPE_FIFO.commit_pointer;
+  end
+
+  always @(posedge clk_sdram)
+    if (`STRIPE_FIFO.drain_pointer && !`STRIPE_FIFO.read_in_reset
+        && !`STRIPE_FIFO.write_in_reset && !commit_reported
+        && ($realtime - commit_moved < 24.0
+            || `STRIPE_FIFO.commit_seen != `STRIPE_FIFO.commit_pointer)) begin
+      error($sformatf("drain took commit pointer %0d while it moved (%0d, %0.3f ns ago)",
+                      `STRIPE_FIFO.commit_seen, `STRIPE_FIFO.commit_pointer, $realtime - commit_moved));
+      commit_reported <= 1'b1;
+    end
 
   // Counters through two flops, as the core takes them
   logic [3:0] crc_errors_seen;
