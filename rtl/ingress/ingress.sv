@@ -46,6 +46,8 @@ module ingress
 
   logic [31:0] word;
   logic        word_valid;
+  logic        word_idle;
+  logic        word_start;
   logic        restart;
 
   logic        length_error;
@@ -93,9 +95,18 @@ module ingress
     .data_out(freeze_seen)
   );
 
+  // Link-side controls, registered because each reaches most of the unit.
+  // The framer gets the reset and the freeze as one hold.
+  logic frame_hold;
+
+  always_ff @(posedge clk_ingress) begin
+    link_reset <= fifo_in_reset;
+    running    <= !freeze_seen;
+    frame_hold <= fifo_in_reset || freeze_seen;
+  end
+
   // Frozen waits for ready to fall, so the sender is stopped before the drain
-  assign running = !freeze_seen;
-  assign frozen  = freeze_seen && fifo_published && !ing_ready;
+  assign frozen = !running && fifo_published && !ing_ready;
 
   // Link receiver
   ingress_align align (
@@ -105,15 +116,18 @@ module ingress
     .restart,
     .word,
     .word_valid,
+    .word_idle,
+    .word_start,
     .aligned     (link_aligned)
   );
 
   ingress_frame frame (
     .clk          (clk_ingress),
-    .reset        (link_reset),
-    .enable       (running),
+    .hold         (frame_hold),
     .word,
     .word_valid,
+    .word_idle,
+    .word_start,
     .restart,
     .length_error,
     .number_valid,
@@ -178,9 +192,9 @@ module ingress
     .fifo_rewind
   );
 
-  // Stripe FIFO. Its write side is held whenever either side is in reset,
-  // and the whole stripe logic of the link side resets with it, a cycle
-  // later through a register because the reset reaches a thousand flops.
+  // Stripe FIFO. The whole stripe logic of the link side resets with its
+  // write side, a cycle later through a register because the reset reaches
+  // a thousand flops.
   ingress_fifo #(.DEPTH(FIFO_WORDS)) stripe_fifo (
     .write_clk      (clk_ingress),
     .write_reset    (reset_ingress),
@@ -201,8 +215,6 @@ module ingress
     .read_empty     (stripe_empty),
     .read_in_reset  (link_down)
   );
-
-  always_ff @(posedge clk_ingress) link_reset <= fifo_in_reset;
 
   // Free-buffer tokens
   cdc_handshake #(.WIDTH(1)) token_handshake (

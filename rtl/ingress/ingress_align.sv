@@ -12,6 +12,8 @@ module ingress_align (
   input  logic        restart,
   output logic [31:0] word,
   output logic        word_valid,
+  output logic        word_idle,
+  output logic        word_start,
   output logic        aligned
 );
 
@@ -29,37 +31,45 @@ module ingress_align (
   logic [3:0]  tap [8][TAPS];
   logic [6:0]  idle_count;
 
+  // Nibble tests, made once as a nibble enters the taps and shifted with it.
+  // boundary bit j is a start nibble in tap j with an idle one above it.
+  logic [TAPS-1:0] idle_flag [8];
+  logic [TAPS-1:0] start_flag [8];
+  logic [3:0]      boundary [8];
+
   logic [7:0]  idle_now;
   logic [7:0]  settling;
   logic [7:0]  has_start;
   logic [7:0]  lost_start;
+  logic [7:0]  lost_seen;
   logic [1:0]  start_tap [8];
   logic [7:0]  start_now;
   logic [7:0]  start_seen;
   logic [1:0]  start_at [8];
   logic        start_latest;
-  logic        start_lost;
   logic        trigger;
+
+  logic [31:0] deskewed;
+  logic        deskewed_valid;
+  logic [7:0]  idle_pick;
+  logic [7:0]  start_pick;
 
   // A pair whose window shows no idle moves on by one bit and waits a
   // cycle for its tap to follow.
   always_comb
-    for (int pair = 0; pair < 8; pair++) idle_now[pair] = tap[pair][0] == IDLE_NIBBLE;
+    for (int pair = 0; pair < 8; pair++) idle_now[pair] = idle_flag[pair][0];
 
   // Start boundary per pair, the oldest one in the taps. Taps above the
   // boundary are idle and taps below it hold header nibbles, which can look
   // like another boundary.
   always_comb
     for (int pair = 0; pair < 8; pair++) begin
-      has_start[pair] = 1'b0;
+      has_start[pair] = boundary[pair] != '0;
       start_tap[pair] = '0;
       for (int j = 0; j < 4; j++)
-        if (tap[pair][j] == START_NIBBLE && tap[pair][j + 1] == IDLE_NIBBLE) begin
-          has_start[pair] = 1'b1;
-          start_tap[pair] = 2'(j);
-        end
-      start_now[pair]  = has_start[pair] && start_tap[pair] == 0;
-      lost_start[pair] = !has_start[pair] && tap[pair][4] != IDLE_NIBBLE;
+        if (boundary[pair][j]) start_tap[pair] = 2'(j);
+      start_now[pair]  = boundary[pair] == 4'b0001;
+      lost_start[pair] = !has_start[pair] && !idle_flag[pair][4];
     end
 
   // The start search is registered before it is acted on, so every start
@@ -67,7 +77,7 @@ module ingress_align (
   always_ff @(posedge clk) begin
     start_seen   <= has_start;
     start_latest <= |start_now;
-    start_lost   <= |lost_start;
+    lost_seen    <= lost_start;
     for (int pair = 0; pair < 8; pair++) start_at[pair] <= start_tap[pair];
   end
 
@@ -78,19 +88,24 @@ module ingress_align (
     previous <= link_nibbles;
     for (int pair = 0; pair < 8; pair++) begin
       logic [7:0] window;
-      window         = {previous[4 * pair +: 4], link_nibbles[4 * pair +: 4]};
-      tap[pair][0]  <= window[7 - phase[pair] -: 4];
+      logic [3:0] fresh;
+      window = {previous[4 * pair +: 4], link_nibbles[4 * pair +: 4]};
+      fresh  = window[7 - phase[pair] -: 4];
+      tap[pair][0]     <= fresh;
       for (int j = 1; j < TAPS; j++) tap[pair][j] <= tap[pair][j - 1];
+      idle_flag[pair]  <= {idle_flag[pair][TAPS-2:0], fresh == IDLE_NIBBLE};
+      start_flag[pair] <= {start_flag[pair][TAPS-2:0], fresh == START_NIBBLE};
+      boundary[pair]   <= {boundary[pair][2:0], fresh == START_NIBBLE && idle_flag[pair][0]};
     end
   end
 
   // Phases, deskew and state
   always_ff @(posedge clk)
     if (reset || restart) begin
-      state      <= SEARCH;
-      idle_count <= '0;
-      word_valid <= 1'b0;
-      settling   <= '0;
+      state          <= SEARCH;
+      idle_count     <= '0;
+      deskewed_valid <= 1'b0;
+      settling       <= '0;
       for (int pair = 0; pair < 8; pair++) begin
         phase[pair] <= '0;
         delay[pair] <= '0;
@@ -112,19 +127,28 @@ module ingress_align (
           if (trigger) begin
             state <= RUN;
             for (int pair = 0; pair < 8; pair++) delay[pair] <= 3'(start_at[pair]) + 3'd2;
-          end else if (start_lost) begin
+          end else if (lost_seen != '0) begin
             state      <= SEARCH;
             idle_count <= '0;
           end
 
         default:
-          word_valid <= 1'b1;
+          deskewed_valid <= 1'b1;
       endcase
     end
 
-  // Deskewed word
-  always_ff @(posedge clk)
-    for (int pair = 0; pair < 8; pair++) word[4 * pair +: 4] <= tap[pair][delay[pair]];
+  // Deskewed word, then its idle and start tests a cycle later
+  always_ff @(posedge clk) begin
+    for (int pair = 0; pair < 8; pair++) begin
+      deskewed[4 * pair +: 4] <= tap[pair][delay[pair]];
+      idle_pick[pair]         <= idle_flag[pair][delay[pair]];
+      start_pick[pair]        <= start_flag[pair][delay[pair]];
+    end
+    word       <= deskewed;
+    word_valid <= deskewed_valid && !(reset || restart);
+    word_idle  <= &idle_pick;
+    word_start <= &start_pick;
+  end
 
   assign aligned = state != SEARCH;
 

@@ -6,10 +6,11 @@
 // frame means the link has slipped, and the aligner is restarted.
 module ingress_frame (
   input  logic        clk,
-  input  logic        reset,
-  input  logic        enable,
+  input  logic        hold,
   input  logic [31:0] word,
   input  logic        word_valid,
+  input  logic        word_idle,
+  input  logic        word_start,
   output logic        restart,
 
   output logic        length_error,
@@ -28,8 +29,6 @@ module ingress_frame (
   output logic        verdict_good
 );
 
-  localparam logic [31:0] IDLE_WORD    = 32'hCCCC_CCCC;
-  localparam logic [31:0] START_WORD   = 32'h5555_5555;
   localparam logic [7:0]  FRAME_TYPE   = 8'h01;
   localparam int          SLIP_WORDS   = 1024;
 
@@ -65,9 +64,15 @@ module ingress_frame (
   logic        length_ok;
   logic [31:0] crc_next;
 
+  // A word bit's mask always equals that of the CRC bit in its place, so
+  // each parity is taken over crc ^ word, which halves its inputs.
+  logic [31:0] crc_input;
+
+  assign crc_input = crc ^ word;
+
   for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : gen_crc
-    localparam logic [63:0] MASK = crc_mask(5'(bit_index));
-    assign crc_next[bit_index] = ^(MASK & {word, crc});
+    localparam logic [31:0] MASK = 32'(crc_mask(5'(bit_index)));
+    assign crc_next[bit_index] = ^(MASK & crc_input);
   end
 
   assign length    = word[26:16];
@@ -82,15 +87,15 @@ module ingress_frame (
     data_valid    <= 1'b0;
     verdict_valid <= 1'b0;
 
-    if (reset || !enable) begin
+    if (hold) begin
       state   <= HUNT;
       garbage <= '0;
     end else if (word_valid) begin
       case (state)
         HUNT: begin
           crc <= 32'hFFFF_FFFF;
-          if (word == IDLE_WORD) garbage <= '0;
-          else if (word == START_WORD) state <= TYPE;
+          if (word_idle) garbage <= '0;
+          else if (word_start) state <= TYPE;
           else if (garbage == 10'(SLIP_WORDS - 1)) begin
             garbage <= '0;
             restart <= 1'b1;
