@@ -77,6 +77,7 @@ module ingress
 
   logic        crc_error_event;
   logic [1:0]  dropped_event;
+  logic        lost_valid;
   logic [31:0] lost_event;
 
   logic        fifo_valid;
@@ -170,6 +171,7 @@ module ingress
     .mid_stripe,
     .crc_error_event,
     .dropped_event,
+    .lost_valid,
     .lost_event
   );
 
@@ -253,10 +255,33 @@ module ingress
     .gray  (dropped_gray)
   );
 
-  cdc_event_count #(.WIDTH(32), .WAITING(32)) lost_stripe_count (
+  // A skipped range can be billions of stripes, so its count is held here
+  // and handed on one event at a time. A step is taken only every other
+  // cycle and never in a frame's apply cycle, which lets the nonzero test
+  // work from registers.
+  logic [31:0] lost_pending;
+  logic        lost_any;
+  logic        lost_step;
+  logic        lost_take;
+
+  assign lost_take = lost_any && !lost_step && !lost_valid;
+
+  always_ff @(posedge clk_ingress)
+    if (link_reset) begin
+      lost_pending <= '0;
+      lost_any     <= 1'b0;
+      lost_step    <= 1'b0;
+    end else begin
+      lost_step <= lost_take;
+      if (lost_valid) lost_pending <= lost_pending + lost_event;
+      else if (lost_take) lost_pending <= lost_pending - 1'b1;
+      lost_any <= lost_pending != '0;
+    end
+
+  cdc_event_count lost_stripe_count (
     .clk   (clk_ingress),
     .reset (link_reset),
-    .events(lost_event),
+    .events(lost_step),
     .gray  (lost_stripes_gray)
   );
 

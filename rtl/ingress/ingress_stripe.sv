@@ -38,6 +38,7 @@ module ingress_stripe
 
   output logic        crc_error_event,
   output logic [1:0]  dropped_event,
+  output logic        lost_valid,
   output logic [31:0] lost_event
 );
 
@@ -75,27 +76,52 @@ module ingress_stripe
                   : distance[31:4] != '0 ? 5'd16 : distance[4:0];
   end
 
-  // Header checks, a cycle after the index. Every frame of an open stripe
-  // but the last carries 1,024 bytes, so its image so far is frames x 1,024
-  // and the 64 MiB limit is passed exactly when 65,536 frames are in.
-  logic       decide;
-  logic       index_continues;
-  logic       index_zero;
-  logic       length_full;
-  logic       image_over;
-  logic       same_open;
-  logic [1:0] tokens_held;
+  // Header checks, a cycle after the index, so that the decision is made
+  // from registers. Every frame of an open stripe but the last carries 1,024
+  // bytes, so its image so far is frames x 1,024 and the 64 MiB limit is
+  // passed exactly when 65,536 frames are in. The stripe state cannot change
+  // between the header and the decision, because the previous frame's CRC
+  // result has been applied by then.
+  logic        decide;
+  logic        stripe_open;
+  logic        continuing;
+  logic        open_failed;
+  logic        grows;
+  logic        settled;
+  logic        closed_same;
+  logic        start_ok;
+  logic        no_buffer;
+  logic        second_buffer;
+  logic [16:0] frames_next;
+  logic [26:0] grown_length;
 
   // tokens_held counts the open stripe's buffer as well, because a frame that
   // takes a token always ends the open stripe first.
   always_ff @(posedge clk) begin
-    decide          <= header_valid && enable && !reset;
-    index_continues <= header_index == {15'b0, frames};
-    index_zero      <= header_index == '0;
-    length_full     <= header_length[10];
-    image_over      <= frames[16];
-    same_open       <= state == STRIPE && !header_first && same_stripe;
-    tokens_held     <= tokens | (state == STRIPE ? 2'(1) << buffer : 2'b0);
+    logic       in_stripe;
+    logic       follows;
+    logic       frame_fits;
+    logic       index_zero;
+    logic [1:0] tokens_held;
+
+    in_stripe   = state == STRIPE;
+    follows     = in_stripe && !header_first && same_stripe && header_index == {15'b0, frames};
+    frame_fits  = header_last || header_length[10];
+    index_zero  = header_index == '0;
+    tokens_held = tokens | (in_stripe ? 2'(1) << buffer : 2'b0);
+
+    decide        <= header_valid && enable && !reset;
+    stripe_open   <= in_stripe;
+    continuing    <= follows;
+    open_failed   <= in_stripe && !follows;
+    grows         <= follows && frame_fits && !frames[16];
+    settled       <= follows || (!header_first && (in_stripe || state == DISCARD));
+    closed_same   <= in_stripe && !follows ? same_stripe : same_closed;
+    start_ok      <= header_first && index_zero && tokens_held != '0 && frame_fits;
+    no_buffer     <= header_first && index_zero && tokens_held == '0;
+    second_buffer <= !tokens_held[0];
+    frames_next   <= frames + 1'b1;
+    grown_length  <= header_length[10] ? {frames + 1'b1, 10'b0} : {frames, header_length[9:0]};
   end
 
   // Decision
@@ -113,23 +139,12 @@ module ingress_stripe
   logic [31:0] lost;
   logic        has_words;
 
-  logic       second_buffer;
-  logic [9:0] short_length;
-
-  assign second_buffer = !tokens_held[0];
-  assign short_length  = header_length[9:0];
-
   always_comb begin
-    logic continuing;
-    logic open_failed;
-    logic closed_same;
-    logic fits;
-
     decision               = '0;
     decision.stripe        = stripe;
     decision.frames        = frames;
     decision.number        = header_number;
-    decision.failure_drop  = state == STRIPE;
+    decision.failure_drop  = stripe_open;
     next_state             = state;
     next_stripe            = 1'b0;
     next_frames            = frames;
@@ -142,17 +157,12 @@ module ingress_stripe
     drops                  = '0;
     lost                   = '0;
 
-    continuing  = same_open && index_continues;
-    open_failed = state == STRIPE && !continuing;
-    closed_same = open_failed ? same_stripe : same_closed;
-    fits        = header_last || length_full;
-
     // Frame of the open stripe
     if (continuing) begin
-      if (fits && !image_over) begin
+      if (grows) begin
         decision.payload      = 1'b1;
-        decision.image_length = length_full ? {frames + 1'b1, 10'b0} : {frames, short_length};
-        next_frames           = frames + 1'b1;
+        decision.image_length = grown_length;
+        next_frames           = frames_next;
         if (header_last) begin
           decision.finish = 1'b1;
           next_state      = IDLE;
@@ -176,7 +186,7 @@ module ingress_stripe
       close_stripe       = 1'b1;
     end
 
-    if (continuing || (!header_first && (open_failed || state == DISCARD))) begin
+    if (settled) begin
       // nothing more to do for this frame
     end else if (behind) begin
       if (!closed_same) begin
@@ -191,10 +201,9 @@ module ingress_stripe
       lost               = gap;
       next_expected      = 1'b1;
 
-      if (!header_first || !index_zero || tokens_held == '0 || !fits) begin
+      if (!start_ok) begin
         decision.number_drop  = 1'b1;
-        decision.number_cause = header_first && index_zero && tokens_held == '0 ? CAUSE_NO_BUFFER
-                                                                                 : CAUSE_ORDER;
+        decision.number_cause = no_buffer ? CAUSE_NO_BUFFER : CAUSE_ORDER;
         drops                 = drops + 1'b1;
         next_state            = DISCARD;
         close_number          = 1'b1;
@@ -219,8 +228,7 @@ module ingress_stripe
 
   // A frame writes nothing only if it is discarded or repeats a stripe that
   // has just been closed, and never while a stripe is open.
-  assign has_words = state == STRIPE
-                  || !((state == DISCARD && !header_first) || (behind && same_closed));
+  assign has_words = stripe_open || !((settled && !continuing) || (behind && same_closed));
 
   // Plans to the writer, registered. A plan is sent only if the writer had
   // room for it when the frame was decided, and the writer never loses room
@@ -240,9 +248,11 @@ module ingress_stripe
 
   assign length_failure = length_error && enable && state == STRIPE;
 
+  // The plan is picked by the length error alone, because a header never
+  // arrives in the same cycle and an unwanted plan is not sent.
   always_ff @(posedge clk) begin
     plan_valid <= !reset && plan_ready && ((decide && has_words) || length_failure);
-    plan       <= length_failure ? failure : decision;
+    plan       <= length_error ? failure : decision;
   end
 
   // Pending changes until the CRC result. Stripe numbers are picked only
@@ -342,6 +352,7 @@ module ingress_stripe
   always_ff @(posedge clk) begin
     crc_error_event <= enable && ((verdict_valid && (refused || !good)) || length_error);
     dropped_event   <= apply ? pending_drops : fail_open ? 2'd1 : 2'd0;
+    lost_valid      <= apply;
     lost_event      <= apply ? pending_lost : '0;
   end
 

@@ -78,6 +78,18 @@ module ingress_writer
   logic       finishing;
   step_e      step;
 
+  // Output register toward the FIFO. The writer hands it a word whenever it
+  // is empty or being taken, so the FIFO's accept and pointer fan-out never
+  // wait on the payload queue.
+  logic        out_valid;
+  logic [71:0] out_data;
+  logic        take;
+  logic        offer;
+
+  assign take       = !out_valid || fifo_ready;
+  assign fifo_valid = out_valid;
+  assign fifo_data  = out_data;
+
   function automatic entry_t fresh(plan_t item, logic mark);
     entry_t result;
     result.plan  = item;
@@ -90,7 +102,7 @@ module ingress_writer
   // A plan is announced a cycle before it arrives, so one already on its way
   // counts against the room.
   assign plan_ready = 3'(entries) + 3'(plan_valid) < 3'd2;
-  assign entry_done = enable && finishing;
+  assign entry_done = enable && finishing && !out_valid;
   assign own_word   = data_waiting && data_mark == head.mark;
 
   always_ff @(posedge clk)
@@ -174,7 +186,6 @@ module ingress_writer
   logic [31:0] payload_low;
 
   assign failed         = head.known && !head.good;
-  assign fifo_data      = {tag, high, low};
   assign open_drop_high = {7'b0, head.plan.frames, CAUSE_ORDER};
   assign failure_high   = {7'b0, head.plan.frames, CAUSE_CRC};
   assign number_high    = head.plan.start ? {31'b0, head.plan.buffer}
@@ -215,29 +226,38 @@ module ingress_writer
   end
 
   always_comb begin
-    fifo_valid  = 1'b0;
+    offer       = 1'b0;
     fifo_rewind = 1'b0;
     data_pop    = 1'b0;
     fifo_commit = entry_done;
     if (enable && entries != 0)
       case (step)
         OPEN_DROP, GAPS, NUMBER:
-          fifo_valid = 1'b1;
+          offer = 1'b1;
         PAYLOAD: begin
-          fifo_valid = own_word;
-          data_pop   = own_word && fifo_ready;
+          offer    = own_word;
+          data_pop = own_word && take;
         end
         FINISH:
-          fifo_valid = plan_finish;
+          offer = plan_finish;
         REWIND:
           fifo_rewind = 1'b1;
         DISCARD: begin
-          data_pop   = own_word;
-          fifo_valid = !own_word && plan_failure_drop;
+          data_pop = own_word;
+          offer    = !own_word && plan_failure_drop;
         end
         default: ;
       endcase
   end
+
+  // A rewind also drops the word waiting here, which can only be the
+  // failing plan's own, because a plan ends only once this register is empty.
+  always_ff @(posedge clk)
+    if (reset || fifo_rewind) out_valid <= 1'b0;
+    else if (take) out_valid <= offer;
+
+  always_ff @(posedge clk)
+    if (take) out_data <= {tag, high, low};
 
   // Steps through the oldest plan
   step_e first_step;
@@ -254,43 +274,49 @@ module ingress_writer
   end
 
   // finishing is set exactly while the step is DONE, as a register of its
-  // own because it moves the whole plan queue.
+  // own because it moves the whole plan queue. The plan ends once its last
+  // word has left the output register, so that the commit covers it.
   always_ff @(posedge clk)
     if (reset || entry_done) finishing <= 1'b0;
     else if (enable && entries != 0)
-      finishing <= (step == FINISH && (!plan_finish || fifo_ready))
-                || (step == DISCARD && !own_word && (!plan_failure_drop || fifo_ready));
+      finishing <= finishing
+                || (step == FINISH && (!plan_finish || take))
+                || (step == DISCARD && !own_word && (!plan_failure_drop || take));
+
+  // Skipped stripe numbers. They are loaded in every waiting cycle, and
+  // counted without the plan's reset, which keeps that reset off their path.
+  always_ff @(posedge clk)
+    if (step == WAIT) begin
+      gaps_written <= '0;
+      gap_number   <= plan_number - 32'(plan_gap_count);
+    end else if (step == GAPS && enable && take) begin
+      gaps_written <= gaps_written + 1'b1;
+      gap_number   <= gap_number + 1'b1;
+    end
 
   always_ff @(posedge clk)
     if (reset || entry_done) begin
-      step         <= WAIT;
-      gaps_written <= '0;
+      step <= WAIT;
     end else if (enable && entries != 0) begin
       if (failed && step != REWIND && step != DISCARD && step != DONE) step <= REWIND;
       else
         case (step)
-          WAIT: begin
-            step       <= first_step;
-            gap_number <= plan_number - 32'(plan_gap_count);
-          end
+          WAIT:
+            step <= first_step;
           OPEN_DROP:
-            if (fifo_ready) step <= after_open_drop;
+            if (take) step <= after_open_drop;
           GAPS:
-            if (fifo_ready) begin
-              gaps_written <= gaps_written + 1'b1;
-              gap_number   <= gap_number + 1'b1;
-              if (gaps_written + 1'b1 == plan_gap_count) step <= after_gaps;
-            end
+            if (take && gaps_written + 1'b1 == plan_gap_count) step <= after_gaps;
           NUMBER:
-            if (fifo_ready) step <= PAYLOAD;
+            if (take) step <= PAYLOAD;
           PAYLOAD:
             if (known_now && !own_word) step <= FINISH;
           FINISH:
-            if (!plan_finish || fifo_ready) step <= DONE;
+            if (!plan_finish || take) step <= DONE;
           REWIND:
             step <= DISCARD;
           DISCARD:
-            if (!own_word && (!plan_failure_drop || fifo_ready)) step <= DONE;
+            if (!own_word && (!plan_failure_drop || take)) step <= DONE;
           default: ;
         endcase
     end
