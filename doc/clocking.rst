@@ -144,17 +144,17 @@ CLKDIVF out of reset, so that the monitor sees the clock when it returns. The
 start-up above then puts the divider back in phase.
 
 A lost ingress clock starts the ingress freeze of the protocol specification.
-The sequencer counts the loss in ``INGRESS_CLOCK_LOSSES`` and raises the freeze
-toward the sdram side by handshake. The ingress write side is already frozen,
-because its clock has stopped. The sdram side drains the stripe FIFO up to the
-frozen write pointer, commits a stripe whose end word it finds there, drops a
-partial stripe with cause 10, frees that stripe's buffer and the tokens that
-ingress held, resets its read side, and acknowledges. Only then does the
-sequencer assert the ingress reset, and it holds it until the clock is present
-again and its edge clock has restarted. The sender keeps its clock for 2 us
-after a stripe's last frame (interface specification, section
-Ingress-ready), which is ample for the end word to reach the FIFO before the
-clock can stop.
+The sequencer counts the loss in ``INGRESS_CLOCK_LOSSES`` and raises the
+freeze toward the sdram side by handshake. The ingress write side is already
+frozen, because its clock has stopped. The sdram side drains the stripe FIFO
+up to the write side's last commit (section Clock crossings), commits a stripe
+whose end word it finds there, drops a partial stripe with cause 10, frees
+that stripe's buffer and the tokens that ingress held, resets its read side,
+and acknowledges. Only then does the sequencer assert the ingress reset, and
+it holds it until the clock is present again and its edge clock has restarted.
+The sender keeps its clock for 2 us after a stripe's last frame (interface
+specification, section Ingress-ready), which is ample for the end word to
+reach the FIFO before the clock can stop.
 
 A lost return clock resets the return domain in the same order. The osc
 domain raises ``return_freeze``, the core side of the command FIFO runs every
@@ -281,8 +281,9 @@ Every signal that crosses between domains goes through one of four
 synchronisers:
 
 * a dual-clock FIFO with Gray-coded pointers, each pointer passing through two
-  flops in the other domain (``cdc_fifo``, and ``egress_fifo`` for the two
-  frame FIFOs, which reads its block RAM through the RAM's output register)
+  flops in the other domain (``cdc_fifo``, ``ingress_fifo`` for the stripe
+  FIFO, and ``egress_fifo`` for the two frame FIFOs, which reads its block RAM
+  through the RAM's output register)
 * a two-flop synchroniser with a handshake, the request toggled and the
   bundled data held stable until the acknowledgement returns
   (``cdc_handshake``)
@@ -321,6 +322,16 @@ nextpnr times as part of the destination domain. Destination periods are
      - stripe FIFO read pointer
      - same FIFO
      - 8 ns
+   * - ingress
+     - sdram
+     - stripe FIFO commit pointer in binary, used only during a drain
+     - two-flop, static while used
+     - none
+   * - osc
+     - sdram
+     - ingress freeze, to the stripe FIFO read side
+     - two-flop
+     - none
    * - sdram
      - core
      - read FIFO write pointer (144-bit words in block RAM)
@@ -456,6 +467,33 @@ nextpnr times as part of the destination domain. Destination periods are
      - lock
      - two-flop
      - none
+
+The stripe FIFO's drain is the one crossing of a multi-bit value that is not
+Gray coded. Ingress commits a frame's words at once when its CRC has
+checked, but the Gray pointer that the read side follows moves one step per
+link cycle, so a 1 KiB frame takes about 1.1 us to become visible. A link
+clock that stops inside that window would leave a checked frame out of the
+drain, and the cause-10 drop would name one frame too few. The read side
+therefore also takes the binary commit pointer through two flops, and from
+16 sdram cycles after it sees the freeze until the FIFO is reset it uses that
+pointer instead of the Gray one. This is safe only because the pointer is
+static whenever it is used:
+
+* The write side commits only while its enable is high, and the enable is
+  the freeze through two flops and a register, so the last commit comes at
+  most four link cycles (33 ns) after the freeze rises. The first binary
+  sample that the read side uses is taken at least 128 ns after it.
+* The switch holds until the FIFO is reset, which always follows a freeze,
+  so the read side never steps back to the Gray pointer.
+* A write-side reset moves the pointer as well, but its request reaches the
+  read side no later than the new value, as for the Gray pointers.
+
+The switch comes at most 170 ns after the freeze. The buffer manager ends the
+drain only after 31 quiet sdram cycles of a drain request, which reaches it
+at least one osc cycle after the freeze, so not before 290 ns, and the words
+that the switch uncovers end the quiet run before then. The ingress
+testbench checks at every sdram edge while the binary pointer is in use that
+it has not moved for 24 ns and equals its synchronised copy.
 
 ``clk_sdram_shift`` clocks only the output registers of the ``sd_clk`` pins,
 whose inputs are constants, so nothing crosses into it. Inside the gearing

@@ -338,6 +338,17 @@ slower.
        of decode.
      - None needed. Covered by the full-length rate run of the worst legal
        stripe, which overlaps a checking pass with decoding.
+   * - 31
+     - The clock stops 120 words into the third frame of a stripe, while the
+       second frame's words, committed after its CRC, are still being
+       published one Gray step per link cycle. The drain stops at the
+       published pointer, and the cause-10 drop names frame 1 where two
+       frames had checked.
+     - Minor, fixed. After a freeze the stripe FIFO's read side takes the
+       binary commit pointer, which is static by then (clock and reset plan,
+       section Clock crossings). Covered by the ingress testbench case
+       ``clock_stop_mid`` and its check that the binary pointer never moves
+       while it is used.
 
 Status of covering tests
 ------------------------
@@ -373,7 +384,7 @@ fails, recorded in the known-misses list.
    * - ingress testbench: back-to-back one-frame stripes at the turnaround and a first frame inside it (cause 9)
      - passes
    * - ingress testbench: clock stop 2 us after a stripe's last frame (stripe committed) and mid-stripe (cause 10)
-     - the first passes; the mid-stripe case is a listed miss on its frame index only
+     - passes
    * - ingress testbench: ingress reset through the freeze handshake, and a stripe start in the first cycle after each reset
      - passes
    * - sdram testbench: sdram and core domain resets alone in mid-traffic, and an access in the first cycle after each

@@ -280,32 +280,27 @@ was brought up.
 Results
 -------
 
-Against the RTL as it stands, ``tb/ingress/run.sh`` gives 13 passed and 3
-failed, and ``tb/ingress/run.sh --long --seeds 10`` gives 136 passed and 34
-failed out of 170. Every failure is one of these two:
+Against the RTL as it stands, ``tb/ingress/run.sh`` gives 16 passed and 0
+failed, and ``tb/ingress/run.sh --long --seeds 10`` gives 170 passed out of
+170. The figures below come from the long set, with the checker run again
+with ``--verbose``.
 
-* **Frame index of a clock loss.** ``clock_stop_mid`` expects a cause-10 drop
-  at frame index 2 and sees frame index 1. Ingress writes a frame's payload
-  into the FIFO only after its CRC has checked, at one word per ingress cycle,
-  so the last data word of a frame reaches the FIFO about 1.2 us (145 link
-  cycles) after the frame's last word. A clock that stops inside that window
-  leaves the frame incomplete in the FIFO, and the buffer manager reports one
-  frame fewer than were accepted. In the long set 12 cases fail this way.
-  The 2 us clock hold covers the latency, so a completed stripe is still
-  committed.
-* **Ready and frozen together for one cycle.** In ``register_reset`` and
-  ``early_first_frame``, ``frozen`` rises one ingress cycle before
-  ``ing_ready`` falls, when the freeze arrives between frames. The
-  specification has ingress drop ready and then acknowledge. The osc side
-  samples ``frozen`` through two flops, so the overlap does no harm in the
-  device. In the long set 22 cases fail this way.
+``clock_stop_mid`` was a listed miss until the stripe FIFO learned to drain to
+its binary commit pointer. It expects a cause-10 drop at frame index 2, and
+used to see frame index 1, because a frame's words are published to the
+sdram side one Gray step per ingress cycle after its CRC has checked, and the
+clock stopped inside that window. The testbench now also checks, at every
+sdram edge while the read side uses the binary pointer, that the pointer has
+not moved for 24 ns and equals its synchronised copy. That check fired when
+the read side was made to use the binary pointer all the time, and it never
+fires in the CI or the long set.
 
-All other outcomes match the model, including every commit image, every
-drop, the counters, cause 9 without a start word, and the commit after a
-clock stop at exactly the 2 us hold. The measured ready reaction was 9.6 to
-10.6 link cycles against the bound of 24, and ready fell with at most 743
-words sent into the FIFO against the watermark of 736. With the reader
-stopped, 768 words were held when it resumed.
+Every outcome matches the model, including every commit image, every drop,
+the counters, cause 9 without a start word, and the commit after a clock stop
+at exactly the 2 us hold. The measured ready reaction was 10.6 to 11.6 link
+cycles against the bound of 24, and ready fell with at most 744 words sent
+into the FIFO against the watermark of 736. With the reader stopped, 768 words
+were held when it resumed.
 
 Not covered
 -----------

@@ -139,15 +139,16 @@ Resets
 
 A lost forwarded clock and a register reset of ingress go the same way. The
 ingress writer freezes at a word boundary and ready falls. The sdram side
-drains the FIFO up to the frozen write pointer and handles every word as
-usual, so an end word in the FIFO still commits its stripe. With the FIFO
-empty it drops the stripe still filling (failed event, cause 10), frees that
-buffer, frees the buffers that ingress held as tokens or was being granted,
-resets its read side and acknowledges. Only then is ingress held in reset, so
-both FIFO sides start empty together. Ingress leaves reset when its clock is
-back, writes a fence word with its expected stripe number, and the buffer
-manager grants tokens again. The expected stripe number is kept through the
-reset.
+drains the FIFO up to the writer's last commit and handles every word as
+usual, so an end word in the FIFO still commits its stripe, and a frame that
+passed its CRC just before the clock stopped still counts toward the frame
+index of the drop. With the FIFO empty it drops the stripe still filling
+(failed event, cause 10), frees that buffer, frees the buffers that ingress
+held as tokens or was being granted, resets its read side and acknowledges.
+Only then is ingress held in reset, so both FIFO sides start empty together.
+Ingress leaves reset when its clock is back, writes a fence word with its
+expected stripe number, and the buffer manager grants tokens again. The
+expected stripe number is kept through the reset.
 
 An sdram reset loses both buffers. The stripe FIFO, the stripe event
 handshake and the read FIFO reset on both sides, so ingress is held in reset

@@ -23,7 +23,7 @@ Units
 Unit       Clocks               Job
 =========  ===================  ===============================================
 ingress    ingress, sdram       gearing, word and lane alignment, framing,
-                                CRC-32, stripe FIFO write side, ingress-ready
+                                CRC-32, stripe FIFO, ingress-ready
 sdram      sdram, core          initialisation, refresh, bank look-ahead,
                                 arbitration, buffer manager, read scheduler
 scheduler  core                 descriptor checks, spans, lane assignment,

@@ -16,8 +16,8 @@ Module          Clocks                       Contents
 ==============  ===========================  ==================================
 penacova_top    all                          pads, clocking, unit instances
 clocking_unit   osc                          PLLs, edge clocks, resets, monitors
-ingress         ingress, sdram               link receiver, stripe FIFO write
-                                             side, ingress-ready
+ingress         ingress, sdram               link receiver, stripe FIFO,
+                                             ingress-ready
 sdram           sdram, core                  controller, buffer manager, read
                                              and request FIFOs
 scheduler       core                         descriptor checks, spans, lanes
@@ -49,6 +49,12 @@ Ingress writes the end word only after the last frame's CRC has checked, so
 the sdram side commits a stripe exactly when it reads its end word. A drop
 word can also stand alone, for a stripe that never got a buffer or whose
 every frame was lost.
+
+The sdram side sees a frame's words only after ingress has committed them,
+once the frame's CRC has checked. When ingress is frozen for a drain, the read
+side follows the last commit itself instead of the Gray pointer (clock and
+reset plan, section Clock crossings), so the frame index of a cause-10 drop
+counts every frame that checked before the clock stopped.
 
 Free-buffer tokens go the other way as a handshake carrying one buffer bit.
 Ingress holds at most two tokens and puts the token's buffer into the start

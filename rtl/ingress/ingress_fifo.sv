@@ -1,10 +1,8 @@
 // Stripe FIFO of the ingress unit, from the link clock to the sdram clock.
-// It is the dual-clock FIFO of cdc_fifo with commit and rewind, Gray
-// pointers and the two-sided reset handshake, plus a drain for a frozen
-// writer. A frame's words are committed at once after its CRC, but the
-// committed pointer reaches the reader one Gray step per link cycle, so a
-// link clock that stops in between would strand checked words on the write
-// side. After a freeze the read side therefore takes the binary commit
+// It works as cdc_fifo does with commit and rewind, and adds a drain for a
+// frozen writer. Committed words reach the reader one Gray step per link
+// cycle, so a link clock that stops in between would strand checked words on
+// the write side, and after a freeze the read side takes the binary commit
 // pointer instead, which no longer moves by then.
 module ingress_fifo #(
   parameter int DEPTH = 1024

@@ -7,12 +7,15 @@ nextpnr-ecp5 0.11.1 (``--85k --package CABGA554 --speed 7 --out-of-context
 --placer static``) on three seeds::
 
     FREQ=160 SEEDS="1 2 3" scripts/ooc.sh ingress \
-        rtl/cdc/cdc_bit_sync.sv rtl/cdc/cdc_handshake.sv rtl/cdc/cdc_fifo.sv \
+        rtl/cdc/cdc_bit_sync.sv rtl/cdc/cdc_handshake.sv \
         rtl/cdc/cdc_event_count.sv rtl/common/ram_distributed.sv \
         rtl/common/fifo_distributed.sv rtl/ingress/ingress_pkg.sv \
         rtl/ingress/ingress_align.sv rtl/ingress/ingress_frame.sv \
         rtl/ingress/ingress_stripe.sv rtl/ingress/ingress_writer.sv \
-        rtl/ingress/ingress.sv
+        rtl/ingress/ingress_fifo.sv rtl/ingress/ingress.sv
+
+The stripe FIFO is now ``ingress_fifo`` (it was ``cdc_fifo`` in the first two
+builds below), so ``cdc_fifo`` is no longer in the list.
 
 The target of 160 MHz is a third above the 120 MHz link clock, and it was
 applied to the sdram clock as well. The budget is the specification's 2,500
@@ -21,27 +24,31 @@ LUTs and 4 block RAMs for ingress.
 Result
 ------
 
+The figures are from the build of the commit that registered the stripe
+decision and the writer's output, run as above with ``OOC_DIR`` under
+``build/``.
+
 ====  ===================  =================  =====================
 Seed  ``clk_ingress`` MHz  ``clk_sdram`` MHz  At 160 MHz
 ====  ===================  =================  =====================
-1     135.57               190.40             ``clk_ingress`` fails
-2     156.52               192.64             ``clk_ingress`` fails
-3     148.99               187.86             ``clk_ingress`` fails
+1     161.76               190.19             both pass
+2     162.05               188.93             both pass
+3     165.73               181.75             both pass
 ====  ===================  =================  =====================
 
-Every seed gives the same use: 2,244 LUT4 (1,776 logic, 366 carry, 68 RAM and
-34 RAM write), 1,693 flops and 4 DP16KD. From the seed 1 log::
+Every seed gives the same use: 2,183 LUT4 (1,693 logic, 388 carry, 68 RAM and
+34 RAM write), 2,013 flops and 4 DP16KD. From the seed 1 log::
 
-    Info:     Total LUT4s:      2244/83640     2%
+    Info:     Total LUT4s:      2183/83640     2%
     Info:               DP16KD:       4/    208     1%
-    Info: Max frequency for clock   'clk_sdram': 190.40 MHz (PASS at 160.00 MHz)
-    ERROR: Max frequency for clock 'clk_ingress': 135.57 MHz (FAIL at 160.00 MHz)
-    Info: Max delay posedge clk_ingress -> posedge clk_sdram  : 1.31 ns
-    Info: Max delay posedge clk_sdram   -> posedge clk_ingress: 1.34 ns
+    Info: Max frequency for clock   'clk_sdram': 190.19 MHz (PASS at 160.00 MHz)
+    Info: Max frequency for clock 'clk_ingress': 161.76 MHz (PASS at 160.00 MHz)
+    Info: Max delay posedge clk_ingress -> posedge clk_sdram  : 1.17 ns
+    Info: Max delay posedge clk_sdram   -> posedge clk_ingress: 1.45 ns
 
-Both clocks meet their real frequencies (120 and 125 MHz) on every seed, and
-the LUTs and RAMs are inside the budget. The link clock misses the 160 MHz
-target on all three seeds, by 2% on seed 2 and by 15% on seed 1.
+Both clocks meet the 160 MHz target on all three seeds, and the LUTs and RAMs
+are inside the specification's 2,500 LUTs and 4 block RAMs. The margin is
+small, 1.1% on seed 1 and 1.3% on seed 2.
 
 Cause and fix
 -------------
@@ -67,12 +74,43 @@ Build                          LUTs   ``clk_ingress`` MHz (seeds 1/2/3)
 =============================  =====  ==================================
 first                          2,829  81.9
 after the register stages      2,244  135.6 / 156.5 / 149.0
+decisions from registers       2,183  161.8 / 162.1 / 165.7
 =============================  =====  ==================================
 
-What remains is routing. On all three seeds about 5 ns of the 6.4 to 7.4 ns
-paths is wire, and the logic is five to six LUT levels. The worst endpoints are
-the stripe decision (seed 1, ``reception.plan``), the framer's restart
-counter (seed 2) and the plan queue shift of the writer (seed 3).
+In the second build about 5 ns of the 6.4 to 7.4 ns paths was wire, and the
+logic was five to six LUT levels. The worst endpoints were the stripe
+decision (seed 1, ``reception.plan``), the framer's CRC and restart logic
+(seed 2) and the writer's plan queue (seed 3). We took a level or two off
+each of them rather than try placement settings:
+
+* The stripe state registers its header checks a cycle before the decision,
+  which is safe because the previous frame's CRC result has been applied by
+  then. The failure plan is picked by the length error alone, which never
+  comes in the same cycle as a header.
+* The writer's words leave through an output register, so the FIFO's accept
+  no longer waits on the payload queue, and a plan ends once that register
+  is empty. The skipped stripe numbers count outside the plan's reset.
+* The aligner tests each nibble for idle and start once, as it enters the
+  taps, and hands the framer the word's tests a stage after the word. The
+  framer's CRC parities are taken over ``crc ^ word``, because a word bit's
+  mask always equals the mask of the CRC bit in its place, which halves the
+  inputs of every parity.
+* The reset and freeze of the link side are registered once for the whole
+  unit, and a skipped range of stripe numbers is handed to the Gray counter
+  one event at a time instead of through a 32-bit waiting count.
+
+The flops went up by 320, mostly for the registered header checks, the
+output register and the extra aligner stage. The worst paths are now all in
+the writer, with four to seven LUT and carry levels and 4.3 to 4.7 ns of
+wire::
+
+    seed 1  writer.out_valid -> payload queue count      1.93 ns logic, 4.25 ns routing
+    seed 2  running -> writer.entry_done -> writer.head  1.50 ns logic, 4.67 ns routing
+    seed 3  running -> writer.entry_done -> second.LSR   1.65 ns logic, 4.39 ns routing
+
+All three run through the writer's plan and payload queues, whose shift is
+still decided in the cycle it happens. A registered ``entry_done`` is the
+next step if the margin is needed.
 
 Not checked
 -----------
@@ -85,4 +123,8 @@ Not checked
 * The routed delays of the crossings were not checked against their bounds,
   because the crossing check is not written yet. nextpnr reports only the
   worst cross-domain paths above.
-* One build of each seed was run, with no other unit around it.
+* One build of each seed was run, with no other unit around it. The earlier
+  builds' figures are from their own runs and were not repeated.
+* The stripe FIFO's commit pointer crosses in binary during a drain (clocking
+  specification, section Clock crossings). Its bound, like that of the Gray
+  pointers, is not checked on the routed netlist.

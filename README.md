@@ -87,7 +87,7 @@ with its reason.
 | SDRAM model checks | 43 of 43 | `tb/sdram/run.sh` |
 | sdram unit testbench | 13 of 13 (long set 40 of 40); 96.6 to 96.8% bus efficiency and 49.8 to 50.1% write and read shares on a saturated 512-byte load | `tb/sdram_unit/run.sh` |
 | egress and control unit testbench | 5 of 5 | `tb/egress/run.sh` |
-| ingress unit testbench | 15 of 16 | `tb/ingress/run.sh` |
+| ingress unit testbench | 16 of 16 (long set 170 of 170) | `tb/ingress/run.sh` |
 | lane unit testbench | 88 of 93 | `tb/lane/run.sh` |
 | Verilator lint of the whole design | clean | `scripts/lint.sh` |
 | Planted bugs | 3 of 3 caught (a fourth row is equivalent and listed as such) | `tests/planted/bugs.tsv` |
@@ -98,9 +98,9 @@ with its reason.
 | Item | State |
 |---|---|
 | Device fit | the whole design synthesises to about 100,600 LUTs (108,700 slice halves) against 83,640, so it does not pack. Each lane is about 9,800 LUTs against 5,100 estimated; the assembler (7,371) and scheduler (6,526) are two to three times theirs. `runs/top-pnr-2026-12-21/` |
-| Timing out of context | lane 85.6 to 94.5 MHz against a 100 MHz target (75 MHz needed); ingress link clock 135.6 to 156.5 MHz against 160; sdram 135.5 to 143.9 against 167; egress links 152.7 to 156.7 against 160. The scheduler (104 to 106), assembler (100.5 to 109.4) and control (104.8 to 116.1) meet 100 MHz. `runs/*-ooc/` |
+| Timing out of context | lane 85.6 to 94.5 MHz against a 100 MHz target (75 MHz needed); sdram 135.5 to 143.9 against 167; egress links 152.7 to 156.7 against 160. The scheduler (104 to 106), assembler (100.5 to 109.4) and control (104.8 to 116.1) meet 100 MHz, and ingress meets 160 MHz on its link clock (161.8 to 165.7) with 1 to 3.5% to spare. `runs/*-ooc/` |
 | Timing of the four-lane place and route | core clock 48 to 50 MHz against 75; only `osc_clk` meets its target. `runs/top-pnr-2026-12-21/` |
 | Top-level testbench | the CI scenario fails (garbage frame counts and offsets in one stripe's batches, a clock-loss drop missing from `INGRESS_DROPPED`); release scenarios with large row groups hang in decode |
 | Lane | an all-null dictionary span hangs; one read request follows an abort |
-| Ingress | the frame index of a mid-frame clock-loss drop is one low; the fence word of the protocol specification is not built, so a stripe lost whole across an ingress reset is never named |
+| Ingress | the fence word of the protocol specification is not built, so a stripe lost whole across an ingress reset is never named |
 | Not built yet | full-length rate runs, line coverage, the netlist smoke test, the four-state Icarus run, the routed check of clock-crossing delays, the stream buffer unit test, and place and route on four seeds |
