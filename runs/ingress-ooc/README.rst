@@ -74,14 +74,23 @@ Build                          LUTs   ``clk_ingress`` MHz (seeds 1/2/3)
 =============================  =====  ==================================
 first                          2,829  81.9
 after the register stages      2,244  135.6 / 156.5 / 149.0
+the same, built again          2,232  156.6 / 149.3 / 143.7
 decisions from registers       2,183  161.8 / 162.1 / 165.7
 =============================  =====  ==================================
 
+The third row is the parent of the commit that added ``ingress_fifo``, built
+again from its own checkout with the command of the second row. Its RTL is
+that of the second row, yet it gives 12 fewer LUTs and other seed figures.
+We did not find the cause, and we compare the new build with the third row.
+
 In the second build about 5 ns of the 6.4 to 7.4 ns paths was wire, and the
 logic was five to six LUT levels. The worst endpoints were the stripe
-decision (seed 1, ``reception.plan``), the framer's CRC and restart logic
-(seed 2) and the writer's plan queue (seed 3). We took a level or two off
-each of them rather than try placement settings:
+decision (seed 1, ``reception.plan``), the framer's restart counter
+(seed 2) and the writer's plan queue (seed 3). In the rebuilt parent they
+were the aligner's lost-start test (seed 1, ``align.start_lost``) and the
+framer's restart, reached from ``link_reset`` (seeds 2 and 3), with 4.7 to
+5.1 ns of wire. We took a level or two off each of them rather than try
+placement settings:
 
 * The stripe state registers its header checks a cycle before the decision,
   which is safe because the previous frame's CRC result has been applied by
