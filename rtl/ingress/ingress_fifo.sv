@@ -157,6 +157,9 @@ module ingress_fifo #(
 
       if (write_commit) commit_pointer <= write_pointer;
 
+      // A commit can move many words at once, so the published pointer
+      // follows it one step a cycle and its Gray code changes one bit at a
+      // time.
       if (!write_published) begin
         publish_pointer <= publish_pointer + 1'b1;
         publish_gray    <= to_gray(publish_pointer + 1'b1);
@@ -183,15 +186,17 @@ module ingress_fifo #(
   );
 
   // Frozen drain. The commit pointer crosses in binary, which is safe only
-  // because it is static whenever it is used. The write side's enable is
-  // the freeze through two flops and a register, so its last commit comes
-  // at most four link cycles (33 ns) after the freeze rises. Here the freeze
-  // takes two flops and FREEZE_WAIT more cycles before the switch, so the
-  // first binary sample is taken at least 128 ns after it rose. The switch
-  // holds until the FIFO is reset, which always follows a freeze, because
-  // the pointer must never step back. The sdram side ends its drain only
-  // after 31 quiet cycles of a drain request that itself follows the
-  // freeze, which leaves the switched pointer time to show the last frame.
+  // because it is static whenever it is used. The write side's enable is the
+  // freeze through two flops and a register, so its last commit comes at most
+  // four link cycles (33 ns) after the freeze rises. Here the freeze takes
+  // two flops and FREEZE_WAIT more cycles before the switch, so the first
+  // binary sample is taken at least 128 ns after it rose. The switch holds
+  // until the FIFO is reset, which always follows a freeze, because the
+  // pointer must never step back. A write-side reset moves the pointer too,
+  // but its request gets here no later than the new value, as for the Gray
+  // pointer. The sdram side ends its drain only after 31 quiet cycles of a
+  // drain request that itself follows the freeze, which leaves the switched
+  // pointer time to show the last frame.
   logic                   freeze_seen;
   logic [FREEZE_BITS-1:0] freeze_cycles;
   logic                   drain_pointer;
