@@ -46,6 +46,8 @@ module ingress
 
   logic [31:0] word;
   logic        word_valid;
+  logic        word_idle;
+  logic        word_start;
   logic        restart;
 
   logic        length_error;
@@ -75,6 +77,7 @@ module ingress
 
   logic        crc_error_event;
   logic [1:0]  dropped_event;
+  logic        lost_valid;
   logic [31:0] lost_event;
 
   logic        fifo_valid;
@@ -93,9 +96,18 @@ module ingress
     .data_out(freeze_seen)
   );
 
+  // Link-side controls, registered because each reaches most of the unit.
+  // The framer gets the reset and the freeze as one hold.
+  logic frame_hold;
+
+  always_ff @(posedge clk_ingress) begin
+    link_reset <= fifo_in_reset;
+    running    <= !freeze_seen;
+    frame_hold <= fifo_in_reset || freeze_seen;
+  end
+
   // Frozen waits for ready to fall, so the sender is stopped before the drain
-  assign running = !freeze_seen;
-  assign frozen  = freeze_seen && fifo_published && !ing_ready;
+  assign frozen = !running && fifo_published && !ing_ready;
 
   // Link receiver
   ingress_align align (
@@ -105,15 +117,18 @@ module ingress
     .restart,
     .word,
     .word_valid,
+    .word_idle,
+    .word_start,
     .aligned     (link_aligned)
   );
 
   ingress_frame frame (
     .clk          (clk_ingress),
-    .reset        (link_reset),
-    .enable       (running),
+    .hold         (frame_hold),
     .word,
     .word_valid,
+    .word_idle,
+    .word_start,
     .restart,
     .length_error,
     .number_valid,
@@ -156,6 +171,7 @@ module ingress
     .mid_stripe,
     .crc_error_event,
     .dropped_event,
+    .lost_valid,
     .lost_event
   );
 
@@ -178,10 +194,10 @@ module ingress
     .fifo_rewind
   );
 
-  // Stripe FIFO. Its write side is held whenever either side is in reset,
-  // and the whole stripe logic of the link side resets with it, a cycle
-  // later through a register because the reset reaches a thousand flops.
-  cdc_fifo #(.WIDTH(72), .DEPTH(FIFO_WORDS), .COMMIT(1'b1)) stripe_fifo (
+  // Stripe FIFO. The whole stripe logic of the link side resets with its
+  // write side, a cycle later through a register because the reset reaches
+  // a thousand flops.
+  ingress_fifo #(.DEPTH(FIFO_WORDS)) stripe_fifo (
     .write_clk      (clk_ingress),
     .write_reset    (reset_ingress),
     .write_valid    (fifo_valid),
@@ -192,6 +208,7 @@ module ingress
     .write_free     (fifo_free),
     .write_published(fifo_published),
     .write_in_reset (fifo_in_reset),
+    .freeze,
     .read_clk       (clk_sdram),
     .read_reset     (reset_sdram),
     .read_valid     (stripe_valid),
@@ -200,8 +217,6 @@ module ingress
     .read_empty     (stripe_empty),
     .read_in_reset  (link_down)
   );
-
-  always_ff @(posedge clk_ingress) link_reset <= fifo_in_reset;
 
   // Free-buffer tokens
   cdc_handshake #(.WIDTH(1)) token_handshake (
@@ -240,10 +255,33 @@ module ingress
     .gray  (dropped_gray)
   );
 
-  cdc_event_count #(.WIDTH(32), .WAITING(32)) lost_stripe_count (
+  // A skipped range can be billions of stripes, so its count is held here
+  // and handed on one event at a time. A step is taken only every other
+  // cycle and never in a frame's apply cycle, which lets the nonzero test
+  // work from registers.
+  logic [31:0] lost_pending;
+  logic        lost_any;
+  logic        lost_step;
+  logic        lost_take;
+
+  assign lost_take = lost_any && !lost_step && !lost_valid;
+
+  always_ff @(posedge clk_ingress)
+    if (link_reset) begin
+      lost_pending <= '0;
+      lost_any     <= 1'b0;
+      lost_step    <= 1'b0;
+    end else begin
+      lost_step <= lost_take;
+      if (lost_valid) lost_pending <= lost_pending + lost_event;
+      else if (lost_take) lost_pending <= lost_pending - 1'b1;
+      lost_any <= lost_pending != '0;
+    end
+
+  cdc_event_count lost_stripe_count (
     .clk   (clk_ingress),
     .reset (link_reset),
-    .events(lost_event),
+    .events(lost_step),
     .gray  (lost_stripes_gray)
   );
 
