@@ -11,11 +11,11 @@ from dataclasses import dataclass
 
 from orcmodel.arrow import decode_span, is_oversize
 from orcmodel.cases import malformed_cases, standard_cases
-from orcmodel.column import encode_string_column
+from orcmodel.column import RowGroupPositions, StringColumnStripe, encode_string_column
 from orcmodel.descriptor import position_fields
 from orcmodel.egress import DICTIONARY_ROW_GROUP
 from orcmodel.errors import MalformedStream
-from orcmodel.rlev2 import decode_run, encode_runs
+from orcmodel.rlev2 import MASK64, IntReaderV2, IntWriterV2, decode_run, encode_runs
 from orcmodel.vectors import LaneCase, expected_lane_output
 
 GENERATOR = "tb/lane/gen_cases.py"
@@ -23,6 +23,7 @@ GENERATOR = "tb/lane/gen_cases.py"
 RLE_KINDS = ("short_repeat", "direct", "patched_base", "delta")
 MAX_RLE_DISCARD = 511
 MAX_PRESENT_DISCARD = 129
+WIDE = 1 << 32
 BUFFER_BASES = (0x0000000, 0x4000000)
 
 TRIGGER_NONE = 0
@@ -178,6 +179,142 @@ def truncated_late_run():
     return column
 
 
+# Values of 2**32 and above
+
+def run_values(run):
+    data = encode_runs([run])
+    values, _ = decode_run(data, 0, len(data), False)
+    return [value & MASK64 for value in values]
+
+
+def wide_column(encoding, runs, stride, restated, keys=None):
+    """A column without nulls whose LENGTH (DIRECT_V2) or DATA codes (DICTIONARY_V2) are
+    the given runs. Each row group's position points into the run that holds its first
+    row, except that restated maps a row group to an earlier run to count its discard
+    from. keys gives a dictionary to load; without it the dictionary is oversize, with
+    2**32 - 1 entries. DATA of a DIRECT_V2 column holds bytes for the lengths below
+    2**31 only."""
+    rng = random.Random(len(runs) * 1000 + stride)
+    offsets, firsts, values = [], [], []
+    position = 0
+    for run in runs:
+        offsets.append(position)
+        firsts.append(len(values))
+        position += len(encode_runs([run]))
+        values += run_values(run)
+    stream = encode_runs(runs)
+    kinds = [run[0] for run in runs]
+
+    data = bytearray()
+    data_before = []
+    for value in values:
+        data_before.append(len(data))
+        if value < 1 << 31:
+            data += rng.randbytes(value)
+
+    row_groups = []
+    for first in range(0, len(values), stride):
+        index = restated.get(len(row_groups))
+        if index is None:
+            index = max(number for number, start in enumerate(firsts) if start <= first)
+        rle_position = (offsets[index], first - firsts[index])
+        rows = min(stride, len(values) - first)
+        if encoding == "DIRECT_V2":
+            row_groups.append(RowGroupPositions(rows, None, rle_position, (data_before[first],)))
+        else:
+            row_groups.append(RowGroupPositions(rows, None, None, rle_position))
+
+    if encoding == "DIRECT_V2":
+        column = StringColumnStripe(encoding, None, stream, bytes(data), None, 0, row_groups)
+        column.run_kinds = {"LENGTH": kinds}
+        return column
+    oversize = keys is None
+    if oversize:
+        keys = [b"c"]
+    lengths = IntWriterV2(False)
+    for key in keys:
+        lengths.write(len(key))
+    column = StringColumnStripe(encoding, None, lengths.getvalue(), stream, b"".join(keys),
+                                0xFFFFFFFF if oversize else len(keys), row_groups)
+    column.run_kinds = {"LENGTH": lengths.run_kinds, "DATA": kinds}
+    return column
+
+
+def wide_run(stream, kind, rng, wide_base=False):
+    """A run of 12 values (8 for SHORT_REPEAT) whose value 5 is the first of 2**32 or
+    more, while its low 32 bits are a legal length or code. A SHORT_REPEAT, a fixed
+    DELTA of codes and a run with wide_base are wide from an earlier value. stream is
+    "lengths", "codes" (a 64-entry dictionary) or "oversize" (codes up to 2**32 - 2)."""
+    small = [rng.randrange(30 if stream == "lengths" else 60) for _ in range(12)]
+    if stream == "oversize":
+        small = [value + (1 << 31) for value in small]
+    if wide_base and kind == "delta":
+        return ("delta", WIDE + 4, 1, 0, 12)
+    if wide_base:
+        low = [rng.randrange(30) for _ in range(12)]
+        return ("patched_base", WIDE + 2, 8, low, 8, 3, [(3, 1)])
+    if kind == "direct":
+        width = {"lengths": 40, "codes": 48, "oversize": 64}[stream]
+        wide = {"lengths": WIDE + 3, "codes": (1 << 40) | 9, "oversize": (1 << 63) | 5}[stream]
+        return ("direct", width, small[:5] + [wide] + small[6:])
+    if kind == "patched_base":
+        # One patch within 32 bits at value 1 and one that lifts value 5 past 2**32.
+        # The oversize run reaches 2**32 by the carry out of a 2**31 base.
+        if stream == "oversize":
+            low = [rng.randrange(256) for _ in range(12)]
+            return ("patched_base", 1 << 31, 8, low, 24, 3, [(1, 1 << 20), (4, 1 << 23)])
+        if stream == "lengths":
+            low = [rng.randrange(30) for _ in range(12)]
+            return ("patched_base", 2, 8, low, 28, 3, [(1, 1), (4, 1 << 24)])
+        low = [rng.randrange(16) for _ in range(12)]
+        return ("patched_base", 1, 4, low, 30, 3, [(1, 2), (4, 1 << 28)])
+    if kind == "delta":
+        if stream == "oversize":
+            return ("delta", WIDE - 6, 3, 0, 12)
+        base = 3 if stream == "lengths" else 40
+        return ("delta", base, [2, 1, 1, 1, WIDE - 1] + [0] * 6, 32)
+    return ("short_repeat", {"lengths": WIDE, "codes": WIDE + 2, "oversize": (1 << 40) | 7}[stream], 8)
+
+
+def wide_case(stream, kind, rng, wide_base=False):
+    """Five row groups of eight rows. The wide run starts row group 2, so a span from row
+    group 0 ends there after two batches. Row groups 3 and 4 are restated from the wide
+    run's header, so their discards pass the wide value. Row group 4 then decodes
+    normally, and so does row group 3 unless it starts inside a DELTA run after the
+    wide value or inside a run with a wide base, whose values are all 2**32 or more."""
+    wide = wide_run(stream, kind, rng, wide_base)
+    count = len(run_values(wide))
+    limit = 30 if stream == "lengths" else 60
+    before = [rng.randrange(limit) for _ in range(16)]
+    after = [rng.randrange(limit) for _ in range(24 - count)]
+    runs = [("direct", 8, before), wide, ("direct", 8, after)]
+    restated = {3: 1, 4: 1}
+    if stream == "lengths":
+        column = wide_column("DIRECT_V2", runs, 8, restated)
+    elif stream == "codes":
+        keys = [b"%02d" % index + b"k" * (index % 5) for index in range(64)]
+        column = wide_column("DICTIONARY_V2", runs, 8, restated, keys)
+    else:
+        column = wide_column("DICTIONARY_V2", runs, 8, restated)
+    spans = [Span(0, 0, 5), Span(0, 0, 2), Span(0, 3, 2), Span(0, 4, 1)]
+    prefix = "wide_base" if wide_base else "wide"
+    return Case(f"{prefix}_{stream}_{kind}", [column], spans)
+
+
+def wide_dictionary_lengths():
+    """Dictionary entry lengths with one of 2**32 + 1, on a dictionary that is loaded and
+    on an oversize one that is emitted as a dictionary batch."""
+    keys = [b"%02d" % index for index in range(10)]
+    loaded = wide_column("DICTIONARY_V2", [("direct", 4, list(range(10)) * 2)], 10, {}, keys)
+    loaded.length = encode_runs([("direct", 40, [2, 2, 2, WIDE + 1] + [2] * 6)])
+    oversize = wide_column("DICTIONARY_V2", [("direct", 4, list(range(10)) * 2)], 10, {}, keys)
+    oversize.length = encode_runs([("short_repeat", 4000, 3), ("short_repeat", WIDE + 1, 5),
+                                   ("direct", 16, [4000, 4000])])
+    oversize.dictionary_data = b"d" * 20000
+    return Case("wide_dictionary_lengths", [loaded, oversize],
+                [Span(0, 0, 2), Span(1, DICTIONARY_ROW_GROUP, 1, dictionary_batch=True), Span(1, 0, 2)])
+
+
 def random_values(rng, rows, shape):
     nulls = rng.choice((0.0, 0.0, 0.02, 0.3, 0.9))
     words = [bytes(rng.randrange(97, 123) for _ in range(rng.randrange(0, 16))) for _ in range(40)]
@@ -316,6 +453,15 @@ def ci_cases(rng):
     cases.append(Case("malformed_late_truncated_run", [truncated_late_run(), good],
                       [Span(0, 1, 5), Span(1, 0, 2)]))
 
+    # Lengths and codes of 2**32 or more, each failing span followed by good ones
+    for stream in ("lengths", "codes", "oversize"):
+        for kind in RLE_KINDS:
+            cases.append(wide_case(stream, kind, rng))
+    for stream in ("lengths", "oversize"):
+        for kind in ("patched_base", "delta"):
+            cases.append(wide_case(stream, kind, rng, wide_base=True))
+    cases.append(wide_dictionary_lengths())
+
     # Abort and reset in mid-span
     cases.append(Case("abort_mid_span", [good], [Span(0, 2, 20, trigger=(TRIGGER_ABORT_WORDS, 0)),
                                                  Span(0, 4, 3)]))
@@ -376,6 +522,24 @@ def long_cases(seeds):
 
 # Coverage of the required shapes
 
+def wide_kinds(stream):
+    kinds = set()
+    for offset, _, kind in rle_runs(stream):
+        values, _ = decode_run(stream, offset, len(stream), False)
+        if any(value & MASK64 >= WIDE for value in values):
+            kinds.add(kind)
+    return kinds
+
+
+def discards_wide(stream, offset, discard):
+    reader = IntReaderV2(stream, False)
+    try:
+        reader.seek(offset)
+        return any(value >= WIDE for value in reader.read(discard))
+    except MalformedStream:
+        return False
+
+
 def coverage(cases):
     seen = Counter()
     for case in cases:
@@ -383,6 +547,10 @@ def coverage(cases):
             for stream, kinds in column.run_kinds.items():
                 for kind in set(kinds):
                     seen[f"{stream} {kind}"] += 1
+            stream, _ = rle_stream_of(column)
+            name = "LENGTH" if column.encoding == "DIRECT_V2" else "DATA"
+            for kind in wide_kinds(stream):
+                seen[f"wide {name} {kind}"] += 1
         for span in case.spans:
             column = case.columns[span.column]
             if span.dictionary_batch:
@@ -397,6 +565,7 @@ def coverage(cases):
                 seen["seek across several headers"] += crossed > 1
             if offset == len(stream) and span.first > 0:
                 seen["seek to stream end"] += 1
+            seen["wide value discarded"] += discards_wide(stream, offset, discard)
             if positions.present is not None:
                 present_offset, discard_bytes, discard_bits = positions.present
                 seen["present discard 129+7"] += (discard_bytes, discard_bits) == (129, 7)
@@ -410,7 +579,9 @@ def coverage(cases):
 REQUIRED = [f"{stream} {kind}" for stream in ("LENGTH", "DATA") for kind in RLE_KINDS] + \
     [f"seek across {kind}" for kind in RLE_KINDS] + \
     ["seek across several headers", "seek to stream end", "present discard 129+7", "present seek across runs",
-     "resident", "dictionary batch", "several row groups"]
+     "resident", "dictionary batch", "several row groups"] + \
+    [f"wide {stream} {kind}" for stream in ("LENGTH", "DATA") for kind in RLE_KINDS] + \
+    ["wide value discarded"]
 
 
 # Files
@@ -497,6 +668,9 @@ def write_case(path, case, rng, fault=None):
         if trigger_kind in (TRIGGER_ABORT_WORDS, TRIGGER_RESET_WORDS) and trigger_value == 0:
             trigger_value = max(1, words // 2)
         cause, failing_group = failure if failure else (0, 0)
+        if fault == "cause" and cause and not planted:
+            cause = 4 if cause == 3 else 3
+            planted = True
 
         lines.append("span")
         lines.append("command " + " ".join(str(value) for value in fields))
@@ -531,7 +705,7 @@ def main():
     parser.add_argument("--set", choices=("ci", "long"), default="ci")
     parser.add_argument("--seeds", type=int, default=200, help="random columns in the long set")
     parser.add_argument("--seed", type=int, default=1, help="stream area layout seed")
-    parser.add_argument("--plant", choices=("byte", "discard", "rows"),
+    parser.add_argument("--plant", choices=("byte", "discard", "rows", "cause"),
                         help="plant a fault in the first case that takes it")
     parser.add_argument("--only", help="write only the cases whose names contain this text")
     arguments = parser.parse_args()

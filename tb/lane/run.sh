@@ -23,7 +23,7 @@ while [ $# -gt 0 ]; do
         --verbose) verbose=+verbose ;;
         --waves) waves=yes ;;
         --fault) fault=$2; shift ;;
-        *) echo "usage: tb/lane/run.sh [--long] [--seed N] [--seeds N] [--plant byte|discard|rows]" \
+        *) echo "usage: tb/lane/run.sh [--long] [--seed N] [--seeds N] [--plant byte|discard|rows|cause]" \
                 "[--fault NAME] [--only TEXT] [--verbose] [--waves]" >&2
            exit 2 ;;
     esac
