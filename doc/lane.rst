@@ -187,8 +187,9 @@ after a flagged one (discarded or not), on a DELTA run whose delta is
 2\ :sup:`32` or more in magnitude, and on a PATCHED_BASE value whose base or
 whose packed value with its patch is that large. Each of these needs a value,
 base or delta of 2\ :sup:`32` or more in the stream, so no valid stripe fails
-through them. The reference model flags only the values themselves, and no
-lane testbench case holds such a value.
+through them. The reference model flags only the values themselves, so the
+lane testbench holds values of 2\ :sup:`32` or more but none that is flagged
+below 2\ :sup:`32`.
 
 Lane output
 -----------

@@ -9,18 +9,20 @@ model's decode of the same span, byte for byte. The cases are written by a
 Python generator from the model before the simulation starts, so the
 simulation itself needs no Python.
 
-==========================  ==================================================
-File                        Content
-==========================  ==================================================
-``tb/lane/gen_cases.py``    builds the columns, lays out the stream area and
-                            writes one case file per case with the model's
-                            expected output
-``tb/lane/tb_lane.sv``      the testbench, with the SDRAM read model, the
-                            span driver, the output checker and the watchdog
-``tb/lane/lane_faults.sv``  a wrapper around ``lane`` that plants one fault,
-                            used to show that the checks fire
-``tb/lane/run.sh``          generates the cases, builds with Verilator and runs
-==========================  ==================================================
+============================  ==================================================
+File                          Content
+============================  ==================================================
+``tb/lane/gen_cases.py``      builds the columns, lays out the stream area and
+                              writes one case file per case with the model's
+                              expected output
+``tb/lane/tb_lane.sv``        the testbench, with the SDRAM read model, the
+                              span driver, the output checker and the watchdog
+``tb/lane/lane_faults.sv``    a wrapper around ``lane`` that plants one fault,
+                              used to show that the checks fire
+``tb/lane/flag_mutants.sh``   runs the wide cases on lane copies that drop the
+                              2\ :sup:`32` flag
+``tb/lane/run.sh``            generates the cases, builds with Verilator and runs
+============================  ==================================================
 
 Running
 -------
@@ -40,6 +42,8 @@ Option                            Effect
 ``--verbose``                     prints every error with its cycle
 ``--waves``                       writes ``build/tb_lane/waves.fst``
 ``--plant byte|discard|rows``     plants a fault in the first case that takes it
+``--plant cause``                 expects the wrong cause (3 for 4, else 4) of
+                                  the first failing span
 ``--fault NAME``                  builds with ``lane_faults`` and that fault
 ================================  =============================================
 
@@ -221,6 +225,12 @@ the model's standard cases         each standard column, one span over all   bat
                                    followed by a good span                   span afterwards
 ``malformed_late_truncated_run``   LENGTH cut inside a run that starts in    four good batches, then cause 2 in
                                    row group 5 of a span from row group 1    row group 5
+``wide_<stream>_<kind>``,          a length or code of 2\ :sup:`32` or more  two batches, then cause 3 or 4 in
+``wide_base_<stream>_<kind>``      in each sub-encoding (table below)        row group 2, then good spans, and
+                                                                             seeks that discard the wide value
+``wide_dictionary_lengths``        a dictionary entry length of              cause 3 in row groups 0 and 4,095,
+                                   2\ :sup:`32` + 1 at a load and in a       then a good span
+                                   dictionary batch command
 ``abort_mid_span``                 abort halfway through the output words    quiet after abort, idle with no
                                                                              reads in flight, next span correct
 ``abort_dictionary_load``          abort after two read requests of a        the dictionary reloads correctly
@@ -242,17 +252,81 @@ The generator counts the shapes it has produced and stops with an error if
 the CI set misses one: each sub-encoding on LENGTH and DATA, a seek across
 each sub-encoding's header, a seek across several headers, a seek to a
 stream's end, the 129-byte, 7-bit PRESENT discard, a PRESENT seek across
-runs, a resident span, a dictionary batch and spans of several row groups.
+runs, a resident span, a dictionary batch, spans of several row groups, a
+value of 2\ :sup:`32` or more in each sub-encoding on LENGTH and DATA, and a
+seek that discards such a value.
+
+Values of 2\ :sup:`32` and above
+--------------------------------
+
+The lane specification (section Decoding) fails a span with cause 3 on a
+length of 2\ :sup:`32` or more and with cause 4 on such a code, and does not
+check a value that a seek discards. The wide cases test both rules with
+hand-made runs, since no column the writer produces holds such a value. Each
+column has five row groups of eight rows and no nulls. Its LENGTH stream
+(``lengths``) or DATA stream (``codes`` with a loaded 64-entry dictionary,
+``oversize`` with 2\ :sup:`32` - 1 entries and dictionary-encoded output) is
+a DIRECT run of 16 small values, the wide run from row 16, and a DIRECT run
+of the remaining values. The low 32 bits of every wide value are a legal
+length or code, so a lane that ignored the flag would decode row group 2
+instead of failing it.
+
+==============  ==========================  ==========================  ==========================
+Wide run        ``lengths``                 ``codes``                   ``oversize``
+==============  ==========================  ==========================  ==========================
+SHORT_REPEAT    8 x 2\ :sup:`32`            8 x (2\ :sup:`32` + 2)      8 x (2\ :sup:`40` + 7)
+DIRECT          width 40, value 5 is        width 48, value 5 is        width 64, value 5 is
+                2\ :sup:`32` + 3            2\ :sup:`40` + 9            2\ :sup:`63` + 5
+PATCHED_BASE    base 2, width 8, patches    base 1, width 4, patches    base 2\ :sup:`31`, width
+                1 and 2\ :sup:`24` (28      2 and 2\ :sup:`28` (30      8, patches 2\ :sup:`20`
+                bits) on values 1 and 5     bits) on values 1 and 5     and 2\ :sup:`23` (24
+                                                                        bits), so value 5 passes
+                                                                        2\ :sup:`32` by the carry
+DELTA           3, 5, 6, 7, 8, then a       40, 42, 43, 44, 45, then    fixed, from
+                delta of 2\ :sup:`32` - 1   a delta of 2\ :sup:`32`     2\ :sup:`32` - 6 in steps
+                and then 0 (width 32)       - 1 and then 0              of 3
+==============  ==========================  ==========================  ==========================
+
+PATCHED_BASE and DELTA runs hold 12 values and SHORT_REPEAT runs 8. The
+``wide_base`` cases add, for ``lengths`` and ``oversize``, a PATCHED_BASE run
+with a base of 2\ :sup:`32` + 2 and a fixed DELTA run from a base of
+2\ :sup:`32` + 4, where every value is wide. Each case runs four spans:
+
+===================  ===========================================================
+Span                 Expected
+===================  ===========================================================
+row groups 0 to 4    batches 0 and 1, then cause 3 (``lengths``) or 4 (codes)
+                     in row group 2
+row groups 0 and 1   both batches
+row groups 3 and 4   position restated to the wide run's header with a discard
+                     of 8, past the wide value. Both batches, except that a
+                     DELTA or wide-base run fails in row group 3 with no batch,
+                     because the value it starts on is wide too
+row group 4          position restated to the wide run's header with a discard
+                     of 16, across the whole wide run; one batch
+===================  ===========================================================
+
+The DELTA failure in row group 3 checks that a value after a discarded wide
+one stays wide, because the lane forms DELTA values in 32 bits and these
+values carry nothing out of their own step.
 
 Two of the model's malformed cases cannot be given to the lane. A discard of
 512 values does not fit the 9-bit ``rle_discard`` field and 8 bits do not fit
 ``present_discard_bits``, so those cases stay with the scheduler's cause 7
 tests. No legal PATCHED_BASE run has 64-bit packed values, since the patch
 width is at least 1 and the model rejects a value width plus patch width over
-64 (cause 1), so the widest legal run here uses 56 bits. Runs wider than
-32 bits decode to values over 32 bits unless their patches are zero, so the
-wide runs carry zero patches and real patches are covered at 24 bits and in
-the standard cases.
+64 (cause 1), so the widest legal run here uses 56 bits. The 512-value runs
+wider than 32 bits carry zero patches, because their codes must stay below
+the dictionary size for the run to decode, and real patches are covered at
+24 bits, in the standard cases and in the wide cases.
+
+The lane specification also raises the flag on some values below
+2\ :sup:`32`: a DELTA value after a wide one that falls back below
+2\ :sup:`32`, every value of a DELTA run whose delta is 2\ :sup:`32` or more,
+and a PATCHED_BASE value whose base or patched packed value is that large
+while the sum is not (a negative base). The reference model does not flag
+these, so no case holds one. The specification's wording leaves open whether
+the first value of a DELTA run with such a delta is flagged.
 
 Showing that the checks fire
 ----------------------------
@@ -289,6 +363,43 @@ Run                    Case                                      Result
 ``--fault``            ``stuck_output``                          ``watchdog: case still running after
                                                                  150161 cycles (span running, ...)``
 =====================  ========================================  ============================================
+
+Every wide case was run with ``--plant cause`` and ``--plant discard``
+(``--only`` and the case's name). The cause plant failed each of the 17 cases
+on its first span, for example ``span failed with cause 3 in row group 2,
+expected cause 4 in row group 2``. The discard plant clears the discard of
+row group 3 and failed the nine cases whose span from row group 3 decodes
+normally, either with the wide value's cause in row group 3 (SHORT_REPEAT) or
+with the wrong rows (``row group 3 offsets byte 4 (offset 1): expected 17,
+seen 07``). In the DELTA and wide-base cases that span fails at the wide
+value with or without its discard, so the plant changes nothing there, and
+``wide_dictionary_lengths`` has no discard. The span from row group 4 was
+checked by setting its ``rle_discard`` to 0 in the 16 generated case files
+that have one, and every case failed on it.
+
+``tb/lane/flag_mutants.sh`` runs the wide cases against copies of the lane
+with the flag dropped in one place each, and fails if a copy passes every
+case. It was run on the committed lane:
+
+=======================  ==========================================  ======
+Copy                     Flag dropped                                Caught
+=======================  ==========================================  ======
+``no_flag``              every value                                 17
+``no_field_big``         a packed field or patch of 2\ :sup:`32` or  9
+                         more
+``no_carry``             the carry out of the 32-bit sum             4
+``no_result_big``        a PATCHED_BASE or DELTA base, or a delta,   4
+                         of 2\ :sup:`32` or more
+``no_previous``          a DELTA value after a wide one              5
+``length_ignores_wide``  the length check of a row                   6
+``code_ignores_wide``    the code check                              10
+``load_ignores_wide``    the entry length check of a dictionary      1
+=======================  ==========================================  ======
+
+Before the ``wide_base`` cases and the span from row group 4 were added,
+``no_result_big`` passed all 13 wide cases. A copy with a harmless edit
+(``harmless``, a space added) passes all 17 cases and the script exits with
+status 1.
 
 The span outcome, buffer content, batch field, reset, abort and
 span-without-buffer checks were seen to fail on the lane RTL itself. The rate
