@@ -399,10 +399,11 @@ fails, recorded in the known-misses list.
      - passes, 2.7 M states
    * - egress credit model (``make model``)
      - passes, 2.1 M states, with one stripe only
-   * - lane testbench cases (split-run seeks for every sub-encoding, stream-end positions, PATCHED_BASE at widths 32, 56 and a corrupt 64)
-     - passes, 95 of 95 CI cases and 295 of 295 in the long set, 495 of 495
-       with 400 random seeds and 1,095 of 1,095 with the release's 1,000
-       seeds and layout seed 2
+   * - lane testbench cases (split-run seeks for every sub-encoding, stream-end positions, PATCHED_BASE at widths 32, 56 and a corrupt 64, lengths and codes of 2\ :sup:`32` or more in every sub-encoding and discarded by seeks)
+     - passes, 112 of 112 CI cases and 312 of 312 in the long set. Before
+       the cases with values of 2\ :sup:`32` or more, 495 of 495 passed with
+       400 random seeds and 1,095 of 1,095 with the release's 1,000 seeds and
+       layout seed 2.
    * - ingress testbench: back-to-back one-frame stripes at the turnaround and a first frame inside it (cause 9)
      - passes
    * - ingress testbench: clock stop 2 us after a stripe's last frame (stripe committed) and mid-stripe (cause 10)
