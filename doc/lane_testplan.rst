@@ -287,7 +287,7 @@ DELTA           3, 5, 6, 7, 8, then a       40, 42, 43, 44, 45, then    fixed, f
                 and then 0 (width 32)       - 1 and then 0              of 3
 ==============  ==========================  ==========================  ==========================
 
-PATCHED_BASE and DELTA runs hold 12 values and SHORT_REPEAT runs 8. The
+SHORT_REPEAT runs hold 8 values and the others 12. The
 ``wide_base`` cases add, for ``lengths`` and ``oversize``, a PATCHED_BASE run
 with a base of 2\ :sup:`32` + 2 and a fixed DELTA run from a base of
 2\ :sup:`32` + 4, where every value is wide. Each case runs four spans:
