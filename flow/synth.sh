@@ -16,10 +16,9 @@ fi
 
 # BB and the other I/O buffers are Yosys techmap cells, read as Verilog. The
 # blackboxes with parameters go through slang, which then checks every
-# parameter an instance sets.
-cells=$(yosys-config --datdir)/ecp5
-yosys -q -l "$out/yosys.log" \
-  -p "read_verilog -lib $cells/cells_sim.v" \
-  -p "read_slang --empty-blackboxes $cells/cells_bb.v -f flow/files.f --top penacova_top -G LANES=${LANES:-8}" \
-  -p "synth_ecp5 -nowidelut -top penacova_top -json $out/penacova_top.json" \
-  -p "tee -q -o $out/utilisation.txt stat"
+# parameter an instance sets. synth_ecp5 runs in two halves around the step
+# in lone_resets.py, which turns the resets of small flip-flop groups into
+# logic before the flip-flops are mapped.
+CELLS=$(yosys-config --datdir)/ecp5 FILES=flow/files.f OUT=$out LANES=${LANES:-8} \
+  yosys -q -l "$out/yosys.log" -y flow/lone_resets.py
+grep -q "lone_resets:" "$out/yosys.log" || { echo "synth: lone_resets.py left no summary" >&2; exit 1; }
