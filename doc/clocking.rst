@@ -389,7 +389,7 @@ nextpnr times as part of the destination domain. Destination periods are
      - 8.3 ns
    * - egress A, egress B
      - core
-     - link synced (level), resynchronisation and frame-sent events (toggles)
+     - link synced (level), resynchronisation, new-epoch and frame-sent events (toggles)
      - two-flop synchronisers, events at least six link words apart
      - none
    * - osc

@@ -490,8 +490,8 @@ Address  Name                   Type  Content
 0x028    LAST_FAILURE           RO    7-0 cause, 15-8 column, 31-16 row
                                       group of the last failed stripe
 0x02C    RETURN_CRC_ERRORS      RC    return frames with a bad CRC
-0x030    EGRESS_A_RESYNCS       RC    resynchronisations of link A
-0x034    EGRESS_B_RESYNCS       RC    resynchronisations of link B
+0x030    EGRESS_A_RESYNCS       RC    new credit epochs of link A
+0x034    EGRESS_B_RESYNCS       RC    new credit epochs of link B
 0x040    FLASH_CONTROL          RW    bit 0 chip select asserted, bit 8
                                       start a byte transfer (reads as 0),
                                       bit 9 busy (RO). SPI mode 0, MSB
@@ -521,6 +521,19 @@ Address  Name                   Type  Content
 
 RO is read-only, WO write-only (reads as zero), RW read and write, RC a
 counter cleared by a write.
+
+``EGRESS_A_RESYNCS`` and ``EGRESS_B_RESYNCS`` count resynchronisations, and a
+resynchronisation is counted once, when the link moves to a new epoch. The
+query node can therefore compare a count with the epochs it has adopted
+since its last clear and see how many it missed. For example, four register
+resets of link A in quick succession, before the query node has credited the
+new epoch, step the epoch once and add 1 to ``EGRESS_A_RESYNCS``, because the
+later resets keep the epoch (protocol specification, section Egress credit
+protocol). A resynchronise command naming another epoch is ignored and not
+counted. The first epoch after power-up counts, since the core leaves reset
+before the egress links. The count is taken in the core domain shortly before
+the epoch's first sync frame goes out, and an epoch whose report reaches the
+core while the core is in reset is lost with the other counts.
 
 SDRAM map
 ---------

@@ -56,7 +56,7 @@ module control #(
   input  logic [3:0]       sdram_cycles_gray,
   input  logic [3:0]       sdram_write_bytes_gray,
   input  logic [3:0]       sdram_read_bytes_gray,
-  input  logic [1:0]       egress_resync,
+  input  logic [1:0]       egress_new_epoch,
   input  logic [1:0]       egress_frame_sent,
   input  logic             stripe_closed,
   input  logic             stripe_failed,
@@ -176,8 +176,8 @@ module control #(
   assign count_increment[4]  = {3'd0, stripe_closed && !stripe_failed};
   assign count_increment[5]  = {3'd0, stripe_closed && stripe_failed};
   assign count_increment[6]  = crossed[4];
-  assign count_increment[7]  = {3'd0, egress_resync[0]};
-  assign count_increment[8]  = {3'd0, egress_resync[1]};
+  assign count_increment[7]  = {3'd0, egress_new_epoch[0]};
+  assign count_increment[8]  = {3'd0, egress_new_epoch[1]};
   assign count_increment[9]  = crossed[5];
   assign count_increment[10] = crossed[6];
   assign count_increment[11] = crossed[7];

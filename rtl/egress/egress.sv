@@ -8,6 +8,7 @@ module egress (
   input  logic [31:0]      status_interval,
   output logic [1:0]       synced,
   output logic [1:0]       resync,
+  output logic [1:0]       new_epoch,
   output logic [1:0]       frame_sent,
 
   input  logic             clk_return,
@@ -69,6 +70,7 @@ module egress (
       .status_interval(status_interval),
       .synced         (synced[link]),
       .resync         (resync[link]),
+      .new_epoch      (new_epoch[link]),
       .frame_sent     (frame_sent[link]),
       .clk_return     (clk_return),
       .return_reset   (return_reset),

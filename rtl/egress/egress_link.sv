@@ -17,6 +17,7 @@ module egress_link (
   input  logic [31:0] status_interval,
   output logic        synced,
   output logic        resync,
+  output logic        new_epoch,
   output logic        frame_sent,
 
   input  logic        clk_return,
@@ -372,6 +373,7 @@ module egress_link (
   logic       resync_seen;
   logic       frame_toggle;
   logic       resync_toggle;
+  logic       epoch_toggle;
 
   // Epoch 0 counts as used, so the first sync after configuration is epoch 1
   initial begin
@@ -380,6 +382,7 @@ module egress_link (
     resync_seen     = 1'b0;
     frame_toggle    = 1'b0;
     resync_toggle   = 1'b0;
+    epoch_toggle    = 1'b0;
   end
 
   // Sender
@@ -562,6 +565,7 @@ module egress_link (
     if (apply_resync && epoch_confirmed) begin
       epoch           <= epoch + 8'd1;
       epoch_confirmed <= 1'b0;
+      epoch_toggle    <= !epoch_toggle;
     end
 
     if (start_counted) frame_toggle <= !frame_toggle;
@@ -762,14 +766,16 @@ module egress_link (
 
   // Reports to the core. Counted frames are at least six link words apart
   // and resynchronisations further still, so a toggle through two flops
-  // carries every event.
-  logic [2:0] core_seen;
-  logic [1:0] core_previous;
+  // carries every event. A resynchronisation reports the frames lost at
+  // every link reset, while a new epoch is reported only once per exchange
+  // with the query node.
+  logic [3:0] core_seen;
+  logic [2:0] core_previous;
 
-  cdc_bit_sync #(.WIDTH(3)) report_sync (
+  cdc_bit_sync #(.WIDTH(4)) report_sync (
     .clk     (clk_core),
     .reset   (1'b0),
-    .data_in ({link_synced, resync_toggle, frame_toggle}),
+    .data_in ({link_synced, epoch_toggle, resync_toggle, frame_toggle}),
     .data_out(core_seen)
   );
 
@@ -779,15 +785,17 @@ module egress_link (
   assign link_down = fifo_write_in_reset && !write_reset_previous;
 
   always_ff @(posedge clk_core) begin
-    core_previous        <= core_seen[1:0];
+    core_previous        <= core_seen[2:0];
     write_reset_previous <= fifo_write_in_reset;
     if (core_reset) begin
       synced     <= 1'b0;
       resync     <= 1'b0;
+      new_epoch  <= 1'b0;
       frame_sent <= 1'b0;
     end else begin
-      synced     <= core_seen[2] && !fifo_write_in_reset;
+      synced     <= core_seen[3] && !fifo_write_in_reset;
       resync     <= core_seen[1] != core_previous[1] || link_down;
+      new_epoch  <= core_seen[2] != core_previous[2];
       frame_sent <= core_seen[0] != core_previous[0];
     end
   end

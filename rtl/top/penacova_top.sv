@@ -669,6 +669,7 @@ module penacova_top #(
   logic [1:0]       frame_ready;
   logic [1:0][71:0] frame_data;
   logic [1:0]       egress_resync;
+  logic [1:0]       egress_new_epoch;
   logic [1:0]       egress_frame_sent;
   logic             stripe_closed;
   logic             stripe_failed;
@@ -757,6 +758,7 @@ module penacova_top #(
     .status_interval,
     .synced                (egress_synced),
     .resync                (egress_resync),
+    .new_epoch             (egress_new_epoch),
     .frame_sent            (egress_frame_sent),
     .clk_return,
     .return_reset          (reset_return[RETURN_EGRESS]),
@@ -827,7 +829,7 @@ module penacova_top #(
     .sdram_cycles_gray,
     .sdram_write_bytes_gray,
     .sdram_read_bytes_gray,
-    .egress_resync,
+    .egress_new_epoch,
     .egress_frame_sent,
     .stripe_closed,
     .stripe_failed,

@@ -167,7 +167,7 @@ module tb_egress;
   logic [1:0]       frame_ready;
   logic [1:0][71:0] frame_data = '0;
   logic [31:0]      status_interval, status_interval_seen;
-  logic [1:0]       egress_synced, egress_resync, egress_frame_sent;
+  logic [1:0]       egress_synced, egress_resync, egress_new_epoch, egress_frame_sent;
   logic [1:0]       credit_valid, credit_ready, credit_resync, credit_present;
   logic [1:0][7:0]  credit_epoch;
   logic [1:0][31:0] credit_limit, credit_limit_seen;
@@ -232,6 +232,7 @@ module tb_egress;
     .status_interval       (status_interval_seen),
     .synced                (egress_synced),
     .resync                (egress_resync),
+    .new_epoch             (egress_new_epoch),
     .frame_sent            (egress_frame_sent),
     .clk_return,
     .return_reset,
@@ -298,7 +299,7 @@ module tb_egress;
     .sdram_cycles_gray        (gray_counts[5]),
     .sdram_write_bytes_gray   (gray_counts[6]),
     .sdram_read_bytes_gray    (gray_counts[7]),
-    .egress_resync,
+    .egress_new_epoch,
     .egress_frame_sent,
     .stripe_closed,
     .stripe_failed,
