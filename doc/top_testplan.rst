@@ -205,7 +205,9 @@ RETURN_CRC_ERRORS          zero
 EGRESS_A_FRAMES, _B        between the counted frames seen on the link
                            before the read was sent and those seen before
                            its response, frames with a bad CRC included
-EGRESS_A_RESYNCS, _B       sync frames seen on the link, or one fewer
+EGRESS_A_RESYNCS, _B       between the new epochs seen on the link before
+                           the read was sent and those seen up to 1 us
+                           after its response
 STATUS_INTERVAL            1,500, its reset value
 SDRAM_CYCLES, _BUSY        above zero
 SDRAM_WRITE_BYTES          between the committed images and every image
@@ -215,9 +217,11 @@ LANE_STATUS 0 to 7         not busy
 =========================  =================================================
 
 After a core reset the counters restart from zero, so the counter rows are
-not checked in that scenario. The interface specification leaves open whether
-the resynchronisation at start-up counts in ``EGRESS_A_RESYNCS``, which is why
-either count is accepted.
+not checked in that scenario. A new epoch is a sync frame whose epoch differs
+from the previous sync frame of its link, and the first epoch after power-up
+counts. A link counts the epoch shortly before its first sync frame leaves,
+which is why a sync that arrives just after the response may already be
+counted.
 
 Scenarios
 ---------

@@ -8,7 +8,8 @@ import re
 import sys
 
 from orcmodel.egress import (COUNTED_TYPES, LINK_A, LINK_B, STATUS_COMPLETE, STATUS_FAILED, TYPE_REGISTER,
-                             TYPE_STRIPE_CLOSE, EgressChecker, EgressFrame, StripeClose, egress_length_ok)
+                             TYPE_STRIPE_CLOSE, TYPE_SYNC, EgressChecker, EgressFrame, StripeClose,
+                             egress_length_ok)
 from orcmodel.ingress import HEADER_WORDS as INGRESS_HEADER_WORDS
 from orcmodel.links import (IDLE_NIBBLE, START_NIBBLE, START_OF_FRAME, FrameReceiver, pair_bits_to_words,
                             parse_return_nibbles)
@@ -180,6 +181,23 @@ def counted_before(arrivals, time):
     return counts
 
 
+def epochs_before(arrivals, time):
+    """New epochs seen on each link before a time: sync frames whose epoch differs from the last sync's."""
+    counts, last = [0, 0], [None, None]
+    for arrival, link, frame in sorted(arrivals, key=lambda item: item[0]):
+        if arrival >= time:
+            break
+        if frame.error is None and frame.type == TYPE_SYNC and frame.epoch != last[link]:
+            counts[link] += 1
+            last[link] = frame.epoch
+    return counts
+
+
+# A link counts a new epoch shortly before its first sync frame leaves, so a sync that follows the response
+# closely may already be counted
+EPOCH_SLACK_NS = 1000
+
+
 def check_registers(expected, checker, report, problems, arrivals, requested):
     responses = {}
     for link, address, tag, status, value in report.register_responses:
@@ -227,7 +245,7 @@ def check_registers(expected, checker, report, problems, arrivals, requested):
                 unchecked += 1
                 continue
             # Frames that arrived between the read and its response may or may not be counted
-            high, _ = checker.counted_before.get(tag, ([0, 0], 0.0))
+            high, answered_at = checker.counted_before.get(tag, ([0, 0], 0.0))
             low = counted_before(arrivals, requested.get(tag, 0.0))
             if what in ("egress_a_frames", "egress_b_frames"):
                 link = LINK_A if what == "egress_a_frames" else LINK_B
@@ -241,8 +259,11 @@ def check_registers(expected, checker, report, problems, arrivals, requested):
                 cause = failed[-1].cause if failed else 0
                 good, want = value & 0xFF == cause, f"cause {cause} in bits 7-0"
             elif what in ("egress_a_resyncs", "egress_b_resyncs"):
-                syncs = checker.syncs[LINK_A if what == "egress_a_resyncs" else LINK_B]
-                good, want = value in (syncs, syncs - 1), f"{syncs} or {syncs - 1} (sync frames seen: {syncs})"
+                link = LINK_A if what == "egress_a_resyncs" else LINK_B
+                first = epochs_before(arrivals, requested.get(tag, 0.0))[link]
+                last = epochs_before(arrivals, answered_at + EPOCH_SLACK_NS)[link]
+                good = first <= value <= last
+                want = f"{first} to {last} new epochs seen on link {'AB'[link]}"
             elif what == "sdram_busy":
                 good, want = value > 0, "above zero"
             elif what == "sdram_write_bytes":
@@ -342,7 +363,7 @@ def check_loopback(expected, directory, problems):
         problems.append("loopback: link A pins decoded by the model's pair order differ from the receiver's log")
 
     bits = read_bits(os.path.join(directory, "return_bits.txt"), 1)[0]
-    frames, bad = parse_return_nibbles(nibbles_of(bits, nibble_phase(bits)))
+    frames, bad, cut = parse_return_nibbles(nibbles_of(bits, nibble_phase(bits)))
     monitored = []
     with open(os.path.join(directory, "return_frames.txt")) as handle:
         for line in handle:
@@ -351,8 +372,8 @@ def check_loopback(expected, directory, problems):
                 monitored.append((bytes(int(byte, 16) for byte in fields[1:13]), fields[13]))
     bodies = [frame.body() for frame in frames]
     if bad or [body for body, _ in monitored] != bodies or any(status != "ok" for _, status in monitored):
-        problems.append(f"loopback: return pins decode to {len(bodies)} frames ({bad} bad) by the model, "
-                        f"the monitor logged {len(monitored)}")
+        problems.append(f"loopback: return pins decode to {len(bodies)} frames ({bad} bad, {cut} cut at the end) "
+                        f"by the model, the monitor logged {len(monitored)}")
     credits = sum(1 for frame in frames if frame.type == 1)
     print(f"loopback: {len(logged)} ingress frames logged, {len(decoded)} link A frames and "
           f"{len(frames)} return frames ({credits} credits) decoded from the pins by the model's functions")
