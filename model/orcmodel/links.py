@@ -213,7 +213,8 @@ def return_stream(frames, idle_between=IDLE_BETWEEN_FRAMES):
 
 
 def parse_return_nibbles(nibbles):
-    """Return frames with a good CRC, and the count of frames whose CRC failed."""
+    """Return frames with a good CRC, the count of frames whose CRC failed, and the count of frames cut
+    short by the end of the nibbles (0 or 1), which are neither good nor bad."""
     frames, bad = [], 0
     start_run = 0
     position = 0
@@ -227,12 +228,13 @@ def parse_return_nibbles(nibbles):
         chunk = nibbles[position:position + 32]
         position += 32
         if len(chunk) < 32:
-            bad += 1
-            break
+            return frames, bad, 1
         data = nibbles_to_bytes(chunk)
         body, crc = data[:12], struct.unpack("<I", data[12:])[0]
         if crc32(body) != crc:
             bad += 1
             continue
         frames.append(ReturnFrame.from_body(body))
-    return frames, bad
+
+    # A start word that the end cut short also begins a frame
+    return frames, bad, 1 if start_run else 0

@@ -99,12 +99,15 @@ def read_events(path):
 
 
 def read_capture(path):
+    """Sample times and samples, 64 a line. Only the last line may be shorter."""
     times, samples = [], bytearray()
+    short = False
     with open(path) as handle:
         for line in handle:
             stamp, data = line.split()
-            if len(data) != 128:
+            if short or len(data) > 128 or len(data) % 2:
                 raise ValueError(f"{path}: short capture line")
+            short = len(data) != 128
             times.append(int(stamp))
             samples += bytes.fromhex(data)
     return times, samples
@@ -766,7 +769,7 @@ def check_side_pins(events, sent, report, summary):
     summary["reboot_pulses"] = len(pulses)
 
 
-def check_return_capture(path, sent, report):
+def check_return_capture(path, events, sent, report):
     times, samples = read_capture(path)
     bits = [sample & 1 for sample in samples]
     for phase in range(4):
@@ -777,14 +780,31 @@ def check_return_capture(path, sent, report):
     else:
         report.fail("return capture: no idle nibbles at the start")
         return
-    frames, bad = parse_return_nibbles(nibbles)
-    expected = [(frame["kind"], frame["link_or_tag"], frame["epoch"], frame["address"], frame["value"])
-                for frame in sent if not frame["corrupt"]]
+    frames, bad, cut = parse_return_nibbles(nibbles)
+
+    # Bits after the last whole nibble that are not the start of an idle nibble begin a frame
+    tail = bits[phase + 4 * len(nibbles):]
+    if not cut and tail != [1, 1, 0, 0][:len(tail)]:
+        cut = 1
+
+    # The frame still on the pin at the end is cut, whole or not yet begun in the capture
+    unfinished = [dict(kind=int(fields[0]), link_or_tag=int(fields[1]), epoch=int(fields[2]),
+                       address=int(fields[3]), value=int(fields[4]), corrupt=fields[5] == "1")
+                  for fields in (event.fields for event in events if event.kind == "E")]
+    if cut:
+        choices = [sent] if unfinished else []
+    else:
+        choices = [sent, sent + unfinished] if unfinished else [sent]
     got = [(frame.type, frame.link_or_tag, frame.epoch, frame.address, frame.value) for frame in frames]
-    corrupt = sum(1 for frame in sent if frame["corrupt"])
-    if got != expected[:len(got)] or len(got) + 1 < len(expected) or bad != corrupt:
-        report.fail(f"return capture: the model parser finds {len(got)} good and {bad} bad frames, the query node "
-                    f"logged {len(expected)} good and {corrupt} corrupted")
+    for choice in choices:
+        expected = [(frame["kind"], frame["link_or_tag"], frame["epoch"], frame["address"], frame["value"])
+                    for frame in choice if not frame["corrupt"]]
+        if got == expected and bad == sum(1 for frame in choice if frame["corrupt"]):
+            return
+    good = sum(1 for frame in sent if not frame["corrupt"])
+    ending = " and one frame unfinished at the end" if unfinished else ""
+    report.fail(f"return capture: the model parser finds {len(got)} good, {bad} bad and {cut} cut frames, the "
+                f"query node logged {good} good and {len(sent) - good} corrupted{ending}")
 
 
 # Content of whole batches and stripes
@@ -859,7 +879,7 @@ def check_run(folder):
     check_registers(events, sent, good_frames, incarnations, cut_frames, lost_ids, report, summary)
     check_side_pins(events, sent, report, summary)
     try:
-        check_return_capture(path("return.txt"), sent, report)
+        check_return_capture(path("return.txt"), events, sent, report)
     except (OSError, ValueError) as error:
         report.fail(f"return capture: {error}")
     if not lost_ids:

@@ -17,7 +17,7 @@ while [ $# -gt 0 ]; do
         --plant) plant=$2; shift ;;
         --only) only=$2; shift ;;
         --jobs) jobs=$2; shift ;;
-        *) echo "usage: tb/egress/run.sh [--long] [--seed N] [--plant credit|status|pin|ready|eye]" \
+        *) echo "usage: tb/egress/run.sh [--long] [--seed N] [--plant credit|status|pin|ready|eye|return]" \
                 "[--only NAME] [--jobs N]" >&2
            exit 2 ;;
     esac
@@ -39,7 +39,7 @@ fi
 # A planted fault sits on the unit boundary and must make its scenario fail
 case "$plant" in
     "") ;;
-    credit|status|pin) runs="credits:0:2500:" ;;
+    credit|status|pin|return) runs="credits:0:2500:" ;;
     ready) runs="resets:0:2500:" ;;
     eye) runs="traffic:0:1500:" ;;
     *) echo "unknown planted fault $plant" >&2; exit 2 ;;

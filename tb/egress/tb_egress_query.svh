@@ -129,6 +129,7 @@
   string      tx_label;
   string      last_label = "";
   int         return_frames_sent = 0;
+  logic       return_fault_done = 1'b0;
 
   function automatic logic [31:0] crc_bytes(logic [7:0] data [12]);
     logic [31:0] value = 32'hFFFF_FFFF;
@@ -151,6 +152,12 @@
     // The bit is flipped after the CRC is taken, so the frame fails its own check
     if (corrupt) begin
       corrupt_next--;
+      body[8] ^= 8'h04;
+    end
+
+    // Planted fault: one frame is corrupted the same way but logged as good
+    if (plant == "return" && now_ps() > plant_after_ps && !return_fault_done) begin
+      return_fault_done = 1'b1;
       body[8] ^= 8'h04;
     end
 
@@ -258,3 +265,18 @@
       return_fill = 0;
     end
   end
+
+  // The capture ends with a short line, so that every bit on the pin before
+  // the end is in it. A frame still on the pin is noted, and the checker
+  // expects it cut, complete, or not begun at the capture's end.
+  task automatic close_return_capture();
+    if (return_fill > 0) begin
+      $fwrite(return_capture, "%0d ", return_line_time);
+      for (int sample = return_fill - 1; sample >= 0; sample--)
+        $fwrite(return_capture, "%02h", return_line[8 * sample +: 8]);
+      $fwrite(return_capture, "\n");
+    end
+    $fflush(return_capture);
+    if (tx_remaining < 40 && (tx_remaining > 0 || tx_end_due))
+      note($sformatf("E %0d %s", tx_start, tx_text));
+  endtask

@@ -409,6 +409,7 @@
 
   // Run
   task automatic finish_run();
+    close_return_capture();
     note($sformatf("Z %0d failures %0d eye %0d %0d flash_clock %0d", now_ps(), failures, eye_errors_a,
                    eye_errors_b, flash_clock_errors));
     $fflush(log_file);

@@ -42,6 +42,8 @@ class SyntheticRun:
         self.link_start = [1 * US, 1 * US]
         self.response_tags = 0
         self.responses = {}
+        self.return_edit = lambda nibbles: nibbles
+        self.return_tail_bits = []
 
         for link, name in enumerate("ab"):
             self.event(0, f"H 0 {name} 1")
@@ -157,12 +159,14 @@ class SyntheticRun:
         for frame in self.returns:
             nibbles += frame.nibbles() + [0xC] * 8
         nibbles += [0xC] * (-len(nibbles) % 16)
+        nibbles = self.return_edit(nibbles)
         bits = bytearray(nibble >> shift & 1 for nibble in nibbles for shift in (3, 2, 1, 0))
-        write_capture(os.path.join(folder, "return.txt"), bits, 0)
+        write_capture(os.path.join(folder, "return.txt"), bits + bytearray(self.return_tail_bits), 0, pad=False)
 
 
-def write_capture(path, samples, start):
-    samples = samples + bytearray(-len(samples) % 64)
+def write_capture(path, samples, start, pad=True):
+    if pad:
+        samples = samples + bytearray(-len(samples) % 64)
     with open(path, "w") as handle:
         for line in range(0, len(samples), 64):
             handle.write(f"{start + line * SAMPLE_PS} {samples[line:line + 64].hex()}\n")
@@ -359,6 +363,49 @@ def fault_return_capture(run):
     run.returns.pop(1)
 
 
+def return_starts(nibbles):
+    starts, position = [], 0
+    while position < len(nibbles):
+        if nibbles[position:position + 8] == [5] * 8:
+            starts.append(position)
+            position += 40
+        else:
+            position += 1
+    return starts
+
+
+def end_inside_return_frame(run, nibbles_kept, tail_bits=(), noted=True):
+    """The run ends while a credit frame is on the return pin."""
+    frame = ReturnFrame(1, 0, EPOCH, 0, 10_040)
+    time = max(time for time, _ in run.events) - US
+    if noted:
+        run.event(time, f"E {time} 1 0 {EPOCH} 0 10040 0 credit")
+    run.return_edit = lambda nibbles: nibbles + frame.nibbles()[:nibbles_kept]
+    run.return_tail_bits = list(tail_bits)
+
+
+def fault_return_flipped(run):
+    def flip(nibbles):
+        nibbles[return_starts(nibbles)[1] + 20] ^= 2
+        return nibbles
+    run.return_edit = flip
+
+
+def fault_return_cut_inside(run):
+    def cut(nibbles):
+        start = return_starts(nibbles)[1]
+        return nibbles[:start + 20] + nibbles[start + 40:]
+    run.return_edit = cut
+
+
+def fault_return_last_cut(run):
+    run.return_edit = lambda nibbles: nibbles[:return_starts(nibbles)[-1] + 30]
+
+
+def fault_return_unnoted_cut(run):
+    end_inside_return_frame(run, 21, noted=False)
+
+
 def fault_sweep(run):
     run.event(15 * US, f"C {15 * US} 40 read 32 0 0 0 sweep-0")
     run.command(3, 40, 0, 32, 0, "sweep-0", start=15 * US + 500_000)
@@ -403,6 +450,10 @@ FAULTS = [
     (fault_flash, "flash saw bytes"),
     (fault_reboot, "reboot pulse"),
     (fault_return_capture, "return capture"),
+    (fault_return_flipped, "return capture"),
+    (fault_return_cut_inside, "return capture"),
+    (fault_return_last_cut, "return capture"),
+    (fault_return_unnoted_cut, "return capture"),
     (fault_sweep, "got no response"),
     (fault_core_without_resync, "no resynchronisation after the core reset"),
     (fault_other_epoch_resync, "not the current 5"),
@@ -416,6 +467,17 @@ def run_checker(run):
     return report
 
 
+# Clean runs that end with a return frame on the pin: cut in its body, in its start word, in its first
+# nibble, not yet begun, and whole but not yet logged
+ENDINGS = [
+    ("cut in the body", dict(nibbles_kept=21)),
+    ("cut in the start word", dict(nibbles_kept=5)),
+    ("cut in the first nibble", dict(nibbles_kept=0, tail_bits=(0, 1))),
+    ("not begun", dict(nibbles_kept=0)),
+    ("whole", dict(nibbles_kept=40)),
+]
+
+
 def main():
     failures = 0
     clean = run_checker(SyntheticRun())
@@ -424,6 +486,15 @@ def main():
         print("FAIL clean run: " + "; ".join(clean.failures[:5]))
     else:
         print("PASS clean run")
+    for name, options in ENDINGS:
+        run = SyntheticRun()
+        end_inside_return_frame(run, **options)
+        report = run_checker(run)
+        if report.failures:
+            failures += 1
+            print(f"FAIL clean run, return frame {name} at the end: " + "; ".join(report.failures[:5]))
+        else:
+            print(f"PASS clean run, return frame {name} at the end")
     for fault, text in FAULTS:
         run = SyntheticRun()
         fault(run)
@@ -434,7 +505,7 @@ def main():
         else:
             failures += 1
             print(f"FAIL {fault.__name__}: no failure containing {text!r} ({report.failures[:3]})")
-    print(f"{len(FAULTS) + 1 - failures} passed, {failures} failed")
+    print(f"{len(FAULTS) + len(ENDINGS) + 1 - failures} passed, {failures} failed")
     return 1 if failures else 0
 
 

@@ -475,7 +475,7 @@ def test_credit_limits(stripes, reference):
 
     credit = checker.credit_frames()[0]
     assert (credit.type, credit.link_or_tag, credit.epoch, credit.value) == (1, LINK_A, EPOCH, 47)
-    assert parse_return_nibbles(credit.nibbles()) == ([credit], 0)
+    assert parse_return_nibbles(credit.nibbles()) == ([credit], 0, 0)
 
 
 def test_resync_fails_open_stripes(stripes, reference):

@@ -72,16 +72,22 @@ def test_return_link_nibbles():
     nibbles = [0xC] * 16 + frame.nibbles() + [0xC] * 4
     assert frame.nibbles()[:8] == [5] * 8
     assert frame.nibbles()[8:10] == [0, 1]           # type 1, high nibble first
-    assert parse_return_nibbles(nibbles) == ([frame], 0)
+    assert parse_return_nibbles(nibbles) == ([frame], 0, 0)
 
     corrupted = list(nibbles)
     corrupted[16 + 30] ^= 4
-    assert parse_return_nibbles(corrupted) == ([], 1)
+    assert parse_return_nibbles(corrupted) == ([], 1, 0)
 
     frames = [ReturnFrame(2, 9, address=0x0FC, value=0xA5A5A5A5), ReturnFrame(4, 1)]
     stream = return_stream(frames)
     assert stream[:512] == [0xC] * 512
-    assert parse_return_nibbles(stream) == (frames, 0)
+    assert parse_return_nibbles(stream) == (frames, 0, 0)
+
+    # A frame cut by the end is neither good nor bad, and one cut inside the stream is bad
+    assert parse_return_nibbles(stream + frame.nibbles()[:20]) == (frames, 0, 1)
+    assert parse_return_nibbles(stream + frame.nibbles()[:3]) == (frames, 0, 1)
+    assert parse_return_nibbles(corrupted + frame.nibbles()[:20]) == ([], 1, 1)
+    assert parse_return_nibbles(frame.nibbles()[:30] + stream) == (frames, 1, 0)
 
 
 # Frames
