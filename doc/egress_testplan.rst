@@ -171,8 +171,11 @@ response link                        a response on link B only while link A is i
                                      reset or waiting for the credit of a new epoch
 counters                             ``EGRESS_x_FRAMES``, ``EGRESS_x_RESYNCS`` and
                                      ``RETURN_CRC_ERRORS`` against the counts seen
-                                     on the links and sent on the return link. A
-                                     frame cut by a reset may be counted as sent
+                                     on the links and sent on the return link,
+                                     from the last clear or core reset to the end
+                                     of the read. ``EGRESS_x_RESYNCS`` counts the
+                                     first sync frames of new epochs. A frame cut
+                                     by a reset may be counted as sent
 clear against an event               each read after a clear with one event 0 to 47
                                      core cycles after the clearing frame is 0 or
                                      1, and both values occur
@@ -181,7 +184,11 @@ flash and reboot                     the bytes on MOSI equal the bytes written, 
                                      ``reboot_n`` pulse for each key write
 return capture                       the model's ``parse_return_nibbles`` finds on
                                      the return pin exactly the frames the query
-                                     node logged
+                                     node logged, good and corrupted, in order. A
+                                     frame still on the pin when the run ends may
+                                     be cut, whole or not yet begun in the
+                                     capture, and a cut frame is neither good nor
+                                     bad
 content                              ``EgressChecker`` on both links together, in
                                      runs where no frame was lost
 ports in reset                       ``frame_ready`` low while the core is in reset
@@ -248,7 +255,7 @@ simulations at a time. It prints one verdict per scenario with its failures
 and ends with ``N passed, M failed``. It exits non-zero when a scenario fails,
 the build fails, a simulation runs into its watchdog or a verdict is missing.
 The CI set takes about a minute including the Verilator build, and the long
-set (``--long``) about four minutes. Each simulation has a limit in simulated
+set (``--long``) about two minutes. Each simulation has a limit in simulated
 time, and ``timeout`` stops one that hangs in wall time. The run folders with their
 captures and ``events.log`` stay under ``build/tb_egress/``.
 
@@ -273,94 +280,116 @@ status      credits    the status interval reaches egress halved
 pin         credits    one bit of link B flipped after 150 us
 ready       resets     link A's frame port seen ready during its reset
 eye         traffic    link A's data seen 1 ns late
+return      credits    the first return frame after 150 us corrupted
+                       as the scenario's own faults are, but logged as
+                       good
 ==========  =========  ================================================
 
-``test_checker.py`` builds a clean synthetic run from the model and then 28
-runs with one fault each, from a flipped payload bit to a response on the
-wrong link, and requires the clean run to pass and each fault to be reported.
+``test_checker.py`` builds a clean synthetic run from the model, five clean
+runs that end while a return frame is on the pin (cut in its body, its start
+word or its first nibble, not yet begun, and whole), and 32 runs with one
+fault each, from a flipped payload bit to a response on the wrong link or a
+return frame cut inside the capture. It requires every clean run to pass and
+each fault to be reported.
 
 Results
 -------
 
-These are the results of the RTL as it stands, from the CI set and the long
-set with ``--seed 1``. The checker self-test passed, every planted fault made
-its scenario fail, and every scenario failed on the RTL. The numbers in the
-third column refer to the findings below.
+These are the results of the RTL as it stands, from ``tb/egress/run.sh`` (the
+CI set, seed 1) and ``tb/egress/run.sh --long`` with seeds 1, 3 and 4. The
+checker self-test passed all 38 of its runs, every scenario of the CI set and
+of the three long sets passed, and each of the six planted faults made its
+scenario fail. The table gives the seed 1 runs.
 
-==================  ========  =============  ======================================
-Run                 Failures  Findings       What else was checked and held
-==================  ========  =============  ======================================
-traffic             3         1, 3           959 and 949 counted frames, 41
-                                             responses, 350 batches, 16 frames
-                                             back to back
-credits             3         1, 3           blocking at the credit limit,
-                                             resumption after the repeat of a
-                                             lost credit, 45 and 51 status
-                                             frames, one reboot pulse
-resets              8         1, 3, 5, 6     3 epochs on A, 28 frames lost to
-                                             resets, 2 responses on link B,
-                                             sweep 0 then 1
-empty_frames        22        1, 2, 3        the six frames behind the empty
-                                             frames never sent
-traffic_long (two)  3 each    1, 3           1,810 batches of all 32 stripes
-traffic_junk        3         1, 3           zero padding despite junk in the
-                                             FIFO word
-credits_long (two)  3 each    1, 3           535 batches, at least 38 frames on
-                                             each link released by a credit
-resets_long (two)   35 each   1, 3 to 7      13 epochs on A, 7 on B, a 48-point
-                                             sweep
-==================  ========  =============  ======================================
+==================  ========  =================================================
+Run                 Failures  What else was checked and held
+==================  ========  =================================================
+traffic             0         959 and 949 counted frames, 41 responses, 350
+                              batches, 16 frames back to back
+credits             0         45 and 51 status frames, 1 and 2 frames held at
+                              the credit limit and released, 5 return CRC
+                              errors counted, one reboot pulse
+resets              0         4 epochs on A and 3 on B, 27 frames lost to
+                              resets, 2 responses on link B,
+                              ``EGRESS_x_RESYNCS`` 2 and 1, sweep 0 then 1
+empty_frames        0         58 and 55 counted frames, every frame behind an
+                              empty frame sent
+traffic_long (two)  0 each    1,810 batches of all 32 stripes
+traffic_junk        0         zero padding despite junk in the FIFO word
+credits_long (two)  0 each    535 batches, at least 39 frames on each link
+                              released by a credit, the run with seed 3 ends
+                              with a credit frame cut on the return pin
+resets_long (two)   0 each    11 epochs on A and 7 on B over 10 register resets
+                              of A and 4 of B, ``EGRESS_A_RESYNCS`` 4 after
+                              the reset burst, a 48-point sweep
+==================  ========  =================================================
 
-#. After its domain leaves reset, egress sends its first sync frame after
+The findings below were made on an early RTL and on the testbench. Each is
+now fixed, and the rule named with it holds in every run above.
+
+#. After its domain left reset, egress sent its first sync frame after
    0.6 us, where the interface specification (section Link signalling) asks
-   for at least 10 us of idle words. This happens at power-up and after each
-   of the 14 register resets of a link in ``resets_long``.
-#. An empty frame in the frame FIFO (offset word with tag 0x82) is sent, but
-   the frame written after it is lost, and so is a second empty frame right
-   behind the first. Each of the six empty frames in ``empty_frames`` cost
-   the frame behind it. The assembler may never write an empty frame, because
-   a buffer of zero bytes has no data frame, but the FIFO format defines one.
-#. At power-up ``credit_ready`` of link B is high for the 83 return cycles
-   between the return domain's release and egress B's release, so the credit
-   port can take a credit for a link whose logic is in reset.
-#. In ``resets_long`` ``credit_ready`` stayed high through the whole of 8 of
-   the 14 register resets with seed 1 and 6 of 14 with seed 4 (308 to 309
-   return cycles), where it otherwise falls within 3 cycles. In one more reset
-   with seed 1 and two with seed 4 a credit was taken 23 to 25 return cycles
-   after the reset began, and only then did ready fall.
-#. Neither link resynchronises after a core reset, where the protocol
+   for at least 10 us of idle words. The rule "quiet after a reset" holds
+   after power-up and after all 14 register resets of ``resets_long``, and
+   the first frame after a reset now starts at least 10.72 us after its end
+   on every seed.
+#. An empty frame in the frame FIFO (offset word with tag 0x82) was sent, but
+   the frame written after it was lost, and so was a second empty frame right
+   behind the first. In ``empty_frames`` every frame written is now sent once
+   and in order (rule "exactly once").
+#. At power-up ``credit_ready`` of link B was high for the 83 return cycles
+   between the return domain's release and egress B's release. The port
+   check "ports in reset" now sees it low throughout that window.
+#. In ``resets_long`` ``credit_ready`` stayed high through 8 of the 14
+   register resets with seed 1 and 6 of 14 with seed 4, and a credit was
+   taken 23 to 25 return cycles into three more. Ready is now high for at
+   most 2 return cycles into each of the 14 resets, in all six
+   ``resets_long`` runs, inside the check's margin of 6.
+#. Neither link resynchronised after a core reset, where the protocol
    specification (section Egress credit protocol, Resets) has both links
-   resynchronise as after their own resets. The frames lost with the frame
-   FIFOs (4 in ``resets``) never had sequence numbers, so the query node
-   cannot learn of them.
-#. A resynchronise command that names an epoch other than the link's current
-   one makes the link move to a new epoch, where the protocol specification
-   has egress ignore it. The protocol specification lists this as open in the
-   control RTL.
-#. A reset of a link that is still waiting for the first credit of its epoch
-   moves it to a new epoch (four times with each seed of ``resets_long``),
-   where the protocol specification has it keep the epoch. The protocol
-   specification lists this as open in the egress RTL.
+   resynchronise as after their own resets. The rule "epochs over resets"
+   now sees a new epoch on both links after each core reset in ``resets`` and
+   ``resets_long``.
+#. A resynchronise command that named an epoch other than the link's current
+   one moved the link to a new epoch, where the protocol specification has
+   egress ignore it. The same rule sees no new epoch for those commands.
+#. A reset of a link still waiting for the first credit of its epoch moved
+   it to a new epoch. The same rule now sees the epoch kept, for example
+   epoch 5 of link B over a reset in ``resets_long``.
+#. ``EGRESS_A_RESYNCS`` counted every register reset of link A, so the four
+   resets of the reset burst in ``resets_long``, which start one epoch, made
+   it read 6 where 4 epochs had started since the clear. The counters now
+   count new epochs, as the interface specification (section Registers)
+   states, and read 4 (rule "counters").
+#. The model's return frame parser counted a frame cut by the end of the
+   capture as bad, so ``credits_long`` with seed 3, which ends while a credit
+   frame is on the return pin, failed with "the model parser finds 485 good
+   and 5 bad frames, the query node logged 485 good and 4 corrupted". The
+   capture also left out the samples after its last full line of 64. The
+   parser now reports such a frame as cut, neither good nor bad, the capture
+   ends with the last sample, and the testbench notes a frame still on the
+   pin. The run now parses 485 good, 4 bad and 1 cut
+   frame (rule "return capture"), and the planted fault ``return`` shows that
+   a frame corrupted inside the capture still fails the rule.
 
-The CI set ran in 67 s including the Verilator build, and the long set in
-3 minutes, both on three cores. The counters ``EGRESS_x_RESYNCS`` read 2 and 2
-after the resets of ``resets`` and 0 after its core reset, as expected.
+The CI set ran in 51 s including the Verilator build, and each long set in
+about 2 minutes, both with three simulations at a time.
 
 Decisions where the specification is silent
 -------------------------------------------
 
 * ``frame_data`` holds the tag in bits 71 to 64 and the word in bits 63 to 0,
   and the offset word of an empty frame carries tag 0x82.
-* ``synced``, ``resync`` and ``frame_sent`` of egress go straight to
-  ``egress_synced``, ``egress_resync`` and ``egress_frame_sent`` of control.
+* ``synced``, ``new_epoch`` and ``frame_sent`` of egress go straight to
+  ``egress_synced``, ``egress_new_epoch`` and ``egress_frame_sent`` of
+  control. The ``resync`` event goes to the scheduler in the top level and is
+  not checked here.
 * A register read response frame is type 4 with word 3 and the offset zero.
 * ``domain_reset_request`` is taken on a rising bit in a core cycle.
 * ``stripe_closed`` marks every stripe close and ``stripe_failed`` qualifies
   it, and ``buffer_state`` bits 1 to 0 are buffer 0.
 * A resynchronise command carries the query node's epoch in byte 2, as the
   protocol specification settles it.
-* ``EGRESS_x_RESYNCS`` is expected to count every sync frame that starts a
-  new epoch after the counters are cleared or the core is reset.
 * A writer that had begun a frame when an egress reset hit goes on with the
   rest of that frame, and the frame may then be lost but must never appear in
   part.
@@ -392,5 +421,7 @@ Limits
   to reach the core and return sides, and a read near a core or return reset
   may go unanswered. A fault inside those margins is not seen.
 * The status and sync timing is judged to 0.3 us.
+* A return frame still on the pin when the run ends is checked only if the
+  capture holds all of it. A cut frame could carry any content.
 * The flash bridge is checked on one transfer of four bytes, and the reboot
   pulse with the unit's default ``REBOOT_CYCLES``.

@@ -188,6 +188,13 @@ corrupted". The extra bad frame is a return frame cut by the end of the
 capture, which the parser counts as bad. It passed on the earlier RTL, whose
 different timing ended the capture between frames.
 
+Both failures were settled afterwards. The interface specification now has
+``EGRESS_x_RESYNCS`` count new epochs, and egress reports a new epoch apart
+from the resynchronisation event that fails open stripes. The return frame
+parser reports a frame cut by the end of the capture as neither good nor
+bad. The long set then passed 8 of 8 with seeds 1, 3 and 4 (egress and
+control test plan, section Results).
+
 Not checked
 -----------
 
