@@ -195,6 +195,31 @@ parser reports a frame cut by the end of the capture as neither good nor
 bad. The long set then passed 8 of 8 with seeds 1, 3 and 4 (egress and
 control test plan, section Results).
 
+New-epoch report
+----------------
+
+Counting new epochs in ``EGRESS_x_RESYNCS`` added a new-epoch toggle to each
+link, carried to the core beside the resynchronisation toggle. We ran the
+same commands on the RTL before and after the change, seeds 1 and 2. The
+parent reproduced the figures above exactly. The change costs 13 LUTs and 10
+flip-flops, and every clock still meets its target by 18% or more.
+
+.. code-block:: text
+
+   Info: Max frequency for clock 'gen_link[1].pins.gen_pair[7].data_gearing.SCLK': 188.08 MHz (PASS at 160.00 MHz)
+   Info: Max frequency for clock 'gen_link[0].pins.gen_pair[7].data_gearing.SCLK': 190.26 MHz (PASS at 160.00 MHz)
+
+=============  ==================  ==================  ===============
+Clock          Before, seeds 1, 2  After, seeds 1, 2   Target
+=============  ==================  ==================  ===============
+egress A link  198.0, 188.5 MHz    190.3, 199.0 MHz    160 MHz, met
+egress B link  191.9, 192.0 MHz    188.1, 197.0 MHz    160 MHz, met
+core           182.0, 192.7 MHz    186.8, 194.7 MHz    100 MHz, met
+return         247.5, 262.2 MHz    276.9, 244.1 MHz    160 MHz, met
+LUT4           2,706               2,719               3,000
+flip-flops     2,114               2,124
+=============  ==================  ==================  ===============
+
 Not checked
 -----------
 
