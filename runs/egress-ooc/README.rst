@@ -202,7 +202,7 @@ Counting new epochs in ``EGRESS_x_RESYNCS`` added a new-epoch toggle to each
 link, carried to the core beside the resynchronisation toggle. We ran the
 same commands on the RTL before and after the change, seeds 1 and 2. The
 parent reproduced the figures above exactly. The change costs 13 LUTs and 10
-flip-flops, and every clock still meets its target by 18% or more.
+flip-flops, and every clock still meets its target by 17% or more.
 
 .. code-block:: text
 
