@@ -23,7 +23,7 @@ done
 
 # Synthesis
 if ! yosys -q -l "$out/yosys.log" \
-    -p "read_slang ${files[*]} --top $unit" \
+    -p "read_slang --empty-blackboxes ${files[*]} --top $unit" \
     -p "synth_ecp5 -nowidelut -top $unit -json $out/$unit.json" \
     -p "tee -q -o $out/utilisation.txt stat"; then
   echo "$unit: synthesis failed, see $out/yosys.log" >&2
