@@ -173,8 +173,10 @@ module sdram_engine #(
     end
   end
 
-  assign column_go = run && current_valid && timer_ready[COLUMN_SPACING] && timer_ready[COMMAND_HOLD]
-                  && (!current.write || write_ready);
+  // The two timers that hold column commands are also kept in one flag
+  logic column_clear;
+
+  assign column_go = column_clear && current_valid && (!current.write || write_ready);
 
   // Bank, refresh and power-up commands are chosen a cycle ahead as a
   // candidate, which goes out only after a cycle in which nothing changed.
@@ -290,15 +292,23 @@ module sdram_engine #(
       endcase
     end
 
+  // The column wait of the next bank is sampled with the bank state. A timer
+  // load in that cycle comes from a bank command, which clears next_known.
+  logic next_column_ready;
+  logic refresh_idle;
+
+  always_ff @(posedge clk)
+    if (reset) next_known <= 1'b0;
+    else next_known <= !take && !bank_command && next_valid && !promote;
+
   always_ff @(posedge clk) begin
-    next_known  <= !take && !bank_command;
-    next_open   <= bank_open[next_bank] && bank_row[next_bank] == next.row;
-    next_closed <= !bank_open[next_bank];
+    next_open         <= bank_open[next_bank] && bank_row[next_bank] == next.row;
+    next_closed       <= !bank_open[next_bank];
+    next_column_ready <= timer_soon[COLUMN_WAIT + int'(next_bank)];
   end
 
   // Look-ahead and column stages
-  assign promote = run && !current_valid && next_valid && next_known && next_open
-                && timer_ready[COLUMN_WAIT + int'(next_bank)] && refresh_pending == 0;
+  assign promote = run && !current_valid && next_known && next_open && next_column_ready && refresh_idle;
 
   // Writes and reads alternate when both wait. A read that the pool is
   // still choosing counts as waiting, so writes cannot slip past it. The
@@ -326,17 +336,25 @@ module sdram_engine #(
   assign write_access_take = choose_write;
   assign read_access_take  = choose_read;
 
+  // The head of the write queue cannot change between the choice and the
+  // take, so it is decoded a cycle early into a register
+  access_t offered_write;
   access_t taken;
+
+  always_ff @(posedge clk) begin
+    offered_write            <= '0;
+    offered_write.write      <= 1'b1;
+    offered_write.bank       <= write_access_block[13:12];
+    offered_write.row        <= write_access_block[26:14];
+    offered_write.burst      <= {write_access_block[11:9], 3'b000};
+    offered_write.last_burst <= {write_access_block[11:9], 3'(7'(write_access_words - 7'd1) >> 3)};
+    offered_write.last_beat  <= 3'(write_access_words - 7'd1);
+  end
 
   always_comb begin
     taken = '0;
     if (choose_write) begin
-      taken.write      = 1'b1;
-      taken.bank       = write_access_block[13:12];
-      taken.row        = write_access_block[26:14];
-      taken.burst      = {write_access_block[11:9], 3'b000};
-      taken.last_burst = {write_access_block[11:9], 3'(7'(write_access_words - 7'd1) >> 3)};
-      taken.last_beat  = 3'(write_access_words - 7'd1);
+      taken = offered_write;
     end else begin
       taken.bank       = read_access_address[13:12];
       taken.row        = read_access_address[26:14];
@@ -425,6 +443,7 @@ module sdram_engine #(
     if (reset) begin
       bank_open     <= '0;
       timer_ready   <= '1;
+      column_clear  <= 1'b0;
       load_pending  <= '0;
       write_spacing <= '0;
       write_ready   <= 1'b1;
@@ -435,6 +454,8 @@ module sdram_engine #(
         timer[t]       <= timer_next[t];
         timer_ready[t] <= timer_soon[t] && !timer_load[t];
       end
+      column_clear <= run && timer_soon[COLUMN_SPACING] && !timer_load[COLUMN_SPACING]
+                   && timer_soon[COMMAND_HOLD] && !timer_load[COMMAND_HOLD];
 
       if (go_read) begin
         write_spacing <= 4'd11;
@@ -467,6 +488,7 @@ module sdram_engine #(
       second_refresh  <= 1'b0;
       refresh_timer   <= 10'(REFRESH_INTERVAL - 1);
       refresh_pending <= '0;
+      refresh_idle    <= 1'b1;
     end else begin
       if (power_count != 0) power_count <= power_count - 14'd1;
       power_done <= power_count == 0;
@@ -489,8 +511,10 @@ module sdram_engine #(
 
       if (phase == PHASE_RUN && refresh_timer == 0) begin
         if (!go_refresh && refresh_pending != 2'd3) refresh_pending <= refresh_pending + 2'd1;
+        refresh_idle <= 1'b0;
       end else if (phase == PHASE_RUN && go_refresh) begin
         refresh_pending <= refresh_pending - 2'd1;
+        refresh_idle    <= refresh_pending == 2'd1;
       end
     end
 
