@@ -92,20 +92,41 @@ module sdram_reads (
     if (reset) remove <= 1'b0;
     else remove <= read_access_take;
 
+  // The winner's fields are offered from registers. A read offered in one
+  // cycle is taken in the next, and neither the entry nor its place can
+  // change in between, because that needs a removal.
+  logic [INDEX-1:0] offer_index;
+  logic [26:4]      offer_address;
+  logic [11:4]      offer_last;
+  logic [6:0]       offer_tag;
+  logic [5:0]       offer_words;
+
+  always_ff @(posedge clk) begin
+    offer_index   <= winner;
+    offer_address <= pool[winner].address;
+    offer_last    <= pool[winner].last;
+    offer_tag     <= pool[winner].tag;
+    offer_words   <= pool[winner].words;
+  end
+
   always_ff @(posedge clk)
     if (read_access_take)
-      for (int i = 0; i < POOL; i++) shift[i] <= i >= int'(winner) && i < POOL - 1;
+      for (int i = 0; i < POOL; i++) shift[i] <= i >= int'(offer_index) && i < POOL - 1;
 
   assign insert = incoming_valid && (!occupied[POOL - 1] || remove);
 
+  // First free entry as a one-hot code, with a top bit for a full pool, so
+  // that the place of a new request is one gate from flops
+  logic [POOL:0] tail;
+
+  always_ff @(posedge clk)
+    if (reset || core_in_reset) tail <= 1;
+    else if (insert && !remove) tail <= tail << 1;
+    else if (remove && !insert) tail <= tail >> 1;
+
   always_comb
-    for (int i = 0; i < POOL; i++) begin
-      logic below;
-      logic above;
-      below    = i == 0 || occupied[i - 1];
-      above    = i < POOL - 1 && occupied[i + 1];
-      place[i] = insert && (remove ? occupied[i] && !above : !occupied[i] && below);
-    end
+    for (int i = 0; i < POOL; i++)
+      place[i] = incoming_valid && (remove ? tail[i + 1] : tail[i]);
 
   // Which entries, where they land, share the new request's stream
   logic [POOL-1:0] same_stream;
@@ -121,9 +142,24 @@ module sdram_reads (
       if (i < POOL - 1 && remove && shift[i]) landed_match[i] = same_stream[i + 1];
       else landed_match[i] = same_stream[i];
 
+  // The entries that stay older than the new request are known from flops,
+  // one set for an entry that moves down and one for an entry that stays.
+  logic [POOL-1:0] older_moved;
+  logic [POOL-1:0] older_kept;
+
+  always_comb
+    for (int i = 0; i < POOL; i++) begin
+      logic moved;
+      logic above;
+      moved          = i < POOL - 1 && remove && shift[i];
+      above          = i < POOL - 1 && occupied[i + 1];
+      older_moved[i] = incoming_valid && moved && above;
+      older_kept[i]  = incoming_valid && !moved && (remove ? above : occupied[i] && !occupied[POOL - 1]);
+    end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < POOL; i++)
-      add_hit[i] <= !reset && insert && !place[i] && landed_match[i];
+      add_hit[i] <= !reset && ((older_moved[i] && same_stream[(i + 1) % POOL]) || (older_kept[i] && same_stream[i]));
     add_words <= incoming.waiting;
   end
 
@@ -230,7 +266,7 @@ module sdram_reads (
       taken_words <= '0;
       wanted      <= 1'b0;
     end else begin
-      taken_words <= read_access_take ? pool[winner].words : 6'd0;
+      taken_words <= read_access_take ? offer_words : 6'd0;
       reserved    <= reserved + 10'(taken_words) - 10'(read_word_done);
       room        <= read_free >= reserved + 10'd32;
       wanted      <= occupied[0] && room && !read_discard;
@@ -245,8 +281,8 @@ module sdram_reads (
 
   assign read_wanted         = wanted;
   assign read_access_valid   = read_wanted && fresh == 3'd4 && best_first && !remove && !bank_change;
-  assign read_access_address = pool[winner].address;
-  assign read_access_last    = pool[winner].last;
-  assign read_access_tag     = pool[winner].tag;
+  assign read_access_address = offer_address;
+  assign read_access_last    = offer_last;
+  assign read_access_tag     = offer_tag;
 
 endmodule
