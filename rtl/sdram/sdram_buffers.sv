@@ -83,35 +83,54 @@ module sdram_buffers (
   logic [1:0]  stage_count;
   logic [71:0] stage_word [2];
   kind_e       stage_kind [2];
-  logic [1:0]  stage_data;
   logic        take_word;
   logic        push_word;
 
   assign stripe_ready = !reset && stage_count != 2'd2;
   assign push_word    = stripe_valid && stripe_ready;
 
+  // Each register loads the FIFO word whenever that word could land there,
+  // valid or not, so the take is the last select. An empty register holds
+  // no meaning.
   always_ff @(posedge clk) begin
     if (take_word) begin
-      stage_word[0] <= stage_word[1];
-      stage_kind[0] <= stage_kind[1];
-      stage_data[0] <= stage_data[1];
+      stage_word[0] <= stage_count[1] ? stage_word[1] : stripe_data;
+      stage_kind[0] <= stage_count[1] ? stage_kind[1] : kind_of(stripe_data[71:64]);
+    end else if (stage_count == 2'd0) begin
+      stage_word[0] <= stripe_data;
+      stage_kind[0] <= kind_of(stripe_data[71:64]);
     end
-    if (push_word) begin
-      if (stage_count == 2'd0 || (stage_count == 2'd1 && take_word)) begin
-        stage_word[0] <= stripe_data;
-        stage_kind[0] <= kind_of(stripe_data[71:64]);
-        stage_data[0] <= stripe_data[71:64] == 8'h00;
-      end else begin
-        stage_word[1] <= stripe_data;
-        stage_kind[1] <= kind_of(stripe_data[71:64]);
-        stage_data[1] <= stripe_data[71:64] == 8'h00;
-      end
+    if (stage_count == 2'd1 && !take_word) begin
+      stage_word[1] <= stripe_data;
+      stage_kind[1] <= kind_of(stripe_data[71:64]);
     end
   end
 
   always_ff @(posedge clk)
     if (reset) stage_count <= '0;
     else stage_count <= stage_count + 2'(push_word) - 2'(take_word);
+
+  // Kind of the head word as flags, kept beside the stage so that the take
+  // below starts from flops
+  logic head_data;
+  logic head_other;
+  logic arriving_data;
+  logic arriving_other;
+
+  assign arriving_data  = stripe_valid && stripe_data[71:64] == 8'h00;
+  assign arriving_other = stripe_valid && kind_of(stripe_data[71:64]) == KIND_OTHER;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      head_data  <= 1'b0;
+      head_other <= 1'b0;
+    end else if (take_word) begin
+      head_data  <= stage_count[1] ? stage_kind[1] == KIND_DATA : arriving_data;
+      head_other <= stage_count[1] ? stage_kind[1] == KIND_OTHER : arriving_other;
+    end else if (stage_count == 2'd0) begin
+      head_data  <= arriving_data;
+      head_other <= arriving_other;
+    end
 
   // Word at the head
   logic        head_valid;
@@ -141,7 +160,7 @@ module sdram_buffers (
 
   logic [8:0]  staging_pointer;
   logic [8:0]  engine_pointer;
-  logic [5:0]  rewind;
+  logic [8:0]  rewind;
 
   // Write access queue, written a cycle after the block is complete
   logic        access_push;
@@ -173,6 +192,7 @@ module sdram_buffers (
   // flag for a short take path.
   logic access_room;
   logic data_room;
+  logic [8:0] staging_fill;
   logic drained;
   logic rewind_partial;
   logic event_free;
@@ -184,18 +204,21 @@ module sdram_buffers (
       data_room   <= 1'b0;
     end else begin
       access_room <= access_count < 5'd14;
-      data_room   <= access_count < 5'd14 && 9'(staging_pointer - engine_pointer) < 9'd509
+      data_room   <= access_count < 5'd14 && staging_fill < 9'd508
                   && (!(rewind_partial || (drained && open)) || offset[5:0] == 6'd0);
     end
 
   assign any_lost   = core_lost != 0;
   assign event_free = raised == 0 && !event_valid && !event_in_flight && !any_lost;
 
-  // A start, end or drop word waits a cycle at the head, so that its stripe
-  // number is compared with the open stripe from a register.
+  // A start, end or drop word waits a cycle at the head, and its stripe
+  // number is compared with the open stripe in two register stages. The
+  // match is used only at the take, two cycles after the word reached the
+  // head.
   logic marker;
   logic marker_seen;
   logic marker_match;
+  logic [1:0] stripe_match;
 
   assign marker = head_valid && head_kind != KIND_DATA && head_kind != KIND_OTHER;
 
@@ -204,7 +227,8 @@ module sdram_buffers (
       marker_seen <= 1'b0;
     end else begin
       marker_seen  <= marker && !take_word;
-      marker_match <= open && head_stripe == open_stripe;
+      stripe_match <= {head_stripe[31:16] == open_stripe[31:16], head_stripe[15:0] == open_stripe[15:0]};
+      marker_match <= open && stripe_match == 2'b11;
     end
 
   // After a freeze the drain ends once the stripe FIFO and the word stage
@@ -234,31 +258,62 @@ module sdram_buffers (
   // Data words take a short path of their own
   logic take_data;
 
-  assign take_data = head_valid && stage_data[0] && !reset && !drained && (!open || data_room);
+  assign take_data = head_data && !reset && !drained && (!open || data_room);
 
-  always_comb begin
-    take_word      = 1'b0;
-    flush_partial  = 1'b0;
-    rewind_partial = 1'b0;
-    if (head_valid && !reset && !drained) begin
-      case (head_kind)
-        KIND_DATA:  take_word = take_data;
-        KIND_START: if (marker_seen) begin
-          take_word      = 1'b1;
-          rewind_partial = open;
-        end
-        KIND_END:   if (marker_seen) begin
-          flush_partial = open && !committing && offset[5:0] != 0 && access_room;
-          take_word     = open ? commit_now : event_free;
-        end
-        KIND_DROP:  if (marker_seen) begin
-          take_word      = event_free;
-          rewind_partial = event_free && marker_match;
-        end
-        default:    take_word = 1'b1;
-      endcase
+  // A marker is taken a cycle after its decision, with one flag per kind, so
+  // the take and its updates start from flops. Nothing but a core reset can
+  // take the event path in between, and the lost report waits for the take.
+  logic start_go;
+  logic end_go;
+  logic drop_go;
+  logic marker_go;
+  logic marker_decided;
+  logic marker_hold;
+  logic start_take;
+  logic end_take;
+  logic drop_take;
+
+  assign marker_go   = marker_decided;
+  assign marker_hold = drained || reset;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      start_go       <= 1'b0;
+      end_go         <= 1'b0;
+      drop_go        <= 1'b0;
+      marker_decided <= 1'b0;
+    end else begin
+      start_go       <= 1'b0;
+      end_go         <= 1'b0;
+      drop_go        <= 1'b0;
+      marker_decided <= 1'b0;
+      if (head_valid && marker_seen && !marker_go && !drained)
+        case (head_kind)
+          KIND_START: begin
+            start_go       <= 1'b1;
+            marker_decided <= 1'b1;
+          end
+          KIND_END: begin
+            end_go         <= open ? commit_now : event_free;
+            marker_decided <= open ? commit_now : event_free;
+          end
+          KIND_DROP: begin
+            drop_go        <= event_free;
+            marker_decided <= event_free;
+          end
+          default: ;
+        endcase
     end
-  end
+
+  assign start_take = start_go && !marker_hold;
+  assign end_take   = end_go && !marker_hold;
+  assign drop_take  = drop_go && !marker_hold;
+
+  assign take_word = !marker_hold && ((head_data && (!open || data_room)) || marker_go || head_other);
+
+  assign flush_partial  = head_valid && head_kind == KIND_END && marker_seen && !marker_hold
+                       && open && !committing && offset[5:0] != 0 && access_room;
+  assign rewind_partial = (start_take && open) || (drop_take && marker_match);
 
   // Staging writes and write accesses
   assign staging_write   = take_data && open;
@@ -279,21 +334,20 @@ module sdram_buffers (
 
   // Words of a dropped partial block were never queued, so the staging
   // pointer steps back over them a cycle later. No data word is written in
-  // that cycle. The engine's reads are followed a cycle late, which only
-  // makes the room check more careful.
-  logic [8:0] pointer_base;
-
-  assign pointer_base = staging_pointer - 9'(rewind);
-
+  // that cycle, so the step back and a write share one adder. The engine's
+  // reads are followed a cycle late, and the fill two cycles late, which the
+  // room limit allows for.
   always_ff @(posedge clk)
     if (reset) begin
       rewind          <= '0;
       staging_pointer <= '0;
       engine_pointer  <= '0;
+      staging_fill    <= '0;
     end else begin
-      rewind          <= (rewind_partial || (drained && open)) ? offset[5:0] : 6'd0;
-      staging_pointer <= staging_write ? pointer_base + 9'd1 : pointer_base;
+      rewind          <= (rewind_partial || (drained && open)) ? 9'd0 - 9'(offset[5:0]) : 9'd0;
+      staging_pointer <= staging_pointer + (rewind | 9'(staging_write));
       engine_pointer  <= engine_pointer + 9'(staging_taken);
+      staging_fill    <= staging_pointer - engine_pointer;
     end
 
   // Open stripe
@@ -308,21 +362,17 @@ module sdram_buffers (
       if (head_kind == KIND_END && marker_seen && open && (offset[5:0] == 0 || flush_partial))
         committing <= 1'b1;
 
-      if (take_word)
-        case (head_kind)
-          KIND_START: begin
-            open_stripe <= head_stripe;
-            open_buffer <= head_buffer;
-            offset      <= '0;
-            open        <= owner[head_buffer] == OWNER_TOKEN;
-          end
-          KIND_END: begin
-            open       <= 1'b0;
-            committing <= 1'b0;
-          end
-          KIND_DROP: if (marker_match) open <= 1'b0;
-          default: ;
-        endcase
+      if (start_take) begin
+        open_stripe <= head_stripe;
+        open_buffer <= head_buffer;
+        offset      <= '0;
+        open        <= owner[head_buffer] == OWNER_TOKEN;
+      end
+      if (end_take) begin
+        open       <= 1'b0;
+        committing <= 1'b0;
+      end
+      if (drop_take && marker_match) open <= 1'b0;
 
       if (drained) open <= 1'b0;
     end
@@ -337,7 +387,7 @@ module sdram_buffers (
   assign grant        = !token_valid && owner[grant_buffer] == OWNER_FREE && memory_ready
                      && !freeze_valid && !ingress_down && !ingress_in_reset;
   assign lost_buffer  = core_lost[0] ? 1'b0 : 1'b1;
-  assign lost_sent    = any_lost && raised == 0 && !event_valid && !event_in_flight && !drained;
+  assign lost_sent    = any_lost && raised == 0 && !event_valid && !event_in_flight && !drained && !marker_go;
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -356,16 +406,12 @@ module sdram_buffers (
 
       // A start word on a buffer that ingress does not hold is refused, and
       // its data is dropped until the end word reports it.
-      if (take_word)
-        case (head_kind)
-          KIND_START: begin
-            if (open) owner[open_buffer] <= OWNER_FREE;
-            if (owner[head_buffer] == OWNER_TOKEN) owner[head_buffer] <= OWNER_WRITE;
-          end
-          KIND_END:  if (open) owner[open_buffer] <= OWNER_COMMIT;
-          KIND_DROP: if (marker_match) owner[open_buffer] <= OWNER_TOKEN;
-          default: ;
-        endcase
+      if (start_take) begin
+        if (open) owner[open_buffer] <= OWNER_FREE;
+        if (owner[head_buffer] == OWNER_TOKEN) owner[head_buffer] <= OWNER_WRITE;
+      end
+      if (end_take && open) owner[open_buffer] <= OWNER_COMMIT;
+      if (drop_take && marker_match) owner[open_buffer] <= OWNER_TOKEN;
 
       // A ready event hands the buffer over once the core has taken it
       if (event_in_flight && event_ready && event_ready_kind) owner[event_buffer] <= OWNER_CORE;
@@ -397,7 +443,7 @@ module sdram_buffers (
   logic started;
 
   always_ff @(posedge clk) begin
-    started <= take_word && head_kind == KIND_START;
+    started <= start_take;
     if (started && open) buffer_stripe[open_buffer] <= open_stripe;
   end
 
@@ -446,7 +492,7 @@ module sdram_buffers (
       event_valid     <= 1'b0;
       event_in_flight <= 1'b0;
     end else begin
-      raised <= {drained && open, lost_sent, take_word && (head_kind == KIND_END || head_kind == KIND_DROP)};
+      raised <= {drained && open, lost_sent, end_take || drop_take};
 
       if (event_valid && event_ready) begin
         event_valid     <= 1'b0;
