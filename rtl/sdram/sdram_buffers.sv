@@ -61,13 +61,8 @@ module sdram_buffers (
     KIND_OTHER
   } kind_e;
 
-  typedef enum logic [2:0] {
-    OWNER_FREE,
-    OWNER_TOKEN,
-    OWNER_WRITE,
-    OWNER_COMMIT,
-    OWNER_CORE
-  } owner_e;
+  // Buffer owners, one-hot
+  localparam int FREE = 0, TOKEN = 1, WRITE = 2, COMMIT = 3, CORE = 4;
 
   function automatic kind_e kind_of(logic [7:0] tag);
     case (tag)
@@ -144,7 +139,7 @@ module sdram_buffers (
   assign head_buffer = stage_word[0][32];
 
   // State
-  owner_e      owner [2];
+  logic [4:0]  owner [2];
   logic [31:0] buffer_stripe [2];
   logic [1:0]  core_lost;
 
@@ -305,11 +300,14 @@ module sdram_buffers (
         endcase
     end
 
-  assign start_take = start_go && !marker_hold;
-  assign end_take   = end_go && !marker_hold;
-  assign drop_take  = drop_go && !marker_hold;
+  // A decision needs a word at the head and a drain needs the stage empty
+  // for a while before it, so a decided marker never meets the drain. In
+  // reset every register that a take moves is reset.
+  assign start_take = start_go;
+  assign end_take   = end_go;
+  assign drop_take  = drop_go;
 
-  assign take_word = !marker_hold && ((head_data && (!open || data_room)) || marker_go || head_other);
+  assign take_word = marker_go || (!marker_hold && ((head_data && (!open || data_room)) || head_other));
 
   assign flush_partial  = head_valid && head_kind == KIND_END && marker_seen && !marker_hold
                        && open && !committing && offset[5:0] != 0 && access_room;
@@ -350,10 +348,14 @@ module sdram_buffers (
       staging_fill    <= staging_pointer - engine_pointer;
     end
 
-  // Open stripe
+  // Open stripe. open_at keeps open and the open buffer decoded, for the
+  // ownership moves below.
+  logic [1:0] open_at;
+
   always_ff @(posedge clk)
     if (reset) begin
       open       <= 1'b0;
+      open_at    <= '0;
       committing <= 1'b0;
       offset     <= '0;
     end else begin
@@ -366,15 +368,23 @@ module sdram_buffers (
         open_stripe <= head_stripe;
         open_buffer <= head_buffer;
         offset      <= '0;
-        open        <= owner[head_buffer] == OWNER_TOKEN;
+        open        <= owner[head_buffer][TOKEN];
+        open_at     <= owner[head_buffer][TOKEN] ? 2'(1 << head_buffer) : 2'b00;
       end
       if (end_take) begin
         open       <= 1'b0;
+        open_at    <= '0;
         committing <= 1'b0;
       end
-      if (drop_take && marker_match) open <= 1'b0;
+      if (drop_take && marker_match) begin
+        open    <= 1'b0;
+        open_at <= '0;
+      end
 
-      if (drained) open <= 1'b0;
+      if (drained) begin
+        open    <= 1'b0;
+        open_at <= '0;
+      end
     end
 
   // Ownership
@@ -383,58 +393,86 @@ module sdram_buffers (
   logic lost_sent;
   logic lost_buffer;
 
-  assign grant_buffer = owner[0] == OWNER_FREE ? 1'b0 : 1'b1;
-  assign grant        = !token_valid && owner[grant_buffer] == OWNER_FREE && memory_ready
-                     && !freeze_valid && !ingress_down && !ingress_in_reset;
-  assign lost_buffer  = core_lost[0] ? 1'b0 : 1'b1;
-  assign lost_sent    = any_lost && raised == 0 && !event_valid && !event_in_flight && !drained && !marker_go;
+  // The grant is decided a cycle ahead. Only a grant takes a buffer out of
+  // FREE, and the inputs that can change in between are checked again.
+  logic grant_go;
 
   always_ff @(posedge clk)
     if (reset) begin
-      owner[0]    <= OWNER_FREE;
-      owner[1]    <= OWNER_FREE;
+      grant_go <= 1'b0;
+    end else begin
+      grant_go     <= !grant_go && !token_valid && (owner[0][FREE] || owner[1][FREE]) && memory_ready
+                   && !freeze_valid && !ingress_down && !ingress_in_reset;
+      grant_buffer <= !owner[0][FREE];
+    end
+
+  assign grant = grant_go && !freeze_valid && !ingress_in_reset;
+  assign lost_buffer  = core_lost[0] ? 1'b0 : 1'b1;
+  assign lost_sent    = any_lost && raised == 0 && !event_valid && !event_in_flight && !drained && !marker_go;
+
+  // Moves of each buffer. A buffer is in one state, and every move starts
+  // from a different one (an open buffer is always being written), so at
+  // most one move applies to a buffer in a cycle and no priority is needed.
+  logic [1:0] to_free;
+  logic [1:0] to_token;
+  logic [1:0] to_write;
+  logic [1:0] to_commit;
+  logic [1:0] to_core;
+
+  always_comb
+    for (int b = 0; b < 2; b++) begin
+      logic is_open;
+      is_open = open_at[b];
+
+      // Grant, and a start word on a buffer that ingress does not hold is
+      // refused, and its data is dropped until the end word reports it
+      to_token[b]  = (grant && grant_buffer == 1'(b)) || (drop_take && marker_match && is_open);
+      to_write[b]  = start_take && head_buffer == 1'(b) && owner[b][TOKEN];
+      to_commit[b] = end_take && is_open;
+
+      // A ready event hands the buffer over once the core has taken it
+      to_core[b]   = event_in_flight && event_ready && event_ready_kind && event_buffer == 1'(b);
+
+      // A core reset frees what the core held, and a freeze returns a
+      // partial stripe and unused tokens
+      to_free[b]   = (start_take && is_open)
+                  || (owner[b][CORE] && ((release_valid && release_buffer == 1'(b)) || core_in_reset))
+                  || (drained && (owner[b][TOKEN] || is_open));
+    end
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      owner[0] <= 5'(1 << FREE);
+      owner[1] <= 5'(1 << FREE);
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        owner[b][FREE]   <= to_free[b] || (owner[b][FREE] && !to_token[b]);
+        owner[b][TOKEN]  <= to_token[b] || (owner[b][TOKEN] && !to_write[b] && !to_free[b]);
+        owner[b][WRITE]  <= to_write[b] || (owner[b][WRITE] && !to_free[b] && !to_commit[b] && !to_token[b]);
+        owner[b][COMMIT] <= to_commit[b] || (owner[b][COMMIT] && !to_core[b]);
+        owner[b][CORE]   <= to_core[b] || (owner[b][CORE] && !to_free[b]);
+      end
+    end
+
+  // Each stripe that a core reset took from the core is reported with cause
+  // 14 through the event handshake, which the core reads once it is out of
+  // reset.
+  always_ff @(posedge clk)
+    if (reset) begin
       core_lost   <= '0;
       token_valid <= 1'b0;
     end else begin
       if (grant) begin
-        token_valid         <= 1'b1;
-        token_buffer        <= grant_buffer;
-        owner[grant_buffer] <= OWNER_TOKEN;
+        token_valid  <= 1'b1;
+        token_buffer <= grant_buffer;
       end else if (token_ready) begin
         token_valid <= 1'b0;
       end
+      if (drained) token_valid <= 1'b0;
 
-      // A start word on a buffer that ingress does not hold is refused, and
-      // its data is dropped until the end word reports it.
-      if (start_take) begin
-        if (open) owner[open_buffer] <= OWNER_FREE;
-        if (owner[head_buffer] == OWNER_TOKEN) owner[head_buffer] <= OWNER_WRITE;
-      end
-      if (end_take && open) owner[open_buffer] <= OWNER_COMMIT;
-      if (drop_take && marker_match) owner[open_buffer] <= OWNER_TOKEN;
-
-      // A ready event hands the buffer over once the core has taken it
-      if (event_in_flight && event_ready && event_ready_kind) owner[event_buffer] <= OWNER_CORE;
-
-      if (release_valid && owner[release_buffer] == OWNER_CORE) owner[release_buffer] <= OWNER_FREE;
-
-      // A core reset frees what the core held, and each of its stripes is
-      // reported with cause 14 through the event handshake, which the core
-      // reads once it is out of reset.
-      if (core_in_reset)
-        for (int b = 0; b < 2; b++)
-          if (owner[b] == OWNER_CORE) begin
-            owner[b]     <= OWNER_FREE;
-            core_lost[b] <= 1'b1;
-          end
+      for (int b = 0; b < 2; b++)
+        if (core_in_reset && owner[b][CORE]) core_lost[b] <= 1'b1;
       if (lost_sent) core_lost[lost_buffer] <= 1'b0;
-
-      // A freeze returns a partial stripe and unused tokens
-      if (drained) begin
-        token_valid <= 1'b0;
-        for (int b = 0; b < 2; b++)
-          if (owner[b] == OWNER_TOKEN || (open && open_buffer == 1'(b))) owner[b] <= OWNER_FREE;
-      end
     end
 
   assign release_ready = !reset;
@@ -536,11 +574,6 @@ module sdram_buffers (
   // holds has no stripe in it yet, so it reads as free until its start word.
   always_comb
     for (int b = 0; b < 2; b++)
-      case (owner[b])
-        OWNER_WRITE:              buffer_state[2 * b +: 2] = 2'd1;
-        OWNER_COMMIT:             buffer_state[2 * b +: 2] = 2'd2;
-        OWNER_CORE:               buffer_state[2 * b +: 2] = 2'd3;
-        default:                  buffer_state[2 * b +: 2] = 2'd0;
-      endcase
+      buffer_state[2 * b +: 2] = {owner[b][COMMIT] || owner[b][CORE], owner[b][WRITE] || owner[b][CORE]};
 
 endmodule
