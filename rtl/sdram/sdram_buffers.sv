@@ -253,63 +253,55 @@ module sdram_buffers (
   // Data words take a short path of their own
   logic take_data;
 
-  assign take_data = head_data && !reset && !drained && (!open || data_room);
+  logic hold;
 
-  // A marker is taken a cycle after its decision, with one flag per kind, so
-  // the take and its updates start from flops. Nothing but a core reset can
-  // take the event path in between, and the lost report waits for the take.
-  logic start_go;
-  logic end_go;
-  logic drop_go;
-  logic marker_go;
-  logic marker_decided;
-  logic marker_hold;
+  assign hold      = reset || drained;
+  assign take_data = head_data && !hold && (!open || data_room);
+
+  // A marker is taken a cycle after its decision, from one register per
+  // kind, so the take and its updates start from flops. Nothing but a core
+  // reset can take the event path in between, and the lost report waits for
+  // the take. A decision needs a word at the head and a drain needs the stage
+  // empty for a while before it, so a decided marker never meets the drain.
+  // A take in the first cycle of a reset is harmless, because every register
+  // that it moves is reset as well.
   logic start_take;
   logic end_take;
   logic drop_take;
-
-  assign marker_go   = marker_decided;
-  assign marker_hold = drained || reset;
+  logic marker_take;
 
   always_ff @(posedge clk)
     if (reset) begin
-      start_go       <= 1'b0;
-      end_go         <= 1'b0;
-      drop_go        <= 1'b0;
-      marker_decided <= 1'b0;
+      start_take  <= 1'b0;
+      end_take    <= 1'b0;
+      drop_take   <= 1'b0;
+      marker_take <= 1'b0;
     end else begin
-      start_go       <= 1'b0;
-      end_go         <= 1'b0;
-      drop_go        <= 1'b0;
-      marker_decided <= 1'b0;
-      if (head_valid && marker_seen && !marker_go && !drained)
+      start_take  <= 1'b0;
+      end_take    <= 1'b0;
+      drop_take   <= 1'b0;
+      marker_take <= 1'b0;
+      if (head_valid && marker_seen && !marker_take && !drained)
         case (head_kind)
           KIND_START: begin
-            start_go       <= 1'b1;
-            marker_decided <= 1'b1;
+            start_take  <= 1'b1;
+            marker_take <= 1'b1;
           end
           KIND_END: begin
-            end_go         <= open ? commit_now : event_free;
-            marker_decided <= open ? commit_now : event_free;
+            end_take    <= open ? commit_now : event_free;
+            marker_take <= open ? commit_now : event_free;
           end
           KIND_DROP: begin
-            drop_go        <= event_free;
-            marker_decided <= event_free;
+            drop_take   <= event_free;
+            marker_take <= event_free;
           end
           default: ;
         endcase
     end
 
-  // A decision needs a word at the head and a drain needs the stage empty
-  // for a while before it, so a decided marker never meets the drain. In
-  // reset every register that a take moves is reset.
-  assign start_take = start_go;
-  assign end_take   = end_go;
-  assign drop_take  = drop_go;
+  assign take_word = marker_take || take_data || (head_other && !hold);
 
-  assign take_word = marker_go || (!marker_hold && ((head_data && (!open || data_room)) || head_other));
-
-  assign flush_partial  = head_valid && head_kind == KIND_END && marker_seen && !marker_hold
+  assign flush_partial  = head_valid && head_kind == KIND_END && marker_seen && !hold
                        && open && !committing && offset[5:0] != 0 && access_room;
   assign rewind_partial = (start_take && open) || (drop_take && marker_match);
 
@@ -408,7 +400,7 @@ module sdram_buffers (
 
   assign grant = grant_go && !freeze_valid && !ingress_in_reset;
   assign lost_buffer  = core_lost[0] ? 1'b0 : 1'b1;
-  assign lost_sent    = any_lost && raised == 0 && !event_valid && !event_in_flight && !drained && !marker_go;
+  assign lost_sent    = any_lost && raised == 0 && !event_valid && !event_in_flight && !drained && !marker_take;
 
   // Moves of each buffer. A buffer is in one state, and every move starts
   // from a different one (an open buffer is always being written), so at
@@ -421,23 +413,22 @@ module sdram_buffers (
 
   always_comb
     for (int b = 0; b < 2; b++) begin
-      logic is_open;
-      is_open = open_at[b];
+      // A grant, or a drop that hands the open buffer back to ingress
+      to_token[b]  = (grant && grant_buffer == 1'(b)) || (drop_take && marker_match && open_at[b]);
 
-      // Grant, and a start word on a buffer that ingress does not hold is
-      // refused, and its data is dropped until the end word reports it
-      to_token[b]  = (grant && grant_buffer == 1'(b)) || (drop_take && marker_match && is_open);
+      // A start word on a buffer that ingress does not hold is refused, and
+      // its data is dropped until the end word reports it
       to_write[b]  = start_take && head_buffer == 1'(b) && owner[b][TOKEN];
-      to_commit[b] = end_take && is_open;
+      to_commit[b] = end_take && open_at[b];
 
       // A ready event hands the buffer over once the core has taken it
       to_core[b]   = event_in_flight && event_ready && event_ready_kind && event_buffer == 1'(b);
 
       // A core reset frees what the core held, and a freeze returns a
       // partial stripe and unused tokens
-      to_free[b]   = (start_take && is_open)
+      to_free[b]   = (start_take && open_at[b])
                   || (owner[b][CORE] && ((release_valid && release_buffer == 1'(b)) || core_in_reset))
-                  || (drained && (owner[b][TOKEN] || is_open));
+                  || (drained && (owner[b][TOKEN] || open_at[b]));
     end
 
   always_ff @(posedge clk)
