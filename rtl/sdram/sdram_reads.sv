@@ -65,9 +65,18 @@ module sdram_reads (
   assign request_end   = {1'b0, request_address[11:4]} + 9'(request_words) - 9'd1;
   assign request_ready = !reset && !core_in_reset && (!incoming_valid || insert);
 
+  // A request joins the pool no sooner than a cycle after it arrives, so
+  // that its stream is compared with the pool from registers
+  logic incoming_settled;
+
   always_ff @(posedge clk)
-    if (reset || core_in_reset) incoming_valid <= 1'b0;
-    else if (request_ready) incoming_valid <= request_valid;
+    if (reset || core_in_reset) begin
+      incoming_valid   <= 1'b0;
+      incoming_settled <= 1'b0;
+    end else begin
+      if (request_ready) incoming_valid <= request_valid;
+      incoming_settled <= incoming_valid && !request_ready;
+    end
 
   always_ff @(posedge clk)
     if (request_ready) begin
@@ -113,7 +122,7 @@ module sdram_reads (
     if (read_access_take)
       for (int i = 0; i < POOL; i++) shift[i] <= i >= int'(offer_index) && i < POOL - 1;
 
-  assign insert = incoming_valid && (!occupied[POOL - 1] || remove);
+  assign insert = incoming_settled && (!occupied[POOL - 1] || remove);
 
   // First free entry as a one-hot code, with a top bit for a full pool, so
   // that the place of a new request is one gate from flops
@@ -126,7 +135,7 @@ module sdram_reads (
 
   always_comb
     for (int i = 0; i < POOL; i++)
-      place[i] = incoming_valid && (remove ? tail[i + 1] : tail[i]);
+      place[i] = incoming_settled && (remove ? tail[i + 1] : tail[i]);
 
   // Which entries, where they land, share the new request's stream
   logic [POOL-1:0] same_stream;
@@ -134,8 +143,20 @@ module sdram_reads (
   logic [POOL-1:0] add_hit;
   logic [8:0]      add_words;
 
+  // The comparison is registered, so it lags the pool by a cycle. No
+  // request joined in that cycle, and an entry that moved down is followed.
+  logic [POOL-1:0] same_before;
+  logic            removed;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < POOL; i++) same_before[i] <= pool[i].tag[5:0] == incoming.tag[5:0];
+    removed <= remove;
+  end
+
   always_comb
-    for (int i = 0; i < POOL; i++) same_stream[i] = pool[i].tag[5:0] == incoming.tag[5:0];
+    for (int i = 0; i < POOL; i++)
+      if (i < POOL - 1 && removed && shift[i]) same_stream[i] = same_before[i + 1];
+      else same_stream[i] = same_before[i];
 
   always_comb
     for (int i = 0; i < POOL; i++)
@@ -153,8 +174,8 @@ module sdram_reads (
       logic above;
       moved          = i < POOL - 1 && remove && shift[i];
       above          = i < POOL - 1 && occupied[i + 1];
-      older_moved[i] = incoming_valid && moved && above;
-      older_kept[i]  = incoming_valid && !moved && (remove ? above : occupied[i] && !occupied[POOL - 1]);
+      older_moved[i] = incoming_settled && moved && above;
+      older_kept[i]  = incoming_settled && !moved && (remove ? above : occupied[i] && !occupied[POOL - 1]);
     end
 
   always_ff @(posedge clk) begin
@@ -194,19 +215,37 @@ module sdram_reads (
     else if (insert && !remove) occupied <= {occupied[POOL-2:0], 1'b1};
     else if (remove && !insert) occupied <= {1'b0, occupied[POOL-1:1]};
 
+  // Whether an entry needs no row change in the bank in use. The test is
+  // registered and follows the pool update of its cycle, which leaves it
+  // exact, because a change of the bank in use restarts the choice anyway.
+  function automatic logic clean_for(logic [26:12] bank_row);
+    return !bank_in_use_valid || bank_row[13:12] != bank_in_use || bank_row[26:14] == row_in_use;
+  endfunction
+
+  logic [POOL-1:0] clean_before;
+  logic            clean_incoming;
+  logic [POOL-1:0] placed;
+  logic [POOL-1:0] clean;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < POOL; i++) clean_before[i] <= clean_for(pool[i].address[26:12]);
+    clean_incoming <= clean_for(incoming.address[26:12]);
+    placed         <= place;
+  end
+
+  always_comb
+    for (int i = 0; i < POOL; i++)
+      if (placed[i]) clean[i] = clean_incoming;
+      else if (i < POOL - 1 && removed && shift[i]) clean[i] = clean_before[i + 1];
+      else clean[i] = clean_before[i];
+
   // Stage 1: which entries may go and how much they want it. The words
   // waiting are compared in steps of eight to keep the comparators short.
   logic [7:0] score [POOL];
 
   always_ff @(posedge clk)
-    for (int i = 0; i < POOL; i++) begin
-      logic first;
-      logic clean;
-      first    = occupied[i] && older[i] == '0;
-      clean    = !bank_in_use_valid || pool[i].address[13:12] != bank_in_use
-              || pool[i].address[26:14] == row_in_use;
-      score[i] <= {first, clean, pool[i].waiting[8:3]};
-    end
+    for (int i = 0; i < POOL; i++)
+      score[i] <= {occupied[i] && older[i] == '0, clean[i], pool[i].waiting[8:3]};
 
   // Stages 2 to 4: pairwise, the older entry wins a tie
   logic [7:0]       pair_score [POOL / 2];
