@@ -457,7 +457,18 @@ and not yet read, and then the oldest. A cursor asks for a request only when
 its region has room for it, so the stream with the most words waiting has the
 emptiest region. The controller does not know how far a lane has consumed, and
 requests still in the request FIFO are not counted. A read is issued only when
-the read FIFO has room for it and for every read word in flight.
+the read FIFO has room for it and for every read word in flight. A request
+joins the pool two cycles after it leaves the request FIFO at the earliest,
+because its stream and row are compared with the pool from registers, so the
+pool takes at most one request every two cycles. The core sends at most one
+every two core cycles.
+
+The buffer manager reads the stripe FIFO through two word registers and takes
+one data word a cycle. A start, end or drop word stays at least three cycles
+at the head of those registers, because its stripe number is compared and its
+effect on the buffers is decided in registers before it is taken. A buffer
+that becomes free is offered to ingress as a token two cycles later at the
+earliest.
 
 A command chosen in cycle t reaches the pins at the start of cycle t + 3, and
 the first beat of a READ is in the input registers in cycle t + 7, four cycles
