@@ -239,3 +239,160 @@ unit testbench (CI set, long set and planted faults), the SDRAM model's
 testbench, the top-level CI run and lint were run on the final sources. The
 four-state Icarus run was not. The script's summary still prints only the
 core clock's Fmax line.
+
+Third pass: 167 MHz met on seeds 1 to 3
+---------------------------------------
+
+The unit was run on seeds 1, 2 and 3 with the last command above and
+``OOC_DIR=$PWD/build/ooc/sdram``. The synthesis log of that command showed
+only the four block RAMs of the read FIFO. ``read_slang`` had taken the empty
+declaration of DP16KD in the ECP5 cell file as a module with no contents, so
+the staging RAM and the whole write data path to the pins were undriven and
+removed. The 151.5 and 158.9 MHz above therefore come from a netlist without
+the staging RAM. The out-of-context script now reads empty modules as
+blackboxes, as the whole-design synthesis already did, and the unit keeps its
+six block RAMs. The staging RAM is still the 36-bit DP16KD of the second
+pass, with the same pin order.
+
+With the staging RAM in place the unchanged unit gave 158.2, 156.8 and 140.3
+MHz. The worst paths were the word stage of the buffer manager (the head
+word's kind through the take decision into the enables of 127 stage flops,
+6.3 ns), the promotion in the engine (the look-ahead flags and the column wait
+of the next bank into the enable of the column stage, 6.4 ns) and the pool
+update (the arrival register through the place decision and the stream-sum
+adder, 7.1 ns). Each had five to seven LUT levels and 4.8 to 5.6 ns of
+routing.
+
+We made these changes:
+
+* The engine promotes from registered flags. The look-ahead flag also holds
+  the valid bit and the promotion of the previous cycle, the column wait of
+  the next bank is sampled with the bank state, and the refresh count keeps an
+  idle flag. The two timers that hold column commands are kept in one flag,
+  and the head of the write queue is decoded into an access a cycle before it
+  is taken. None of this changes a command.
+* The pool places a new request from a one-hot register of the first free
+  entry and offers the winner's address, length and tag from registers, which
+  the take and the removal both use. A request joins the pool a cycle after it
+  arrives, so the stream comparison with the pool and the test for a row change
+  in the bank in use are registered and follow the entries that move down.
+* The buffer manager decides a start, end or drop word a cycle before it takes
+  it, with one take register per kind, and keeps the kind of the head word as
+  flags. The word registers load with the take as the last select, the stripe
+  numbers are compared in two halves, and the staging fill is a register. The
+  buffer owners are one-hot, and since every move of a buffer starts from a
+  different state, each flag is set and cleared without priority. The token
+  grant is decided a cycle ahead.
+
+Three of these change cycle behaviour, and the specification (section SDRAM
+controller) states them: a marker word stays three cycles at the head instead
+of two, a token goes out a cycle later, and a request joins the pool a cycle
+later, at most one every two cycles. The room check for data words also sees
+the engine's staging reads a cycle later, with its limit lowered by one word,
+so the most that the staging RAM holds is unchanged. The SDRAM model's
+timing checks pass on every set below.
+
+From the seed 1 log::
+
+   Info:              DP16KD:       6/    208     2%
+   Info:          TRELLIS_FF:    2847/  83640     3%
+   Info:        TRELLIS_COMB:    2900/  83640     3%
+   Info: Max frequency for clock 'clk_sdram': 178.16 MHz (PASS at 167.00 MHz)
+   Info: Max frequency for clock  'clk_core': 184.26 MHz (PASS at 167.00 MHz)
+
+===============================  =====================  =====================  =====================
+Figure                           Second pass, as run    Staging RAM kept,      After
+                                 (no staging RAM)       unchanged RTL
+===============================  =====================  =====================  =====================
+Fmax ``clk_sdram``, seeds 1-3    151.5, 158.9,          158.2, 156.8,          178.2, 179.4,
+                                 134.6 MHz              140.3 MHz              184.7 MHz
+Fmax ``clk_core``, seeds 1-3     204.2, 160.6,          202.6, 173.8,          184.3, 196.0,
+                                 184.8 MHz              178.7 MHz              175.8 MHz
+LUT4                             2,269                  2,241                  2,200
+CCU2C                            193                    198                    191
+TRELLIS_COMB (budget 3,500)      2,973                  2,959                  2,900
+TRELLIS_FF                       2,654                  2,728                  2,847
+DP16KD (budget 6)                4                      6                      6
+TRELLIS_DPR16X4                  24                     24                     24
+``mixed`` efficiency, CI set     96.8%, 96.7%           96.8%, 96.7%           96.8%, 96.8%
+``mixed`` efficiency, long set   96.7%, 96.7% (second   not run again          96.7%, 96.8%
+                                 pass)
+===============================  =====================  =====================  =====================
+
+The first column repeats the second pass's command on the same tools, and its
+seed 3 was not run before. Both "before" columns have the same RTL, so their
+efficiency comes from one run of the CI set. Every step on the way was run on seeds 1 to 3
+with the staging RAM:
+
+=====================================================  =========================
+Run                                                    ``clk_sdram``, seeds 1-3
+=====================================================  =========================
+unchanged                                              158.2, 156.8, 140.3 MHz
+promotion flags, tail register, marker decision        153.7, 158.0, 169.9 MHz
+head word flags, staging fill register                 173.0, 159.3, 166.2 MHz
+split stream-sum hit, stripe compare in halves         161.2, 159.9, 160.4 MHz
+column flag, write and read fields from registers      166.9, 167.5, 172.7 MHz
+marker takes by kind                                   168.1, 176.0, 162.2 MHz
+word registers with the take as last select            165.2, 158.0, 155.7 MHz
+flat update of the binary owner state                  154.1, 161.3, 174.2 MHz
+takes without the drain gate                           165.5, 147.1, 162.0 MHz
+one-hot owners, grant a cycle ahead                    167.8, 164.5, 156.4 MHz
+open buffer decoded                                    159.0, 159.7, 142.0 MHz
+owner flags set and cleared without priority           173.4, 173.7, 180.2 MHz
+same logic, take registers renamed                     164.0, 167.4, 175.3 MHz
+request joins a cycle later, stream test registered    183.1, 169.2, 179.0 MHz
+row test registered (final)                            178.2, 179.4, 184.7 MHz
+=====================================================  =========================
+
+From the word register change to the open buffer decode, the worst path of
+all but one seed sat in the ownership update, six to seven LUT levels from the
+owners, the grant or the event handshake into the set and reset of the
+owner flops. Writing each owner flag as its own set and clear removed it.
+The renaming run shows the placement spread. The same logic written another
+way lost 9 MHz on seed 1, so a figure within about 10 MHz of the target is
+not a margin. The core clock fell as low as 155.0 MHz in the intermediate
+runs, against a 167 MHz setting that it does not need, and passes on all
+three seeds of the final one.
+
+The worst paths of the final runs are 5.4 to 5.6 ns, with 3.9 to 4.1 ns of
+routing:
+
+* seed 1, 5.61 ns: the buffer manager's ``data_room`` through the staging
+  write and the access push into ``commit_ready``;
+* seed 2, 5.57 ns: the Gray-to-binary conversion of the read pointer on the
+  write side of the read FIFO (``read_pointer_seen``), six LUTs in a chain;
+* seed 3, 5.42 ns: an engine timer through its next value into the
+  PRECHARGE ALL candidate.
+
+What failed or was not checked
+------------------------------
+
+On the final sources the SDRAM model's testbench passed 43 of 43, the unit
+testbench 13 of 13 in its CI set, 40 of 40 in its long set and 14 of 14
+planted faults, lint was clean, and the top-level CI scenario and the
+``early_sdram``, ``sdram_reset`` and ``standard`` release scenarios passed.
+The planted bug in the word stage followed its rewritten line to the load of
+the second word register, and the unit's CI set fails 13 of 13 with it. The
+rest of the planted-bug run, whole-design synthesis, the four-state Icarus
+run and seed 4 were not run.
+
+Only seeds 1 to 3 were run, and only out of context, so the I/O registers
+are still not in I/O cells and no full-size place and route has been run with
+these sources. The script's summary still prints only the core clock's Fmax
+line. The DP16KD pin order of the staging RAM remains unverified against
+silicon, as before.
+
+Every ownership move relies on the buffer states being exclusive, which the
+unit testbench exercises but no check in the design asserts.
+
+An intermediate version (word registers with the take as last select)
+failed ``random_long_15`` of the unit's long set on the SDRAM model's tRAS
+maximum: bank 3 row 0 was opened 3.6 us before an sdram reset and stayed open
+through a second reset 61 us later, because the controller waits 100 us after
+every reset before PRECHARGE ALL. The unchanged sources do the same on another schedule. With the random
+case's seed range widened by hand to seeds 21 to 50, they failed seed 44 in
+the same way (bank 2 row 0 open for 120,008 ns). The final version passes the
+long set, but the failure depends only on where resets fall, so any change
+of cycle timing can bring it back on a listed seed. It is not fixed here, and
+the specification's claim that every refresh closes the rows does not hold
+across two sdram resets less than about 120 us apart.

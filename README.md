@@ -98,9 +98,10 @@ with its reason.
 | Item | State |
 |---|---|
 | Device fit | the whole design synthesises to about 100,600 LUTs (108,700 slice halves) against 83,640, so it does not pack. Each lane is about 9,800 LUTs against 5,100 estimated; the assembler (7,371) and scheduler (6,526) are two to three times theirs. `runs/top-pnr-2026-12-21/` |
-| Timing out of context | lane 85.6 to 94.5 MHz against a 100 MHz target (75 MHz needed); sdram 135.5 to 143.9 against 167; egress links 152.7 to 156.7 against 160. The scheduler (104 to 106), assembler (100.5 to 109.4) and control (104.8 to 116.1) meet 100 MHz, and ingress meets 160 MHz on its link clock (161.8 to 165.7) with 1 to 3.5% to spare. `runs/*-ooc/` |
+| Timing out of context | lane 85.6 to 94.5 MHz against a 100 MHz target (75 MHz needed); egress links 152.7 to 156.7 against 160. The sdram unit meets 167 MHz on its SDRAM clock (178.2 to 184.7 on seeds 1 to 3), the scheduler (104 to 106), assembler (100.5 to 109.4) and control (104.8 to 116.1) meet 100 MHz, and ingress meets 160 MHz on its link clock (161.8 to 165.7) with 1 to 3.5% to spare. `runs/*-ooc/` |
 | Timing of the four-lane place and route | core clock 48 to 50 MHz against 75; only `osc_clk` meets its target. `runs/top-pnr-2026-12-21/` |
 | Top-level testbench | the CI scenario fails (garbage frame counts and offsets in one stripe's batches, a clock-loss drop missing from `INGRESS_DROPPED`); release scenarios with large row groups hang in decode |
 | Lane | an all-null dictionary span hangs; one read request follows an abort |
+| SDRAM | the controller waits 100 us after every sdram reset before PRECHARGE ALL, so two resets less than about 120 us apart can hold a row open past tRAS maximum; a widened sweep of the unit's random case hits it on seed 44. `runs/sdram-ooc/` |
 | Ingress | the fence word of the protocol specification is not built, so a stripe lost whole across an ingress reset is never named |
 | Not built yet | full-length rate runs, line coverage, the netlist smoke test, the four-state Icarus run, the routed check of clock-crossing delays, the stream buffer unit test, and place and route on four seeds |
