@@ -51,7 +51,7 @@ if [ $pack_only -eq 1 ]; then
   exit
 fi
 
-run=$out/seed-$seed
+run=$out/seed-$seed${PNR_PLACER:+-$PNR_PLACER}${PNR_ROUTER:+-$PNR_ROUTER}
 mkdir -p "$run"
 
 # nextpnr reports a missed clock as a non-fatal error and still writes its
@@ -60,10 +60,12 @@ mkdir -p "$run"
 # into a failure. router2 runs on several threads, and router1 spent over 80
 # minutes on the whole design at 88% fill and stalled with 50,000 arcs left.
 status=0
-timeout 4h nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf "$lpf" \
+export PLACED_CELLS=$run/placed_cells.json
+rm -f "$PLACED_CELLS"
+timeout "${PNR_TIME_LIMIT:-4h}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf "$lpf" \
   --json "$out/penacova_top.json" --pre-pack "$root/flow/pin_registers.py" \
-  --pre-place "$root/flow/capacity.py" --placer static --seed "$seed" \
-  --router router2 --threads "${PNR_THREADS:-4}" \
+  --pre-place "$root/flow/capacity.py" --placer "${PNR_PLACER:-static}" --seed "$seed" \
+  --pre-route "$root/flow/placed_cells.py" --router "${PNR_ROUTER:-router2}" --threads "${PNR_THREADS:-4}" \
   --write "$run/penacova_top_routed.json" --textcfg "$run/penacova_top.config" \
   --report "$run/report.json" --log "$run/nextpnr.log" > "$run/nextpnr.out" 2>&1 || status=$?
 
@@ -74,9 +76,13 @@ fi
 "$python" "$root/flow/check_pnr.py" --lpf "$lpf" --log "$run/nextpnr.log" \
   --netlist "$run/penacova_top_routed.json" --report "$run/report.json" || status=1
 
-if [ -s "$run/penacova_top_routed.json" ]; then
-  "$python" "$root/flow/plot_placement.py" "$run/penacova_top_routed.json" "$run/placement.png" \
+# The placement is drawn from the cells' bels as routing began, so a run
+# whose routing never ends still leaves its picture
+if [ -s "$PLACED_CELLS" ]; then
+  "$python" "$root/flow/plot_placement.py" "$PLACED_CELLS" "$run/placement.png" \
     --title "penacova_top, $lanes lanes, seed $seed" || status=1
+else
+  status=1
 fi
 
 if [ $status -ne 0 ]; then
