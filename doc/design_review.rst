@@ -437,3 +437,5 @@ fails, recorded in the known-misses list.
        25,685 cycles. The dictionary column of row 27 has no rate case yet.
    * - top-level rate run of back-to-back one-column stripes (row 25)
      - not built yet
+   * - place and route of the whole design
+     - placed on three seeds, routing not finished on any (``runs/top-pnr-8-lanes/``)

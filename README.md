@@ -52,9 +52,9 @@ make test    # the CI test command
 
 `make test` runs `scripts/test_all.sh`: the model's pytest suite (with the
 pin check and the pyarrow cross-check), the document check, Verilator lint of
-the whole design, the lane, ingress, SDRAM model, sdram unit, egress and
-top-level testbenches, the planted bugs, and synthesis and packing of the
-whole design, which starts first and runs beside the rest. A suite passes
+the whole design, the lane, ingress, SDRAM model, sdram unit, scheduler,
+egress and top-level testbenches, the planted bugs, and synthesis and packing
+of the whole design, which starts first and runs beside the rest. A suite passes
 when its failures are exactly the cases listed in `tests/known_misses.rst`.
 `.ci/run` installs what the tests use and calls `make setup` and `make test`.
 
@@ -64,16 +64,25 @@ Outside CI:
 |---|---|
 | `make model` | both Murphi models (rumur, C compiled with `-O2 -mcx16`), five-minute limit each |
 | `make synth`, `make pack` | synthesis of the whole design, then packing for the device |
-| `make pnr SEEDS="1 2 3 4"` | place and route on each seed, side by side |
+| `make pnr SEEDS="1 2 3 4"` | place and route of the whole design on each seed, side by side (placement takes about 20 minutes and 2.5 GB each; routing does not finish at the current size and stops at the 4-hour limit) |
 | `make release` | synthesis, place and route, models and the long testbench sets |
 
 Each testbench also runs alone, for example `bash tb/lane/run.sh --long`.
 
+Synthesis runs `synth_ecp5` in two halves around `flow/lone_resets.py`, which
+gives flip-flop groups of 16 or fewer with one clock and one synchronous reset
+their reset through logic, because nextpnr places only one LSR net in a logic
+tile. `flow/pnr.sh` writes each cell's bel before routing
+(`flow/placed_cells.py`), so a run whose routing never ends still leaves its
+placement picture.
+
 ## Status
 
-The figures below come from commit 55a1612 and the runs recorded under
-`runs/`, on 2026-12-21. Every failing case is in `tests/known_misses.rst`
-with its reason.
+The test figures below come from commit 772d7a7, whose CI run (`.ci/run` on a
+clean clone with an empty HOME) passed all 12 suites on 2026-12-21. The
+place-and-route figures come from the runs named in the table, which say
+which commit they built. Every failing case is in `tests/known_misses.rst`
+with its reason, and that list is empty at 772d7a7.
 
 ### Met
 
@@ -81,27 +90,33 @@ with its reason.
 |---|---|---|
 | Interfaces, data formats, pin, bank and clock plan | frozen in the documents above | `doc/` |
 | Pin check against the Trellis database | 134 port bits on 163 balls pass; seven mutated constraint files each fail | `scripts/check_pins.py`, `tests/model/test_pins.py` |
-| Reference model | 540 pytest tests pass, including the pyarrow cross-check that decodes every row group from its recorded position (over 4,000 row groups, most with a nonzero discard) | `make test-model` |
-| Stripe buffer protocol model | passes, 2,743,112 states in 81 s | `make model`, `runs/models/` |
-| Egress credit protocol model | passes, 2,089,115 states in 52 s, one stripe | `make model`, `runs/models/` |
+| Reference model | 540 pytest tests pass, including the pyarrow cross-check that decodes every row group from its recorded position | `make test-model` |
+| Stripe buffer protocol model | passes, 2,743,112 states in 81 s (not rerun at 772d7a7) | `make model`, `runs/models/` |
+| Egress credit protocol model | passes, 2,089,115 states in 52 s, one stripe (not rerun at 772d7a7) | `make model`, `runs/models/` |
 | SDRAM model checks | 43 of 43 | `tb/sdram/run.sh` |
-| sdram unit testbench | 13 of 13 (long set 40 of 40); 96.6 to 96.8% bus efficiency and 49.8 to 50.1% write and read shares on a saturated 512-byte load | `tb/sdram_unit/run.sh` |
-| egress and control unit testbench | 5 of 5 | `tb/egress/run.sh` |
-| ingress unit testbench | 16 of 16 (long set 170 of 170) | `tb/ingress/run.sh` |
-| lane unit testbench | 88 of 93 | `tb/lane/run.sh` |
-| Verilator lint of the whole design | clean | `scripts/lint.sh` |
+| sdram unit testbench | 13 of 13 (long set 40 of 40, fault set 14 of 14); 96.7 to 96.8% bus efficiency on a saturated 512-byte load | `tb/sdram_unit/run.sh` |
+| ingress unit testbench | 16 of 16 (long set 170 of 170 on ten seeds) | `tb/ingress/run.sh` |
+| lane unit testbench | 112 of 112, with split-run seeks, a 129-byte PRESENT discard, values of 2^32 and more in every sub-encoding and two rate cases (long set 312 of 312) | `tb/lane/run.sh` |
+| Lane rate on the worst DIRECT_V2 length pattern (0, 1, 1, 1) | 20,360 cycles for 10,000 rows against a bound of 30,000 | `tb/lane/run.sh`, case `rate_lengths_0111` |
+| scheduler unit testbench | 61 of 61, with row counts read one 64-byte block at a time | `tb/scheduler/run.sh` |
+| egress and control unit testbench | 5 of 5 (long set 8 of 8 on seeds 1, 3 and 4) | `tb/egress/run.sh` |
+| Top-level testbench | the CI scenario passes, and the 13 release scenarios pass on the same RTL (commit faedf61, outside CI) | `tb/top/run.sh --ci`, `--release` |
+| Verilator lint of the whole design | clean, 58 files | `scripts/lint.sh` |
 | Planted bugs | 3 of 3 caught (a fourth row is equivalent and listed as such) | `tests/planted/bugs.tsv` |
-| CI | `.ci/run` on a clean clone with an empty HOME: 11 suites pass in about 21 minutes, most of it whole-design synthesis | `.ci/run` |
+| Synthesis and packing of the whole design | 52,180 LUT4, 6,033 CCU2C, 50,973 flip-flops and 160 DP16KD; packs into 85% of the slice halves | `make pack` |
+| Timing out of context, a third above each clock | lane 100.3 to 102.3 MHz against 100; ingress link clock 161.8 to 165.7 against 160; sdram 178.2 to 184.7 against 167; scheduler 103.8 to 113.6, assembler 108.6 to 111.3 and control 104.8 to 116.1 against 100; egress links 188.1 to 199.0 against 160 | `runs/*-ooc/` |
+| CI | `.ci/run` on a clean clone with an empty HOME: 12 suites pass in about 22 minutes, most of it whole-design synthesis | `.ci/run` |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Device fit | the whole design synthesises to about 100,600 LUTs (108,700 slice halves) against 83,640, so it does not pack. Each lane is about 9,800 LUTs against 5,100 estimated; the assembler (7,371) and scheduler (6,526) are two to three times theirs. `runs/top-pnr-2026-12-21/` |
-| Timing out of context | lane 85.6 to 94.5 MHz against a 100 MHz target (75 MHz needed); egress links 152.7 to 156.7 against 160. The sdram unit meets 167 MHz on its SDRAM clock (178.2 to 184.7 on seeds 1 to 3), the scheduler (104 to 106), assembler (100.5 to 109.4) and control (104.8 to 116.1) meet 100 MHz, and ingress meets 160 MHz on its link clock (161.8 to 165.7) with 1 to 3.5% to spare. `runs/*-ooc/` |
-| Timing of the four-lane place and route | core clock 48 to 50 MHz against 75; only `osc_clk` meets its target. `runs/top-pnr-2026-12-21/` |
-| Top-level testbench | the CI scenario fails (garbage frame counts and offsets in one stripe's batches, a clock-loss drop missing from `INGRESS_DROPPED`); release scenarios with large row groups hang in decode |
-| Lane | an all-null dictionary span hangs; one read request follows an abort |
-| SDRAM | the controller waits 100 us after every sdram reset before PRECHARGE ALL, so two resets less than about 120 us apart can hold a row open past tRAS maximum; a widened sweep of the unit's random case hits it on seed 44. `runs/sdram-ooc/` |
-| Ingress | the fence word of the protocol specification is not built, so a stripe lost whole across an ingress reset is never named |
-| Not built yet | full-length rate runs, line coverage, the netlist smoke test, the four-state Icarus run, the routed check of clock-crossing delays, the stream buffer unit test, and place and route on four seeds |
+| Place and route of the whole design | placed on seeds 1, 2 and 3; routing did not finish on any. router2's overuse fell to 27,000 to 33,000 wires and rose again, and router1 on seed 1 still had 129,000 of 312,000 arcs to route after 49 minutes, at a falling rate. By the placer's estimates the core clock reaches 46.8 to 54.7 MHz against 75, sdram 64.1 to 75.0 against 125, ingress 61.6 to 63.0 against 120, return 85.7 to 105.1 against 120 and egress A 98.4 to 114.3 against 120; egress B (133.9 to 170.0) and the oscillator meet theirs. No routed timing, worst paths or bitstream. `runs/top-pnr-8-lanes/` (RTL of 772d7a7) |
+| Area | 68,000 LUT sites against the requirements' 53,500. Each lane is about 6,300 against 5,100, the scheduler 4,300 against 3,000 and the assembler 3,600 against 2,200. Turning the resets of small flip-flop groups into logic costs 1,800 LUTs. `runs/top-pnr-8-lanes/` |
+| Timing margins | out of context the lane meets 100 MHz by 0.3 to 2.3% and ingress meets 160 MHz by 1.1 to 3.6%, so either can lose it on the next change |
+| SDRAM | the controller waits 100 us after every sdram reset before PRECHARGE ALL, so two resets less than about 120 us apart can hold a row open past tRAS maximum; a widened sweep of the unit's random case hits it on seed 44. A stripe that skips every other row group still needs 8.0 MiB of row-count reads. `runs/sdram-ooc/`, design review row 29 |
+| Ingress | the fence word of the protocol specification is not built, so a stripe lost whole across an ingress reset is never named. The frozen drain's switch to the binary commit pointer rests on a timing argument checked only in the unit testbench |
+| Testbench gaps | the lane specification also flags some values below 2^32 (a DELTA value after a wide one, a run whose delta is 2^32 or more, a PATCHED_BASE value with a negative base), which the model does not flag, so no case holds one, and it leaves open whether the first value of a DELTA run with such a delta is flagged. The egress testbench counts an epoch only if its first sync starts after a core reset ends, which could fail a correct design when a link decides its epoch in the reset's last cycles. The scheduler's read check probes internal signals and runs only on stripes that neither fail nor see a reset |
+| Code | the reset handshake of the dual-clock FIFOs is written out three times (`cdc_fifo`, `egress_fifo` and the new `ingress_fifo`) |
+| Unverified | the DP16KD pin order of the 36-bit staging RAM against the silicon; nextpnr lowers it with the halves swapped from Yosys's order |
+| Not built yet | full-length rate runs, line coverage, the netlist smoke test, the four-state Icarus run, the routed check of clock-crossing delays, the stream buffer unit test, the dictionary-column rate case, and place and route on four seeds |
