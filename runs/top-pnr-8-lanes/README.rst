@@ -172,11 +172,16 @@ Minutes     Arcs left    Arcs a second since the row before
 27          179,291      54
 37          152,597      43
 49          129,496      32
+60          104,579      36
+75          79,832       28
+90          57,395       25
+105         40,132       19
+115         32,871       13
 ==========  ===========  ===========
 
-At that rate the last arcs, which lie in the congested middle, would take
-well over another hour. The run was still going when this record was
-committed, so it gives no routed figures here.
+The rate keeps falling as the arcs left crowd into the congested middle, and
+the run was still going, with 32,871 arcs left after 115 minutes, when this
+record was committed. It gives no routed figures here.
 
 router2's congestion map (``--router2-heatmap``, seed 3, iteration 5) puts
 the overuse in the middle of the die, where the assembler sits among the
