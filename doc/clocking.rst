@@ -176,7 +176,11 @@ Reset sequencing
 
 Every domain has a reset synchroniser clocked by its own clock. A reset is
 asserted asynchronously and released on the second of two flops, so the
-release is an ordinary path of the domain. Each domain reports its reset state
+release is an ordinary path of the domain. The sdram, core and return resets
+reach units spread over the die, so each unit gets its own copy, a chain of
+two more flops that are set with the synchroniser and released one after the
+other. Every copy leaves reset on the same edge, and no reset net has to cross
+the die in one cycle. Each domain reports its reset state
 back to the sequencer through a two-flop synchroniser.
 
 From a board reset (``reset_n`` low) everything is held in reset, the PLLs

@@ -15,14 +15,20 @@ module reset_tree #(
     .reset_out(synchronised)
   );
 
-  // Each copy is set by the hold at once and follows the synchroniser a
-  // cycle later, so every copy leaves reset on the same edge. The copies are
-  // kept apart so that the placer can put each one beside its own unit
-  // instead of routing one reset across the die.
+  // Each copy is a chain of two flops, both set by the hold at once, so every
+  // copy leaves reset on the same edge, two cycles after the synchroniser. The
+  // copies are kept apart and each is two hops long, so that the placer can
+  // put each one beside its own unit and split a route across the die in two.
   for (genvar copy = 0; copy < COPIES; copy++) begin : gen_copy
+    (* keep = "true" *) logic near;
+
+    (* keep = "true" *) always_ff @(posedge clk or posedge hold)
+      if (hold) near <= 1'b1;
+      else      near <= synchronised;
+
     (* keep = "true" *) always_ff @(posedge clk or posedge hold)
       if (hold) reset[copy] <= 1'b1;
-      else      reset[copy] <= synchronised;
+      else      reset[copy] <= near;
   end
 
 endmodule

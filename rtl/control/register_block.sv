@@ -168,6 +168,7 @@ module register_block #(
   // Command execution
   logic                   flash_access;
   logic [REBOOT_BITS-1:0] reboot_count;
+  logic                   reboot_request;
   logic                   write_accept;
 
   assign flash_access  = mapped && ((is_write && index == FLASH_CONTROL) || index == FLASH_DATA);
@@ -228,10 +229,12 @@ module register_block #(
       flash_select         <= 1'b0;
       flash_transmit       <= '0;
       domain_reset_request <= '0;
+      reboot_request       <= 1'b0;
       reboot_count         <= '0;
       reboot_n             <= 1'b1;
     end else begin
       domain_reset_request <= '0;
+      reboot_request       <= write_accept && index == REBOOT && command_value == REBOOT_MAGIC;
 
       if (failure_valid) last_failure <= {failure_row_group, 2'd0, failure_column, failure_cause};
 
@@ -245,8 +248,9 @@ module register_block #(
           default: ;
         endcase
 
-      // Reboot pulse
-      if (write_accept && index == REBOOT && command_value == REBOOT_MAGIC) begin
+      // Reboot pulse. The request is registered first because the pulse
+      // counter sits beside the reboot_n pin, far from the command decode.
+      if (reboot_request) begin
         reboot_count <= REBOOT_BITS'(REBOOT_CYCLES);
         reboot_n     <= 1'b0;
       end else if (reboot_count != '0) begin

@@ -14,7 +14,7 @@ module egress (
   output logic [1:0]       link_down,
 
   input  logic             clk_return,
-  input  logic             return_reset,
+  input  logic [1:0]       return_reset,
   input  logic [1:0]       credit_valid,
   output logic [1:0]       credit_ready,
   input  logic [1:0]       credit_resync,
@@ -77,7 +77,7 @@ module egress (
       .close_sent     (close_sent[link]),
       .link_down      (link_down[link]),
       .clk_return     (clk_return),
-      .return_reset   (return_reset),
+      .return_reset   (return_reset[link]),
       .credit_valid   (credit_valid[link]),
       .credit_ready   (credit_ready[link]),
       .credit_resync  (credit_resync[link]),

@@ -72,9 +72,10 @@ module penacova_top #(
   localparam int SDRAM_INGRESS  = 1;
   localparam int SDRAM_COPIES   = 2;
 
-  localparam int RETURN_CONTROL = 0;
-  localparam int RETURN_EGRESS  = 1;
-  localparam int RETURN_COPIES  = 2;
+  localparam int RETURN_CONTROL  = 0;
+  localparam int RETURN_EGRESS_A = 1;
+  localparam int RETURN_EGRESS_B = 2;
+  localparam int RETURN_COPIES   = 3;
 
   logic [CORE_COPIES-1:0]   reset_core;
   logic [SDRAM_COPIES-1:0]  reset_sdram;
@@ -768,7 +769,7 @@ module penacova_top #(
     .close_sent            (egress_close_sent),
     .link_down             (egress_link_down),
     .clk_return,
-    .return_reset          (reset_return[RETURN_EGRESS]),
+    .return_reset          (reset_return[RETURN_EGRESS_B:RETURN_EGRESS_A]),
     .credit_valid,
     .credit_ready,
     .credit_resync,

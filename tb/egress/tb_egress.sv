@@ -235,7 +235,7 @@ module tb_egress;
     .new_epoch             (egress_new_epoch),
     .frame_sent            (egress_frame_sent),
     .clk_return,
-    .return_reset,
+    .return_reset          ({2{return_reset}}),
     .credit_valid,
     .credit_ready,
     .credit_resync,
