@@ -30,6 +30,7 @@ cases=(
   "turnaround:bus turnaround"
   "auto_precharge:auto precharge"
   "clock_enable:clock enable"
+  "reset_command:controller reset"
   "unknown_pins:unknown command"
 )
 

@@ -17,6 +17,7 @@ module tb_sdram_model;
   logic [63:0] dq_out;
   logic        dq_enable;
   logic        lapse_allowed;
+  logic        controller_reset;
   wire  [63:0] dq;
 
   always #4 clk = !clk;
@@ -34,7 +35,8 @@ module tb_sdram_model;
     .a,
     .dqm,
     .dq,
-    .refresh_lapse_allowed(lapse_allowed)
+    .refresh_lapse_allowed(lapse_allowed),
+    .controller_reset
   );
 
   // Pins change on the falling edge. A process resumed on the rising edge
@@ -284,6 +286,14 @@ module tb_sdram_model;
     idle(2);
     read(2'd0, 9'd0);
     collect(-1, 8'h00, seen, driven);
+
+    // A command sampled less than a clock after the controller's reset is
+    // still the controller's own, and the idle pins after it are legal
+    activate(2'd1, 13'd3);
+    controller_reset <= 1'b1;
+    idle(8);
+    controller_reset <= 1'b0;
+    idle(1);
     precharge_all();
     idle(4);
   endtask
@@ -412,6 +422,11 @@ module tb_sdram_model;
       @(negedge clk);
       cs_n <= 1'bx;
       idle(1);
+    end else if (name == "reset_command") begin
+      initialise();
+      controller_reset <= 1'b1;
+      idle(1);
+      activate(2'd0, 13'd1);
     end else if (name == "clock_enable") begin
       initialise();
       cke <= 1'b0;
@@ -437,6 +452,7 @@ module tb_sdram_model;
     dq_out        = '0;
     dq_enable     = 1'b0;
     lapse_allowed = 1'b0;
+    controller_reset = 1'b0;
 
     if (!$value$plusargs("case=%s", name)) name = "good";
 

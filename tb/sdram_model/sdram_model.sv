@@ -20,6 +20,7 @@ module sdram_model #(
   parameter int  REFRESH_ROWS    = 8192,
   parameter int  REFRESH_POSTPONE = 1,
   parameter real T_POWER_UP      = 100_000.0,
+  parameter real T_RESET_STOP    = 8.0,
   parameter bit  VERBOSE         = 1'b0
 ) (
   input  logic        clk,
@@ -35,7 +36,12 @@ module sdram_model #(
 
   // When high at the moment a refresh falls overdue, the contents are
   // dropped and a new initialisation is demanded instead of stopping.
-  input  logic        refresh_lapse_allowed
+  input  logic        refresh_lapse_allowed,
+
+  // The controller's reset. Once it has been high for T_RESET_STOP, which
+  // leaves one controller clock for the pin registers, any command but
+  // NOP or COMMAND INHIBIT stops the run.
+  input  logic        controller_reset = 1'b0
 );
 
   localparam int  ROWS    = 8192;
@@ -89,6 +95,18 @@ module sdram_model #(
     pages_used = 0;
   endtask
 
+  // Controller reset
+  realtime     reset_rise_time;
+
+  always @(posedge controller_reset) reset_rise_time = $realtime;
+
+  task automatic check_controller_reset(command_e command);
+    if (controller_reset === 1'b1 && $realtime - reset_rise_time >= T_RESET_STOP - EPSILON
+        && command != CMD_NOP && command != CMD_INHIBIT)
+      violation("controller reset", $sformatf("%s %0.1f ns after the controller's reset was asserted, maximum %0.1f ns",
+                                              command_name(command), $realtime - reset_rise_time, T_RESET_STOP));
+  endtask
+
   // Device state
   phase_e      phase;
   bit          powered;
@@ -138,6 +156,7 @@ module sdram_model #(
     refreshes      = 0;
     refresh_time   = -1.0e9;
     any_activate_time = -1.0e9;
+    reset_rise_time   = 0.0;
     for (int b = 0; b < 4; b++) begin
       bank_open[b]       = 1'b0;
       bank_row[b]        = 0;
@@ -454,6 +473,7 @@ module sdram_model #(
         violation("clock enable", $sformatf("%s with CKE low, power-down and self refresh are not modelled",
                                             command_name(command)));
     end
+    check_controller_reset(command);
     execute(command);
     take_write_data();
     prepare_read_data();
