@@ -44,6 +44,8 @@ case "$set_name" in
             "sdram_reset_1|+test=sdram_reset +seed=1"
             "open_row_reset_1|+test=open_row_reset +seed=1"
             "open_row_two_resets_1|+test=open_row_two_resets +seed=1"
+            "cut_write_1|+test=cut_write +seed=1"
+            "cut_read_1|+test=cut_read +seed=1 +read_delay_ns=6.5"
             "mixed_1|+test=mixed +seed=1"
             "mixed_2|+test=mixed +seed=2 +read_delay_ns=6.5"
             "random_1|+test=random +seed=1"
@@ -86,6 +88,7 @@ case "$set_name" in
             "efficiency_floor|+test=mixed +seed=1 +efficiency_floor=99|SDRAM efficiency"
             "share_floor|+test=mixed +seed=1 +share_floor=51|shares under a saturated mixed load"
             "watchdog|+test=basic +seed=1 +watchdog_us=50|watchdog"
+            "command_in_reset|+test=cut_write +seed=1 +fault=command_in_reset|sdram_model: [0-9.]* ns: controller reset:"
         )
         ;;
 esac

@@ -74,6 +74,9 @@ module sdram_faults #(
   logic         unit_memory_lost;
   logic         unit_request_ready;
   logic         unit_cs_n;
+  logic         unit_ras_n;
+  logic         unit_cas_n;
+  logic         unit_we_n;
   logic         unit_read_last;
   logic [3:0]   unit_buffer_state;
   logic [3:0]   unit_busy_count;
@@ -92,6 +95,9 @@ module sdram_faults #(
     .memory_lost (unit_memory_lost),
     .request_ready(unit_request_ready),
     .sd_cs_n     (unit_cs_n),
+    .sd_ras_n    (unit_ras_n),
+    .sd_cas_n    (unit_cas_n),
+    .sd_we_n     (unit_we_n),
     .read_last   (unit_read_last),
     .buffer_state(unit_buffer_state),
     .busy_count  (unit_busy_count),
@@ -163,13 +169,26 @@ module sdram_faults #(
   bit  late = 1'b0;
   bit  refresh_command;
 
-  assign refresh_command = !unit_cs_n && !sd_ras_n && !sd_cas_n && sd_we_n;
+  assign refresh_command = !unit_cs_n && !unit_ras_n && !unit_cas_n && unit_we_n;
 
   always @(posedge clk_sdram) begin
     late <= $realtime > 500_000.0;
     if (refresh_command && late) refreshes++;
   end
 
-  assign sd_cs_n = unit_cs_n || (fault == "refresh" && refresh_command && late && refreshes < 2);
+  // command_in_reset: the last command before an sdram reset stays on the
+  // pins until the reset ends, as pin registers on a stopped clock would
+  logic [2:0] last_strobes = 3'b111;
+  bit         replay;
+
+  always @(posedge clk_sdram)
+    if (!sdram_reset && !unit_cs_n && {unit_ras_n, unit_cas_n, unit_we_n} != 3'b111)
+      last_strobes <= {unit_ras_n, unit_cas_n, unit_we_n};
+
+  assign replay = fault == "command_in_reset" && sdram_reset && last_strobes != 3'b111;
+
+  assign sd_cs_n = replay ? 1'b0
+                 : unit_cs_n || (fault == "refresh" && refresh_command && late && refreshes < 2);
+  assign {sd_ras_n, sd_cas_n, sd_we_n} = replay ? last_strobes : {unit_ras_n, unit_cas_n, unit_we_n};
 
 endmodule

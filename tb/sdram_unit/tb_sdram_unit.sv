@@ -298,7 +298,8 @@ module tb_sdram_unit;
     .a    (sd_a),
     .dqm  (sd_dqm),
     .dq   (memory_dq),
-    .refresh_lapse_allowed
+    .refresh_lapse_allowed,
+    .controller_reset(sdram_reset)
   );
 
   // Pin monitor

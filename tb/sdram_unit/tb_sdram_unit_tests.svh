@@ -145,10 +145,11 @@
     core_hold <= 1'b0;
   endtask
 
-  task automatic sdram_reset_pulse(bit first_drop, bit first_read, int hold_cycles = 66);
+  task automatic sdram_reset_pulse(bit first_drop, bit first_read, int hold_cycles = 66, bit at_once = 1'b0);
     note("sdram reset");
     ingress_stale         = 1'b1;
     refresh_lapse_allowed = 1'b1;
+    if (at_once) sdram_hold = 1'b1;
     @(posedge osc_clk);
     sdram_hold <= 1'b1;
     repeat (hold_cycles - 2) @(posedge osc_clk);
@@ -475,6 +476,48 @@
     finish_test(2000.0);
   endtask
 
+  // An sdram reset asserted just after the memory has taken a WRITE, or two
+  // cycles after a READ while its data is still on the way. The pins must
+  // show no command and the data enables must be off from the first clock
+  // edge of the reset, and the model checks the restart's PRECHARGE ALL.
+  task automatic cut_command(logic [2:0] strobes, int delay_cycles);
+    realtime limit;
+    limit = $realtime + 2_000_000.0;
+    while ($realtime < limit) begin
+      @(posedge clk_sdram_shift);
+      if (sd_cke && !sd_cs_n && {sd_ras_n, sd_cas_n, sd_we_n} == strobes) break;
+    end
+    if ($realtime >= limit) begin
+      explain_state($sformatf("no command %03b on the pins within 2000 us", strobes));
+      return;
+    end
+    repeat (delay_cycles) @(posedge clk_sdram_shift);
+    note($sformatf("sdram reset %0d cycles after %s", delay_cycles, strobes == 3'b100 ? "WRITE" : "READ"));
+    fork
+      sdram_reset_pulse(1'b1, 1'b0, 66, 1'b1);
+      begin
+        @(posedge clk_sdram);
+        #0.5;
+        if (!sd_cs_n && {sd_ras_n, sd_cas_n, sd_we_n} != 3'b111)
+          fail($sformatf("pins show command %03b on the first clock edge of the sdram reset",
+                         {sd_ras_n, sd_cas_n, sd_we_n}));
+        if (sd_dq_oe_n != '1)
+          fail($sformatf("DQ enables 0x%016h on the first clock edge of the sdram reset", ~sd_dq_oe_n));
+      end
+    join
+  endtask
+
+  task automatic test_cut(bit write);
+    ingress.rate_percent = 40;
+    repeat (3) push_stripe(100_000);
+    wait_mid_traffic(2000.0);
+    if (write) cut_command(3'b100, 0);
+    else       cut_command(3'b101, 2);
+    wait_settled(3000.0);
+    push_stripe(20_000);
+    finish_test(2000.0);
+  endtask
+
   task automatic test_open_row_two_resets();
     ingress.rate_percent = 40;
     repeat (3) push_stripe(100_000);
@@ -635,6 +678,8 @@
       "sdram_reset": test_sdram_reset();
       "open_row_reset": test_open_row_reset();
       "open_row_two_resets": test_open_row_two_resets();
+      "cut_write":   test_cut(1'b1);
+      "cut_read":    test_cut(1'b0);
       "mixed":       test_mixed();
       "random":      test_random();
       "large":       test_large();
