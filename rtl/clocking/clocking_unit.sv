@@ -95,6 +95,23 @@ module clocking_unit #(
     .reset_out(osc_reset)
   );
 
+  // Start-up reset, set only by configuration. The upper-left PLL and the
+  // sdram sequencing run from it alone, so the SDRAM clock and refresh carry
+  // on through a board reset and no row stays open past tRAS maximum.
+  logic [3:0] start_count;
+  logic       start_reset;
+
+  initial begin
+    start_count = '0;
+    start_reset = 1'b1;
+  end
+
+  always_ff @(posedge osc_clk)
+    if (start_reset) begin
+      start_count <= start_count + 1'b1;
+      if (start_count == '1) start_reset <= 1'b0;
+    end
+
   // Upper-left PLL: VCO 750 MHz, 75 MHz core, 125 MHz sdram and its shifted copy
   logic [2:0] pll_lock;
 
@@ -130,7 +147,7 @@ module clocking_unit #(
     .PHASELOADREG(1'b0),
     .STDBY       (1'b0),
     .PLLWAKESYNC (1'b0),
-    .RST         (osc_reset),
+    .RST         (start_reset),
     .ENCLKOP     (1'b0),
     .ENCLKOS     (1'b0),
     .ENCLKOS2    (1'b0),
@@ -244,7 +261,7 @@ module clocking_unit #(
 
   cdc_bit_sync #(.WIDTH(3)) lock_sync (
     .clk     (osc_clk),
-    .reset   (osc_reset),
+    .reset   (start_reset),
     .data_in (pll_lock),
     .data_out(lock_seen)
   );
@@ -253,7 +270,7 @@ module clocking_unit #(
     logic [$clog2(LOCK_CYCLES)-1:0] count;
 
     always_ff @(posedge osc_clk)
-      if (osc_reset || !lock_seen[pll]) begin
+      if (start_reset || !lock_seen[pll]) begin
         count          <= '0;
         lock_held[pll] <= 1'b0;
       end else if (!lock_held[pll]) begin
@@ -305,38 +322,55 @@ module clocking_unit #(
   /* verilator lint_off SYNCASYNCNET */
   logic sdram_hold;
   logic core_hold;
+  logic board_reset_start;
   /* verilator lint_on SYNCASYNCNET */
+  logic board_reset_taken;
   logic sdram_in_reset;
   logic [$clog2(HOLD_CYCLES)-1:0] sdram_count;
   logic [$clog2(HOLD_CYCLES)-1:0] core_count;
 
-  always_ff @(posedge osc_clk)
-    if (osc_reset || !lock_held[PLL_CORE]) begin
-      sdram_hold  <= 1'b1;
-      core_hold   <= 1'b1;
-      sdram_count <= $bits(sdram_count)'(STEP_CYCLES - 1);
-      core_count  <= $bits(core_count)'(2 * STEP_CYCLES - 1);
-    end else begin
-      if (sdram_hold) begin
-        sdram_count <= sdram_count - 1'b1;
-        if (sdram_count == '0) sdram_hold <= 1'b0;
-      end else if (register_reset[DOMAIN_SDRAM]) begin
-        sdram_hold  <= 1'b1;
-        sdram_count <= $bits(sdram_count)'(HOLD_CYCLES - 1);
-      end
+  // Board reset into the sdram domain. The falling edge of reset_n asserts
+  // the sdram reset at once through osc_reset, and the hold loaded on the
+  // next osc edge then takes over and releases it after HOLD_CYCLES, while
+  // reset_n may still be low. The flag is set only once sdram_hold is high,
+  // so the OR of the two never drops in between.
+  initial begin
+    sdram_hold        = 1'b1;
+    board_reset_taken = 1'b1;
+  end
 
-      if (core_hold) begin
-        core_count <= core_count - 1'b1;
-        if (core_count == '0) core_hold <= 1'b0;
-      end else if (register_reset[DOMAIN_CORE]) begin
-        core_hold  <= 1'b1;
-        core_count <= $bits(core_count)'(HOLD_CYCLES - 1);
-      end
+  always_ff @(posedge osc_clk)
+    board_reset_taken <= osc_reset && (board_reset_taken || sdram_hold);
+
+  assign board_reset_start = osc_reset && !board_reset_taken;
+
+  always_ff @(posedge osc_clk)
+    if (start_reset || !lock_held[PLL_CORE]) begin
+      sdram_hold  <= 1'b1;
+      sdram_count <= $bits(sdram_count)'(STEP_CYCLES - 1);
+    end else if (board_reset_start || (!sdram_hold && register_reset[DOMAIN_SDRAM])) begin
+      sdram_hold  <= 1'b1;
+      sdram_count <= $bits(sdram_count)'(HOLD_CYCLES - 1);
+    end else if (sdram_hold) begin
+      sdram_count <= sdram_count - 1'b1;
+      if (sdram_count == '0) sdram_hold <= 1'b0;
     end
 
-  cdc_bit_sync sdram_state_sync (
+  always_ff @(posedge osc_clk)
+    if (osc_reset || !lock_held[PLL_CORE]) begin
+      core_hold  <= 1'b1;
+      core_count <= $bits(core_count)'(2 * STEP_CYCLES - 1);
+    end else if (core_hold) begin
+      core_count <= core_count - 1'b1;
+      if (core_count == '0) core_hold <= 1'b0;
+    end else if (register_reset[DOMAIN_CORE]) begin
+      core_hold  <= 1'b1;
+      core_count <= $bits(core_count)'(HOLD_CYCLES - 1);
+    end
+
+  cdc_bit_sync #(.RESET_VALUE(1'b1)) sdram_state_sync (
     .clk     (osc_clk),
-    .reset   (osc_reset),
+    .reset   (start_reset),
     .data_in (sdram_reset),
     .data_out(sdram_in_reset)
   );
@@ -609,7 +643,7 @@ module clocking_unit #(
   // this unit.
   reset_tree #(.COPIES(SDRAM_COPIES + 1)) sdram_resets (
     .clk  (clk_sdram),
-    .hold (sdram_hold),
+    .hold (sdram_hold || board_reset_start),
     .reset({reset_sdram, sdram_reset})
   );
 

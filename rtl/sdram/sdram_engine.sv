@@ -650,21 +650,48 @@ module sdram_engine #(
   logic [7:0]  pin_dqm;
   logic [63:0] pin_dq_oe_n;
 
+  // Pin resets, one for each group of pads: the strobes and sd_ba[0] on the
+  // lower left, sd_ba[1] and the address on the lower right, and the data
+  // enables and masks along the top. Each copy is set by the reset at once,
+  // so the pins show COMMAND INHIBIT with the data enables off from the
+  // first clock edge of a reset, and it leaves reset a cycle after the
+  // engine, while the launch registers still hold COMMAND INHIBIT. The
+  // copies let the placer put a reset beside each group instead of routing
+  // the unit's reset across the die to the I/O registers.
+  localparam int PIN_CONTROL = 0, PIN_ADDRESS = 1, PIN_DATA = 2;
+
+  /* verilator lint_off SYNCASYNCNET */
+  logic [2:0] pin_reset;
+  /* verilator lint_on SYNCASYNCNET */
+
+  for (genvar group = 0; group < 3; group++) begin : g_pin_reset
+    (* keep = "true" *) always_ff @(posedge clk or posedge reset)
+      if (reset) pin_reset[group] <= 1'b1;
+      else       pin_reset[group] <= 1'b0;
+  end
+
   always_ff @(posedge clk)
-    if (reset) begin
+    if (pin_reset[PIN_CONTROL]) begin
       pin_cke   <= 1'b1;
       pin_cs_n  <= 1'b1;
       pin_ras_n <= 1'b1;
       pin_cas_n <= 1'b1;
       pin_we_n  <= 1'b1;
-      pin_ba    <= '0;
-      pin_a     <= '0;
+      pin_ba[0] <= 1'b0;
     end else begin
       pin_cke                           <= 1'b1;
       pin_cs_n                          <= launch_cs_n;
       {pin_ras_n, pin_cas_n, pin_we_n}  <= launch_strobes;
-      pin_ba                            <= launch_bank;
-      pin_a                             <= launch_address;
+      pin_ba[0]                         <= launch_bank[0];
+    end
+
+  always_ff @(posedge clk)
+    if (pin_reset[PIN_ADDRESS]) begin
+      pin_ba[1] <= 1'b0;
+      pin_a     <= '0;
+    end else begin
+      pin_ba[1] <= launch_bank[1];
+      pin_a     <= launch_address;
     end
 
   // Every byte mask and output enable keeps a register of its own, because
@@ -673,13 +700,13 @@ module sdram_engine #(
   // inverter sits between a register and its pad.
   for (genvar i = 0; i < 64; i++) begin : g_enable
     (* keep = "true" *) always_ff @(posedge clk)
-      if (reset) pin_dq_oe_n[i] <= 1'b1;
+      if (pin_reset[PIN_DATA]) pin_dq_oe_n[i] <= 1'b1;
       else pin_dq_oe_n[i] <= !launch_write_beat;
   end
 
   for (genvar i = 0; i < 8; i++) begin : g_mask
     (* keep = "true" *) always_ff @(posedge clk)
-      if (reset) pin_dqm[i] <= 1'b0;
+      if (pin_reset[PIN_DATA]) pin_dqm[i] <= 1'b0;
       else pin_dqm[i] <= launch_write_beat && launch_mask;
   end
 
