@@ -179,15 +179,27 @@ asserted asynchronously and released on the second of two flops, so the
 release is an ordinary path of the domain. Each domain reports its reset state
 back to the sequencer through a two-flop synchroniser.
 
-From a board reset (``reset_n`` low) everything is held in reset, the PLLs
-included, every STOP is high and every divider and gearing register is in
-reset. When ``reset_n`` rises the sequencer works through these steps:
+The upper-left PLL and the sdram hold run from a start-up reset of their own
+in the osc domain. It is a flag with an initial value that is high for the
+first 16 osc cycles after configuration, and ``reset_n`` never touches it.
+After configuration the sdram domain leaves reset once the upper-left PLL has
+held lock for 64 osc cycles, whatever the state of ``reset_n``, and the SDRAM
+controller starts the memory's power-up sequence.
 
-#. The osc domain leaves reset, and the sequencer releases the PLL resets.
-#. When the upper-left PLL has held lock for 64 osc cycles, the sdram domain
-   leaves reset, and the SDRAM controller starts the memory's power-up
-   sequence.
-#. The core domain leaves reset.
+From a board reset (``reset_n`` low) everything else is held in reset, the
+egress PLLs included, every STOP is high and every divider and gearing
+register is in reset. The core and SDRAM clocks keep running, because the
+memory must be refreshed and its rows closed within tRAS maximum however
+long the board reset lasts. The falling edge of ``reset_n`` asserts the sdram
+reset at once and then starts an sdram hold of 64 osc cycles, as a register
+reset does. The controller then restarts the memory and keeps it refreshed
+while the other domains are held. When ``reset_n`` rises the sequencer works
+through these steps:
+
+#. The osc domain leaves reset, and the sequencer releases the egress PLL
+   resets.
+#. The core domain leaves reset 16 osc cycles later, or once the upper-left
+   PLL has held lock for 64 osc cycles if it has not yet.
 #. When an egress PLL has held lock for 64 osc cycles, its link starts up
    (section Edge-clock start-up), and the egress domain leaves reset and
    begins the resynchronisation of the protocol specification.
@@ -206,7 +218,8 @@ Loss of lock
 Each PLL's LOCK output is synchronised into the osc domain, and a PLL counts
 as locked only after LOCK has been high for 64 osc cycles. If the upper-left
 PLL loses lock, the sequencer puts the sdram and core domains back into reset
-at once and restarts them from the second start-up step when lock returns.
+at once and restarts them as after configuration when lock returns. The
+SDRAM clock stops meanwhile, which no design of ours can avoid.
 The stripe buffers are void after that, as after any reset of the sdram
 domain. An egress PLL that loses lock takes its link back through the
 start-up of section Edge-clock start-up, with its logic held in reset until
@@ -266,8 +279,10 @@ egress B   bit 4                   As for egress A, on link B.
 return     clock loss              Commands stop and egress holds its credit
                                    limits. Nothing closes.
 osc        ``reset_n`` only        Everything, as from power-up, except the
-                                   stripe numbers that ingress and the
-                                   scheduler expect.
+                                   upper-left PLL and the stripe numbers that
+                                   ingress and the scheduler expect. The sdram
+                                   domain is held for 64 osc cycles and
+                                   restarts as after bit 1.
 =========  ======================  ===============================================
 
 How the stripe buffer and credit protocols pass through each of these

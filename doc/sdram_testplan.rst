@@ -195,7 +195,14 @@ buffers                  a token is handed out only for a free buffer, ingress
                          back with ingress as tokens
 stripe reports           each stripe reported exactly as the table above, and
                          every required report arrives
-timing and refresh       the SDRAM model, at most one refresh postponed
+timing and refresh       the SDRAM model, at most one refresh postponed, no
+                         row open past tRAS maximum
+reset pins               the SDRAM model stops on any command but NOP or
+                         COMMAND INHIBIT once the sdram reset has been high
+                         for 8 ns (one clock for the pin registers). In
+                         ``cut_write`` and ``cut_read`` the pins show no
+                         command and every DQ enable is off just after the
+                         first sdram edge of the reset
 initialisation           no token before the pins show LOAD MODE REGISTER
                          after a board or sdram reset
 memory_lost              high within 3 core cycles of an sdram reset and for
@@ -246,10 +253,13 @@ Test                     Content
                          written, then one while idle
 ``open_row_reset``       during traffic, a row that the pins opened after an AUTO
                          REFRESH and the model still shows open 6.5 us later,
-                         then an sdram reset held for 16 us (a board reset of
-                         3 us and the PLL's relock)
+                         then an sdram reset held for 16 us
 ``open_row_two_resets``  the same 5 us after the ACTIVE, then two sdram resets
                          of the usual length 20 us apart
+``cut_write``            during traffic, an sdram reset asserted just after the
+                         model has taken a WRITE, so its data beats are cut
+``cut_read``             the same two cycles after a READ, with its data still
+                         on the way
 ``mixed``                writes at full rate into one buffer and 512-byte reads of the
                          other from every source, for the shares and the efficiency
 ``random``               episodes of one to four random stripes with random failures,
@@ -261,7 +271,7 @@ Test                     Content
 
 The CI set runs ``basic`` (two seeds), ``drops``, ``freeze`` (two seeds),
 ``core_reset``, ``sdram_reset``, ``open_row_reset``, ``open_row_two_resets``,
-``mixed`` (two seeds) and ``random`` (four
+``cut_write``, ``cut_read``, ``mixed`` (two seeds) and ``random`` (four
 seeds), alternating the late and early read delays. The long set runs
 ``basic`` at scale 8 and ``drops``, ``core_reset`` and ``sdram_reset`` with
 three seeds, ``freeze`` with five, ``large``, ``mixed`` with a 2 ms window
@@ -291,6 +301,9 @@ Fault                 Test             Caught by
 ``efficiency_floor``  ``mixed``        efficiency, the floor raised to 99%
 ``share_floor``       ``mixed``        shares, the floor raised to 51%
 ``watchdog``          ``basic``        the watchdog, cut to 50 us
+``command_in_reset``  ``cut_write``    the SDRAM model, the last command
+                                       before an sdram reset held on the
+                                       pins through it
 ====================  ===============  ========================================
 
 The last three change an expectation rather than the unit.

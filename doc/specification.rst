@@ -519,12 +519,18 @@ reset, finds the memory powered and initialised, and rows may still be open.
 The power-up wait applies only after power and a stable clock are first
 applied, so the controller then waits just 16 cycles, which covers tRAS, tWR
 and tRFC of any command issued before the reset, and runs the same sequence.
-A row open when the reset came is closed by that PRECHARGE ALL. Note that
-during a board reset the SDRAM clock stops with the PLL, so a row opened just
-before it stays open for the time ``reset_n`` is low plus about 13 us of PLL
-lock and start-up. A board reset held low longer than about 95 us can
-therefore exceed tRAS maximum, which no command can prevent while the memory
-has no clock.
+A row open when the reset came is closed by that PRECHARGE ALL. The memory
+counts as powered only once a full power-up wait has run out, so a reset
+during that wait starts it again, and only configuration clears this.
+
+From the first clock edge of a reset the pins show COMMAND INHIBIT and the
+data outputs are off, so a command or write beat that the reset cuts is not
+repeated. The SDRAM clock keeps running through a board reset, because the
+upper-left PLL is reset only at configuration. A board reset therefore holds
+the sdram domain for 64 osc cycles, as a register reset does, and the
+controller restarts and refreshes the idle memory while the other domains
+stay in reset. No row stays open longer than tRAS maximum, whatever the
+length of the board reset.
 
 SDRAM_BUSY_CYCLES counts the sdram cycles with a command other than NOP or a
 data beat on the bus. SDRAM_WRITE_BYTES and SDRAM_READ_BYTES count 64-byte
