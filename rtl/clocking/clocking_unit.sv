@@ -333,7 +333,10 @@ module clocking_unit #(
   // the sdram reset at once through osc_reset, and the hold loaded on the
   // next osc edge then takes over and releases it after HOLD_CYCLES, while
   // reset_n may still be low. The flag is set only once sdram_hold is high,
-  // so the OR of the two never drops in between.
+  // so the OR of the two never drops in between. A board reset that starts
+  // during a hold does not lengthen it, so that a bouncing reset_n cannot
+  // keep rows open. Only in the hold's last cycle is it loaded again,
+  // because the flag is set on that edge and the board reset would be lost.
   initial begin
     sdram_hold        = 1'b1;
     board_reset_taken = 1'b1;
@@ -348,7 +351,8 @@ module clocking_unit #(
     if (start_reset || !lock_held[PLL_CORE]) begin
       sdram_hold  <= 1'b1;
       sdram_count <= $bits(sdram_count)'(STEP_CYCLES - 1);
-    end else if (board_reset_start || (!sdram_hold && register_reset[DOMAIN_SDRAM])) begin
+    end else if ((board_reset_start && (!sdram_hold || sdram_count == '0))
+                 || (!sdram_hold && register_reset[DOMAIN_SDRAM])) begin
       sdram_hold  <= 1'b1;
       sdram_count <= $bits(sdram_count)'(HOLD_CYCLES - 1);
     end else if (sdram_hold) begin
