@@ -179,6 +179,13 @@ asserted asynchronously and released on the second of two flops, so the
 release is an ordinary path of the domain. Each domain reports its reset state
 back to the sequencer through a two-flop synchroniser.
 
+The synchronisers start asserted, and so does the ingress logic reset that
+follows the stripe FIFO's write-side reset. The first clock edge of a domain
+therefore always finds the domain reset asserted, even when its hold is
+already high at configuration and the asynchronous set sees no edge. This matters for the
+state that is kept through resets (the stripe numbers at ingress and in the
+scheduler), which only configuration may set.
+
 From a board reset (``reset_n`` low) everything is held in reset, the PLLs
 included, every STOP is high and every divider and gearing register is in
 reset. When ``reset_n`` rises the sequencer works through these steps:

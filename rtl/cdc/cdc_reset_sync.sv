@@ -9,6 +9,10 @@ module cdc_reset_sync #(
 
   (* async_reg = "true", keep = "true" *) logic [STAGES-1:0] sync_stage;
 
+  // Start in reset. A hold that is already high at configuration gives the
+  // set no edge, and the domain's first clock edge must still see reset.
+  initial sync_stage = '1;
+
   always_ff @(posedge clk or posedge reset_in)
     if (reset_in) sync_stage <= '1;
     else          sync_stage <= {sync_stage[STAGES-2:0], 1'b0};

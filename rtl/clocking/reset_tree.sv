@@ -20,6 +20,8 @@ module reset_tree #(
   // kept apart so that the placer can put each one beside its own unit
   // instead of routing one reset across the die.
   for (genvar copy = 0; copy < COPIES; copy++) begin : gen_copy
+    initial reset[copy] = 1'b1;
+
     (* keep = "true" *) always_ff @(posedge clk or posedge hold)
       if (hold) reset[copy] <= 1'b1;
       else      reset[copy] <= synchronised;

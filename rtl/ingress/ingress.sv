@@ -101,8 +101,16 @@ module ingress
   // The framer gets the reset and the freeze as one hold.
   logic frame_hold;
 
+  // The logic reset starts asserted and is set at once by the domain reset,
+  // because the stripe state kept through resets must not see a clock edge
+  // with its pending changes at their start-up values.
+  initial link_reset = 1'b1;
+
+  always_ff @(posedge clk_ingress or posedge reset_ingress)
+    if (reset_ingress) link_reset <= 1'b1;
+    else link_reset <= fifo_in_reset;
+
   always_ff @(posedge clk_ingress) begin
-    link_reset <= fifo_in_reset;
     running    <= !freeze_seen;
     frame_hold <= fifo_in_reset || freeze_seen;
   end

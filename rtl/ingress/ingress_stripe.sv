@@ -59,12 +59,14 @@ module ingress_stripe
   logic [4:0]  named;
 
   // Kept through domain resets, so they start from their configuration
-  // values only
+  // values only. The state starts idle as well, because the first reset
+  // records an open stripe as closed.
   initial begin
     expected_valid    = 1'b0;
     last_closed_valid = 1'b0;
     named             = '0;
     fence_due         = 1'b0;
+    state             = IDLE;
   end
 
   // Stripe number checks, over the two cycles after the number
@@ -335,6 +337,12 @@ module ingress_stripe
   logic good;
   logic apply;
   logic fail_open;
+
+  // Both write the kept stripe numbers, so neither may start set
+  initial begin
+    apply     = 1'b0;
+    fail_open = 1'b0;
+  end
 
   assign good = verdict_good && !(pushed && writer_overflow);
 

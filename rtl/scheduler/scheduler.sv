@@ -207,6 +207,10 @@ module scheduler
 
   initial expected_valid = 1'b0;
 
+  // The held event is the only writer of the expected number, so it starts
+  // empty to keep the first clock edge from taking a start-up value
+  initial held_valid = 1'b0;
+
   // Fence closes, counted down through the drop record
   logic        fence_start;
   logic [31:0] fence_end;
