@@ -448,7 +448,8 @@ These faults were found on the way and fixed:
   to the assembler as unsynced from the write to ``DOMAIN_RESET`` on.
 * A stripe dropped by the sdram side for a lost clock or an ingress reset
   (cause 10) was never counted in ``INGRESS_DROPPED``. It is now counted in
-  the core domain as its stripe event is taken.
+  the core domain as the scheduler's drop record for it is taken, and so is
+  each stripe that a fence closes with cause 10.
 * ``STATUS`` showed a buffer whose token ingress held as 1, being written.
   Such a buffer has no stripe in it, and the interface specification calls
   the token a free-buffer token, so it now reads 0, free, until its start

@@ -333,15 +333,6 @@ module penacova_top #(
     delivered_patch  <= read_patch;
   end
 
-  // The sdram side drops the partial stripe of a lost clock or an ingress
-  // reset, so ingress never counts it. It is counted here as its event is
-  // taken, next to the drops that ingress counts itself.
-  logic drain_dropped;
-
-  always_ff @(posedge clk_core)
-    drain_dropped <= !reset_core[CORE_TOP] && event_valid && event_ready && event_dropped
-                     && event_cause == 8'(penacova_pkg::CAUSE_INGRESS_CLOCK);
-
   // Read requests: lanes 0 to 7 are sources 0 to 7, the scheduler is source 8
   localparam int SOURCES = 9;
 
@@ -548,6 +539,16 @@ module penacova_top #(
     .fail_open,
     .lane_status
   );
+
+  // The sdram side drops the partial stripe of a lost clock or an ingress
+  // reset, and a fence drops the stripes that a reset took, so ingress never
+  // counts them. Both close through the scheduler's drop record, one stripe
+  // a cycle at most, and are counted here as each record is taken.
+  logic drain_dropped;
+
+  always_ff @(posedge clk_core)
+    drain_dropped <= !reset_core[CORE_TOP] && close_valid && close_ready && !close_held
+                     && close_cause == 8'(penacova_pkg::CAUSE_INGRESS_CLOCK);
 
   // Lanes
   logic [7:0]        out_valid;
