@@ -152,7 +152,6 @@ module ingress_stripe
   logic [1:0]  give;
   logic [1:0]  drops;
   logic [31:0] lost;
-  logic [5:0]  newly_named;
   logic        has_words;
 
   always_comb begin
@@ -172,7 +171,6 @@ module ingress_stripe
     give                   = '0;
     drops                  = '0;
     lost                   = '0;
-    newly_named            = '0;
 
     // Frame of the open stripe
     if (continuing) begin
@@ -217,7 +215,6 @@ module ingress_stripe
       decision.gap_count = gap_reported;
       lost               = gap;
       next_expected      = 1'b1;
-      newly_named        = 6'(gap_reported) + 6'd1;
 
       if (!start_ok) begin
         decision.number_drop  = 1'b1;
@@ -290,7 +287,9 @@ module ingress_stripe
 
   // Pending changes until the CRC result. Stripe numbers are picked only
   // then, from the open stripe or the frame's number, because both stay put
-  // until the next frame's header.
+  // until the next frame's header. The named count is summed here instead,
+  // to keep the adder off the apply path, which is safe because only this
+  // frame's result can change it in between.
   logic        pushed;
   logic        refused;
   logic        pending_payload;
@@ -305,7 +304,7 @@ module ingress_stripe
   logic [1:0]  pending_give;
   logic [1:0]  pending_drops;
   logic [31:0] pending_lost;
-  logic [5:0]  pending_named;
+  logic [4:0]  pending_named;
   logic        pending_last;
 
   always_ff @(posedge clk)
@@ -324,7 +323,7 @@ module ingress_stripe
       pending_give              <= give;
       pending_drops             <= drops;
       pending_lost              <= lost;
-      pending_named             <= newly_named;
+      pending_named             <= 6'(named) + 6'(gap_reported) >= 6'd15 ? 5'd16 : named + gap_reported + 1'b1;
       pending_last              <= header_last;
     end
 
@@ -378,7 +377,7 @@ module ingress_stripe
         if (pending_expected) begin
           expected       <= header_number + 1'b1;
           expected_valid <= 1'b1;
-          named          <= 6'(named) + pending_named >= 6'd16 ? 5'd16 : 5'(6'(named) + pending_named);
+          named          <= pending_named;
         end
         if (pending_close_number) last_closed <= header_number;
         else if (pending_close_stripe) last_closed <= stripe;

@@ -193,3 +193,40 @@ and the six top-level scenarios (``ci``, ``ingress_reset``, ``clock_stops``,
 ``sdram_reset``, ``ingress_resume`` and ``sdram_begun``) passed both times.
 Lint is clean. One build of each seed was run, and the crossings were not
 checked on the routed netlist.
+
+Logic reset start value and the named count
+-------------------------------------------
+
+The ingress logic reset (``link_reset``) now starts asserted and is set by
+``reset_ingress`` at once, and the stripe state's ``apply``, ``fail_open``
+and ``state`` have start values. This cost 4 to 7 MHz on every seed, and seed
+3 fell below the target. The logic reset itself was on none of the worst
+paths. Seeds 1 and 2 now ended on the ``named`` count, whose saturating add of
+``pending_named`` had become the flop's synchronous reset::
+
+    seed 1  reception.pending_named -> reception.named (LSR)   2.52 ns logic, 3.56 ns routing
+    seed 3  running -> writer.entry_done                       1.50 ns logic, 4.77 ns routing
+
+The earlier build had the same ``named`` path as its worst on seed 3. We now
+take the saturated sum when the frame is decided and keep it in
+``pending_named``, so the apply only loads it. This is equal to the old sum,
+because ``named`` changes only when a frame's result is applied, and the
+previous frame's result is always applied before the next decision. A build
+with the reset start values but no asynchronous set gave 161.84 MHz on seed 3,
+so the set was not the cause of the loss.
+
+The command was the one above, with ``SEEDS="1 2"`` and ``SEEDS="3"``, and
+the baseline seed 3 was rebuilt from its own checkout and gave 165.02 MHz
+again.
+
+====  ============  ==================  ================  ===================
+Seed  Before (MHz)  Reset values (MHz)  Sum moved (MHz)   ``clk_sdram`` last
+====  ============  ==================  ================  ===================
+1     168.15        164.47              171.47            174.06
+2     168.98        162.50              168.44            179.40
+3     165.02        159.44              164.93            171.06
+====  ============  ==================  ================  ===================
+
+The last build uses 2,340 LUT4 (as before), 2,045 flops and 4 DP16KD. Its worst path on seed 3 is the new sum itself, from
+``gap_reported`` to ``pending_named``, with 2.66 ns of logic. One build of
+each seed was run, and the crossings were not checked on the routed netlist.
