@@ -244,7 +244,11 @@ module ingress
   );
 
   // Ingress-ready. The register clears at once on reset because the link
-  // clock may be stopped when the reset arrives.
+  // clock may be stopped when the reset arrives. It also starts clear,
+  // because a reset already asserted at configuration gives the clear no
+  // edge in simulation.
+  initial ing_ready = 1'b0;
+
   always_ff @(posedge clk_ingress or posedge reset_ingress)
     if (reset_ingress) ing_ready <= 1'b0;
     else ing_ready <= !fifo_in_reset && !link_reset && running && link_aligned && !fence_due
