@@ -183,6 +183,13 @@ other. Every copy leaves reset on the same edge, and no reset net has to cross
 the die in one cycle. Each domain reports its reset state
 back to the sequencer through a two-flop synchroniser.
 
+The synchronisers start asserted, and so does the ingress logic reset that
+follows the stripe FIFO's write-side reset. The first clock edge of a domain
+therefore always finds the domain reset asserted, even when its hold is
+already high at configuration and the asynchronous set sees no edge. This matters for the
+state that is kept through resets (the stripe numbers at ingress and in the
+scheduler), which only configuration may set.
+
 The upper-left PLL and the sdram hold run from a start-up reset of their own
 in the osc domain. It is a flag with an initial value that is high for the
 first 16 osc cycles after configuration, and ``reset_n`` never touches it.

@@ -22,6 +22,11 @@ module reset_tree #(
   for (genvar copy = 0; copy < COPIES; copy++) begin : gen_copy
     (* keep = "true" *) logic near;
 
+    initial begin
+      near        = 1'b1;
+      reset[copy] = 1'b1;
+    end
+
     (* keep = "true" *) always_ff @(posedge clk or posedge hold)
       if (hold) near <= 1'b1;
       else      near <= synchronised;
