@@ -664,6 +664,20 @@ module sdram_engine #(
   logic [2:0] pin_reset;
   /* verilator lint_on SYNCASYNCNET */
 
+  // Start values equal to the reset values, because a reset that is high
+  // from configuration gives the asynchronous set no edge, and the memory
+  // sees the pins on the first sd_clk edge
+  initial begin
+    pin_reset = '1;
+    pin_cke   = 1'b1;
+    pin_cs_n  = 1'b1;
+    pin_ras_n = 1'b1;
+    pin_cas_n = 1'b1;
+    pin_we_n  = 1'b1;
+    pin_ba    = '0;
+    pin_a     = '0;
+  end
+
   for (genvar group = 0; group < 3; group++) begin : g_pin_reset
     (* keep = "true" *) always_ff @(posedge clk or posedge reset)
       if (reset) pin_reset[group] <= 1'b1;
@@ -699,12 +713,16 @@ module sdram_engine #(
   // The enables are kept active low, as the tristate input is, so that no
   // inverter sits between a register and its pad.
   for (genvar i = 0; i < 64; i++) begin : g_enable
+    initial pin_dq_oe_n[i] = 1'b1;
+
     (* keep = "true" *) always_ff @(posedge clk)
       if (pin_reset[PIN_DATA]) pin_dq_oe_n[i] <= 1'b1;
       else pin_dq_oe_n[i] <= !launch_write_beat;
   end
 
   for (genvar i = 0; i < 8; i++) begin : g_mask
+    initial pin_dqm[i] = 1'b0;
+
     (* keep = "true" *) always_ff @(posedge clk)
       if (pin_reset[PIN_DATA]) pin_dqm[i] <= 1'b0;
       else pin_dqm[i] <= launch_write_beat && launch_mask;
