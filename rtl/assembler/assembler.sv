@@ -8,8 +8,9 @@
 // a record writer that pushes the same words into both paths while both are
 // idle, so a close record follows everything of its batch or stripe on each
 // link. A stripe close copy that a link reset loses is written again into
-// that link's path alone. Wide selections are ORs of registers that are zero
-// unless selected.
+// that link's path alone, and a complete copy that a link reset finds still in
+// the path is turned failed on its way into the frame FIFO. Wide selections
+// are ORs of registers that are zero unless selected.
 module assembler
   import penacova_pkg::*;
 (
@@ -301,6 +302,7 @@ module assembler
   logic [71:0]      insert_data;
   logic [1:0][7:0]  path_read;
   logic [1:0][7:0]  path_lanes;
+  logic [1:0][71:0] path_data;
   logic [7:0]       start_lane;
   logic [6:0]       start_words;
   logic [63:0]      start_header;
@@ -323,7 +325,7 @@ module assembler
       .insert_data (insert_data),
       .frame_valid (frame_valid[path]),
       .frame_ready (frame_ready[path]),
-      .frame_data  (frame_data[path])
+      .frame_data  (path_data[path])
     );
 
     always_ff @(posedge clk)
@@ -888,8 +890,8 @@ module assembler
 
   always_comb
     for (int link = 0; link < 2; link++) begin
-      close_header_taken[link] = frame_valid[link] && frame_ready[link] && frame_data[link][71:64] == TAG_HEADER
-                                 && frame_data[link][7:0] == TYPE_STRIPE_CLOSE;
+      close_header_taken[link] = frame_valid[link] && frame_ready[link] && path_data[link][71:64] == TAG_HEADER
+                                 && path_data[link][7:0] == TYPE_STRIPE_CLOSE;
       copy_header_pushed[link] = job == JOB_STRIPE && job_push && job_index == 3'd0
                                  && (!copy_job || job_path == 1'(link));
     end
@@ -914,6 +916,46 @@ module assembler
           copy_owed[link]     <= 1'b1;
         end
       end
+
+  // A copy still in the path at a link reset enters the emptied FIFO, so a
+  // complete one is rewritten there as a failed one, as an owed copy would
+  // be written. The status word gets cause 15 and column 0, and the next
+  // word row group 0. Only one close copy is ever in a path, so the first
+  // stripe close header taken after the reset is that copy.
+  logic [1:0]      copy_stale;
+  logic [1:0][3:0] rewrite_step;
+  logic [1:0]      rewrite_complete;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      copy_stale   <= '0;
+      rewrite_step <= '0;
+    end else
+      for (int link = 0; link < 2; link++) begin
+        if (link_down[link] && (close_unsent[link] || copy_header_pushed[link]) && !close_in_fifo[link])
+          copy_stale[link] <= 1'b1;
+
+        if (frame_valid[link] && frame_ready[link]) rewrite_step[link] <= rewrite_step[link] << 1;
+        if (close_header_taken[link] && copy_stale[link]) begin
+          copy_stale[link]   <= 1'b0;
+          rewrite_step[link] <= 4'b0001;
+        end
+      end
+
+  always_ff @(posedge clk)
+    for (int link = 0; link < 2; link++)
+      if (rewrite_step[link][1]) rewrite_complete[link] <= !path_data[link][32];
+
+  always_comb
+    for (int link = 0; link < 2; link++) begin
+      frame_data[link] = path_data[link];
+      if (rewrite_step[link][1] && !path_data[link][32]) begin
+        frame_data[link][32]    = 1'b1;
+        frame_data[link][47:40] = 8'(CAUSE_EGRESS_RESYNC);
+        frame_data[link][53:48] = '0;
+      end
+      if (rewrite_step[link][2] && rewrite_complete[link]) frame_data[link][31:0] = '0;
+    end
 
   always_ff @(posedge clk)
     if (pending_fail) begin

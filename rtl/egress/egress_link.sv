@@ -282,8 +282,7 @@ module egress_link (
   assign slot_filled         = (fill_state == FILL_OFFSET && word_taken && read_last)
                             || (fill_state == FILL_HIGH && fill_high_last);
 
-  // A FIFO reset in the middle of a copy abandons that slot. Full slots are
-  // kept and sent.
+  // A FIFO reset in the middle of a copy abandons that slot
   always_ff @(posedge clk_link)
     if (reset_local || fifo_read_in_reset) begin
       fill_state <= FILL_HEADER;
@@ -330,11 +329,25 @@ module egress_link (
     if (fill_state == FILL_OFFSET) slot_offset[fill_slot] <= word_data[31:0];
   end
 
+  // A FIFO reset also empties the slots, as a link reset does, and keeps
+  // only a frame that is on the wire. A frame staged before a core reset
+  // would otherwise go out later, and its close_sent report would clear the
+  // flag of a newer copy in the core.
+  logic slot_on_wire;
+
   always_ff @(posedge clk_link)
     if (reset_local) begin
       fill_slot <= 1'b0;
       send_slot <= 1'b0;
       slot_full <= '0;
+    end else if (fifo_read_in_reset) begin
+      slot_full <= '0;
+      fill_slot <= slot_sent ? !send_slot : send_slot;
+      if (slot_on_wire) begin
+        slot_full[send_slot] <= 1'b1;
+        fill_slot            <= !send_slot;
+      end
+      if (slot_sent) send_slot <= !send_slot;
     end else begin
       if (slot_filled) begin
         slot_full[fill_slot] <= 1'b1;
@@ -454,6 +467,7 @@ module egress_link (
   assign start_frame   = start_sync || start_counted || start_status;
   assign frame_end     = frame_active && !in_payload && header_step == 3'd0;
   assign slot_sent     = frame_end && frame_counted;
+  assign slot_on_wire  = (frame_active && frame_counted && !frame_end) || start_counted;
 
   // Drain before a register reset. No frame starts once the request is
   // seen, and quiet is reported when the last word of the frame on the wire
@@ -575,8 +589,12 @@ module egress_link (
 
     if (start_counted) frame_toggle <= !frame_toggle;
 
-    // The header word still holds the type in the first header step
-    if (frame_active && header_step == 3'd1 && frame_counted && header_word[7:0] == TYPE_CLOSE)
+    // The header word still holds the type in the first header step. A
+    // close frame that reaches this step a cycle into a FIFO reset or later
+    // was staged before the reset, so its start is not reported. One that
+    // reaches it earlier is reported while the core is still in reset.
+    if (frame_active && header_step == 3'd1 && frame_counted && header_word[7:0] == TYPE_CLOSE
+        && !fifo_reset_previous)
       close_toggle <= !close_toggle;
   end
 
