@@ -191,6 +191,12 @@ return capture                       the model's ``parse_return_nibbles`` finds 
                                      bad
 content                              ``EgressChecker`` on both links together, in
                                      runs where no frame was lost
+close-copy events                    one ``close_sent`` within 0.5 us of the start
+                                     of each stripe close frame written since the
+                                     last core reset began, and none for a frame
+                                     written before it. One ``link_down`` within
+                                     2 us of the start of each reset of the link,
+                                     and none at other times
 ports in reset                       ``frame_ready`` low while the core is in reset
                                      and after the first 4 core cycles of an egress
                                      reset, ``credit_valid`` low while the return
@@ -225,8 +231,9 @@ resets            CI    register resets of egress A and B in mid-traffic,
                         a resynchronise command naming another epoch, a
                         resynchronise command with the new credit held
                         for 50 us and reads meanwhile, the clear sweep,
-                        reads of the resync counters, a core reset with a
-                        read right behind it, an 8 us
+                        reads of the resync counters, a core reset that
+                        finds a stripe close frame in a staging slot of
+                        link A, with a read right behind it, an 8 us
                         return clock loss with a write sent while the
                         receiver is in reset
 empty_frames      CI    two stripes with six empty data frames added
@@ -382,9 +389,12 @@ Decisions where the specification is silent
   and the offset word of an empty frame carries tag 0x82.
 * ``synced``, ``new_epoch`` and ``frame_sent`` of egress go straight to
   ``egress_synced``, ``egress_new_epoch`` and ``egress_frame_sent`` of
-  control. The ``resync`` event goes to the scheduler in the top level, and
-  ``link_down`` and ``close_sent`` go to the assembler. None of the three is
-  checked here.
+  control. The ``resync`` event goes to the scheduler in the top level and
+  is not checked here. ``link_down`` and ``close_sent`` go to the assembler,
+  and the testbench logs them for the close-copy events rule.
+* The scenario ``resets`` reads ``slot_full``, ``slot_type``, ``limit`` and
+  ``sequence_number`` inside link A to hold a stripe close frame in a
+  staging slot until the core reset.
 * A register read response frame is type 4 with word 3 and the offset zero.
 * ``domain_reset_request`` is taken on a rising bit in a core cycle.
 * ``stripe_closed`` marks every stripe close and ``stripe_failed`` qualifies

@@ -7,8 +7,8 @@ import struct
 import sys
 from dataclasses import dataclass, field
 
-from orcmodel.egress import (COUNTED_TYPES, TYPE_REGISTER, TYPE_STATUS, TYPE_SYNC, EgressChecker,
-                             EgressFrame)
+from orcmodel.egress import (COUNTED_TYPES, TYPE_REGISTER, TYPE_STATUS, TYPE_STRIPE_CLOSE, TYPE_SYNC,
+                             EgressChecker, EgressFrame)
 from orcmodel.links import IDLE, START_OF_FRAME, crc32, parse_return_nibbles, words_to_bytes
 
 US = 1_000_000
@@ -570,6 +570,58 @@ def check_exactly_once(link, links, good, events, sent, report, summary):
     return lost_ids
 
 
+# Close-copy events to the assembler: close_sent for each stripe close frame
+# staged since the last core reset, and link_down once per reset of the link
+
+CLOSE_EVENT_SLACK = US // 2
+LINK_DOWN_LIMIT = 2 * US
+
+
+def check_close_events(link, good, events, report, summary):
+    name = LINKS[link].upper()
+    cores = [window for window in core_windows(events) if window[0] > 0]
+    closes = [frame for frame in good if frame.type == TYPE_STRIPE_CLOSE]
+    reported = [event.time for event in events if event.kind == "CS" and int(event.fields[0]) == link]
+
+    def reset_between(first, last):
+        return next((start for start, _ in cores if first <= start <= last), None)
+
+    for time in reported:
+        near = [frame for frame in closes if abs(frame.start - time) <= CLOSE_EVENT_SLACK]
+        if not near:
+            report.fail(f"link {name}: close_sent at {time / US:.3f} us with no stripe close frame starting "
+                        "on the wire")
+            continue
+        frame = near[0]
+        if frame.written is not None and (start := reset_between(frame.written, time)) is not None:
+            report.fail(f"link {name}: close_sent at {time / US:.3f} us for the stripe close frame written at "
+                        f"{frame.written / US:.3f} us, before the core reset at {start / US:.3f} us")
+    for frame in closes:
+        if frame.written is None or reset_between(frame.written, frame.start) is not None:
+            continue
+        if inside(cores, frame.start, before=CLOSE_EVENT_SLACK, after=CLOSE_EVENT_SLACK):
+            continue
+        count = sum(1 for time in reported if abs(frame.start - time) <= CLOSE_EVENT_SLACK)
+        if count != 1:
+            report.fail(f"link {name}: {count} close_sent events for the stripe close frame started at "
+                        f"{frame.start / US:.3f} us")
+
+    downs = [event.time for event in events if event.kind == "LD" and int(event.fields[0]) == link]
+    resets = [start for start, _ in reset_windows(events, LINKS[link]) if start > 0]
+    matched = set()
+    for start in resets:
+        found = [time for time in downs if start <= time <= start + LINK_DOWN_LIMIT]
+        matched.update(found)
+        core_near = inside(cores, start, before=US, after=LINK_DOWN_LIMIT)
+        if len(found) > 1 or (not found and not core_near):
+            report.fail(f"link {name}: {len(found)} link_down events for the reset at {start / US:.3f} us")
+    for time in downs:
+        if time not in matched:
+            report.fail(f"link {name}: link_down at {time / US:.3f} us outside a reset of the link")
+    summary["close_sent"] = len(reported)
+    summary["link_down"] = len(downs)
+
+
 # Frames held back by credit, and how soon a credit released them
 
 def check_resume(link, good, events, sent, report, summary):
@@ -874,6 +926,7 @@ def check_run(folder):
         incarnations.append(link_incarnations)
         lost_ids += check_exactly_once(link, generated["links"], good, events, sent, report, summaries[link])
         check_resume(link, good, events, sent, report, summaries[link])
+        check_close_events(link, good, events, report, summaries[link])
 
     summary = {}
     check_registers(events, sent, good_frames, incarnations, cut_frames, lost_ids, report, summary)

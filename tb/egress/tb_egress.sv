@@ -168,6 +168,7 @@ module tb_egress;
   logic [1:0][71:0] frame_data = '0;
   logic [31:0]      status_interval, status_interval_seen;
   logic [1:0]       egress_synced, egress_resync, egress_new_epoch, egress_frame_sent;
+  logic [1:0]       egress_close_sent, egress_link_down;
   logic [1:0]       credit_valid, credit_ready, credit_resync, credit_present;
   logic [1:0][7:0]  credit_epoch;
   logic [1:0][31:0] credit_limit, credit_limit_seen;
@@ -234,6 +235,8 @@ module tb_egress;
     .resync                (egress_resync),
     .new_epoch             (egress_new_epoch),
     .frame_sent            (egress_frame_sent),
+    .close_sent            (egress_close_sent),
+    .link_down             (egress_link_down),
     .clk_return,
     .return_reset,
     .credit_valid,
@@ -257,6 +260,13 @@ module tb_egress;
     .egb_clk,
     .egb_data
   );
+
+  // Close-copy events to the assembler, logged for the checker
+  always @(posedge clk_core)
+    for (int link = 0; link < 2; link++) begin
+      if (egress_close_sent[link]) note($sformatf("CS %0d %0d", now_ps(), link));
+      if (egress_link_down[link])  note($sformatf("LD %0d %0d", now_ps(), link));
+    end
 
   control #(.VERSION(VERSION)) dut_control (
     .eclk_return,

@@ -269,6 +269,47 @@
     while (now_ps() < reboot_write + 1_100_000_000 && !(reboot_fall != 0 && reboot_n === 1'b1)) wait_us(10);
   endtask
 
+  // Link A restarts with its credit frozen at 0 and is then given credit a
+  // frame at a time, until a stripe close frame waits in one of its staging
+  // slots with the writer stopped behind it
+  function automatic logic close_staged();
+    for (int slot = 0; slot < 2; slot++)
+      if (dut_egress.gen_link[0].link_logic.slot_full[slot]
+          && dut_egress.gen_link[0].link_logic.slot_type[slot] == 8'd3)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic stage_close(int limit_us);
+    longint deadline = now_ps() + longint'(limit_us) * 1_000_000;
+    source_pause[0] = 1'b1;
+    node_frozen[0]  = '0;
+    node_freeze[0]  = 1'b1;
+    register_write(DOMAIN_RESET, 32'h8, "reset-a-stage");
+    wait_label("reset-a-stage");
+    wait_us(5);
+    while (!synced_core[0] && now_ps() < deadline) wait_us(1);
+
+    pause_after_close[0] = 1'b1;
+    source_pause[0]      = 1'b0;
+    while (!close_staged()) begin
+      if (now_ps() > deadline) begin
+        fail($sformatf("no stripe close frame staged on link A within %0d us", limit_us));
+        break;
+      end
+      if (dut_egress.gen_link[0].link_logic.slot_full != 0
+          && dut_egress.gen_link[0].link_logic.sequence_number == dut_egress.gen_link[0].link_logic.limit
+          && node_frozen[0] != dut_egress.gen_link[0].link_logic.limit + 32'd1) begin
+        node_frozen[0]    = dut_egress.gen_link[0].link_logic.limit + 32'd1;
+        node_due_since[0] = now_ps();
+      end
+      wait_us(1);
+    end
+    pause_after_close[0] = 1'b0;
+    source_pause[0]      = 1'b1;
+    note($sformatf("T %0d close staged a", now_ps()));
+  endtask
+
   // Resets of each domain in mid-traffic, a resynchronise command and a clear against an event
   task automatic scenario_resets(int points);
     gap_percent   = 15;
@@ -303,11 +344,16 @@
 
     register_write(SCRATCH, 32'h5A5A_0001);
     register_write(STATUS_INTERVAL, 1000, "interval");
+    // Link A gets no credit in its next epoch either until the core reset is
+    // well over, so a staged close frame could only start after it
+    stage_close(200);
+    node_frozen[0] = '0;
     register_write(DOMAIN_RESET, 32'h4, "reset-core");
     wait_label("reset-core");
     source_pause = '{1'b0, 1'b0};
     register_read(ID, ID_VALUE, 32'hFFFF_FFFF, 0, "during-core-reset");
     wait_us(15);
+    node_freeze[0] = 1'b0;
     register_read(SCRATCH, 0, 32'hFFFF_FFFF, 0, "after-core-reset");
     register_read(STATUS_INTERVAL, 1500, 32'hFFFF_FFFF, 0, "after-core-reset");
     register_write(SCRATCH, 32'h0BAD_CAFE);

@@ -56,6 +56,7 @@
   // Frame writers
   logic   source_enable = 1'b0;
   logic   source_pause [2] = '{1'b0, 1'b0};
+  logic   pause_after_close [2] = '{1'b0, 1'b0};
   int     gap_percent = 0;
   int     source_word [2] = '{0, 0};
   int     source_frame [2] = '{0, 0};
@@ -159,6 +160,9 @@
         note($sformatf("W %0d %0d %s %0d", now_ps(), link, frame_name(link), frame_first[link]));
         frames_written[link]++;
         in_frame[link] = 1'b0;
+        if (pause_after_close[link] && !response_frame[link]
+            && file_word(link, source_word[link] + 1 - words_sent[link])[7:0] == 8'd3)
+          source_pause[link] = 1'b1;
         if (!response_frame[link]) source_frame[link]++;
       end
       if (response_frame[link]) response_index[link]++;

@@ -78,6 +78,8 @@ class SyntheticRun:
                     self.event(time - US, f"W {time - US} {link} {model_index} {time - 2 * US}")
                     model_index += 1
                 self.send(link, replace(frame, epoch=EPOCH, sequence=self.sequence(link)))
+                if frame.type == 3:
+                    self.event(time + US // 10, f"CS {time + US // 10} {link}")
                 run += 1
                 if run == 16:
                     self.words[link].append(IDLE)
@@ -424,6 +426,25 @@ def fault_other_epoch_resync(run):
     words[position:position] = EgressFrame(TYPE_SYNC, epoch=EPOCH + 1).words()
 
 
+def close_sent_times(run):
+    return [time for time, line in run.events if line.startswith("CS ")]
+
+
+def fault_close_sent_missing(run):
+    first = close_sent_times(run)[0]
+    run.events = [(time, line) for time, line in run.events if not (line.startswith("CS ") and time == first)]
+
+
+def fault_close_sent_stale(run):
+    start = close_sent_times(run)[0] - US // 10 - US // 2
+    run.event(start, f"H {start} core 1")
+    run.event(start + 100_000, f"H {start + 100_000} core 0")
+
+
+def fault_link_down_extra(run):
+    run.event(20 * US, f"LD {20 * US} 1")
+
+
 FAULTS = [
     (fault_crc, "CRC error"),
     (fault_junk, "between frames"),
@@ -457,6 +478,9 @@ FAULTS = [
     (fault_sweep, "got no response"),
     (fault_core_without_resync, "no resynchronisation after the core reset"),
     (fault_other_epoch_resync, "not the current 5"),
+    (fault_close_sent_missing, "0 close_sent events"),
+    (fault_close_sent_stale, "before the core reset"),
+    (fault_link_down_extra, "outside a reset of the link"),
 ]
 
 
