@@ -1024,33 +1024,32 @@ module assembler
   // fourth, and the record writer and the discard use them in between
   assign count_read_address = frame_valid_d ? frame_lane : job_lane;
 
+  // A batch close never meets a discard, which holds the record writer off,
+  // so the batch close drives only the count table's write enable and the
+  // data and addresses do not wait for it.
   always_comb begin
     index_write   = 1'b0;
     index_address = index_slot;
     index_next    = index_clear ? 21'd0 : index_seen + 21'd1;
-    count_write   = 1'b0;
+    count_write   = batch_closed;
     count_address = job_lane;
-    count_next    = count_seen;
+    count_next    = '0;
     if (clearing) begin
       index_address = clear_slot;
       count_address = clear_slot[2:0];
       index_write   = 1'b1;
       count_write   = 1'b1;
       index_next    = '0;
-      count_next    = '0;
     end else if (count_valid_d) begin
       count_address = count_lane;
+      count_next    = count_seen;
       index_write   = 1'b1;
       count_write   = 1'b1;
       if (count_path) count_next[43:22] = count_seen[43:22] + 22'd1;
       else count_next[21:0] = count_seen[21:0] + 22'd1;
-    end else if (batch_closed) begin
-      count_write = 1'b1;
-      count_next  = '0;
     end else if (discard_busy) begin
       count_address = discard_lane;
       index_next    = '0;
-      count_next    = '0;
       case (discard_state)
         DISCARD_CLEAR_0: begin
           index_address = {discard_lane, 2'd0};
