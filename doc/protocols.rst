@@ -342,9 +342,10 @@ first copy. For example, a stripe failed with cause 15 by a reset of link B
 has its close copy queued on both links. A second reset of B before the
 first credit of its epoch empties B's FIFO, and the same record is written
 into B's FIFO again and sent once B has credit. A copy that is still in the
-assembler's merge path when the reset comes is not lost. It enters the
-emptied FIFO as it stands, and the query node, which has failed the stripe
-at the sync of the new epoch, discards it like any later copy.
+assembler's merge path when the reset comes is not lost, because it enters
+the emptied FIFO behind the reset. A complete copy is turned failed on its
+way into the FIFO, with cause 15, column 0 and row group 0 like a copy
+written again, and a failed copy goes in as it was.
 
 When the query node sees a sync of an epoch other than its own for that link,
 it fails every stripe whose stripe close record has not yet arrived there,
@@ -359,9 +360,11 @@ on a request that names its current epoch, and ignores one that names
 another, which can only come while it is already resynchronising.
 
 A core reset resets the core side of both frame FIFOs, so both links
-resynchronise as after their own resets. The query node then fails every
-stripe it still had open, which covers the stripes the core held, because
-nothing in the device remembers them.
+resynchronise as after their own resets. Each link also empties its staging
+slots and keeps only a frame that is already on the wire, and the start of a
+stripe close frame staged before the reset is not reported to the core. The
+query node then fails every stripe it still had open, which covers the
+stripes the core held, because nothing in the device remembers them.
 
 Timing and sizes
 ~~~~~~~~~~~~~~~~
@@ -410,6 +413,10 @@ Decisions
   frame of a stripe reported complete is an error. A failed close record on
   one link often overtakes the stripe's data on the other (test
   ``failed_close_overtakes_data``).
+* A core reset empties the staging slots as a link reset does. A stripe
+  close frame kept there would start after the reset and be taken by the
+  core for the start of a newer copy, which a later link reset would then
+  lose.
 * After a resynchronisation the two copies of a stripe close record may
   disagree, the one sent before the reset saying complete and the one sent
   after it saying failed. The query node has failed the stripe at the sync,

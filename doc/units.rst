@@ -175,7 +175,8 @@ resync       the link has lost its frames or resynchronises, so the stripes
              the scheduler holds fail
 link_down    the write side of the frame FIFO has gone into reset, so every
              stripe close copy in the FIFO or the staging slots is lost
-close_sent   a stripe close frame has started on the wire
+close_sent   a stripe close frame staged since the last core reset has
+             started on the wire
 ===========  ================================================================
 
 Credits and commands
