@@ -107,7 +107,7 @@ in `tests/known_misses.rst` with its reason, and that list is empty.
 | Planted bugs | 3 of 3 caught (a fourth row is equivalent and listed as such) | `tests/planted/bugs.tsv` |
 | SDRAM pin registers | every SDRAM pin that switches has its register in its I/O cell; only the constant `sd_cke` leaves from the fabric, and the pack fails on any other SDRAM pin in the fabric | `flow/pin_registers.py`, `runs/sdram-pins/` |
 | Synthesis and packing of the whole design | 52,615 LUT4, 6,120 CCU2C, 51,328 flip-flops and 160 DP16KD; packs into 86% of the slice halves | `make pack` |
-| Timing out of context, a third above each clock | lane 99.1 to 106.7 MHz against 100 (seed 4 misses by 0.10 ns); ingress link clock 165.0 to 169.0 against 160; sdram 169.4 and 178.8 against 167 (seed 2 misses); scheduler 111.3 and 114.1, assembler 103.3 to 111.7 and control 104.8 to 116.1 against 100; egress links 192.1 to 211.5 against 160 | `runs/*-ooc/`, `runs/egress-close-copy/`, `runs/sdram-pins/` |
+| Timing out of context, a third above each clock | lane 99.1 to 106.7 MHz against 100 (seed 4 misses by 0.10 ns); ingress link clock 165.0 to 169.0 against 160; sdram 169.4 and 178.8 against 167 (seed 2 misses); scheduler 111.3 and 114.1, assembler 110.0 to 115.0 and control 104.8 to 116.1 against 100; egress links 186.5 to 204.3 against 160 | `runs/*-ooc/`, `runs/close-copy-resets/`, `runs/sdram-pins/` |
 | Whole design routed | seeds 2 and 3 route with router1 in 2 h 26 min and 3 h 36 min and their bitstreams pack (RTL of 2829864); the oscillator, egress A (152.8 MHz) and egress B (167.6 MHz) meet their clocks | `runs/top-pnr-routed/` |
 | CI | `.ci/run` on a clean clone with an empty HOME: 12 suites pass in about 16 minutes | `.ci/run` |
 
@@ -117,12 +117,12 @@ in `tests/known_misses.rst` with its reason, and that list is empty.
 |---|---|
 | Routed timing of the whole design | on seeds 2 and 3 (RTL of 2829864) the core reaches 70.0 and 69.8 MHz against 75, sdram 100.2 and 113.0 against 125, ingress 89.8 and 90.3 against 120, and return 104.0 on seed 2 against 120 (125.2 on seed 3). Each worst path is a net that crosses the die: a register-block path to a counter at the left edge, the sdram reset to the command pins' I/O registers, an ingress counter placed apart from its flops, and a return reset to the egress A credit crossing. Seed 1 had not finished routing, hold was not analysed, and the later RTL has not been placed and routed. `runs/top-pnr-routed/` |
 | Area | 68,000 LUT sites against the requirements' 53,500. Each lane is about 6,300 against 5,100, the scheduler 4,300 against 3,000 and the assembler 3,600 against 2,200. `runs/top-pnr-8-lanes/` |
-| Timing margins | out of context the lane misses 100 MHz on seed 4 by 1.0%, the sdram unit reaches 159.8 MHz against 167 on seed 2, and ingress (165.0 MHz) and the assembler (103.3 MHz) keep about 3% on their worst seeds |
+| Timing margins | out of context the lane misses 100 MHz on seed 4 by 1.0%, the sdram unit reaches 159.8 MHz against 167 on seed 2, and ingress (165.0 MHz) keeps about 3% on its worst seed |
 | SDRAM | a row open when a board reset starts stays open while the SDRAM clock is stopped, so `reset_n` held low for more than about 95 us can exceed tRAS maximum. A stripe that skips every other row group still needs 8.0 MiB of row-count reads. The reset value of the DQ output-enable I/O registers at wake-up has not been read from the packed netlist. `runs/sdram-ooc/`, design review row 29 |
 | Ingress and stripe numbers | ingress and the scheduler keep their stripe numbers through every reset but configuration, so a flash controller that restarts its numbering lower has its stripes dropped with cause 11 until the numbers catch up. Two resets before the fence of the first is written give one fence, which no case holds. The frozen drain's switch to the binary commit pointer rests on a timing argument checked only in the unit testbench |
-| Egress close copies | the next stripe close waits until the previous one has started on both links, at a throughput cost not measured; a close copy still in the merge path at a link reset goes out unchanged after the resynchronisation; a close frame left in a staging slot across a core reset can clear a newer copy's flag early |
+| Egress close copies | the next stripe close waits until the previous one has started on both links, at a throughput cost not measured. A link reset that cuts a close frame already on the wire (a lost link clock) counts that copy as sent. No committed case holds a copy in the merge path at a link reset. `runs/close-copy-resets/` |
 | Return link alignment | with frames back to back and one idle word after every 16th, the return receiver takes up to 346 us to align |
-| Testbench gaps | the lane specification also flags some values below 2^32 (a DELTA value after a wide one, a value that a delta of 2^32 or more is added to), which the model does not flag, so no case holds one. The egress testbench counts an epoch only if its first sync starts after a core reset ends, which could fail a correct design when a link decides its epoch in the reset's last cycles. The scheduler's read check probes internal signals and runs only on stripes that neither fail nor see a reset. Of the lane abort cases, only the two with a patch-list fetch in flight failed before the region fix; the LENGTH, DICTIONARY_DATA and end-of-load cases also passed on the earlier lane, and no case holds words in flight at the normal end of a load. No unit testbench checks the close-sent and link-down events between egress and the assembler |
+| Testbench gaps | the lane specification also flags some values below 2^32 (a DELTA value after a wide one, a value that a delta of 2^32 or more is added to), which the model does not flag, so no case holds one. The egress testbench counts an epoch only if its first sync starts after a core reset ends, which could fail a correct design when a link decides its epoch in the reset's last cycles. The scheduler's read check probes internal signals and runs only on stripes that neither fail nor see a reset. Of the lane abort cases, only the two with a patch-list fetch in flight failed before the region fix; the LENGTH, DICTIONARY_DATA and end-of-load cases also passed on the earlier lane, and no case holds words in flight at the normal end of a load. |
 | SDRAM pin timing | the SDRAM clock phase budget leaves 1.5 ns of command setup margin, but the I/O register output delay and skew, the board flight and the input register setup and hold in it are assumed. `sd_cke` sits on AD3, the WRITEN pin, so the device must boot in master SPI mode with the slave parallel port not kept. Clock and reset plan, section SDRAM clock phase, and pin and bank plan, section SDRAM |
 | LVDS link timing | the budget of the ingress, return and egress links leaves 0.17 ns of a 2.083 ns bit, but every FPGA and board figure in it is assumed, because we have no grade 7 data sheet figures. It is not closed until they are replaced, and it fails if the egress PLL jitter at its 5 MHz phase detector exceeds 0.42 ns peak to peak. The skew between the two edge-clock trees of an egress bank has no figure. Clock and reset plan, section Link timing budgets |
 | Boot images | the flow packs the golden and update images and the flash map (`make boot`), and its check shows with `ecpunpack` that an erased, cut-off or corrupt update fails its CRC and that the jump record leads to the golden image. That the device takes the jump after a load started by PROGRAMN, and honours the boot address, cannot be shown with these tools and needs a board. The images have been built only from the empty LFE5U-85F configuration, not from the routed design. The query node must write `REBOOT` after every power-up to run the update. Pin and bank plan, section Flash map and boot images |
