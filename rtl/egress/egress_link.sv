@@ -137,7 +137,11 @@ module egress_link (
   // A local copy of the link reset drives the link logic, so that the reset
   // tree's long net has a single load here. The FIFO read side takes the
   // port itself, because it must see a reset while the link clock is stopped.
+  // It starts asserted, so that the first clock edge after configuration
+  // cannot move the link state that resets keep.
   logic reset_local;
+
+  initial reset_local = 1'b1;
 
   always_ff @(posedge clk_link) reset_local <= link_reset;
 
