@@ -7,6 +7,7 @@ import pickle
 import re
 import sys
 from collections import Counter
+from dataclasses import replace
 
 from orcmodel.egress import (COUNTED_TYPES, LINK_A, LINK_B, STATUS_COMPLETE, STATUS_FAILED, TYPE_REGISTER,
                              TYPE_STRIPE_CLOSE, TYPE_SYNC, EgressChecker, EgressFrame, StripeClose,
@@ -85,6 +86,7 @@ class TopChecker(EgressChecker):
         super().__init__(expected["items"], epoch=0, window=16)
         self.allowed = expected["allowed"]
         self.required = expected.get("required", {})
+        self.close_copies = expected.get("close_copies", {})
         self.close_copies = Counter()
         self.resync_allowed = expected["resync_allowed"]
         self.ingress_starts = ingress_starts
@@ -127,6 +129,24 @@ class TopChecker(EgressChecker):
                 self.resync_stripes.add(number)
                 self.resynced.setdefault(number & 0xFFF, number)
 
+    def stripe_close(self, link, frame):
+        """A copy written again after a link reset says failed with cause 15 where the copy sent before
+        the reset may say complete. The query node has failed the stripe at the sync and takes the
+        failed copy, and so does this checker, if that copy keeps the other's batch count and rows."""
+        record = StripeClose.unpack(frame.payload)
+        state = self.stripes.get(self.stripe_key(link, frame.stripe))
+        other = state.closes[1 - link] if state is not None else None
+        if other is not None and other != record:
+            failed, complete = (record, other) if record.status == STATUS_FAILED else (other, record)
+            if (complete.status == STATUS_COMPLETE and failed.cause == RESYNC_CAUSE
+                    and (failed.column, failed.row_group) == (0, 0)
+                    and (failed.stripe, failed.batches, failed.rows) == (complete.stripe, complete.batches,
+                                                                          complete.rows)
+                    and record.stripe in self.resync_stripes):
+                state.closes[1 - link] = failed
+                frame = replace(frame, payload=failed.pack())
+        super().stripe_close(link, frame)
+
     def finish_stripe(self, record):
         cause = self.required.get(record.stripe)
         if cause is not None:
@@ -148,6 +168,9 @@ class TopChecker(EgressChecker):
         failed with cause 14 where the scenario allows it. A core reset empties both frame FIFOs and
         the assembler's batch counts, so such a stripe may also lose frames and close with a batch
         count of its own. Wrong content is only accepted in a batch that also lost bytes."""
+        if (mismatch.kind in ("missing_close_copy", "missing_stripe")
+                and mismatch.stripe in self.close_copies.get("copy_may_be_lost", ())):
+            return True
         if mismatch.kind not in RESYNC_DEBRIS or mismatch.stripe is None:
             return False
         if mismatch.kind == "batch_content" and (mismatch.stripe & 0xFFF, mismatch.column,
@@ -197,6 +220,93 @@ def check_egress(expected, directory, problems):
     return checker, report, arrivals
 
 
+# Stripe close copies across egress link resets
+
+def reset_writes(path):
+    """Send times of the DOMAIN_RESET writes: (time, link) of each egress link reset, and the times of
+    core and board resets."""
+    links, cores = [], []
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 10 and fields[1:4] == ["send", "type", "2"] and fields[7] == "008":
+                value = int(fields[9], 16)
+                links += [(float(fields[0]), link) for link in (LINK_A, LINK_B) if value >> (3 + link) & 1]
+                if value & 4:
+                    cores.append(float(fields[0]))
+            elif len(fields) == 3 and fields[1] == "board_reset":
+                cores.append(float(fields[0]))
+    return links, cores
+
+
+def check_close_copies(expected, directory, checker, arrivals, problems):
+    """A stripe close copy not yet sent on a link when the link is reset must come on that link as
+    failed after the resynchronisation. Two kinds of copy are known to have been unsent: one whose copy
+    on the other link had already arrived when the reset was asked for (unless a core reset came in
+    between) and one that the probe saw waiting at the link's frame FIFO across the reset."""
+    wanted = expected.get("close_copies", {})
+    syncs = [[time for time, link_, frame in arrivals if link_ == link and frame.error is None
+              and frame.type == TYPE_SYNC] for link in (LINK_A, LINK_B)]
+
+    def copy_after(link, since, matches):
+        """The first copy on a link after the first sync that follows a time, with the sync's time."""
+        sync = next((time for time in syncs[link] if time > since), None)
+        if sync is None:
+            return None, None
+        return sync, next((record for time, record in checker.closes[link] if time > sync and matches(record)), None)
+
+    def judge(link, since, matches, name, why):
+        sync, record = copy_after(link, since, matches)
+        where = f"stripe {name} on link {'AB'[link]}, {why}"
+
+        # A copy that arrives between the request and the sync left before the reset took effect
+        if any(since < time < (sync or float("inf")) and matches(copy) for time, copy in checker.closes[link]):
+            return False
+        if sync is None:
+            problems.append(f"close copies: {where}: no sync frame followed the reset")
+        elif record is None:
+            problems.append(f"close copies: {where}: no stripe close came after the sync at {sync:.0f} ns")
+        elif record.status != STATUS_FAILED:
+            problems.append(f"close copies: {where}: the copy after the sync at {sync:.0f} ns is {record}")
+        return True
+
+    link_resets, core_resets = reset_writes(os.path.join(directory, "node.log"))
+    seen, ruled = set(), set()
+    for requested, link in link_resets:
+        other = 1 - link
+        core = max((time for time in core_resets if time < requested), default=-1.0)
+        sent = {record.stripe for time, record in checker.closes[link] if time < requested}
+        for time, record in checker.closes[other]:
+            number = record.stripe
+            if core < time < requested and number not in sent and number not in seen:
+                seen.add(number)
+                if judge(link, requested, lambda copy, number=number: copy.stripe == number, f"{number:#x}",
+                         f"closed on link {'AB'[other]} before the reset asked for at {requested:.0f} ns"):
+                    ruled.add(number)
+
+    hits = 0
+    probe = os.path.join(directory, "close_probe.txt")
+    if os.path.exists(probe):
+        with open(probe) as handle:
+            for fields in map(str.split, handle):
+                if len(fields) == 4 and fields[2] == "close_in_path":
+                    hits += 1
+                    time, link, low = float(fields[0]), int(fields[1]), int(fields[3])
+                    judge(link, time, lambda copy, low=low: copy.stripe & 0xFFF == low, f"{low:#05x} (low bits)",
+                          f"waiting in the merge path across the reset that ended at {time:.0f} ns")
+    elif wanted.get("merge_path_hits"):
+        problems.append("close copies: the run wrote no close probe log")
+
+    if hits < wanted.get("merge_path_hits", 0):
+        problems.append(f"close copies: {hits} close copies waited in the merge path across a link reset, "
+                        f"the scenario needs {wanted['merge_path_hits']}")
+    if len(ruled) < wanted.get("reset_rule_stripes", 0):
+        problems.append(f"close copies: {len(ruled)} stripes had closed on one link and not the other when "
+                        f"that link was reset, the scenario needs {wanted['reset_rule_stripes']}")
+    print(f"close copies: {len(link_resets)} link resets asked for, {len(ruled)} stripes closed on the other "
+          f"link before one, {hits} copies in the merge path across one")
+
+
 # Registers
 
 def read_times(path):
@@ -240,7 +350,12 @@ EPOCH_SLACK_NS = 1000
 
 def check_registers(expected, checker, report, problems, arrivals, requested, since=0.0):
     responses = {}
+    filler = expected.get("close_copies", {}).get("filler_read")
     for link, address, tag, status, value in report.register_responses:
+        if filler is not None and tag == filler[0]:
+            if (address, status, value) != (filler[1], 0, filler[2]):
+                problems.append(f"register: filler read answered {value:#x} (status {status}) for {address:#x}")
+            continue
         if tag in responses:
             problems.append(f"register: tag {tag} answered twice")
         responses[tag] = (link, address, status, value)
@@ -248,6 +363,12 @@ def check_registers(expected, checker, report, problems, arrivals, requested, si
     # Counters count each stripe once, however often its close record came
     closes = max(([record for time, record in link_closes if time >= since] for link_closes in checker.closes),
                  key=len)
+
+    # A copy written again after a link reset is not counted, even where it turns a complete record failed
+    complete_copies = {record.stripe: record for link_closes in checker.closes for time, record in link_closes
+                       if time >= since and record.status == STATUS_COMPLETE}
+    closes = [complete_copies.get(record.stripe, record) if record.cause == RESYNC_CAUSE else record
+              for record in closes]
     complete = len({record.stripe for record in closes if record.status == STATUS_COMPLETE})
     failed = [record for record in closes if record.status == STATUS_FAILED]
     failed_stripes = len({record.stripe for record in failed})
@@ -483,6 +604,8 @@ def main():
     check_log(arguments.log or os.path.join(directory, "run.log"), problems)
     try:
         checker, report, arrivals = check_egress(expected, directory, problems)
+        if not expected["loopback"]:
+            check_close_copies(expected, directory, checker, arrivals, problems)
         requested = read_times(os.path.join(directory, "node.log"))
         since = board_reset_end(os.path.join(directory, "node.log"))
         if expected.get("board_resets") and not since:

@@ -117,6 +117,7 @@ class Scenario:
         self.node_flags = 0
         self.sent_bytes = 0
         self.extra_us = 0.0
+        self.close_copies = {}
 
     # Ingress
 
@@ -360,7 +361,7 @@ class Scenario:
             descriptor_bytes=sum(struct.unpack_from("<I", image, 16)[0] for image in read),
             sent_bytes=self.sent_since_reset, loopback=loopback, plant=plant, ingress_frames=self.frames,
             cut_stripes=self.cut_stripes, board_resets=len(self.earlier_models),
-            closes=self.distinct_closes(),
+            closes=self.distinct_closes(), close_copies=self.close_copies,
             images={number: build_stripe_image(stripe) for number, stripe in self.stripes.items()})
 
     def timeout_us(self):
@@ -970,7 +971,7 @@ def generate(name, out_dir, seed=1, plant=""):
                              ("frames_a", "frames_a.txt"), ("frames_b", "frames_b.txt"),
                              ("ingress_log", "ingress.log"), ("node_log", "node.log"),
                              ("return_frames", "return_frames.txt"), ("sdram_dump", "sdram.txt"),
-                             ("sdram_trace", "sdram_trace.txt")):
+                             ("sdram_trace", "sdram_trace.txt"), ("close_probe", "close_probe.txt")):
         plusargs[name_] = os.path.join(out_dir, file_name)
 
     with open(os.path.join(out_dir, "plusargs.txt"), "w") as handle:

@@ -51,7 +51,8 @@ if [ "$mode" = loopback ]; then
     design="tb/top/tb_loopback_dut.sv"
     define=-DDUT_MODULE=tb_loopback_dut
 else
-    design="tb/ecp5/*.v ${EXTRA_SOURCES:-} $(find rtl -name '*_pkg.sv' | sort) $(find rtl -name '*.sv' ! -name '*_pkg.sv' | sort)"
+    design="tb/ecp5/*.v ${EXTRA_SOURCES:-} $(find rtl -name '*_pkg.sv' | sort) $(find rtl -name '*.sv' ! -name '*_pkg.sv' | sort)
+        tb/top/tb_close_probe.sv"
     define=""
 fi
 

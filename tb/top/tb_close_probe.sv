@@ -1,0 +1,68 @@
+// Stripe close copies at the assembler's frame FIFO inputs across egress link resets
+`timescale 1ns / 1ps
+
+module tb_close_probe (
+  input logic             clk,
+  input logic [1:0]       frame_valid,
+  input logic [1:0]       frame_ready,
+  input logic [1:0][71:0] frame_data,
+  input logic [1:0]       link_down
+);
+
+  localparam logic [7:0] TAG_HEADER        = 8'h01;
+  localparam logic [7:0] TYPE_STRIPE_CLOSE = 8'd3;
+
+  integer log_file = 0;
+
+  initial begin
+    string path;
+    if ($value$plusargs("close_probe=%s", path)) begin
+      log_file = $fopen(path, "w");
+      $fwrite(log_file, "# time in ns, link, event, low 12 bits of the stripe number where one is named\n");
+    end
+  end
+
+  function automatic bit close_header(int link);
+    return frame_valid[link] && frame_data[link][71:64] == TAG_HEADER && frame_data[link][7:0] == TYPE_STRIPE_CLOSE;
+  endfunction
+
+  // A link is down from the start of its FIFO write-side reset to the first
+  // cycle that the FIFO takes words again. A stripe close header that waits
+  // at the FIFO input through the whole of that time was in the merge path
+  // when the reset came. One that arrives during the reset is logged apart.
+  bit         down [2] = '{1'b0, 1'b0};
+  real        down_time [2];
+  logic [1:0] waiting_at_down = '0;
+
+  always @(posedge clk) if (log_file != 0)
+    for (int link = 0; link < 2; link++) begin
+      if (down[link] && !close_header(link)) waiting_at_down[link] = 1'b0;
+
+      if (link_down[link]) begin
+        down[link]            = 1'b1;
+        down_time[link]       = $realtime;
+        waiting_at_down[link] = close_header(link);
+        $fwrite(log_file, "%0.3f %0d down\n", $realtime, link);
+      end else if (down[link] && frame_ready[link]) begin
+        down[link] = 1'b0;
+        $fwrite(log_file, "%0.3f %0d up %0.3f\n", $realtime, link, $realtime - down_time[link]);
+        if (close_header(link))
+          $fwrite(log_file, "%0.3f %0d %s %0d\n", $realtime, link,
+                  waiting_at_down[link] ? "close_in_path" : "close_during_reset", frame_data[link][43:32]);
+      end
+
+      if (close_header(link) && frame_ready[link])
+        $fwrite(log_file, "%0.3f %0d close_taken %0d\n", $realtime, link, frame_data[link][43:32]);
+    end
+
+  final if (log_file != 0) $fclose(log_file);
+
+endmodule
+
+bind penacova_top tb_close_probe close_probe (
+  .clk        (clk_core),
+  .frame_valid(frame_valid),
+  .frame_ready(frame_ready),
+  .frame_data (frame_data),
+  .link_down  (egress_link_down)
+);
