@@ -36,6 +36,8 @@ File                             Content
 ``tb/top/tb_return_monitor.sv``  decodes the return pin back into frames, for
                                  the log and for the loopback stand-in
 ``tb/top/tb_bit_recorder.sv``    writes a link's raw pin bits for the self-test
+``tb/top/tb_close_probe.sv``     logs the stripe close headers at the frame FIFO
+                                 inputs of ``penacova_top`` across link resets
 ``tb/top/tb_loopback_dut.sv``    stand-in with the ports of ``penacova_top``,
                                  used to test the testbench against itself
 ``tb/top/tb_top_pkg.sv``         record tags, CRC-32 and the clock wander
@@ -182,6 +184,10 @@ unknown outputs       a control output is unknown from 2 us after   ``tb_top.sv`
                       ``led[0]`` first rises (four-state
                       simulators only)
 SDRAM clock pins      ``sd_clk[0]`` and ``sd_clk[1]`` differ        ``tb_top.sv``
+close copies          a close copy unsent on a link at its reset    ``check_run.py``
+                      is not on that link as failed after the
+                      next sync frame, or a scenario's probe and
+                      rule counts fall short
 ====================  ============================================  ========================
 
 A few outcomes depend on the design's timing, and the checker accepts exactly
@@ -198,6 +204,21 @@ frame on a link is an error in a scenario without a reset, and a core reset
 counts as one because it resynchronises both links. A register read sent
 right after the write that resets the core may go unanswered, as the clock
 and reset plan allows, but a response that does come must be right.
+
+A stripe close copy that had not been sent on a link when the link was reset
+by ``DOMAIN_RESET`` must come on that link as failed after the next sync
+frame. The checker knows a copy was unsent in two ways. The copy on the
+other link arrived before the reset was asked for, while the copy on this
+link had not (a core or board reset in between excuses the stripe). Or the
+probe saw the header wait at the link's frame FIFO input from the start of
+the FIFO's write-side reset to its end, which is how a copy in the merge path
+shows. The probe is the one place where the testbench looks inside the
+design. It is bound to ``penacova_top`` and watches ``frame_valid``,
+``frame_ready``, ``frame_data`` and ``egress_link_down``. A failed copy with
+cause 15, column and row group 0 and the other copy's batch count and rows
+may then stand against a complete copy on the other link. The checker takes
+the failed copy, as the query node does, and counts the stripe as complete in
+``STRIPES_COMPLETE``, because a copy written again is not counted.
 
 Where a scenario holds the sender still across an sdram reset, the model
 knows which stripes were in a buffer or being received, and each of them must
@@ -343,6 +364,28 @@ Scenario                 Content                                               R
                          are aborted while they fetch its patch list
 =======================  ====================================================  =======
 
+The two close copy scenarios fill the frame FIFO of link A with register
+responses while its credit is spent. The FIFO takes a frame header only with
+131 words free and a response is 3 words, so the number of responses queued
+decides where a close copy waits when link A is reset.
+
+=========================  ====================================================  =======
+Scenario                   Content                                               Run
+=========================  ====================================================  =======
+``close_copy_in_merge``    three turns of: link A stalled with its credit spent  CI
+                           on register reads, 129, 130 or 131 further reads
+                           queued behind it, a stripe with no row group
+                           selected, then an egress A reset. The second
+                           turn's close copy waits in the merge path at the
+                           reset (the probe must see it) and must come on
+                           link A as failed. A stripe after the turns decodes
+``close_copy_core_reset``  link A stalled with a stripe close frame in a         CI
+                           staging slot, a core reset, a two-batch stripe that
+                           closes while link A still has no credit, one credit
+                           on link A and an egress A reset. That stripe must
+                           come on link A as failed
+=========================  ====================================================  =======
+
 Self-test
 ---------
 
@@ -396,6 +439,13 @@ Limits
   epoch arrives, because the return receiver must first align.
 * The full-length rate runs, the SDRAM efficiency figure and coverage are not
   part of these scenarios.
+* In ``close_copy_in_merge`` and ``close_copy_core_reset`` link A is reset
+  after up to 20 us without a frame, and a reset link sends idle words for
+  about 10.7 us before its first sync frame. The status check there allows
+  36 us of silence instead of 21 us.
+* The close copy scenarios rely on the response size and the FIFO's header
+  rule given with them. If either changes, ``close_copy_in_merge`` reports
+  that no copy waited in the merge path instead of testing the case.
 
 Status
 ------
@@ -505,9 +555,8 @@ Not yet checked:
   resynchronisation still passes. In ``resets`` the three stripes sent
   before the second resynchronisation all close with cause 15, and only the
   fourth, sent after it, has its batches checked.
-* A stripe close record that is already in a frame FIFO when its link is
-  reset is lost with it, and no failed copy follows the resynchronisation as
-  the protocol specification asks. No scenario reaches that case.
+* Where the two copies of a stripe close differ after a link reset, the
+  complete copy is not compared with the model.
 
 The full-length rate runs, coverage, the four-state run on a netlist and the
 smoke test on a netlist have not been run.

@@ -868,6 +868,120 @@ def abort_in_load(scenario):
     scenario.dump()
 
 
+# Stripe close copies across link and core resets
+
+def empty_stripe(number, rng):
+    """No row group selected, so the stripe close is all the stripe sends."""
+    values = [text(rng, rng.randrange(1, 6)) for _ in range(40)]
+    return Stripe(number, [(1, encode_string_column(values, 10, encoding="direct"))], [False] * 4)
+
+
+FILLER_TAG = 0
+
+# A link reset of a link that has been idle for up to 20 us is followed by its 2.6 us reset and about
+# 10.7 us of idle words before the first sync frame, which the 21 us status check does not allow for
+STATUS_LIMIT_ACROSS_RESET_NS = 36000
+
+
+def block_link_a(scenario, queued):
+    """Stall link A once every stripe so far has closed and both links are quiet, so its credit stands
+    exactly one window ahead, and spend that window on register responses, which go to link A while it
+    is synced. The next two responses fill its staging slots and the rest wait in its frame FIFO."""
+    scenario.node.append((NODE_WAIT_CLOSED, scenario.distinct_closes()))
+    scenario.node.append((NODE_WAIT_QUIET, 5000))
+    scenario.node.append((NODE_STALL, LINK_A))
+    for _ in range(16):
+        scenario.read("ID", ("equal", ID_VALUE), wait=False)
+    scenario.node.append((NODE_WAIT_BLOCKED, LINK_A))
+
+    # A link reset loses the queued responses, and there are more of them than tags, so they share a
+    # tag that no checked read uses. The query node holds 64 commands at most.
+    scenario.close_copies["filler_read"] = (FILLER_TAG, REGISTERS["ID"], ID_VALUE)
+    for first in range(0, queued, 32):
+        for _ in range(min(32, queued - first)):
+            scenario.node.append((NODE_READ, FILLER_TAG << 16 | REGISTERS["ID"]))
+        scenario.node.append((NODE_WAIT_TIME, 12000))
+    scenario.extra_us += 20 + queued * 0.4
+
+
+def close_copy_in_merge(scenario):
+    """Link A is reset while the close copy of a stripe with no selected row group waits at its frame
+    FIFO. Three turns queue 129, 130 and 131 responses ahead of it. The FIFO takes a header only with
+    room for 131 words and a response is 3 words, so 128 responses in the FIFO leave the copy waiting
+    in the merge path, one fewer lets it into the FIFO, and one more keeps it in the record writer."""
+    rng = scenario.rng
+    scenario.plusargs.update(credit_window=16, status_limit_ns=STATUS_LIMIT_ACROSS_RESET_NS)
+    scenario.resync_allowed = True
+    scenario.close_copies["merge_path_hits"] = 1
+    number = 0xE00
+    scenario.send_stripe(mixed_stripe(number, rng, 300, 100))
+    for queued in (129, 130, 131):
+        number += 1
+        block_link_a(scenario, queued)
+        scenario.sender_waits_for_node()
+        scenario.send_stripe(empty_stripe(number, rng))
+        scenario.wait_sender()
+        scenario.node.append((NODE_WAIT_TIME, 30000))
+        scenario.egress_reset(LINK_A)
+        scenario.node.append((NODE_WAIT_SYNC, LINK_A))
+        scenario.node.append((NODE_RESUME, LINK_A))
+        scenario.node.append((NODE_WAIT_CLOSED, scenario.distinct_closes()))
+        scenario.extra_us += 100
+
+    # A stripe after the last resynchronisation decodes in full
+    scenario.sender_waits_for_node()
+    scenario.send_stripe(mixed_stripe(number + 1, rng, 300, 100))
+    scenario.dump()
+
+
+def close_copy_core_reset(scenario):
+    """A stripe close frame waits in a staging slot of link A across a core reset. A stripe taken after
+    the reset then closes, its copy waits in the frame FIFO of link A behind its batch closes, link A
+    is given one credit, which sends the old frame, and link A is reset."""
+    rng = scenario.rng
+    scenario.plusargs.update(credit_window=16, status_limit_ns=STATUS_LIMIT_ACROSS_RESET_NS)
+    scenario.resync_allowed = True
+    scenario.counters_reset = True
+    scenario.close_copies["reset_rule_stripes"] = 1
+    scenario.send_stripe(mixed_stripe(0xE80, rng, 300, 100))
+
+    # Old close frame in a staging slot of the blocked link
+    block_link_a(scenario, 0)
+    scenario.sender_waits_for_node()
+    stale = scenario.send_stripe(empty_stripe(0xE81, rng))
+    scenario.node.append((NODE_WAIT_CLOSED, scenario.distinct_closes()))
+    scenario.node.append((NODE_WAIT_TIME, 5000))
+
+    # A core reset keeps no record of that copy, so it may never come on link A
+    scenario.write("DOMAIN_RESET", RESET_CORE)
+    scenario.read("ID", ("optional", ID_VALUE), wait=False)
+    scenario.close_copies["copy_may_be_lost"] = [stale]
+    scenario.node.append((NODE_WAIT_TIME, 30000))
+
+    # Newer close copy behind two batch closes in the FIFO of link A, which has no credit yet
+    scenario.sender_waits_for_node()
+    scenario.send_stripe(one_frame_stripe(0xE82, rng))
+    scenario.node.append((NODE_WAIT_CLOSED, scenario.distinct_closes()))
+    scenario.node.append((NODE_WAIT_TIME, 5000))
+
+    # A window of one frame sends the old frame, and perhaps one more before the stall
+    scenario.node.append((NODE_WINDOW, 1))
+    scenario.node.append((NODE_RESUME, LINK_A))
+    scenario.wait_frames(LINK_A, 1)
+    scenario.node.append((NODE_STALL, LINK_A))
+    scenario.node.append((NODE_WAIT_TIME, 3000))
+    scenario.egress_reset(LINK_A)
+    scenario.node.append((NODE_WAIT_SYNC, LINK_A))
+    scenario.node.append((NODE_WINDOW, 16))
+    scenario.node.append((NODE_RESUME, LINK_A))
+    scenario.extra_us += 150
+
+    scenario.node.append((NODE_WAIT_TIME, 60000))
+    scenario.sender_waits_for_node()
+    scenario.send_stripe(mixed_stripe(0xE83, rng, 300, 100))
+    scenario.dump()
+
+
 SCENARIOS = {
     "ci": ci,
     "smoke": smoke,
@@ -892,6 +1006,8 @@ SCENARIOS = {
     "sdram_waiting": sdram_waiting,
     "ingress_resume": ingress_resume,
     "abort_in_load": abort_in_load,
+    "close_copy_in_merge": close_copy_in_merge,
+    "close_copy_core_reset": close_copy_core_reset,
 }
 
 # Loopback runs with a planted fault, and what the run must report

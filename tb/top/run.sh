@@ -11,8 +11,8 @@ usage() {
     exit 2
 }
 
-ci_list="ci sdram_begun sdram_waiting ingress_resume abort_in_load board_reset_credits board_reset_sdram egress_reset_burst ingress_stop_status"
-release="smoke early_sdram standard turnaround clock_stops credits resets ingress_reset sdram_reset core_reset ingress_faults lane_faults drift sdram_begun sdram_waiting ingress_resume abort_in_load board_reset_credits board_reset_sdram egress_reset_burst ingress_stop_status"
+ci_list="ci sdram_begun sdram_waiting ingress_resume abort_in_load board_reset_credits board_reset_sdram egress_reset_burst ingress_stop_status close_copy_in_merge close_copy_core_reset"
+release="smoke early_sdram standard turnaround clock_stops credits resets ingress_reset sdram_reset core_reset ingress_faults lane_faults drift sdram_begun sdram_waiting ingress_resume abort_in_load board_reset_credits board_reset_sdram egress_reset_burst ingress_stop_status close_copy_in_merge close_copy_core_reset"
 plants="payload sequence sdram silent status early_status eye ready unknown"
 scenarios=""
 mode=design
