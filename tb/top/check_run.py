@@ -86,7 +86,7 @@ class TopChecker(EgressChecker):
         super().__init__(expected["items"], epoch=0, window=16)
         self.allowed = expected["allowed"]
         self.required = expected.get("required", {})
-        self.close_copies = expected.get("close_copies", {})
+        self.copy_rules = expected.get("close_copies", {})
         self.close_copies = Counter()
         self.resync_allowed = expected["resync_allowed"]
         self.ingress_starts = ingress_starts
@@ -169,7 +169,7 @@ class TopChecker(EgressChecker):
         the assembler's batch counts, so such a stripe may also lose frames and close with a batch
         count of its own. Wrong content is only accepted in a batch that also lost bytes."""
         if (mismatch.kind in ("missing_close_copy", "missing_stripe")
-                and mismatch.stripe in self.close_copies.get("copy_may_be_lost", ())):
+                and mismatch.stripe in self.copy_rules.get("copy_may_be_lost", ())):
             return True
         if mismatch.kind not in RESYNC_DEBRIS or mismatch.stripe is None:
             return False
