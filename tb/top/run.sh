@@ -11,8 +11,8 @@ usage() {
     exit 2
 }
 
-ci_list="ci sdram_begun sdram_waiting ingress_resume abort_in_load board_reset_credits board_reset_sdram egress_reset_burst ingress_stop_status"
-release="smoke early_sdram standard turnaround clock_stops credits resets ingress_reset sdram_reset core_reset ingress_faults lane_faults drift sdram_begun sdram_waiting ingress_resume abort_in_load board_reset_credits board_reset_sdram egress_reset_burst ingress_stop_status"
+ci_list="ci sdram_begun sdram_waiting ingress_resume abort_in_load board_reset_credits board_reset_sdram egress_reset_burst ingress_stop_status close_copy_in_merge close_copy_core_reset"
+release="smoke early_sdram standard turnaround clock_stops credits resets ingress_reset sdram_reset core_reset ingress_faults lane_faults drift sdram_begun sdram_waiting ingress_resume abort_in_load board_reset_credits board_reset_sdram egress_reset_burst ingress_stop_status close_copy_in_merge close_copy_core_reset"
 plants="payload sequence sdram silent status early_status eye ready unknown"
 scenarios=""
 mode=design
@@ -51,7 +51,8 @@ if [ "$mode" = loopback ]; then
     design="tb/top/tb_loopback_dut.sv"
     define=-DDUT_MODULE=tb_loopback_dut
 else
-    design="tb/ecp5/*.v ${EXTRA_SOURCES:-} $(find rtl -name '*_pkg.sv' | sort) $(find rtl -name '*.sv' ! -name '*_pkg.sv' | sort)"
+    design="tb/ecp5/*.v ${EXTRA_SOURCES:-} $(find rtl -name '*_pkg.sv' | sort) $(find rtl -name '*.sv' ! -name '*_pkg.sv' | sort)
+        tb/top/tb_close_probe.sv"
     define=""
 fi
 
