@@ -137,8 +137,9 @@ module egress_link (
   // A local copy of the link reset drives the link logic, so that the reset
   // tree's long net has a single load here. The FIFO read side takes the
   // port itself, because it must see a reset while the link clock is stopped.
-  // It starts asserted, so that the first clock edge after configuration
-  // cannot move the link state that resets keep.
+  // It starts asserted, and the sender starts with no frame and no free
+  // cycle, so that the first clock edge after configuration cannot move the
+  // link state that resets keep or toggle an event for the core.
   logic reset_local;
 
   initial reset_local = 1'b1;
@@ -625,6 +626,11 @@ module egress_link (
 
   // A cycle with no frame, after the wake-up and with no idle word owed,
   // worked out a cycle ahead from the next values of those registers
+  initial begin
+    link_free    = 1'b0;
+    frame_active = 1'b0;
+  end
+
   always_ff @(posedge clk_link)
     if (reset_local) link_free <= 1'b0;
     else             link_free <= !start_frame && !(frame_active && !frame_end)
