@@ -59,6 +59,17 @@ def ingress_log(path):
     return starts
 
 
+def stripe_begins(path):
+    """Time at which the sender began each stripe's first frame."""
+    begins = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 3 and fields[1] == "begin":
+                begins.setdefault(int(fields[2]), float(fields[0]))
+    return begins
+
+
 def skipped_stripes(path):
     """Stripes whose later frames the sender left out after a board reset."""
     with open(path) as handle:
@@ -195,6 +206,22 @@ def check_egress(expected, directory, problems):
           f"{len(report.stripes)} stripes closed ({failed} failed), {len(tolerated)} resync leftovers accepted, "
           f"sync frames A {checker.syncs[0]} B {checker.syncs[1]}")
     return checker, report, arrivals
+
+
+def check_close_times(checker, begins, problems):
+    """A stripe close can only follow the first frame of its stripe, so none may come before the first
+    stripe begins. Numbers that were never sent are left to the egress checker."""
+    first = min(begins.values(), default=None)
+    for link, link_closes in enumerate(checker.closes):
+        for time, record in link_closes:
+            if first is None or time < first:
+                when = "before any stripe was sent"
+            elif time < begins.get(record.stripe, first):
+                when = f"before its first frame began at {begins[record.stripe] / 1000:.3f} us"
+            else:
+                continue
+            problems.append(f"egress: close of stripe {record.stripe} (status {record.status}, cause "
+                            f"{record.cause}) on link {'AB'[link]} at {time / 1000:.3f} us, {when}")
 
 
 # Registers
@@ -483,6 +510,9 @@ def main():
     check_log(arguments.log or os.path.join(directory, "run.log"), problems)
     try:
         checker, report, arrivals = check_egress(expected, directory, problems)
+        # The stand-in sends the model's frames without waiting for ingress
+        if not expected["loopback"]:
+            check_close_times(checker, stripe_begins(os.path.join(directory, "ingress.log")), problems)
         requested = read_times(os.path.join(directory, "node.log"))
         since = board_reset_end(os.path.join(directory, "node.log"))
         if expected.get("board_resets") and not since:

@@ -14,8 +14,8 @@ from orcmodel.cases import malformed_cases, standard_cases, text, with_nulls
 from orcmodel.column import encode_string_column
 from orcmodel.descriptor import Stripe, build_stripe_image
 from orcmodel.egress import LINK_A, LINK_B, TYPE_SYNC, EgressFrame, reference_egress
-from orcmodel.ingress import (BUFFER_FREED, CAUSE_SDRAM_RESET, CLOCK_STOP, INGRESS_RESET, SDRAM_RESET,
-                              IngressClose, IngressModel, flip_bit, stripe_frames)
+from orcmodel.ingress import (BUFFER_FREED, CAUSE_CLOCK_LOSS, CAUSE_SDRAM_RESET, CLOCK_STOP, INGRESS_RESET,
+                              SDRAM_RESET, IngressClose, IngressModel, flip_bit, stripe_frames)
 from orcmodel.egress import expected_outcome
 from orcmodel.errors import CAUSE_BAD_CODE
 from orcmodel.rlev2 import PATCHED_BASE, IntWriterV2
@@ -37,6 +37,7 @@ START_FIRST = 1 << 31
 START_LAST = 1 << 30
 START_IGNORE = 1 << 29
 START_LAST_TOKEN = 1 << 28
+START_CUT = 1 << 27
 
 NODE_WAIT_TIME = 0x10
 NODE_WAIT_SENDER = 0x11
@@ -60,6 +61,7 @@ NODE_LAPSE = 0x35
 NODE_BOARD_RESET = 0x40
 NODE_WAIT_REFRESH = 0x41
 NODE_WAIT_SYNC = 0x42
+NODE_WAIT_WRITE = 0x43
 PROGRAM_END = 0xFF
 
 ALIGN_IDLES = [IDLE] * 64
@@ -108,6 +110,8 @@ class Scenario:
         self.stripes = {}
         self.registers = []
         self.allowed = {}
+        self.required = {}
+        self.cleared = {}
         self.resync_allowed = False
         self.counters_reset = False
         self.plusargs = {}
@@ -126,9 +130,10 @@ class Scenario:
             self.model.feed([BUFFER_FREED])
 
     def send_stripe(self, stripe, flip=None, stop_after=None, stop_ns=6000, violate=False, last_token=False,
-                    drop=(), swap=None, frames_sent=None, cut=False, resume_from=None):
+                    drop=(), swap=None, frames_sent=None, cut=False, resume_from=None, stop_words=None):
         image = build_stripe_image(stripe)
         frames = stripe_frames(image, stripe.number)
+        left = frames[stop_after + 1] if stop_words is not None else None
         if flip is not None:
             frames = flip_bit(frames, *flip)
         if swap is not None:
@@ -165,7 +170,16 @@ class Scenario:
             self.model.feed(words)
             self.sent_since_reset += len(frame.payload)
 
-        if stop_after is not None:
+        if left is not None:
+            # The next frame is begun and the clock stops after stop_words of its words, so the frame before
+            # has only just passed its CRC. The model never sees the cut frame.
+            words = left.words()[1:stop_words + 1]
+            self.ingress.append((SEND_START, len(words) | START_CUT))
+            self.ingress += [(SEND_WORD, word) for word in words]
+            self.ingress.append((SEND_CLOCK_STOP, stop_ns))
+            self.model.feed([CLOCK_STOP] + ALIGN_IDLES)
+            self.extra_us += stop_ns / 1000 + 10
+        elif stop_after is not None:
             # 2 us of idles, as after a last frame, so the frame before the stop has surely been taken
             self.ingress.append((SEND_IDLE, 240))
             self.ingress.append((SEND_CLOCK_STOP, stop_ns))
@@ -306,7 +320,7 @@ class Scenario:
         self.read(UNMAPPED, ("unmapped",))
         self.read("STATUS", ("mask", 0xF3F, 0x03F))
         self.read("INGRESS_CRC_ERRORS", ("equal", self.model.crc_errors))
-        self.read("INGRESS_DROPPED", ("equal", self.model.dropped))
+        self.read("INGRESS_DROPPED", ("equal", self.model.dropped - self.cleared.get("INGRESS_DROPPED", 0)))
         self.read("INGRESS_LOST_STRIPES", ("equal", self.model.lost_stripes))
         self.read("INGRESS_CLOCK_LOSSES", ("equal", self.model.clock_losses))
         self.read("STRIPES_COMPLETE", ("run", "stripes_complete"))
@@ -344,6 +358,8 @@ class Scenario:
         # A committed stripe lost to an sdram reset keeps its batches, which may have gone out before
         # the reset, and must still close with cause 13 whatever frame index the record gives
         lost = {close.stripe for model in models for close in model.closes if close.cause == CAUSE_SDRAM_RESET}
+        required = {number: CAUSE_SDRAM_RESET for number in lost}
+        required.update(self.required)
         committed_numbers = {number for number, _ in self.model.committed}
         items += [close for model in models for close in model.closes
                   if close.cause != CAUSE_SDRAM_RESET or close.stripe not in committed_numbers]
@@ -355,7 +371,7 @@ class Scenario:
             name=self.name, items=items,
             registers=[(check.tag, check.address, check.name, check.expect) for check in self.registers],
             allowed=self.allowed, resync_allowed=self.resync_allowed, counters_reset=self.counters_reset,
-            required={number: CAUSE_SDRAM_RESET for number in lost},
+            required=required,
             committed_bytes=sum(len(image) for image in read),
             descriptor_bytes=sum(struct.unpack_from("<I", image, 16)[0] for image in read),
             sent_bytes=self.sent_since_reset, loopback=loopback, plant=plant, ingress_frames=self.frames,
@@ -751,6 +767,42 @@ def board_reset_sdram(scenario):
     scenario.dump()
 
 
+def board_reset_long_row(scenario):
+    """reset_n held low for 150 us from 6.5 us after the ACTIVE that follows a refresh, while a stripe is
+    written. The row open at the reset must close within tRAS maximum."""
+    rng = scenario.rng
+    scenario.plusargs.update(board_reset_row_age_ns=6000)
+    scenario.wait_sender()
+    scenario.send_stripe(mixed_stripe(0xE00, rng, 2500, 250), cut=True)
+    scenario.node.append((NODE_WAIT_REFRESH, 0))
+    scenario.node.append((NODE_WAIT_REFRESH, 0))
+    scenario.node.append((NODE_WAIT_TIME, 6500))
+    scenario.board_reset(150000)
+
+    scenario.send_stripe(mixed_stripe(0xE01, rng, 600, 100))
+    scenario.send_stripe(mixed_stripe(0xE02, rng, 300, 100))
+    scenario.node.append((NODE_WAIT_CLOSED, scenario.distinct_closes()))
+    scenario.node.append((NODE_LAPSE, 0))
+    scenario.dump()
+
+
+def board_reset_after_write(scenario):
+    """reset_n low for 3 us from the SDRAM clock edge that takes a WRITE of a stripe being written, so
+    the WRITE is still on the pins when the reset comes."""
+    rng = scenario.rng
+    scenario.wait_sender()
+    scenario.send_stripe(mixed_stripe(0xE80, rng, 2500, 250), cut=True)
+    scenario.node.append((NODE_WAIT_TIME, 10000))
+    scenario.node.append((NODE_WAIT_WRITE, 0))
+    scenario.board_reset(3000)
+
+    scenario.send_stripe(mixed_stripe(0xE81, rng, 600, 100))
+    scenario.send_stripe(mixed_stripe(0xE82, rng, 300, 100))
+    scenario.node.append((NODE_WAIT_CLOSED, scenario.distinct_closes()))
+    scenario.node.append((NODE_LAPSE, 0))
+    scenario.dump()
+
+
 def egress_reset_burst(scenario):
     """Three egress B resets before the first credit of the new epoch, with a stripe open on B."""
     rng = scenario.rng
@@ -867,6 +919,46 @@ def abort_in_load(scenario):
     scenario.dump()
 
 
+def ingress_drop_fence(scenario):
+    """Counters read clear after start-up, then a stripe whose clock stops for 0.92 us eight words into its
+    frame 1, just after frame 0 has passed its CRC, and a clean stripe, after which INGRESS_DROPPED must
+    read 1. Three more stripes are cut 4, 6 and 10 words into frame 1, so that a cut still lands between
+    the CRC and the commit of frame 0 if the ingress pipeline changes. Each cut stripe must close once
+    with cause 10 and count once."""
+    rng = scenario.rng
+    scenario.node.append((NODE_WAIT_SYNC, LINK_A))
+    for name in ("INGRESS_CRC_ERRORS", "INGRESS_DROPPED", "INGRESS_LOST_STRIPES", "INGRESS_CLOCK_LOSSES"):
+        scenario.read(name, ("equal", 0))
+    scenario.sender_waits_for_node()
+
+    def cut_stripe(number, words):
+        scenario.send_stripe(mixed_stripe(number, rng, 1200, 200), stop_after=0, stop_ns=920, stop_words=words)
+        scenario.required[number] = CAUSE_CLOCK_LOSS
+
+    cut_stripe(0xF00, 8)
+    scenario.send_stripe(mixed_stripe(0xF01, rng, 300, 100))
+    scenario.node.append((NODE_WAIT_CLOSED, scenario.distinct_closes()))
+    scenario.read("INGRESS_DROPPED", ("equal", 1))
+    scenario.cleared["INGRESS_DROPPED"] = 1
+    scenario.sender_waits_for_node()
+
+    for number, words in ((0xF02, 4), (0xF03, 6), (0xF04, 10)):
+        cut_stripe(number, words)
+    scenario.send_stripe(mixed_stripe(0xF05, rng, 300, 100))
+    scenario.dump()
+
+
+def start_random(scenario):
+    """Power-up with reset_n low for 2 us and the ingress clock running from 1 us, then three stripes
+    from a number drawn from the seed. Nothing may close before the first of them."""
+    rng = scenario.rng
+    scenario.plusargs.update(reset_ns=2000, ingress_start_ns=1000)
+    number = rng.randrange(1 << 31, (1 << 32) - 3)
+    for offset in range(3):
+        scenario.send_stripe(mixed_stripe(number + offset, rng, 300, 100))
+    scenario.dump()
+
+
 SCENARIOS = {
     "ci": ci,
     "smoke": smoke,
@@ -891,6 +983,10 @@ SCENARIOS = {
     "sdram_waiting": sdram_waiting,
     "ingress_resume": ingress_resume,
     "abort_in_load": abort_in_load,
+    "board_reset_long_row": board_reset_long_row,
+    "board_reset_after_write": board_reset_after_write,
+    "ingress_drop_fence": ingress_drop_fence,
+    "start_random": start_random,
 }
 
 # Loopback runs with a planted fault, and what the run must report

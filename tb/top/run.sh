@@ -6,13 +6,18 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
 usage() {
-    echo "usage: tb/top/run.sh [--ci | --release | --loopback | --scenario NAME ...] [--seed N]" \
+    echo "usage: tb/top/run.sh [--ci | --release | --loopback | --scenario NAME[:SEED] ...] [--seed N]" \
          "[--icarus] [--init zero|ones|random] [--wall SECONDS] [--plusarg +NAME=VALUE]" >&2
     exit 2
 }
 
-ci_list="ci sdram_begun sdram_waiting ingress_resume abort_in_load board_reset_credits board_reset_sdram egress_reset_burst ingress_stop_status"
-release="smoke early_sdram standard turnaround clock_stops credits resets ingress_reset sdram_reset core_reset ingress_faults lane_faults drift sdram_begun sdram_waiting ingress_resume abort_in_load board_reset_credits board_reset_sdram egress_reset_burst ingress_stop_status"
+# Start-up seeds whose random start values reach the stripe numbers kept through resets
+start_seeds="start_random:2 start_random:22 start_random:28 start_random:38 start_random:39"
+ci_list="ci sdram_begun sdram_waiting ingress_resume abort_in_load board_reset_credits board_reset_sdram egress_reset_burst
+    ingress_stop_status board_reset_long_row board_reset_after_write ingress_drop_fence $start_seeds"
+release="smoke early_sdram standard turnaround clock_stops credits resets ingress_reset sdram_reset core_reset ingress_faults
+    lane_faults drift sdram_begun sdram_waiting ingress_resume abort_in_load board_reset_credits board_reset_sdram
+    egress_reset_burst ingress_stop_status board_reset_long_row board_reset_after_write ingress_drop_fence $start_seeds"
 plants="payload sequence sdram silent status early_status eye ready unknown"
 scenarios=""
 mode=design
@@ -76,12 +81,14 @@ build_with() {
             --top-module tb_top -Mdir "$objects" -o tb_top $testbench $design tb/top/tb_top.sv \
             > "$objects/build.log" 2>&1 || { grep -m 20 '%Error' "$objects/build.log"; return 1; }
         # Every run starts its flops from random values, the nearest a two-state simulator comes to X
-        program="$objects/tb_top +verilator+rand+reset+$reset_values +verilator+seed+$seed"
+        program="$objects/tb_top +verilator+rand+reset+$reset_values"
+        seed_plusarg=+verilator+seed+
     else
         # shellcheck disable=SC2086
         iverilog -g2012 -o "$objects/tb_top.vvp" -s tb_top $define $testbench $design tb/top/tb_top.sv \
             > "$objects/build.log" 2>&1 || { grep -m 20 -i 'error' "$objects/build.log"; return 1; }
         program="vvp -n $objects/tb_top.vvp"
+        seed_plusarg=""
     fi
 }
 
@@ -94,7 +101,7 @@ else
 fi
 if [ "$built" = no ]; then
     if [ "$mode" = loopback ]; then scenarios="loopback"; fi
-    for scenario in $scenarios; do report "FAIL $scenario: testbench not built"; done
+    for scenario in $scenarios; do report "FAIL $(echo "$scenario" | sed 's/:/_seed/'): testbench not built"; done
     echo "$passed passed, $failed failed"
     exit 1
 fi
@@ -105,16 +112,19 @@ run_case() {
     directory=$2
     plant=$3
     expect=$4
+    case_seed=${5:-$seed}
+    label=$name${5:+_seed$5}
     rm -rf "$directory"
-    if ! python3 tb/top/gen_scenario.py "$name" "$directory" --seed "$seed" ${plant:+--plant "$plant"} \
+    if ! python3 tb/top/gen_scenario.py "$name" "$directory" --seed "$case_seed" ${plant:+--plant "$plant"} \
         > "$directory.gen.log" 2>&1; then
         tail -n 3 "$directory.gen.log"
-        report "FAIL $name${plant:+ ($plant planted)}: scenario not generated"
+        report "FAIL $label${plant:+ ($plant planted)}: scenario not generated"
         return
     fi
     start=$(date +%s)
     # shellcheck disable=SC2046
-    timeout "$wall" $program $extra $(cat "$directory/plusargs.txt") +verilator+quiet > "$directory/run.log" 2>&1
+    timeout "$wall" $program ${seed_plusarg:+$seed_plusarg$case_seed} $extra $(cat "$directory/plusargs.txt") \
+        +verilator+quiet > "$directory/run.log" 2>&1
     status=$?
     seconds=$(($(date +%s) - start))
     python3 tb/top/check_run.py "$directory" > "$directory/check.log" 2>&1
@@ -122,10 +132,10 @@ run_case() {
     grep -v "^- " "$directory/check.log" | sed "s/^/    /" | head -n 40
     if [ -z "$plant" ]; then
         if [ "$status" -eq 0 ] && [ "$checked" -eq 0 ]; then
-            report "PASS $name in ${seconds}s"
+            report "PASS $label in ${seconds}s"
         else
             [ "$status" -eq 124 ] && echo "    wall-clock limit of ${wall}s reached"
-            report "FAIL $name in ${seconds}s (simulator exit $status, checker exit $checked)"
+            report "FAIL $label in ${seconds}s (simulator exit $status, checker exit $checked)"
         fi
     elif [ "$checked" -ne 0 ] && grep -q -e "$expect" "$directory/run.log" "$directory/check.log"; then
         report "PASS $name with $plant planted: caught ($expect)"
@@ -141,19 +151,27 @@ if [ "$mode" = loopback ]; then
         # Verilator has no unknown value, so this one plant runs in Icarus
         if [ "$plant" = unknown ] && [ "$simulator" = verilator ]; then
             two_state=$program
+            two_state_seed=$seed_plusarg
             if build_with icarus; then
                 run_case loopback "$build/loopback_$plant" "$plant" "$expect"
             else
                 report "FAIL loopback with $plant planted: Icarus build failed"
             fi
             program=$two_state
+            seed_plusarg=$two_state_seed
             continue
         fi
         run_case loopback "$build/loopback_$plant" "$plant" "$expect"
     done
 else
-    for scenario in $scenarios; do
-        run_case "$scenario" "$build/$scenario" "" ""
+    # NAME:SEED runs a scenario on its own seed
+    for entry in $scenarios; do
+        name=${entry%%:*}
+        if [ "$name" = "$entry" ]; then
+            run_case "$name" "$build/$name" "" ""
+        else
+            run_case "$name" "$build/${name}_seed${entry#*:}" "" "" "${entry#*:}"
+        fi
     done
 fi
 

@@ -210,10 +210,17 @@ module tb_ingress_sender
         $fatal(1, "ingress program: frame ends after %0d of %0d words", index, count);
       send_word(value);
       if (index < 3) header[index] = value;
+      if (index == 2 && start[START_FIRST]) $fwrite(log_file, "%0.3f begin %0d\n", $realtime, header[1]);
       if (index == 2 && start[START_LAST_TOKEN]) begin
         last_token_open = 1'b1;
         token_stripe    = header[1];
       end
+    end
+
+    // A cut frame ends after its count of words and leaves the stripe open
+    if (start[START_CUT]) begin
+      $fwrite(log_file, "%0.3f cut %0d %0d %0d\n", $realtime, header[1], header[2], count);
+      return;
     end
 
     // Ready falls only once the stripe that took the last buffer has ended

@@ -21,6 +21,7 @@ module tb_query_node
   input  logic [255:0] answered_b,
   input  int           sender_flag,
   input  int           refresh_actives,
+  input  int           write_commands,
 
   output int           closed_stripes,
   output int           node_flag,
@@ -381,6 +382,12 @@ module tb_query_node
         NODE_WAIT_REFRESH: begin
           base = refresh_actives;
           while (refresh_actives == base && !wait_expired(tag, value)) #10.0;
+        end
+        // Returns in the time step of the WRITE, so a reset that follows
+        // finds it still on the pins
+        NODE_WAIT_WRITE: begin
+          base = write_commands;
+          while (write_commands == base && !wait_expired(tag, value)) @(write_commands or clk);
         end
         NODE_WAIT_SYNC: begin
           base = sync_count(link);

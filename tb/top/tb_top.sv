@@ -169,6 +169,17 @@ module tb_top
     .refresh_lapse_allowed
   );
 
+  function automatic string pin_command(logic [2:0] code);
+    case (code)
+      3'b011:  return "ACTIVE";
+      3'b101:  return "READ";
+      3'b100:  return "WRITE";
+      3'b010:  return "PRECHARGE";
+      3'b001:  return "REFRESH";
+      default: return "OTHER";
+    endcase
+  endfunction
+
   // SDRAM command and read data trace, for diagnosis
   integer sdram_trace = 0;
   int     sdram_trace_lines = 0;
@@ -184,10 +195,8 @@ module tb_top
   always @(posedge sd_clk[0]) if (sdram_trace != 0 && sdram_trace_lines < 200000)
     if (sd_cke === 1'b1 && sd_cs_n === 1'b0 && {sd_ras_n, sd_cas_n, sd_we_n} !== 3'b111) begin
       sdram_trace_lines++;
-      $fwrite(sdram_trace, "%0.3f %s %0d %04x\n", $realtime,
-              {sd_ras_n, sd_cas_n, sd_we_n} == 3'b011 ? "ACTIVE" : {sd_ras_n, sd_cas_n, sd_we_n} == 3'b101 ? "READ" :
-              {sd_ras_n, sd_cas_n, sd_we_n} == 3'b100 ? "WRITE" : {sd_ras_n, sd_cas_n, sd_we_n} == 3'b010 ? "PRECHARGE" :
-              {sd_ras_n, sd_cas_n, sd_we_n} == 3'b001 ? "REFRESH" : "OTHER", sd_ba, sd_a);
+      $fwrite(sdram_trace, "%0.3f %s %0d %04x\n", $realtime, pin_command({sd_ras_n, sd_cas_n, sd_we_n}), sd_ba,
+              sd_a);
     end
 
   always @(negedge sd_clk[0]) if (sdram_trace != 0 && sdram_trace_lines < 200000 && memory.drive_enable != 0) begin
@@ -195,8 +204,10 @@ module tb_top
     $fwrite(sdram_trace, "%0.3f data %016x\n", $realtime, memory_dq);
   end
 
-  // ACTIVE commands that follow an AUTO REFRESH, for a query-node step
+  // ACTIVE commands that follow an AUTO REFRESH, and WRITE commands, for
+  // query-node steps
   int refresh_actives = 0;
+  int write_commands  = 0;
   bit refresh_seen    = 1'b0;
 
   always @(posedge sd_clk[0])
@@ -206,7 +217,54 @@ module tb_top
         refresh_seen = 1'b0;
         refresh_actives++;
       end
+      if ({sd_ras_n, sd_cas_n, sd_we_n} === 3'b100) write_commands++;
     end
+
+  // Commands while a board reset holds the SDRAM controller. The window
+  // opens when reset_n falls and closes at the PRECHARGE ALL that begins the
+  // restart. A command launched before the fall reaches the memory up to one
+  // SDRAM cycle later, so that cycle is excused.
+  localparam real SDRAM_CYCLE_NS = 8.0;
+
+  bit  sdram_held      = 1'b1;
+  real reset_fall_time = 0.0;
+  int  held_commands   = 0;
+
+  always @(negedge reset_n) begin
+    sdram_held      = 1'b1;
+    reset_fall_time = $realtime;
+  end
+
+  always @(posedge sd_clk[0])
+    if (sdram_held && $realtime - reset_fall_time > SDRAM_CYCLE_NS && sd_cke === 1'b1 && sd_cs_n === 1'b0
+        && {sd_ras_n, sd_cas_n, sd_we_n} !== 3'b111) begin
+      if ({sd_ras_n, sd_cas_n, sd_we_n} === 3'b010 && sd_a[10] === 1'b1) begin
+        sdram_held = 1'b0;
+      end else begin
+        held_commands++;
+        if (held_commands <= 10)
+          $display("ERROR %0.3f ns: SDRAM takes %s to bank %0d address %04x %0.3f us after reset_n fell, before the restart's PRECHARGE ALL",
+                   $realtime, pin_command({sd_ras_n, sd_cas_n, sd_we_n}), sd_ba, sd_a,
+                   ($realtime - reset_fall_time) / 1000.0);
+      end
+    end
+
+  // tRAS maximum against the oscillator, because the model checks it only
+  // on its own clock edges and a board reset may stop that clock
+  int open_row_errors = 0;
+  logic [3:0] row_reported = '0;
+
+  always @(posedge osc_clk)
+    for (int bank = 0; bank < 4; bank++)
+      if (!memory.bank_open[bank]) begin
+        row_reported[bank] = 1'b0;
+      end else if (!row_reported[bank] && $realtime - memory.activate_time[bank] > memory.T_RAS_MAX) begin
+        row_reported[bank] = 1'b1;
+        open_row_errors++;
+        $display("ERROR %0.3f ns: SDRAM bank %0d row %0d open for %0.3f us since its ACTIVE, tRAS maximum %0.1f us",
+                 $realtime, bank, memory.bank_row[bank], ($realtime - memory.activate_time[bank]) / 1000.0,
+                 memory.T_RAS_MAX / 1000.0);
+      end
 
   // Rows open when a board reset begins. A scenario that tests tRAS maximum
   // across the reset names the age a row must have reached, and the run
@@ -322,6 +380,7 @@ module tb_top
     .answered_b,
     .sender_flag,
     .refresh_actives,
+    .write_commands,
     .closed_stripes,
     .node_flag,
     .refresh_lapse_allowed,
@@ -477,7 +536,7 @@ module tb_top
     int errors;
     dump_sdram();
     errors = sender_errors + errors_a + errors_b + node_errors + unknown_outputs + sdram_clock_mismatches
-             + board_reset_errors + stop_led_errors + (failure != "");
+             + board_reset_errors + stop_led_errors + held_commands + open_row_errors + (failure != "");
     if (failure != "") $display("ERROR %0.3f ns: %s", $realtime, failure);
     $display("summary ingress_frames=%0d frames_a=%0d frames_b=%0d counted_a=%0d counted_b=%0d syncs_a=%0d syncs_b=%0d",
              frames_sent, frames_a, frames_b, counted_a, counted_b, sync_count_a, sync_count_b);

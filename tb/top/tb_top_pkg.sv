@@ -23,6 +23,7 @@ package tb_top_pkg;
   localparam int START_LAST   = 30;
   localparam int START_IGNORE = 29;
   localparam int START_LAST_TOKEN = 28;
+  localparam int START_CUT    = 27;
 
   // Query-node program records
   localparam logic [7:0] NODE_WAIT_TIME     = 8'h10;
@@ -48,6 +49,7 @@ package tb_top_pkg;
   localparam logic [7:0] NODE_BOARD_RESET   = 8'h40;
   localparam logic [7:0] NODE_WAIT_REFRESH  = 8'h41;
   localparam logic [7:0] NODE_WAIT_SYNC     = 8'h42;
+  localparam logic [7:0] NODE_WAIT_WRITE    = 8'h43;
 
   localparam logic [7:0] PROGRAM_END = 8'hFF;
 
