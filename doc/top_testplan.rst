@@ -59,7 +59,8 @@ Option                        Effect
 ``--ci``                      the CI scenarios, those marked CI below (the
                               default)
 ``--release``                 every release scenario in the table below
-``--scenario NAME``           one scenario, and the option may be repeated
+``--scenario NAME[:SEED]``    one scenario, on its own seed if one is
+                              given, and the option may be repeated
 ``--loopback``                the self-test against the stand-in, with planted
                               faults
 ``--seed N``                  stripe contents, the self-test's link split and
@@ -78,7 +79,14 @@ simulator this is the nearest thing to an unknown value, and state that a
 reset does not reach then shows up as wrong output. Whether it does depends
 on the values drawn, so a release runs the CI scenario with a few seeds and
 with ``--init ones``. ``--init zero`` gives the most forgiving start, which
-helps to find the next fault while such state is being fixed.
+helps to find the next fault while such state is being fixed. Verilator draws
+each variable's start value from the seed and the variable's own name, so a
+seed keeps its values for the rest of the design when other RTL changes.
+
+``start_random`` runs in CI on seeds 2, 22, 28, 38 and 39. On these seeds the
+start values of the ingress stripe logic, if a clock edge reaches it before
+its reset, refuse the first stripe with cause 11 (seeds 2, 22 and 38) or name
+16 stripes that the first fence then closes with cause 13 (seeds 28 and 39).
 
 Everything generated goes to ``build/tb_top/NAME/``: the two programs, the
 plusargs, the pickled expected results, the frames of each egress link, the
@@ -99,10 +107,13 @@ last frame before it looks at ready for the next first frame, sends an idle
 word after every 16th frame, and keeps its clock running for 2 us after a
 stripe's last frame before it stops it. Program steps can break these rules on
 purpose: a first frame sent inside the turnaround without looking at ready,
-and a clock stop in the middle of a stripe. A stop in the middle of a stripe
+and a clock stop in the middle of a stripe or a given number of words into a
+frame, which is then left unfinished. A stop in the middle of a stripe
 also comes 2 us after the last frame sent, because a frame followed by only a
 few idle words may not have been taken yet, and the expected frame index
-would then be one too high. After a clock stop the sender drops the rest of
+would then be one too high. A stop a few words into a frame is meant to catch
+the frame before it between its CRC and its commit, so such a stripe must
+close failed with cause 10 but may give either frame index. After a clock stop the sender drops the rest of
 the stripe and goes on with the next stripe number. Options give the clock a
 start offset of one to three bits and delay chosen pairs by whole bits.
 
@@ -130,7 +141,9 @@ frames, closes and epochs of the register table with what arrived after
 the reset only. A link's silence up to its first frame after a board reset
 is not a status-frame error. Another step waits for the next ACTIVE that
 follows an AUTO REFRESH on the SDRAM pins, so a reset can be placed
-against the memory's open rows. While the flash controller has its clock
+against the memory's open rows. A third waits for the next WRITE and
+returns in the time step in which the memory takes it, so a board reset
+that follows finds the WRITE still on the pins. While the flash controller has its clock
 stopped, a scenario can ask for ``led[1]`` to be checked low from 1 us into
 the stop.
 
@@ -182,6 +195,17 @@ unknown outputs       a control output is unknown from 2 us after   ``tb_top.sv`
                       ``led[0]`` first rises (four-state
                       simulators only)
 SDRAM clock pins      ``sd_clk[0]`` and ``sd_clk[1]`` differ        ``tb_top.sv``
+SDRAM in reset        the memory takes a command more than one      ``tb_top.sv``
+                      SDRAM cycle (8 ns) after ``reset_n`` falls
+                      and before the PRECHARGE ALL that begins the
+                      restart
+tRAS maximum          a row is open for more than 120 us, checked   ``tb_top.sv``
+                      on the oscillator clock as well as by the
+                      model, because a board reset may stop the
+                      SDRAM clock
+close order           a stripe close arrives before the first       ``check_run.py``
+                      stripe began at the sender, or before its
+                      own stripe began
 ====================  ============================================  ========================
 
 A few outcomes depend on the design's timing, and the checker accepts exactly
@@ -257,91 +281,109 @@ every third row group skipped. Some add a dictionary of 17 entries of about
 Those runs look like the idle pattern at another nibble phase, so they also
 test that a receiver does not realign inside a frame.
 
-=======================  ====================================================  =======
-Scenario                 Content                                               Run
-=======================  ====================================================  =======
-``ci``                   six small stripes from 0xFFE with the 5, 7, 7, 7      CI
-                         tail split, a flipped payload bit (cause 8), an
-                         egress A reset by ``DOMAIN_RESET`` with an ID read
-                         right after it, a clock stop after the second frame
-                         of a stripe (cause 10), an oversize dictionary, a
-                         dropped credit frame, a 30 us credit stall on link
-                         B, window 16, drifting ingress and return clocks,
-                         final reads
-``smoke``                two small stripes and the final reads                 release
-``early_sdram``          an oversize dictionary stripe and a mixed stripe,     release
-                         with SDRAM read data at the early corner (6.5 ns)
-``standard``             every stripe of                                       release
-                         ``orcmodel.vectors.standard_stripes``, window 64
-``turnaround``           twice: both buffers free, credits stalled, a heavy    release
-                         stripe, a one-frame stripe that takes the last
-                         buffer (ready must fall), then a one-frame stripe at
-                         the minimum turnaround (must wait and commit) or
-                         inside it without looking at ready (cause 9)
-``clock_stops``          clock stop 2 us after a last frame (must commit), a   release
-                         mid-stripe stop after seven frames at full rate
-                         (cause 10), a 20 us stop, and a stripe right after
-``credits``              both links stalled until blocked, the first credit    release
-                         after the stall dropped, so only the 20 us repeat
-                         unblocks them, a window change, a 30 us return clock
-                         stop
-``resets``               egress B reset by register and a query-node           release
-                         resynchronisation of link A, both in mid-traffic,
-                         then a stripe 60 us later that must decode in full
-``ingress_reset``        ``DOMAIN_RESET`` bit 0 while the sender waits in the  release
-                         middle of a stripe (cause 10), then a stripe as soon
-                         as ready returns
-``sdram_reset``          bit 1 in mid-traffic, stripes in flight may close     release
-                         with cause 13, then a stripe that must decode
-``core_reset``           bit 2 likewise, cause 14                              release
-``ingress_faults``       lost first frame and swapped frames (cause 11), a     release
-                         skipped number (cause 12), a corrupt length field
-                         (cause 8) and a gap of 17 numbers (16 cause-12
-                         records)
-``lane_faults``          malformed columns for causes 1 to 4 and 6 and a       release
-                         position past its stream (cause 7), each between
-                         good stripes, and the 129-byte PRESENT discard
-``drift``                ingress at -300 ppm with 150 ppm wander, oscillator   release
-                         at +250 ppm, return at +300 ppm, whole-nibble skew
-                         on two ingress pairs, split-run and present-only
-                         stripes
-``board_reset_credits``  credits repeated every 2 us, ``reset_n`` low for      CI
-                         2 us in the middle of a stripe, an ID read as soon
-                         as link A syncs again, a SCRATCH write and read, two
-                         stripes after the reset
-``board_reset_sdram``    ``reset_n`` low for 3 us, 6.5 us after the ACTIVE     CI
-                         that follows the second refresh of a stripe's
-                         writing (a row must be open for 6 us by then), two
-                         stripes after the reset
-``egress_reset_burst``   link B stalled until blocked with a stripe open on    CI
-                         it, three egress B resets before the first credit
-                         of the new epoch, then credit, a stripe 60 us later
-``ingress_stop_status``  a 10 us ingress clock stop with ``led[1]`` checked    CI
-                         and ``STATUS`` read during it
-``sdram_begun``          an sdram reset while the sender holds between frames  CI
-                         of a begun stripe, right after start-up with one
-                         frame sent and later with all but the last, then the
-                         next stripe once ready is back. The begun stripe
-                         closes once with cause 13
-``sdram_waiting``        twice: both links stalled while a stripe of 2,500     CI
-                         rows decodes and the next stripe arrives whole, then
-                         an sdram reset at once or 20 us later. Both stripes
-                         close once with cause 13, and the stripe after them
-                         decodes
-``ingress_resume``       ``DOMAIN_RESET`` bit 0 between frames of a stripe of  CI
-                         nine or more frames, after one frame and after all
-                         but three, then the rest of that stripe and the next
-                         stripe. One close with cause 10 and the frame index,
-                         the rest of the frames discarded,
-                         ``INGRESS_DROPPED`` counting each stripe once
-``abort_in_load``        three stripes of five row groups (0, 2 and 4          CI
-                         selected) with two DICTIONARY_V2 columns, each
-                         followed by a clean stripe. Column 0 has a code past
-                         its dictionary in its first row (cause 4), and
-                         column 1 has a dictionary of about 16,000 bytes with
-                         a PATCHED_BASE run in its LENGTH stream, so lanes
-                         are aborted while they fetch its patch list
-=======================  ====================================================  =======
+===========================  ====================================================  =======
+Scenario                     Content                                               Run
+===========================  ====================================================  =======
+``ci``                       six small stripes from 0xFFE with the 5, 7, 7, 7      CI
+                             tail split, a flipped payload bit (cause 8), an
+                             egress A reset by ``DOMAIN_RESET`` with an ID read
+                             right after it, a clock stop after the second frame
+                             of a stripe (cause 10), an oversize dictionary, a
+                             dropped credit frame, a 30 us credit stall on link
+                             B, window 16, drifting ingress and return clocks,
+                             final reads
+``smoke``                    two small stripes and the final reads                 release
+``early_sdram``              an oversize dictionary stripe and a mixed stripe,     release
+                             with SDRAM read data at the early corner (6.5 ns)
+``standard``                 every stripe of                                       release
+                             ``orcmodel.vectors.standard_stripes``, window 64
+``turnaround``               twice: both buffers free, credits stalled, a heavy    release
+                             stripe, a one-frame stripe that takes the last
+                             buffer (ready must fall), then a one-frame stripe at
+                             the minimum turnaround (must wait and commit) or
+                             inside it without looking at ready (cause 9)
+``clock_stops``              clock stop 2 us after a last frame (must commit), a   release
+                             mid-stripe stop after seven frames at full rate
+                             (cause 10), a 20 us stop, and a stripe right after
+``credits``                  both links stalled until blocked, the first credit    release
+                             after the stall dropped, so only the 20 us repeat
+                             unblocks them, a window change, a 30 us return clock
+                             stop
+``resets``                   egress B reset by register and a query-node           release
+                             resynchronisation of link A, both in mid-traffic,
+                             then a stripe 60 us later that must decode in full
+``ingress_reset``            ``DOMAIN_RESET`` bit 0 while the sender waits in the  release
+                             middle of a stripe (cause 10), then a stripe as soon
+                             as ready returns
+``sdram_reset``              bit 1 in mid-traffic, stripes in flight may close     release
+                             with cause 13, then a stripe that must decode
+``core_reset``               bit 2 likewise, cause 14                              release
+``ingress_faults``           lost first frame and swapped frames (cause 11), a     release
+                             skipped number (cause 12), a corrupt length field
+                             (cause 8) and a gap of 17 numbers (16 cause-12
+                             records)
+``lane_faults``              malformed columns for causes 1 to 4 and 6 and a       release
+                             position past its stream (cause 7), each between
+                             good stripes, and the 129-byte PRESENT discard
+``drift``                    ingress at -300 ppm with 150 ppm wander, oscillator   release
+                             at +250 ppm, return at +300 ppm, whole-nibble skew
+                             on two ingress pairs, split-run and present-only
+                             stripes
+``board_reset_credits``      credits repeated every 2 us, ``reset_n`` low for      CI
+                             2 us in the middle of a stripe, an ID read as soon
+                             as link A syncs again, a SCRATCH write and read, two
+                             stripes after the reset
+``board_reset_sdram``        ``reset_n`` low for 3 us, 6.5 us after the ACTIVE     CI
+                             that follows the second refresh of a stripe's
+                             writing (a row must be open for 6 us by then), two
+                             stripes after the reset
+``egress_reset_burst``       link B stalled until blocked with a stripe open on    CI
+                             it, three egress B resets before the first credit
+                             of the new epoch, then credit, a stripe 60 us later
+``ingress_stop_status``      a 10 us ingress clock stop with ``led[1]`` checked    CI
+                             and ``STATUS`` read during it
+``sdram_begun``              an sdram reset while the sender holds between frames  CI
+                             of a begun stripe, right after start-up with one
+                             frame sent and later with all but the last, then the
+                             next stripe once ready is back. The begun stripe
+                             closes once with cause 13
+``sdram_waiting``            twice: both links stalled while a stripe of 2,500     CI
+                             rows decodes and the next stripe arrives whole, then
+                             an sdram reset at once or 20 us later. Both stripes
+                             close once with cause 13, and the stripe after them
+                             decodes
+``ingress_resume``           ``DOMAIN_RESET`` bit 0 between frames of a stripe of  CI
+                             nine or more frames, after one frame and after all
+                             but three, then the rest of that stripe and the next
+                             stripe. One close with cause 10 and the frame index,
+                             the rest of the frames discarded,
+                             ``INGRESS_DROPPED`` counting each stripe once
+``board_reset_long_row``     ``reset_n`` low for 150 us, 6.5 us after the ACTIVE   CI
+                             that follows the second refresh of a stripe's
+                             writing, then two stripes. No row may stay open past
+                             tRAS maximum
+``board_reset_after_write``  ``reset_n`` low for 3 us from the SDRAM clock edge    CI
+                             that takes a WRITE of a stripe being written, then
+                             two stripes. The memory must take no command until
+                             the restart
+``ingress_drop_fence``       counters read clear after start-up, a stripe cut 8    CI
+                             words into its frame 1 by a 0.92 us clock stop, a
+                             clean stripe, ``INGRESS_DROPPED`` read (must be 1),
+                             three stripes cut at 4, 6 and 10 words and a clean
+                             stripe. Each cut stripe closes once with cause 10
+                             and counts once
+``start_random``             power-up with ``reset_n`` low for 2 us and the        CI
+                             ingress clock from 1 us, then three stripes numbered
+                             from the seed. Nothing may close before the first of
+                             them
+``abort_in_load``            three stripes of five row groups (0, 2 and 4          CI
+                             selected) with two DICTIONARY_V2 columns, each
+                             followed by a clean stripe. Column 0 has a code past
+                             its dictionary in its first row (cause 4), and
+                             column 1 has a dictionary of about 16,000 bytes with
+                             a PATCHED_BASE run in its LENGTH stream, so lanes
+                             are aborted while they fetch its patch list
+===========================  ====================================================  =======
 
 Self-test
 ---------
@@ -391,6 +433,10 @@ Limits
   full FIFO is a stop at full link rate.
 * The configuration flash and ``reboot_n`` are not exercised beyond their
   idle levels.
+* The check of SDRAM commands in a board reset ends at the first PRECHARGE
+  ALL, so a PRECHARGE ALL left on the pins and taken again when the clock
+  returns is not caught. The check reads only the pins, so it also holds for
+  a design whose SDRAM clock keeps running through the reset.
 * After a board reset the earliest command the query node can send with
   any hope of an answer is one sent when the first sync frame of the new
   epoch arrives, because the return receiver must first align.
