@@ -366,12 +366,12 @@ Scenario                     Content                                            
                              that takes a WRITE of a stripe being written, then
                              two stripes. The memory must take no command until
                              the restart
-``ingress_drop_fence``       counters read clear after start-up, a stripe cut 8    CI
-                             words into its frame 1 by a 0.92 us clock stop, a
-                             clean stripe, ``INGRESS_DROPPED`` read (must be 1),
-                             three stripes cut at 4, 6 and 10 words and a clean
-                             stripe. Each cut stripe closes once with cause 10
-                             and counts once
+``ingress_drop_fence``       ingress counters cleared by a write after start-up,   CI
+                             a stripe cut 8 words into its frame 1 by a 0.92 us
+                             clock stop, a clean stripe, ``INGRESS_DROPPED``
+                             read (must be 1), three stripes cut at 4, 6 and 10
+                             words and a clean stripe. Each cut stripe closes
+                             once with cause 10 and counts once
 ``start_random``             power-up with ``reset_n`` low for 2 us and the        CI
                              ingress clock from 1 us, then three stripes numbered
                              from the seed. Nothing may close before the first of

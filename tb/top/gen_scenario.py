@@ -111,7 +111,6 @@ class Scenario:
         self.registers = []
         self.allowed = {}
         self.required = {}
-        self.cleared = {}
         self.resync_allowed = False
         self.counters_reset = False
         self.plusargs = {}
@@ -320,7 +319,7 @@ class Scenario:
         self.read(UNMAPPED, ("unmapped",))
         self.read("STATUS", ("mask", 0xF3F, 0x03F))
         self.read("INGRESS_CRC_ERRORS", ("equal", self.model.crc_errors))
-        self.read("INGRESS_DROPPED", ("equal", self.model.dropped - self.cleared.get("INGRESS_DROPPED", 0)))
+        self.read("INGRESS_DROPPED", ("equal", self.model.dropped))
         self.read("INGRESS_LOST_STRIPES", ("equal", self.model.lost_stripes))
         self.read("INGRESS_CLOCK_LOSSES", ("equal", self.model.clock_losses))
         self.read("STRIPES_COMPLETE", ("run", "stripes_complete"))
@@ -920,14 +919,15 @@ def abort_in_load(scenario):
 
 
 def ingress_drop_fence(scenario):
-    """Counters read clear after start-up, then a stripe whose clock stops for 0.92 us eight words into its
-    frame 1, just after frame 0 has passed its CRC, and a clean stripe, after which INGRESS_DROPPED must
-    read 1. Three more stripes are cut 4, 6 and 10 words into frame 1, so that a cut still lands between
-    the CRC and the commit of frame 0 if the ingress pipeline changes. Each cut stripe must close once
-    with cause 10 and count once."""
+    """Ingress counters cleared after start-up, then a stripe whose clock stops for 0.92 us eight words
+    into its frame 1, just after frame 0 has passed its CRC, and a clean stripe, after which INGRESS_DROPPED
+    must read 1. Three more stripes are cut 4, 6 and 10 words into frame 1, so that a cut still lands
+    between the CRC and the commit of frame 0 if the ingress pipeline changes. Each cut stripe must close
+    once with cause 10 and count once."""
     rng = scenario.rng
     scenario.node.append((NODE_WAIT_SYNC, LINK_A))
     for name in ("INGRESS_CRC_ERRORS", "INGRESS_DROPPED", "INGRESS_LOST_STRIPES", "INGRESS_CLOCK_LOSSES"):
+        scenario.write(name, 0)
         scenario.read(name, ("equal", 0))
     scenario.sender_waits_for_node()
 
@@ -939,7 +939,6 @@ def ingress_drop_fence(scenario):
     scenario.send_stripe(mixed_stripe(0xF01, rng, 300, 100))
     scenario.node.append((NODE_WAIT_CLOSED, scenario.distinct_closes()))
     scenario.read("INGRESS_DROPPED", ("equal", 1))
-    scenario.cleared["INGRESS_DROPPED"] = 1
     scenario.sender_waits_for_node()
 
     for number, words in ((0xF02, 4), (0xF03, 6), (0xF04, 10)):
