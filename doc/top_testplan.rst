@@ -83,10 +83,13 @@ helps to find the next fault while such state is being fixed. Verilator draws
 each variable's start value from the seed and the variable's own name, so a
 seed keeps its values for the rest of the design when other RTL changes.
 
-``start_random`` runs in CI on seeds 2, 22, 28, 38 and 39. On these seeds the
-start values of the ingress stripe logic, if a clock edge reaches it before
-its reset, refuse the first stripe with cause 11 (seeds 2, 22 and 38) or name
-16 stripes that the first fence then closes with cause 13 (seeds 28 and 39).
+``start_random`` runs in CI on seven seeds, each drawn for a fault that its
+start values provoked. With the ingress stripe logic clocked before its
+reset, seeds 2, 22 and 38 refuse the first stripe with cause 11, and seeds 28
+and 39 name 16 stripes that the first fence closes with cause 13. Seed 5
+starts the SDRAM pin registers with CKE high and a command on the pins, and
+seed 7 makes both egress links resynchronise a second time about 25 us after
+``reset_n`` rises.
 
 Everything generated goes to ``build/tb_top/NAME/``: the two programs, the
 plusargs, the pickled expected results, the frames of each egress link, the

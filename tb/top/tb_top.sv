@@ -243,7 +243,7 @@ module tb_top
       end else begin
         held_commands++;
         if (held_commands <= 10)
-          $display("ERROR %0.3f ns: SDRAM takes %s to bank %0d address %04x %0.3f us after reset_n fell, before the restart's PRECHARGE ALL",
+          $display("ERROR %0.3f ns: SDRAM takes %s to bank %0d address %04x %0.3f us after reset_n went low, before the restart's PRECHARGE ALL",
                    $realtime, pin_command({sd_ras_n, sd_cas_n, sd_we_n}), sd_ba, sd_a,
                    ($realtime - reset_fall_time) / 1000.0);
       end
