@@ -479,7 +479,7 @@ Scenario            Result  Run time after the build
 ==================  ======  ==========================================
 
 Each scenario also needs the build of about 80 s. The CI set of 19 runs
-takes about 2.5 minutes of wall time with the build. ``ci`` passes with seeds
+takes about 4 minutes of wall time with the build. ``ci`` passes with seeds
 2, 3 and 4 as well, and with ``--init ones`` and ``--init zero``.
 
 These faults were found on the way and fixed:
