@@ -84,12 +84,13 @@ each variable's start value from the seed and the variable's own name, so a
 seed keeps its values for the rest of the design when other RTL changes.
 
 ``start_random`` runs in CI on seven seeds, each drawn for a fault that its
-start values provoked. With the ingress stripe logic clocked before its
-reset, seeds 2, 22 and 38 refuse the first stripe with cause 11, and seeds 28
-and 39 name 16 stripes that the first fence closes with cause 13. Seed 5
-starts the SDRAM pin registers with CKE high and a command on the pins, and
-seed 7 makes both egress links resynchronise a second time about 25 us after
-``reset_n`` rises.
+start values provoked. Seeds 2, 22 and 38 start ``ing_ready`` high, so the
+sender begins the first stripe at 1.6 us, before ingress can take it, and
+the stripe is refused with cause 11. Seeds 28 and 39 clock the ingress
+stripe logic before its reset and name 16 stripes that the first fence
+closes with cause 13. Seed 5 starts the SDRAM pin registers with CKE high and
+a command on the pins, and seed 7 makes both egress links resynchronise a
+second time about 25 us after ``reset_n`` rises.
 
 Everything generated goes to ``build/tb_top/NAME/``: the two programs, the
 plusargs, the pickled expected results, the frames of each egress link, the
