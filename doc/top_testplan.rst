@@ -199,10 +199,10 @@ unknown outputs       a control output is unknown from 2 us after   ``tb_top.sv`
                       ``led[0]`` first rises (four-state
                       simulators only)
 SDRAM clock pins      ``sd_clk[0]`` and ``sd_clk[1]`` differ        ``tb_top.sv``
-SDRAM in reset        the memory takes a command more than one      ``tb_top.sv``
-                      SDRAM cycle (8 ns) after ``reset_n`` falls
-                      and before the PRECHARGE ALL that begins the
-                      restart
+SDRAM in reset        the memory takes a command after power-up,    ``tb_top.sv``
+                      or more than one SDRAM cycle (8 ns) after
+                      ``reset_n`` falls, and before the PRECHARGE
+                      ALL that begins the start or restart
 tRAS maximum          a row is open for more than 120 us, checked   ``tb_top.sv``
                       on the oscillator clock as well as by the
                       model, because a board reset may stop the

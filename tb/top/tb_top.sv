@@ -220,10 +220,10 @@ module tb_top
       if ({sd_ras_n, sd_cas_n, sd_we_n} === 3'b100) write_commands++;
     end
 
-  // Commands while a board reset holds the SDRAM controller. The window
-  // opens when reset_n falls and closes at the PRECHARGE ALL that begins the
-  // restart. A command launched before the fall reaches the memory up to one
-  // SDRAM cycle later, so that cycle is excused.
+  // Commands while reset_n holds the SDRAM controller. The window opens at
+  // power-up and whenever reset_n falls, and closes at the PRECHARGE ALL that
+  // begins the start or restart. A command launched before the fall reaches
+  // the memory up to one SDRAM cycle later, so that cycle is excused.
   localparam real SDRAM_CYCLE_NS = 8.0;
 
   bit  sdram_held      = 1'b1;
