@@ -112,14 +112,15 @@ word after every 16th frame, and keeps its clock running for 2 us after a
 stripe's last frame before it stops it. Program steps can break these rules on
 purpose: a first frame sent inside the turnaround without looking at ready,
 and a clock stop in the middle of a stripe or a given number of words into a
-frame, which is then left unfinished. A stop in the middle of a stripe
-also comes 2 us after the last frame sent, because a frame followed by only a
-few idle words may not have been taken yet, and the expected frame index
-would then be one too high. A stop a few words into a frame is meant to catch
-the frame before it between its CRC and its commit, so such a stripe must
-close failed with cause 10 but may give either frame index. After a clock stop the sender drops the rest of
-the stripe and goes on with the next stripe number. Options give the clock a
-start offset of one to three bits and delay chosen pairs by whole bits.
+frame, which is then left unfinished. A stop in the middle of a stripe also
+comes 2 us after the last frame sent, because a frame followed by only a few
+idle words may not have been taken yet, and the expected frame index would
+then be one too high. A stop a few words into a frame is meant to catch the
+frame before it between its CRC and its commit, so such a stripe must close
+failed with cause 10 but may give either frame index. After a clock stop the
+sender drops the rest of the stripe and goes on with the next stripe number.
+Options give the clock a start offset of one to three bits and delay chosen
+pairs by whole bits.
 
 The query node starts its return clock at 1.5 us and sends 512 idle nibbles
 before its first frame. For each egress link it credits every sequence number
@@ -136,20 +137,19 @@ register reads. A wait for stripe closes has 0.7 of the scenario's time limit
 instead, or 300 us in a scenario whose stripes are small, so that a close
 that never comes still leaves time for the final reads.
 
-A program step of the query node holds ``reset_n`` low for a board
-reset. The query node itself carries on, and the flash controller leaves
-out the rest of a stripe that the reset cut, because the device has
-forgotten it. The checker then expects no close record for that stripe,
-checks that the sender did cut it, and compares counters and the counted
-frames, closes and epochs of the register table with what arrived after
-the reset only. A link's silence up to its first frame after a board reset
-is not a status-frame error. Another step waits for the next ACTIVE that
-follows an AUTO REFRESH on the SDRAM pins, so a reset can be placed
-against the memory's open rows. A third waits for the next WRITE and
-returns in the time step in which the memory takes it, so a board reset
-that follows finds the WRITE still on the pins. While the flash controller has its clock
-stopped, a scenario can ask for ``led[1]`` to be checked low from 1 us into
-the stop.
+A program step of the query node holds ``reset_n`` low for a board reset. The
+query node itself carries on, and the flash controller leaves out the rest of
+a stripe that the reset cut, because the device has forgotten it. The checker
+then expects no close record for that stripe, checks that the sender did cut
+it, and compares counters and the counted frames, closes and epochs of the
+register table with what arrived after the reset only. A link's silence up to
+its first frame after a board reset is not a status-frame error. Another step
+waits for the next ACTIVE that follows an AUTO REFRESH on the SDRAM pins, so a
+reset can be placed against the memory's open rows. A third waits for the next
+WRITE and returns in the time step in which the memory takes it, so a board
+reset that follows finds the WRITE still on the pins. While the flash
+controller has its clock stopped, a scenario can ask for ``led[1]`` to be
+checked low from 1 us into the stop.
 
 Clock offsets are given in ppm against nominal, with a sinusoidal wander of a
 given size and period. The SDRAM model gets the design specification's
