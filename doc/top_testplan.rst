@@ -83,14 +83,15 @@ helps to find the next fault while such state is being fixed. Verilator draws
 each variable's start value from the seed and the variable's own name, so a
 seed keeps its values for the rest of the design when other RTL changes.
 
-``start_random`` runs in CI on seven seeds, each drawn for a fault that its
+``start_random`` runs in CI on eight seeds, each drawn for a fault that its
 start values provoked. Seeds 2, 22 and 38 start ``ing_ready`` high, so the
 sender begins the first stripe at 1.6 us, before ingress can take it, and
 the stripe is refused with cause 11. Seeds 28 and 39 clock the ingress
 stripe logic before its reset and name 16 stripes that the first fence
 closes with cause 13. Seed 5 starts the SDRAM pin registers with CKE high and
-a command on the pins, and seed 7 makes both egress links resynchronise a
-second time about 25 us after ``reset_n`` rises.
+a command on the pins, seed 7 makes both egress links resynchronise a second
+time about 25 us after ``reset_n`` rises, and with seed 15 ``EGRESS_A_FRAMES``
+counts one frame more than link A sent.
 
 Everything generated goes to ``build/tb_top/NAME/``: the two programs, the
 plusargs, the pickled expected results, the frames of each egress link, the
@@ -479,7 +480,7 @@ Scenario            Result  Run time after the build
 ``drift``           pass    36 s
 ==================  ======  ==========================================
 
-Each scenario also needs the build of about 80 s. The CI set of 19 runs
+Each scenario also needs the build of about 80 s. The CI set of 20 runs
 takes about 4 minutes of wall time with the build. ``ci`` passes with seeds
 2, 3 and 4 as well, and with ``--init ones`` and ``--init zero``.
 

@@ -12,8 +12,8 @@ usage() {
 }
 
 # Start-up seeds whose random start values have provoked faults
-start_seeds="start_random:2 start_random:5 start_random:7 start_random:22 start_random:28 start_random:38
-    start_random:39"
+start_seeds="start_random:2 start_random:5 start_random:7 start_random:15 start_random:22 start_random:28
+    start_random:38 start_random:39"
 ci_list="ci sdram_begun sdram_waiting ingress_resume abort_in_load board_reset_credits board_reset_sdram egress_reset_burst
     ingress_stop_status board_reset_long_row board_reset_after_write ingress_drop_fence $start_seeds"
 release="smoke early_sdram standard turnaround clock_stops credits resets ingress_reset sdram_reset core_reset ingress_faults
