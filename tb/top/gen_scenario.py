@@ -317,7 +317,8 @@ class Scenario:
         self.read("EGRESS_B_RESYNCS", ("run", "egress_b_resyncs"))
         self.read("STATUS_INTERVAL", ("equal", 1500))
         self.read("SDRAM_CYCLES", ("at_least", 1))
-        self.read("SDRAM_BUSY_CYCLES", ("run", "sdram_busy"))
+        # Without a stripe the SDRAM may still be in its power-up wait at these reads
+        self.read("SDRAM_BUSY_CYCLES", ("run", "sdram_busy") if self.stripes else ("any",))
         self.read("SDRAM_WRITE_BYTES", ("run", "sdram_write_bytes"))
         self.read("SDRAM_READ_BYTES", ("run", "sdram_read_bytes"))
         if lanes:
@@ -445,6 +446,18 @@ def smoke(scenario):
     scenario.send_stripe(mixed_stripe(0x100, rng, 240, 40))
     scenario.send_stripe(standard_stripe("tail_split_5777", 0x101))
     scenario.dump(lanes=False)
+
+
+def startup(scenario):
+    """Power-up, register reads, a board reset and the final reads, with no stripe. The four-state
+    run on the netlist uses it because Icarus is slow on the whole design."""
+    scenario.node.append((NODE_WAIT_SYNC, LINK_A))
+    scenario.read("ID", ("equal", ID_VALUE))
+    scenario.write("SCRATCH", 0x0F1E2D3C)
+    scenario.read("SCRATCH", ("equal", 0x0F1E2D3C))
+    scenario.board_reset(2000)
+    scenario.node.append((NODE_WAIT_SYNC, LINK_A))
+    scenario.dump()
 
 
 def early_sdram(scenario):
@@ -870,6 +883,7 @@ def abort_in_load(scenario):
 SCENARIOS = {
     "ci": ci,
     "smoke": smoke,
+    "startup": startup,
     "early_sdram": early_sdram,
     "loopback": loopback,
     "standard": standard,
@@ -948,7 +962,7 @@ def generate(name, out_dir, seed=1, plant=""):
     plusargs = dict(scenario.plusargs)
     plusargs.setdefault("timeout_us", int(scenario.timeout_us()))
     plusargs.setdefault("closed_wait_us", int(0.7 * plusargs["timeout_us"]))
-    plusargs["sdram_dump_bytes"] = min(1 << 20, max(len(image) for image in expected["images"].values()) + 7 & ~7)
+    plusargs["sdram_dump_bytes"] = min(1 << 20, max((len(image) for image in expected["images"].values()), default=8) + 7 & ~7)
     if loopback_run:
         frames_a, frames_b = reference_egress(expected["items"], link_split="random", seed=seed)
         payload = next(index for index, frame in enumerate(frames_a) if frame.type == 1 and len(frame.payload) > 64)

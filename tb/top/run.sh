@@ -7,7 +7,7 @@ cd "$root"
 
 usage() {
     echo "usage: tb/top/run.sh [--ci | --release | --loopback | --scenario NAME ...] [--seed N]" \
-         "[--icarus] [--init zero|ones|random] [--wall SECONDS] [--plusarg +NAME=VALUE]" >&2
+         "[--icarus] [--netlist FILE] [--init zero|ones|random] [--wall SECONDS] [--plusarg +NAME=VALUE]" >&2
     exit 2
 }
 
@@ -26,6 +26,7 @@ while [ $# -gt 0 ]; do
         --ci) scenarios="$scenarios $ci_list" ;;
         --release) scenarios="$scenarios $release" ;;
         --loopback) mode=loopback ;;
+        --netlist) [ $# -ge 2 ] || usage; mode=netlist; netlist=$2; shift ;;
         --scenario) [ $# -ge 2 ] || usage; scenarios="$scenarios $2"; shift ;;
         --seed) [ $# -ge 2 ] || usage; seed=$2; shift ;;
         --icarus) simulator=icarus ;;
@@ -49,10 +50,23 @@ testbench="tb/top/tb_top_pkg.sv tb/sdram_model/sdram_model.sv tb/top/tb_link_rec
     tb/top/tb_ingress_sender.sv tb/top/tb_query_node.sv tb/top/tb_return_monitor.sv tb/top/tb_bit_recorder.sv"
 if [ "$mode" = loopback ]; then
     design="tb/top/tb_loopback_dut.sv"
-    define=-DDUT_MODULE=tb_loopback_dut
+    options=-DDUT_MODULE=tb_loopback_dut
+elif [ "$mode" = netlist ]; then
+    # Yosys's cell models without its I/O buffers, which tb/ecp5 has, and
+    # without its DP16KD, which is only a blackbox. Verilator gets leaner
+    # two-state models of the logic cells, and compiles its output in many
+    # small units at low optimisation, which takes minutes instead of hours.
+    cells=$(yosys-config --datdir)/ecp5
+    if [ "$simulator" = verilator ]; then
+        design="tb/ecp5/*.v tb/netlist/DP16KD.v tb/netlist/ecp5_logic.v $cells/ccu2c_sim.vh $netlist"
+        options="--output-groups 40 -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_SLOW=-O0"
+    else
+        design="tb/ecp5/*.v tb/netlist/DP16KD.v $cells/common_sim.vh $cells/ccu2c_sim.vh $netlist"
+        options=-DNO_INCLUDES
+    fi
 else
     design="tb/ecp5/*.v ${EXTRA_SOURCES:-} $(find rtl -name '*_pkg.sv' | sort) $(find rtl -name '*.sv' ! -name '*_pkg.sv' | sort)"
-    define=""
+    options=""
 fi
 
 passed=0
@@ -71,7 +85,7 @@ build_with() {
     mkdir -p "$objects"
     if [ "$1" = verilator ]; then
         # shellcheck disable=SC2086
-        verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --build-jobs 2 $define \
+        verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --build-jobs 2 $options \
             --x-assign unique --x-initial unique \
             --top-module tb_top -Mdir "$objects" -o tb_top $testbench $design tb/top/tb_top.sv \
             > "$objects/build.log" 2>&1 || { grep -m 20 '%Error' "$objects/build.log"; return 1; }
@@ -79,7 +93,7 @@ build_with() {
         program="$objects/tb_top +verilator+rand+reset+$reset_values +verilator+seed+$seed"
     else
         # shellcheck disable=SC2086
-        iverilog -g2012 -o "$objects/tb_top.vvp" -s tb_top $define $testbench $design tb/top/tb_top.sv \
+        iverilog -g2012 -o "$objects/tb_top.vvp" -s tb_top $options $testbench $design tb/top/tb_top.sv \
             > "$objects/build.log" 2>&1 || { grep -m 20 -i 'error' "$objects/build.log"; return 1; }
         program="vvp -n $objects/tb_top.vvp"
     fi
@@ -88,6 +102,9 @@ build_with() {
 built=yes
 if [ "$mode" = design ] && [ ! -f rtl/top/penacova_top.sv ]; then
     echo "rtl/top/penacova_top.sv does not exist, so there is no design to build"
+    built=no
+elif [ "$mode" = netlist ] && [ ! -s "$netlist" ]; then
+    echo "netlist $netlist does not exist"
     built=no
 else
     build_with "$simulator" || built=no
