@@ -20,9 +20,11 @@ module IDDRX2F #(
   reg       rise_bit;
   reg [3:0] bits;
 
+  // Every register starts at zero, as after configuration
   initial begin
-    rise_bit = 1'b0;
-    bits     = 4'b0;
+    rise_bit         = 1'b0;
+    bits             = 4'b0;
+    {Q0, Q1, Q2, Q3} = 4'b0;
   end
 
   // SCLK must come from a CLKDIVF on the same ECLK. Its rising edge then
