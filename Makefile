@@ -4,7 +4,7 @@ PYTHON ?= $(if $(wildcard $(VENV)/bin/python),$(VENV)/bin/python,python3)
 SEEDS  ?= 1 2 3 4
 
 .PHONY: setup test test-model test-docs lint test-lane test-ingress test-sdram test-scheduler test-egress test-top \
-        planted synth pack boot model pnr netlist-smoke release clean
+        planted synth pack boot model pnr netlist-smoke four-state release clean
 
 setup:
 	python3 -m venv $(VENV)
@@ -61,14 +61,17 @@ model:
 
 # Top-level testbench on the synthesized netlist, which is synthesized first when it is missing or out of date
 netlist-smoke:
-	bash tb/netlist/run.sh smoke
+	$(PYTHON) scripts/run_suite.py netlist_smoke -- bash tb/netlist/run.sh smoke
+
+four-state:
+	$(PYTHON) scripts/run_suite.py four_state -- bash tb/netlist/run.sh four-state
 
 # Seeds run side by side, and any seed that fails fails the target
 pnr:
 	pids=""; for seed in $(SEEDS); do PYTHON=$(PYTHON) bash flow/pnr.sh --seed $$seed --no-synth & pids="$$pids $$!"; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 
-release: synth pnr model netlist-smoke
+release: synth pnr model netlist-smoke four-state
 	bash tb/lane/run.sh --long --seeds 1000
 	bash tb/top/run.sh --release
 

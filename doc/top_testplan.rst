@@ -65,6 +65,8 @@ Option                        Effect
 ``--seed N``                  stripe contents, the self-test's link split and
                               the random initial values (1)
 ``--icarus``                  builds and runs with Icarus instead of Verilator
+``--netlist FILE``            builds the Verilog netlist FILE in place of
+                              ``rtl/`` (see Netlist runs)
 ``--wall SECONDS``            wall-clock limit of one scenario run (1200)
 ``--plusarg +NAME=VALUE``     overrides a plusarg of every scenario run
 ``--init zero|ones|random``   starting value of the design's uninitialised
@@ -179,7 +181,8 @@ status frames         a synced link is silent for more than 21 us,  ``tb_link_re
                       or sends a status frame after less than 19.5
                       us of silence
 unknown outputs       a control output is unknown from 2 us after   ``tb_top.sv``
-                      ``led[0]`` first rises (four-state
+                      ``led[0]`` first rises, or from 22 us if it
+                      has not risen by 20 us (four-state
                       simulators only)
 SDRAM clock pins      ``sd_clk[0]`` and ``sd_clk[1]`` differ        ``tb_top.sv``
 ====================  ============================================  ========================
@@ -269,6 +272,9 @@ Scenario                 Content                                               R
                          B, window 16, drifting ingress and return clocks,
                          final reads
 ``smoke``                two small stripes and the final reads                 release
+``startup``              no stripe: ID and SCRATCH reads once link A syncs,    netlist
+                         a 2 us board reset, then ID and ``STATUS_INTERVAL``
+                         once link A syncs again
 ``early_sdram``          an oversize dictionary stripe and a mixed stripe,     release
                          with SDRAM read data at the early corner (6.5 ns)
 ``standard``             every stripe of                                       release
@@ -373,14 +379,94 @@ Plant             Fault                                       Message
 ``unknown``       ``flash_cs_n`` unknown after 6 us (Icarus)  ``is unknown``
 ================  ==========================================  ==========================
 
+Netlist runs
+------------
+
+``tb/netlist/run.sh`` runs the testbench against the synthesized design. It
+synthesizes with ``flow/synth.sh`` unless ``build/top`` holds a netlist built
+from the same sources by the same Yosys. For that it keeps a SHA-256 of the
+Yosys version, the synthesis scripts, ``flow/files.f`` and every file that
+lists, written once synthesis has succeeded, so a netlist from another
+commit or from ``make synth`` is built again. Yosys then writes the netlist
+as Verilog, and ``tb/top/run.sh --netlist`` builds it with the testbench.
+
+======================  =========  ============================================
+Target                  Simulator  Passes when
+======================  =========  ============================================
+``make netlist-smoke``  Verilator  ``smoke`` passes every check of the RTL runs
+``make four-state``     Icarus     ``startup`` passes with no unknown control
+                                   output, and the same run on a netlist whose
+                                   ``flash_cs_n`` is left undriven fails with
+                                   ``flash_cs_n is unknown``
+======================  =========  ============================================
+
+The testbench drives and watches the pins of ``penacova_top`` and nothing
+else, so the netlist runs keep every check of the table under Checks. The
+netlist holds these cells:
+
+==================================  ======  ==================================
+Cell                                Count   Model
+==================================  ======  ==================================
+LUT4                                52,615  Yosys (four-state run), or
+                                            ``tb/netlist/ecp5_logic.v``
+                                            (smoke test)
+TRELLIS_FF                          51,328  as LUT4
+CCU2C                               6,120   Yosys
+TRELLIS_DPR16X4                     652     as LUT4
+DP16KD                              160     ``tb/netlist/DP16KD.v``
+BB (the ``sd_dq`` pads)             64      ``tb/ecp5``
+EHXPLLL, ECLKSYNCB, CLKDIVF,        52      ``tb/ecp5``
+IDDRX2F, ODDRX1F, ODDRX2F, DELAYG,
+USRMCLK
+==================================  ======  ==================================
+
+Yosys's models are read from its own data directory (``ecp5/common_sim.vh``
+and ``ecp5/ccu2c_sim.vh``) with ``NO_INCLUDES`` defined, which leaves out its
+I/O buffers. Its DP16KD is an empty blackbox, so the project has a model of
+its own. Synthesis turns the ``sd_dq`` pads into TRELLIS_IO cells, and the
+netlist writer turns them back into BB, because Verilator cannot build
+Yosys's TRELLIS_IO at the top level.
+
+The smoke test builds in Verilator with lean two-state models of the logic
+cells. Yosys's LUT4 is a tree of three muxes, and with it the whole design
+gives 269 MB of C++, which compiles far too slowly in Verilator's default
+two ``-Os`` units. With the lean models, separate units and ``-O1`` (``-O0``
+for the start-up code) the build takes about 10 minutes.
+
+Icarus is slow to elaborate a module of many cell instances, and also one of
+very many nets, so for the four-state run Yosys flattens its own models of
+LUT4, CCU2C, TRELLIS_FF and TRELLIS_DPR16X4 into the netlist and then splits
+it into one module per unit (``gen_lane[0]``, ``scheduler``, ``sdram`` and so
+on, from the first part of each cell name), with short net names. Icarus
+builds that in about a minute.
+
+Initial values follow the device. Every flip-flop starts at its set or reset
+value, which is what configuration loads into it, so no flip-flop starts
+unknown. Block RAMs start with their ``INITVAL`` contents and with their
+output latches and registers at zero. Yosys leaves the contents of the
+distributed RAMs undefined, and the netlist writer sets them to zero, a
+value a configured device may hold. An unknown value in the four-state run
+can therefore only come from an undriven net, from an input pin (``sd_dq``
+between read bursts) or from a RAM read at an unknown address.
+
+The DP16KD model covers the five modes that the netlist uses (36-bit write
+with a 36-bit or 18-bit read, registered or not, and 9-bit and 18-bit
+read-before-write) and stops at time zero on modes whose layout it does not
+know. It does not model a read and a write of one address on the two ports
+at one time, and it ignores a write whose enable or address is unknown.
+
 Limits
 ------
 
 * Verilator has two states, so the unknown-output check fires only in an
   Icarus run. The CI scenario runs in Verilator with random initial values
   instead. The RTL does not compile in Icarus 13 (it uses ``inside`` and
-  other constructs that Icarus lacks), so the four-state run has to use a
+  other constructs that Icarus lacks), so the four-state run uses the
   netlist.
+* The netlist runs simulate Yosys's netlist with zero delays. What nextpnr
+  does after it (the I/O registers that ``flow/pin_registers.py`` moves into
+  the I/O cells, the DP16KD pin order it lowers, routing delays) is not
+  simulated.
 * Outputs are sampled at oscillator and SDRAM clock edges, so a short unknown
   pulse between them is missed.
 * The sender begins a frame a few word clocks after ready rises, so "an
@@ -509,5 +595,18 @@ Not yet checked:
   reset is lost with it, and no failed copy follows the resynchronisation as
   the protocol specification asks. No scenario reaches that case.
 
-The full-length rate runs, coverage, the four-state run on a netlist and the
-smoke test on a netlist have not been run.
+On the netlist of commit 61149de, ``make netlist-smoke`` passes with the same
+checker summary as the RTL run (166 frames, 26 batches, 23 register reads),
+after a build of about 10 minutes and 13 s of simulation. With
+``+sdram_read_delay_ns=2`` the same build closes both stripes with cause 7
+and the checker fails the run.
+
+``make four-state`` builds and runs in about 9 minutes, but both of its
+cases fail and are listed as known misses. Nets between the units of the
+split netlist are unknown from 0.62 us, the status frames of both links
+carry unknown words from 45.6 us, no register read is answered, and the
+SDRAM model stops on an unknown command at 113.9 us. Yosys's ``submod``
+leaves 259 ports of the split netlist inout, some bits between units are
+undriven from time zero, and the split planted netlist still drives
+``flash_cs_n``, so the split is the first suspect and no fault of the design
+has been shown. The full-length rate runs and coverage have not been run.

@@ -1,19 +1,19 @@
 #!/bin/sh
-# Top-level testbench on the synthesized netlist: the smoke test in Verilator
+# Top-level testbench on the synthesized netlist: the smoke test in Verilator, the four-state run in Icarus
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
 usage() {
-    echo "usage: tb/netlist/run.sh smoke [--seed N] [--wall SECONDS]" >&2
+    echo "usage: tb/netlist/run.sh smoke|four-state [--seed N] [--wall SECONDS]" >&2
     exit 2
 }
 
 [ $# -ge 1 ] || usage
 run=$1
 shift
-case "$run" in smoke) ;; *) usage ;; esac
+case "$run" in smoke|four-state) ;; *) usage ;; esac
 seed=1
 wall=7200
 while [ $# -gt 0 ]; do
@@ -110,5 +110,58 @@ run_netlist() {
     fi
 }
 
-run_netlist smoke "$netlist" smoke ""
+if [ "$run" = smoke ]; then
+    run_netlist smoke "$netlist" smoke ""
+    finish
+fi
+
+# Four-state run, and beside it the same run with flash_cs_n left
+# undriven, which the unknown-output check must catch. Icarus takes hours to
+# elaborate a module of 130,000 cell instances, and as long for one of
+# 440,000 nets, so Yosys flattens its own models of the logic cells into the
+# netlist and splits it into a module per unit, named by the first part of
+# the cell names. Yosys's blackboxes give the port directions of the other
+# cells.
+cells=$(yosys-config --datdir)/ecp5
+flatten() {
+    {
+        echo "read_verilog -lib $cells/cells_sim.v $cells/cells_bb.v"
+        echo "read_verilog $1"
+        echo "read_verilog -DNO_INCLUDES $cells/common_sim.vh $cells/ccu2c_sim.vh"
+        echo "hierarchy -top penacova_top"
+        echo "proc"
+        echo "opt_clean"
+        grep -o '^  ) \\[A-Za-z_]*\(\[[0-9]*\]\)\?\.' "$1" | sed 's/^  ) \\//; s/\.$//' | sort | uniq -c |
+            awk '$1 >= 100 { name = $2; gsub(/[][]/, "", name); pattern = $2; gsub(/[][]/, "?", pattern)
+                             printf "setattr -set submod \"%s\" c:%s.*\n", name, pattern }'
+        echo "submod"
+        echo "setattr -mod -set keep_hierarchy 1 penacova_top_*"
+        echo "setattr -set keep 1 t:USRMCLK"
+        echo "flatten -noscopeinfo"
+        echo "rename -hide w:* c:*"
+        echo "opt_clean -purge"
+        echo "write_verilog -noattr $2"
+    } > "$2.ys"
+    yosys -q -l "$2.log" -s "$2.ys"
+}
+planted=$out/penacova_top_undriven.v
+if ! write_netlist "connect -unset flash_cs_n" "$planted"; then
+    report "FAIL four-state: planted netlist not written"
+    finish
+fi
+if ! flatten "$netlist" "$out/flat.v" || ! flatten "$planted" "$out/flat_undriven.v"; then
+    report "FAIL four-state: netlist not flattened"
+    finish
+fi
+run_netlist four_state "$out/flat.v" startup "" --icarus > "$out/four_state.result" &
+run_netlist four_state_undriven "$out/flat_undriven.v" startup "flash_cs_n is unknown" --icarus \
+    > "$out/four_state_undriven.result" &
+wait
+for result in four_state four_state_undriven; do
+    cat "$out/$result.result"
+    case "$(tail -n 1 "$out/$result.result")" in
+        PASS*) passed=$((passed + 1)) ;;
+        *) failed=$((failed + 1)) ;;
+    esac
+done
 finish

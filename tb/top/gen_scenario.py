@@ -449,15 +449,17 @@ def smoke(scenario):
 
 
 def startup(scenario):
-    """Power-up, register reads, a board reset and the final reads, with no stripe. The four-state
+    """Power-up, register reads, a board reset and the reads after it, with no stripe. The four-state
     run on the netlist uses it because Icarus is slow on the whole design."""
+    scenario.plusargs.update(drain_us=5)
     scenario.node.append((NODE_WAIT_SYNC, LINK_A))
     scenario.read("ID", ("equal", ID_VALUE))
     scenario.write("SCRATCH", 0x0F1E2D3C)
     scenario.read("SCRATCH", ("equal", 0x0F1E2D3C))
     scenario.board_reset(2000)
     scenario.node.append((NODE_WAIT_SYNC, LINK_A))
-    scenario.dump()
+    scenario.read("ID", ("equal", ID_VALUE))
+    scenario.read("STATUS_INTERVAL", ("equal", 1500))
 
 
 def early_sdram(scenario):

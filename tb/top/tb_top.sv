@@ -354,13 +354,18 @@ module tb_top
   tb_bit_recorder #(.WIDTH(8), .FILE_ARGUMENT("egress_a_bits=%s")) egress_a_bits (.clk(ega_clk), .data(ega_data));
 
   // Unknown control outputs, from 2 us after the PLLs first lock. A
-  // two-state simulator never reports one.
+  // two-state simulator never reports one. The check also starts at 20 us
+  // when led[0] has not risen by then, because an unknown led[0] would
+  // otherwise keep it off for the whole run.
 
   int  unknown_outputs = 0;
   bit  checking_outputs = 1'b0;
 
   initial begin
-    wait (led[0] === 1'b1);
+    fork
+      wait (led[0] === 1'b1);
+      #20000.0;
+    join_any
     #2000.0;
     checking_outputs = 1'b1;
   end

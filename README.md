@@ -66,7 +66,9 @@ Outside CI:
 | `make synth`, `make pack` | synthesis of the whole design, then packing for the device |
 | `make boot` | golden and update images from a routed configuration, laid out in the 16 MiB flash image and checked (`GOLDEN_CONFIG`, `UPDATE_CONFIG` select the configurations) |
 | `make pnr SEEDS="1 2 3 4"` | place and route of the whole design on each seed, side by side, with router1 on one thread each (placement takes about 20 minutes and 2.5 GB; routing took 2 h 26 min on seed 2 and stops at the 330-minute limit) |
-| `make release` | synthesis, place and route, models and the long testbench sets |
+| `make netlist-smoke` | the top-level `smoke` scenario in Verilator on the synthesized netlist, which is synthesized first when `build/top` holds none from the same sources (about 10 minutes with the build, 8 more when it synthesizes) |
+| `make four-state` | the top-level `startup` scenario in Icarus on the flattened netlist, with the unknown-output check, and the same run with `flash_cs_n` left undriven, which must be caught (about 9 minutes, both cases listed as known misses) |
+| `make release` | synthesis, place and route, models, the netlist runs and the long testbench sets |
 
 Each testbench also runs alone, for example `bash tb/lane/run.sh --long`.
 
@@ -110,6 +112,7 @@ in `tests/known_misses.rst` with its reason, and that list is empty.
 | Timing out of context, a third above each clock | lane 99.1 to 106.7 MHz against 100 (seed 4 misses by 0.10 ns); ingress link clock 165.0 to 169.0 against 160; sdram 169.4 and 178.8 against 167 (seed 2 misses); scheduler 111.3 and 114.1, assembler 103.3 to 111.7 and control 104.8 to 116.1 against 100; egress links 192.1 to 211.5 against 160 | `runs/*-ooc/`, `runs/egress-close-copy/`, `runs/sdram-pins/` |
 | Whole design routed | seeds 2 and 3 route with router1 in 2 h 26 min and 3 h 36 min and their bitstreams pack (RTL of 2829864); the oscillator, egress A (152.8 MHz) and egress B (167.6 MHz) meet their clocks | `runs/top-pnr-routed/` |
 | CI | `.ci/run` on a clean clone with an empty HOME: 12 suites pass in about 16 minutes | `.ci/run` |
+| Smoke test on the synthesized netlist | the `smoke` scenario passes in Verilator on the netlist of 61149de (about 10 minutes of build, 13 s of simulation), and fails with the SDRAM read delay at 2 ns | `make netlist-smoke`, `runs/netlist-sim/` |
 
 ### Open
 
@@ -128,4 +131,5 @@ in `tests/known_misses.rst` with its reason, and that list is empty.
 | Boot images | the flow packs the golden and update images and the flash map (`make boot`), and its check shows with `ecpunpack` that an erased, cut-off or corrupt update fails its CRC and that the jump record leads to the golden image. That the device takes the jump after a load started by PROGRAMN, and honours the boot address, cannot be shown with these tools and needs a board. The images have been built only from the empty LFE5U-85F configuration, not from the routed design. The query node must write `REBOOT` after every power-up to run the update. Pin and bank plan, section Flash map and boot images |
 | Code | the reset handshake of the dual-clock FIFOs is written out three times (`cdc_fifo`, `egress_fifo` and the new `ingress_fifo`) |
 | Unverified | the DP16KD pin order of the 36-bit staging RAM against the silicon; nextpnr lowers it with the halves swapped from Yosys's order |
-| Not built yet | full-length rate runs, line coverage, the netlist smoke test, the four-state Icarus run (Icarus 13 stops at the `inside` expressions of `clocking_unit` and `link_sequencer`), the routed check of clock-crossing delays, the stream buffer unit test, the dictionary-column rate case, and routed results on four seeds |
+| Four-state run | `make four-state` runs Icarus on the netlist flattened and split into one module per unit, in about 9 minutes, but both cases fail (known misses): unknown nets between units from 0.62 us, unknown status frames and SDRAM commands later, and a planted undriven `flash_cs_n` that the split drives again. The split is the first suspect, and no fault of the design has been shown. `runs/netlist-sim/` |
+| Not built yet | full-length rate runs, line coverage, the routed check of clock-crossing delays, the stream buffer unit test, the dictionary-column rate case, and routed results on four seeds |
