@@ -605,8 +605,7 @@ and the checker fails the run.
 cases fail and are listed as known misses. Nets between the units of the
 split netlist are unknown from 0.62 us, the status frames of both links
 carry unknown words from 45.6 us, no register read is answered, and the
-SDRAM model stops on an unknown command at 113.9 us. Yosys's ``submod``
-leaves 259 ports of the split netlist inout, some bits between units are
-undriven from time zero, and the split planted netlist still drives
-``flash_cs_n``, so the split is the first suspect and no fault of the design
-has been shown. The full-length rate runs and coverage have not been run.
+SDRAM model stops on an unknown command at 113.9 us. The split loses
+drivers (Yosys's ``check`` finds 167 wires used with no driver in the split
+netlist and none before the split), and the split planted netlist drives
+``flash_cs_n`` again, so these results say nothing about the design. The full-length rate runs and coverage have not been run.

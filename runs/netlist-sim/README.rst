@@ -108,15 +108,26 @@ port that ``submod`` made inout in both units that use it (259 such ports in
 all). Running ``opt_clean`` before ``submod`` left them inout. In the
 planted netlist ``flash_cs_n`` has no driver, but after the split the
 control unit drives it through a new output port, so that case cannot show
-the check working either.
+the check working either. Yosys's ``check`` on the split netlist, flattened
+again, then confirmed that the split loses drivers, while the netlist before
+the split has none missing::
+
+  Warning: Wire penacova_top.\_07823_ is used but has no driver.
+  Found and reported 167 problems.
+
+The unknown values of this run therefore come from the split, and say
+nothing about the design.
 
 Giving the IDDRX2F model's output registers their configuration value of
 zero did not change the result, and we kept the change because it matches
 the device. The unknown-output check now also starts at 20 us when
 ``led[0]`` has not risen, so that an unknown ``led[0]`` cannot keep it off.
-Both cases are listed as known misses. The next step is a split whose ports
-come out with their directions, or a check of the split netlist against the
-unsplit one, for example by running the smoke test on it in Verilator.
+With both changes the top-level CI scenarios pass 9 of 9 and the self-test
+(``tb/top/run.sh --loopback``) 10 of 10, its ``unknown`` plant caught in
+Icarus.
+Both cases are listed as known misses. The next step is a split that keeps
+every driver, checked with ``check`` as above before any run, or an Icarus
+that looks signals up faster on the netlist flattened into one module.
 
 Not checked
 -----------
