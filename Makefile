@@ -3,7 +3,7 @@ VENV   ?= .venv
 PYTHON ?= $(if $(wildcard $(VENV)/bin/python),$(VENV)/bin/python,python3)
 SEEDS  ?= 1 2 3 4
 
-.PHONY: setup test test-model test-docs lint test-lane test-ingress test-sdram test-scheduler test-egress test-top \
+.PHONY: setup test test-model test-docs lint test-lane test-cursor test-ingress test-sdram test-scheduler test-egress test-top \
         planted synth pack boot model pnr release clean
 
 setup:
@@ -25,6 +25,9 @@ lint:
 
 test-lane:
 	$(PYTHON) scripts/run_suite.py lane -- bash tb/lane/run.sh
+
+test-cursor:
+	$(PYTHON) scripts/run_suite.py cursor -- bash tb/cursor/run.sh
 
 test-ingress:
 	$(PYTHON) scripts/run_suite.py ingress -- bash tb/ingress/run.sh

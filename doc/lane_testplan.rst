@@ -422,3 +422,80 @@ span-without-buffer checks were seen to fail on the lane RTL itself. The rate
 check failed on the lane before its DIRECT headers were read in one cycle,
 where ``rate_lengths_0111`` took 50,360 cycles against its bound of 30,000
 (``rate bound missed``).
+
+Stream buffer testbench
+-----------------------
+
+``tb/cursor/tb_cursor.sv`` tests the lane's stream buffer alone: ``cursor``
+with its ``cursor_buffer``, between an SDRAM read model and four chunk
+consumers. A region is opened at a byte position in its stream, the cursor
+asks for words, and each consumer pops chunks of its port and compares them
+with the memory. Every memory byte is a hash of its address, so a word
+written to the wrong place, a stale word and two halves swapped all show as
+wrong data. The read model keeps a queue for each region, answers words of
+one request in order and, in half of the drawn cases, mixes the queues word
+by word. The patch fetch and rewind are left to the lane testbench.
+
+``tb/cursor/run.sh`` builds the testbench, runs the cases, then builds three
+copies of the RTL with a planted fault each and expects every copy to fail at
+least one case. It prints a line per case and per plant and ends with
+``N passed, M failed``. ``--random N`` sets the number of drawn cases (40) and
+``--seed N`` their seed (1).
+
+===========================  ===============================================
+Case                         Content
+===========================  ===============================================
+``one_access_16_bytes``      a 512-byte DATA stream on a 512-byte boundary,
+                             which must be asked for as one request of 32
+                             words and arrives in 32 consecutive cycles
+``copy_64_kib``              64 KiB through the copy port, reads answered
+                             at once and the consumer always ready
+``copy_64_kib_rate``         the same run must deliver at least 7.5 bytes a
+                             cycle, the lane copying up to 8
+``held_consumers``           three streams of 18 to 30 KiB whose consumers
+                             stop for 3,000 of every 5,000 cycles while reads
+                             keep arriving
+``stream_ends``              an empty stream, a position at the end of its
+                             stream, and a one-byte remainder
+``random_N_direct``,         drawn streams of up to 3,000 bytes (40,000 in
+``_load``, ``_codes``        every fourth case) with the routing of a
+                             DIRECT_V2 span, a dictionary load or dictionary
+                             codes, and drawn request ready (100, 70 or 30%),
+                             latency (up to 0, 7, 39 or 199 cycles), read
+                             stalls (0, 5 or 40%) and consumer pops (100, 90,
+                             50 or 10%), with long holds in a quarter of them
+===========================  ===============================================
+
+================================  ==========================================
+Check                             Fails when
+================================  ==========================================
+chunk data and order              a popped chunk differs from the memory at
+                                  the port's next address, or a port gives
+                                  more chunks than its stream covers
+requests                          not 16-byte aligned, not 1 to 32 words,
+                                  across a 4 KiB boundary, not the region's
+                                  next word, or past the word that holds
+                                  the stream's last byte
+words asked for                   a region's requests do not add up to the
+                                  words from its position to its end
+reservation                       a region has more words requested and not
+                                  yet consumed than its 128 words and its
+                                  port's queue can hold
+end of a case                     a chunk is still offered, a read is still
+                                  owed, or the cursor is not idle within
+                                  400,000 cycles
+================================  ==========================================
+
+============  ==================================================  ==============================
+Plant         Fault                                               First failing case
+============  ==================================================  ==============================
+``room``      a region asks again below 100 reserved words        ``copy_64_kib`` (161 words
+              instead of 64                                       requested and not consumed)
+``busy``      a one-chunk port wins a chunk before its last one   ``held_consumers``
+              is taken
+``order``     the halves of an arriving word are written the      ``one_access_16_bytes`` (chunk
+              wrong way round                                     0 is chunk 1's data)
+============  ==================================================  ==============================
+
+The run takes about a minute, most of it in the four builds. The copy port
+gives 7.99 bytes a cycle in ``copy_64_kib``.

@@ -29,6 +29,7 @@ suite model      "$python" -m pytest -q tests/model
 suite docs       "$python" scripts/check_docs.py doc/*.rst
 suite lint       bash scripts/lint.sh
 suite lane       "$python" scripts/run_suite.py lane -- bash tb/lane/run.sh
+suite cursor     "$python" scripts/run_suite.py cursor -- bash tb/cursor/run.sh
 suite ingress    "$python" scripts/run_suite.py ingress -- bash tb/ingress/run.sh
 suite sdram      "$python" scripts/run_suite.py sdram -- bash tb/sdram/run.sh
 suite sdram_unit "$python" scripts/run_suite.py sdram_unit -- bash tb/sdram_unit/run.sh
