@@ -2,9 +2,10 @@
 VENV   ?= .venv
 PYTHON ?= $(if $(wildcard $(VENV)/bin/python),$(VENV)/bin/python,python3)
 SEEDS  ?= 1 2 3 4
+STRIPE_MIB ?= 48
 
 .PHONY: setup test test-model test-docs lint test-lane test-cursor test-ingress test-sdram test-scheduler test-egress test-top \
-        planted synth pack boot model pnr release clean
+        planted synth pack boot model pnr rate release clean
 
 setup:
 	python3 -m venv $(VENV)
@@ -67,9 +68,15 @@ pnr:
 	pids=""; for seed in $(SEEDS); do PYTHON=$(PYTHON) bash flow/pnr.sh --seed $$seed --no-synth & pids="$$pids $$!"; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 
+# Three back-to-back stripes of each rate scenario, full length unless STRIPE_MIB says otherwise
+rate:
+	BUILD=build/rate bash tb/top/run.sh --scenario rate_mixed --scenario rate_dictionary --scenario rate_dense \
+	    --wall 0 --stripe-mib $(STRIPE_MIB)
+
 release: synth pnr model
 	bash tb/lane/run.sh --long --seeds 1000
 	bash tb/top/run.sh --release
+	$(MAKE) rate
 
 clean:
 	rm -rf build/*

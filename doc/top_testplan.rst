@@ -69,6 +69,8 @@ Option                        Effect
 ``--plusarg +NAME=VALUE``     overrides a plusarg of every scenario run
 ``--init zero|ones|random``   starting value of the design's uninitialised
                               flops (random)
+``--stripe-mib N``            stream area of each stripe of a rate scenario
+                              (48)
 ============================  =================================================
 
 Verilator builds with ``--x-assign unique --x-initial unique`` and every run
@@ -373,6 +375,57 @@ Plant             Fault                                       Message
 ``unknown``       ``flash_cs_n`` unknown after 6 us (Icarus)  ``is unknown``
 ================  ==========================================  ==========================
 
+Rate runs
+---------
+
+``make rate`` runs three scenarios outside CI, each of three back-to-back
+stripes of 48 MiB of stream area, with the sender at full link rate and a
+credit window of 64 on both links. ``STRIPE_MIB`` (or ``--stripe-mib`` of
+``run.sh``) makes the stripes smaller. The runs go to
+``build/rate/tb_top/NAME/`` and are checked like any other scenario, frame by
+frame against the model, before the rate is judged.
+
+=====================  =======================================================
+Scenario               Stripe
+=====================  =======================================================
+``rate_mixed``         six DIRECT_V2 columns (random 0 to 40, 1 to 12, 60 to
+                       200, 1 to 2 and 0 to 600 bytes, and empty strings) and
+                       three DICTIONARY_V2 columns (400 keys of 4 to 20 bytes,
+                       drawn at random or in runs of 700 rows, and 3,000 keys
+                       of 2 to 8 bytes), some with nulls. It decodes to about
+                       1.1 times its encoded size.
+``rate_dictionary``    one DICTIONARY_V2 column of 4,096 keys of 1 to 3
+                       bytes, codes drawn at random, which decodes to about
+                       3.5 times its encoded size (design review, row 27)
+``rate_dense``         one DIRECT_V2 column of random 1- and 2-byte strings,
+                       the rate table's worst case at about 2.8 times
+                       (design review, rows 25 and 26)
+=====================  =======================================================
+
+Row groups hold 10,000 rows and are all selected. The stripe size is reached
+by scaling the row count from a 20,000-row sample and correcting it until the
+stream area lands within 3% under the size.
+
+The first stripe is written whole before a lane starts on it, and the last
+one decodes with no stripe being written beside it. Neither is the steady
+state, so the sustained rate is the encoded bytes of the middle stripe (image
+bytes, descriptor included) over the time from the first stripe close to the
+second. A close counts when its record has arrived on both links. The rate
+must reach 320 MB/s, or, for a stripe that decodes to more than 2.8 times its
+size, the rate at which 900 MB/s of egress payload carries its output. The
+checker also prints the rate from the first ingress word to the last close,
+the egress payload rate between the two closes, and the SDRAM figures from
+``SDRAM_WRITE_BYTES``, ``SDRAM_READ_BYTES``, ``SDRAM_BUSY_CYCLES`` and
+``SDRAM_CYCLES`` read at the end. These counters run from power-up, so the
+SDRAM shares include the idle start and end of the run.
+
+The testbench simulates 20 to 45 us of the design a second on the project's
+machines, depending on their load. From the stripe periods of the 1 MiB runs,
+three stripes of 48 MiB should take about 0.45 s of design time in
+``rate_mixed``, 0.7 s in ``rate_dictionary`` and 0.6 s in ``rate_dense``, so
+``make rate`` runs for between half a day and a day. Each full-length
+scenario also takes a few minutes to generate and to check in Python.
+
 Limits
 ------
 
@@ -394,8 +447,9 @@ Limits
 * After a board reset the earliest command the query node can send with
   any hope of an answer is one sent when the first sync frame of the new
   epoch arrives, because the return receiver must first align.
-* The full-length rate runs, the SDRAM efficiency figure and coverage are not
-  part of these scenarios.
+* The rate runs measure whole stripes only. The egress payload rate between
+  two closes mixes the decoding stripe with the close records and status
+  frames, and the SDRAM counters cover the whole run.
 
 Status
 ------

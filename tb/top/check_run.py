@@ -8,9 +8,9 @@ import re
 import sys
 from collections import Counter
 
-from orcmodel.egress import (COUNTED_TYPES, LINK_A, LINK_B, STATUS_COMPLETE, STATUS_FAILED, TYPE_REGISTER,
-                             TYPE_STRIPE_CLOSE, TYPE_SYNC, EgressChecker, EgressFrame, StripeClose,
-                             egress_length_ok)
+from orcmodel.egress import (COUNTED_TYPES, LINK_A, LINK_B, STATUS_COMPLETE, STATUS_FAILED, TYPE_DATA,
+                             TYPE_REGISTER, TYPE_STRIPE_CLOSE, TYPE_SYNC, EgressChecker, EgressFrame,
+                             StripeClose, StripeOutcome, egress_length_ok)
 from orcmodel.ingress import HEADER_WORDS as INGRESS_HEADER_WORDS
 from orcmodel.links import (IDLE_NIBBLE, START_NIBBLE, START_OF_FRAME, FrameReceiver, pair_bits_to_words,
                             parse_return_nibbles)
@@ -328,6 +328,79 @@ def check_registers(expected, checker, report, problems, arrivals, requested, si
           f"{len(expected['registers']) - checked - unchecked} wrong or missing")
 
 
+# Rate runs
+
+RATE_TARGET = 320.0          # MB/s of encoded stripe data
+EGRESS_PAYLOAD = 900.0       # MB/s of payload over both links
+SDRAM_REGISTERS = {0x060: "busy", 0x064: "cycles", 0x068: "write_bursts", 0x06C: "read_bursts"}
+
+
+def first_word(path):
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 2 and fields[1] == "begin":
+                return float(fields[0])
+    return None
+
+
+def megabytes_per_second(size, nanoseconds):
+    return size / nanoseconds * 1000.0 if nanoseconds > 0 else 0.0
+
+
+def check_rate(expected, checker, report, arrivals, directory, problems):
+    """Encoded stripe bytes over time. The first stripe is written whole before any lane starts on
+    it, and the last decodes with no stripe being written beside it, so the sustained rate is taken
+    from the first close to the one before last, over the stripes in between. Denser columns are
+    allowed the rate at which egress carries 900 MB/s of their output."""
+    begin = first_word(os.path.join(directory, "ingress.log"))
+    numbers = sorted(number for number, outcome in checker.expected.items()
+                     if isinstance(outcome, StripeOutcome))
+    closed = {}
+    for link_closes in checker.closes:
+        for time, record in link_closes:
+            closed[record.stripe] = max(closed.get(record.stripe, 0.0), time)
+    if begin is None or len(numbers) < 3 or any(number not in closed for number in numbers):
+        problems.append(f"rate: needs the first ingress word and at least three closed stripes, got "
+                        f"{begin}, {len(numbers)} stripes and {len(closed)} closes")
+        return
+
+    encoded = {number: len(expected["images"][number]) for number in numbers}
+    decoded = {number: sum(len(data) for batch in checker.expected[number].batches.values()
+                           for data in batch.buffers.values()) for number in numbers}
+    starts = ingress_log(os.path.join(directory, "ingress.log"))
+    print("rate: stripe, first frame sent (us), close (us), encoded bytes, decoded bytes")
+    for number in numbers:
+        print(f"rate: {number:#x} {starts.get(number, 0.0) / 1000:.1f} {closed[number] / 1000:.1f} "
+              f"{encoded[number]} {decoded[number]}")
+
+    middle = numbers[1:-1]
+    window = closed[numbers[-2]] - closed[numbers[0]]
+    sustained = megabytes_per_second(sum(encoded[number] for number in middle), window)
+    whole = megabytes_per_second(sum(encoded.values()), closed[numbers[-1]] - begin)
+    ratio = sum(decoded[number] for number in middle) / sum(encoded[number] for number in middle)
+    target = min(RATE_TARGET, EGRESS_PAYLOAD / ratio)
+    payload = sum(len(frame.payload) for time, _, frame in arrivals
+                  if frame.type == TYPE_DATA and frame.error is None
+                  and closed[numbers[0]] < time <= closed[numbers[-2]])
+    print(f"rate: sustained {sustained:.1f} MB/s over {window / 1000:.1f} us from the first close to the one "
+          f"before last, against {target:.1f} MB/s at a decoded ratio of {ratio:.3f}")
+    print(f"rate: egress payload {megabytes_per_second(payload, window):.1f} MB/s in the same interval, "
+          f"{whole:.1f} MB/s from the first ingress word to the last close")
+
+    values = {SDRAM_REGISTERS[address]: value for _, address, _, status, value in report.register_responses
+              if address in SDRAM_REGISTERS and status == 0}
+    if len(values) == len(SDRAM_REGISTERS) and values["cycles"]:
+        data_cycles = 8 * (values["write_bursts"] + values["read_bursts"])
+        print(f"rate: sdram {values['write_bursts'] * 64} bytes written, {values['read_bursts'] * 64} read, "
+              f"data on {100 * data_cycles / values['cycles']:.1f}% and busy on "
+              f"{100 * values['busy'] / values['cycles']:.1f}% of {values['cycles']} cycles")
+    else:
+        problems.append("rate: the SDRAM counters were not read back")
+    if sustained < target:
+        problems.append(f"rate: sustained {sustained:.1f} MB/s is under {target:.1f} MB/s")
+
+
 # Loopback: the testbench's own bits decoded with the model's functions
 
 def read_bits(path, pairs):
@@ -492,6 +565,8 @@ def main():
                 problems.append(f"board reset: stripe {number:#x} was not cut by it, so the case did not "
                                 "reset in mid-stripe")
         check_registers(expected, checker, report, problems, arrivals, requested, since)
+        if expected.get("rate"):
+            check_rate(expected, checker, report, arrivals, directory, problems)
         if expected["loopback"]:
             check_loopback(expected, directory, problems)
         else:

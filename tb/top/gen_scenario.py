@@ -10,7 +10,7 @@ import struct
 import sys
 from dataclasses import dataclass, replace
 
-from orcmodel.cases import malformed_cases, standard_cases, text, with_nulls
+from orcmodel.cases import LETTERS, malformed_cases, standard_cases, text, with_nulls
 from orcmodel.column import encode_string_column
 from orcmodel.descriptor import Stripe, build_stripe_image
 from orcmodel.egress import LINK_A, LINK_B, TYPE_SYNC, EgressFrame, reference_egress
@@ -95,8 +95,9 @@ class RegisterCheck:
 class Scenario:
     """Sender and query-node programs built step by step, with the ingress model kept in step."""
 
-    def __init__(self, name, seed=1):
+    def __init__(self, name, seed=1, stripe_bytes=48 << 20):
         self.name = name
+        self.stripe_bytes = stripe_bytes
         self.rng = random.Random(f"{name}/{seed}")
         self.ingress = []
         self.node = []
@@ -117,6 +118,7 @@ class Scenario:
         self.node_flags = 0
         self.sent_bytes = 0
         self.extra_us = 0.0
+        self.rate = False
 
     # Ingress
 
@@ -360,7 +362,7 @@ class Scenario:
             descriptor_bytes=sum(struct.unpack_from("<I", image, 16)[0] for image in read),
             sent_bytes=self.sent_since_reset, loopback=loopback, plant=plant, ingress_frames=self.frames,
             cut_stripes=self.cut_stripes, board_resets=len(self.earlier_models),
-            closes=self.distinct_closes(),
+            closes=self.distinct_closes(), rate=self.rate,
             images={number: build_stripe_image(stripe) for number, stripe in self.stripes.items()})
 
     def timeout_us(self):
@@ -867,6 +869,106 @@ def abort_in_load(scenario):
     scenario.dump()
 
 
+# Rate runs
+
+RATE_STRIPES = 3
+RATE_STRIDE = 10000
+RATE_SAMPLE_ROWS = 20000
+TRANSLATE = bytes(LETTERS[byte % len(LETTERS)] for byte in range(256))
+
+
+def random_strings(rng, count, low, high):
+    """count strings of low to high bytes, drawn in bulk because a 48 MiB stripe holds millions."""
+    lengths = [rng.randint(low, high) for _ in range(count)]
+    total = sum(lengths)
+    pool = b"".join(rng.randbytes(min(1 << 24, total - start)) for start in range(0, total, 1 << 24))
+    pool = pool.translate(TRANSLATE)
+    strings, start = [], 0
+    for length in lengths:
+        strings.append(pool[start:start + length])
+        start += length
+    return strings
+
+
+def dictionary_keys(rng, count, low, high):
+    keys = set()
+    while len(keys) < count:
+        keys.update(random_strings(rng, count - len(keys), low, high))
+    return sorted(keys)
+
+
+def mixed_rate_columns(rng, rows):
+    """Six DIRECT_V2 and three DICTIONARY_V2 columns, decoding to about 1.3 times their encoded size."""
+    small = dictionary_keys(rng, 400, 4, 20)
+    large = dictionary_keys(rng, 3000, 2, 8)
+    columns = [
+        random_strings(rng, rows, 0, 40),
+        with_nulls(rng, random_strings(rng, rows, 1, 12), 0.05),
+        random_strings(rng, rows, 60, 200),
+        random_strings(rng, rows, 1, 2),
+        with_nulls(rng, random_strings(rng, rows, 0, 600), 0.3),
+        [b""] * rows,
+        [rng.choice(small) for _ in range(rows)],
+        with_nulls(rng, [rng.choice(large) for _ in range(rows)], 0.1),
+        [small[row // 700 % len(small)] for row in range(rows)],
+    ]
+    encodings = ["direct"] * 6 + ["dictionary"] * 3
+    return [(index + 1, encode_string_column(values, RATE_STRIDE, encoding=encoding))
+            for index, (values, encoding) in enumerate(zip(columns, encodings))]
+
+
+def dictionary_rate_columns(rng, rows):
+    """The dense dictionary column: 4,096 entries of 1 to 3 bytes, codes drawn at random."""
+    keys = dictionary_keys(rng, 4096, 1, 3)
+    codes = rng.choices(range(len(keys)), k=rows)
+    return [(1, encode_string_column([keys[code] for code in codes], RATE_STRIDE, encoding="dictionary"))]
+
+
+def dense_rate_columns(rng, rows):
+    """The worst DIRECT_V2 column of the rate table: random 1- and 2-byte strings."""
+    return [(1, encode_string_column(random_strings(rng, rows, 1, 2), RATE_STRIDE, encoding="direct"))]
+
+
+def stream_area(columns):
+    return struct.unpack_from("<I", build_stripe_image(Stripe(0, columns)), 20)[0]
+
+
+def rate_stripe(number, rng, columns_of, stripe_bytes):
+    """A stripe whose stream area comes close to stripe_bytes. The row count is scaled from a
+    sample and corrected until the full stripe lands within 3% under the size."""
+    per_row = stream_area(columns_of(random.Random(rng.random()), RATE_SAMPLE_ROWS)) / RATE_SAMPLE_ROWS
+    rows = int(stripe_bytes / per_row * 0.995)
+    while True:
+        columns = columns_of(rng, rows)
+        area = stream_area(columns)
+        if 0.97 * stripe_bytes <= area <= stripe_bytes:
+            return Stripe(number, columns)
+        rows = int(rows * stripe_bytes / area * 0.99)
+
+
+def rate_run(scenario, columns_of):
+    """Back-to-back stripes with the sender at full link rate and credits open wide. The first
+    ingress word and the stripe closes give the rate."""
+    rng = scenario.rng
+    scenario.plusargs.update(credit_window=64)
+    for index in range(RATE_STRIPES):
+        scenario.send_stripe(rate_stripe(0xE00 + index, rng, columns_of, scenario.stripe_bytes))
+    scenario.rate = True
+    scenario.dump()
+
+
+def rate_mixed(scenario):
+    rate_run(scenario, mixed_rate_columns)
+
+
+def rate_dictionary(scenario):
+    rate_run(scenario, dictionary_rate_columns)
+
+
+def rate_dense(scenario):
+    rate_run(scenario, dense_rate_columns)
+
+
 SCENARIOS = {
     "ci": ci,
     "smoke": smoke,
@@ -891,6 +993,9 @@ SCENARIOS = {
     "sdram_waiting": sdram_waiting,
     "ingress_resume": ingress_resume,
     "abort_in_load": abort_in_load,
+    "rate_mixed": rate_mixed,
+    "rate_dictionary": rate_dictionary,
+    "rate_dense": rate_dense,
 }
 
 # Loopback runs with a planted fault, and what the run must report
@@ -932,8 +1037,8 @@ def egress_program(frames, sequence_plant=None, payload_plant=None):
     return records
 
 
-def generate(name, out_dir, seed=1, plant=""):
-    scenario = Scenario(name, seed)
+def generate(name, out_dir, seed=1, plant="", stripe_bytes=48 << 20):
+    scenario = Scenario(name, seed, stripe_bytes)
     SCENARIOS[name](scenario)
     scenario.ingress.append((PROGRAM_END, 0))
     scenario.node.append((PROGRAM_END, 0))
@@ -986,8 +1091,10 @@ def main():
     parser.add_argument("out_dir")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--plant", default="", choices=sorted(PLANTS))
+    parser.add_argument("--stripe-mib", type=float, default=48.0, help="stream area of each rate run stripe")
     arguments = parser.parse_args()
-    scenario, expected = generate(arguments.scenario, arguments.out_dir, arguments.seed, arguments.plant)
+    scenario, expected = generate(arguments.scenario, arguments.out_dir, arguments.seed, arguments.plant,
+                                  int(arguments.stripe_mib * (1 << 20)))
     items = expected["items"]
     stripes = sum(1 for item in items if not isinstance(item, IngressClose))
     print(f"{arguments.scenario}: {len(scenario.frames)} ingress frames, {scenario.sent_bytes} bytes, "

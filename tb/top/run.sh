@@ -7,7 +7,7 @@ cd "$root"
 
 usage() {
     echo "usage: tb/top/run.sh [--ci | --release | --loopback | --scenario NAME ...] [--seed N]" \
-         "[--icarus] [--init zero|ones|random] [--wall SECONDS] [--plusarg +NAME=VALUE]" >&2
+         "[--icarus] [--init zero|ones|random] [--wall SECONDS] [--plusarg +NAME=VALUE] [--stripe-mib N]" >&2
     exit 2
 }
 
@@ -20,6 +20,7 @@ seed=1
 simulator=verilator
 wall=1200
 extra=""
+stripe_mib=48
 reset_values=2
 while [ $# -gt 0 ]; do
     case "$1" in
@@ -31,6 +32,7 @@ while [ $# -gt 0 ]; do
         --icarus) simulator=icarus ;;
         --wall) [ $# -ge 2 ] || usage; wall=$2; shift ;;
         --plusarg) [ $# -ge 2 ] || usage; extra="$extra $2"; shift ;;
+        --stripe-mib) [ $# -ge 2 ] || usage; stripe_mib=$2; shift ;;
         --init)
             [ $# -ge 2 ] || usage
             case "$2" in zero) reset_values=0 ;; ones) reset_values=1 ;; random) reset_values=2 ;; *) usage ;; esac
@@ -106,7 +108,8 @@ run_case() {
     plant=$3
     expect=$4
     rm -rf "$directory"
-    if ! python3 tb/top/gen_scenario.py "$name" "$directory" --seed "$seed" ${plant:+--plant "$plant"} \
+    if ! python3 tb/top/gen_scenario.py "$name" "$directory" --seed "$seed" --stripe-mib "$stripe_mib" \
+        ${plant:+--plant "$plant"} \
         > "$directory.gen.log" 2>&1; then
         tail -n 3 "$directory.gen.log"
         report "FAIL $name${plant:+ ($plant planted)}: scenario not generated"

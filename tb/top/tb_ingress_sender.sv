@@ -202,7 +202,10 @@ module tb_ingress_sender
       while (!ready_sync) send_word(IDLE_WORD);
     end
 
-    if (start[START_FIRST]) stripe_open = 1'b1;
+    if (start[START_FIRST]) begin
+      stripe_open = 1'b1;
+      $fwrite(log_file, "%0.3f begin\n", $realtime);
+    end
     send_word(START_WORD);
     for (int index = 0; index < count; index++) begin
       next_record(found, tag, value);
