@@ -5,7 +5,7 @@ SEEDS  ?= 1 2 3 4
 STRIPE_MIB ?= 48
 
 .PHONY: setup test test-model test-docs lint test-lane test-cursor test-ingress test-sdram test-scheduler test-egress test-top \
-        planted synth pack boot model pnr rate release clean
+        planted synth pack boot model pnr rate coverage release clean
 
 setup:
 	python3 -m venv $(VENV)
@@ -73,10 +73,14 @@ rate:
 	BUILD=build/rate bash tb/top/run.sh --scenario rate_mixed --scenario rate_dictionary --scenario rate_dense \
 	    --wall 0 --stripe-mib $(STRIPE_MIB)
 
+# Line coverage of rtl/ over the CI top-level scenarios and every unit testbench, against 90%
+coverage:
+	PYTHON=$(PYTHON) bash scripts/coverage.sh
+
 release: synth pnr model
 	bash tb/lane/run.sh --long --seeds 1000
 	bash tb/top/run.sh --release
-	$(MAKE) rate
+	$(MAKE) rate coverage
 
 clean:
 	rm -rf build/*

@@ -64,6 +64,7 @@ fi
 # Simulator
 objects=$build/obj
 timeout 900 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --build-jobs "$jobs" \
+    ${COVERAGE_OPTIONS:-} \
     --top-module tb_egress -Mdir "$objects" -o tb_egress -Itb/egress \
     rtl/common/penacova_pkg.sv rtl/common/ram_block.sv rtl/common/ram_distributed.sv \
     rtl/common/fifo_distributed.sv rtl/cdc/*.sv rtl/egress/*.sv rtl/control/*.sv \
@@ -87,7 +88,8 @@ run_one() {
             --scenario "$scenario" --seed "$run_seed" || exit 1
         timeout $((limit / 10 + 120)) "$objects/tb_egress" +scenario="$scenario" +seed="$run_seed" +out="$out" \
             +capture_a="$out/capture_a.txt" +capture_b="$out/capture_b.txt" +limit_us="$limit" \
-            ${plant:+"+plant=$plant"} $extra +verilator+seed+"$run_seed" +verilator+quiet
+            ${plant:+"+plant=$plant"} $extra +verilator+seed+"$run_seed" +verilator+quiet \
+            ${COVERAGE_OPTIONS:+"+verilator+coverage+file+$out/coverage.dat"}
         echo "simulator exit $?"
         PYTHONPATH=model:tb/egress PYTHONDONTWRITEBYTECODE=1 "$python" tb/egress/check_links.py "$out"
     } > "$out/result.txt" 2>&1

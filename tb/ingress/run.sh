@@ -47,7 +47,7 @@ case "$plant" in
         options="-DINGRESS_TOP=ingress_planted -DSTRIPE_FIFO=ingress.inner.stripe_fifo tb/ingress/ingress_planted.sv" ;;
 esac
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --build-jobs "$jobs" \
-    -O2 --top-module tb_ingress -Mdir "$objects" -o tb_ingress $options \
+    -O2 --top-module tb_ingress -Mdir "$objects" -o tb_ingress $options ${COVERAGE_OPTIONS:-} \
     rtl/common/penacova_pkg.sv $(ls rtl/common/*.sv | grep -v penacova_pkg.sv) rtl/cdc/*.sv \
     rtl/ingress/ingress_pkg.sv $(ls rtl/ingress/*.sv | grep -v ingress_pkg.sv) \
     tb/ecp5/ECLKSYNCB.v tb/ecp5/CLKDIVF.v tb/ecp5/DELAYG.v tb/ecp5/IDDRX2F.v \
@@ -75,6 +75,7 @@ case "$plant" in
 esac
 xargs -P "$jobs" -I NAME sh -c \
     "'$objects/tb_ingress' +script='$cases/NAME.txt' +log='$cases/NAME.log' $plusargs +verilator+quiet \
+        ${COVERAGE_OPTIONS:++verilator+coverage+file+$cases/NAME.dat} \
         > '$cases/NAME.out' 2>&1 || true" < "$cases/cases.txt"
 
 # Checks. The checker prints the count line last, and a checker that dies

@@ -59,6 +59,7 @@ if [ -n "$fault" ]; then
     fault=+fault=$fault
 fi
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --build-jobs 3 $options \
+    ${COVERAGE_OPTIONS:-} \
     --top-module tb_lane -Mdir "$objects" -o tb_lane \
     rtl/common/penacova_pkg.sv $(ls rtl/common/*.sv | grep -v penacova_pkg.sv) "$lane_rtl"/*.sv \
     tb/lane/tb_lane.sv > "$build/verilator.log" 2>&1 || {
@@ -69,7 +70,8 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 
 # Run. Verilator's own closing lines are dropped so that the count comes last.
 status=0
-"$objects/tb_lane" +cases="$cases/cases.txt" +seed="$seed" $verbose $waves $fault +verilator+quiet > "$build/run.log" 2>&1 || status=$?
+"$objects/tb_lane" +cases="$cases/cases.txt" +seed="$seed" $verbose $waves $fault +verilator+quiet \
+    ${COVERAGE_OPTIONS:+"+verilator+coverage+file+$cases/coverage.dat"} > "$build/run.log" 2>&1 || status=$?
 grep -v -e '^- ' -e '%Fatal: ' -e '^%Error: .*Verilog \$stop' -e '^Aborting' "$build/run.log" || true
 summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/run.log" | tail -n 1 || true)
 if [ -z "$summary" ]; then

@@ -54,7 +54,7 @@ if [ "$scheduler_rtl" != rtl/scheduler ]; then
     objects=${objects}_$(echo "$scheduler_rtl" | tr -c 'A-Za-z0-9\n' _)
 fi
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --build-jobs 2 $options \
-    --top-module tb_scheduler -Mdir "$objects" -o tb_scheduler \
+    ${COVERAGE_OPTIONS:-} --top-module tb_scheduler -Mdir "$objects" -o tb_scheduler \
     rtl/common/penacova_pkg.sv $(ls rtl/common/*.sv | grep -v penacova_pkg.sv) "$scheduler_rtl"/*.sv \
     tb/scheduler/tb_scheduler.sv > "$build/verilator.log" 2>&1 || {
     grep -A 3 '^%Error' "$build/verilator.log"
@@ -65,6 +65,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 # Run. Verilator's own closing lines are dropped so that the count comes last.
 status=0
 "$objects/tb_scheduler" +cases="$cases/cases.txt" +seed="$seed" $verbose $waves +verilator+quiet \
+    ${COVERAGE_OPTIONS:+"+verilator+coverage+file+$cases/coverage.dat"} \
     > "$build/run.log" 2>&1 || status=$?
 grep -v -e '^- ' -e '%Fatal: ' -e '^%Error: .*Verilog \$stop' -e '^Aborting' "$build/run.log" || true
 summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/run.log" | tail -n 1 || true)

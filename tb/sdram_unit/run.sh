@@ -98,7 +98,8 @@ if [ "$set_name" = faults ]; then
     top=(-DSDRAM_TOP=sdram_faults tb/sdram_unit/sdram_faults.sv)
 fi
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY \
-        --build-jobs "$jobs" --top-module tb_sdram_unit -Mdir "$objects" -o tb_sdram_unit -Itb/sdram_unit \
+        --build-jobs "$jobs" ${COVERAGE_OPTIONS:-} --top-module tb_sdram_unit -Mdir "$objects" -o tb_sdram_unit \
+        -Itb/sdram_unit \
         "${sources[@]}" "${top[@]}" tb/sdram_unit/tb_sdram_unit.sv > "$build/verilator-$set_name.log" 2>&1; then
     grep -A 3 '^%Error' "$build/verilator-$set_name.log" | head -20
     echo "FAIL build: see $build/verilator-$set_name.log"
@@ -116,7 +117,8 @@ run_one() {
     local entry=$1 name arguments expected log status
     IFS='|' read -r name arguments expected <<< "$entry"
     log=$build/logs/$name.log
-    timeout "$limit" "$objects/tb_sdram_unit" $arguments +verilator+quiet > "$log" 2>&1
+    timeout "$limit" "$objects/tb_sdram_unit" $arguments +verilator+quiet \
+        ${COVERAGE_OPTIONS:+"+verilator+coverage+file+${log%.log}.dat"} > "$log" 2>&1
     status=$?
     if [ -z "$expected" ]; then
         if [ $status -eq 0 ] && grep -q "^RESULT .*: pass$" "$log" && ! grep -q "sdram_model: [0-9.]* ns: " "$log"; then

@@ -74,6 +74,7 @@ build_with() {
     if [ "$1" = verilator ]; then
         # shellcheck disable=SC2086
         verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --build-jobs 2 $define \
+            ${COVERAGE_OPTIONS:-} \
             --x-assign unique --x-initial unique \
             --top-module tb_top -Mdir "$objects" -o tb_top $testbench $design tb/top/tb_top.sv \
             > "$objects/build.log" 2>&1 || { grep -m 20 '%Error' "$objects/build.log"; return 1; }
@@ -117,7 +118,8 @@ run_case() {
     fi
     start=$(date +%s)
     # shellcheck disable=SC2046
-    timeout "$wall" $program $extra $(cat "$directory/plusargs.txt") +verilator+quiet > "$directory/run.log" 2>&1
+    timeout "$wall" $program $extra $(cat "$directory/plusargs.txt") +verilator+quiet \
+        ${COVERAGE_OPTIONS:+"+verilator+coverage+file+$directory/coverage.dat"} > "$directory/run.log" 2>&1
     status=$?
     seconds=$(($(date +%s) - start))
     python3 tb/top/check_run.py "$directory" > "$directory/check.log" 2>&1
