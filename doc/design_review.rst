@@ -430,17 +430,31 @@ fails, recorded in the known-misses list.
    * - scheduler testbench: row count reads per 64-byte block, a 4,095-row-group span and spans from every entry of a block (row 29)
      - passes
    * - stream buffer unit test at 16 bytes a cycle
-     - not built yet
+     - passes, 45 of 45 (``tb/cursor/run.sh``). One 512-byte access is asked
+       for as one request and taken in 32 consecutive cycles, and the copy
+       port gives 7.99 bytes a cycle.
    * - top-level split-run seek, back-to-back stripes, clock stop with a full stripe FIFO, query-node reset
      - the 13 release scenarios pass (``tb/top/run.sh --release``), outside CI
    * - full-length rate run with the sender at full link rate
-     - not built yet
+     - built as ``make rate``. Three 1 MiB stripes of mixed DIRECT_V2 and
+       DICTIONARY_V2 columns sustain 427.7 MB/s. The 48 MiB runs and the
+       SDRAM efficiency under load are not recorded yet (run record Rate
+       runs).
    * - full-length rate run of a dense column at ratio 2.8
-     - not built yet
+     - three 774 KB stripes of 1- and 2-byte strings (ratio 2.67) sustain
+       324.8 MB/s with 875 MB/s of egress payload. Each link idles for a
+       frame time after the last frame of a buffer and after a batch close,
+       so a column above a ratio of about 2.75 misses 320 MB/s (known
+       misses).
    * - lane testbench rate cases with cycle bounds (rows 24, 26 and 27)
      - the cases of rows 24 and 26 pass, at 20,360 of 30,000 and 15,092 of
-       25,685 cycles. The dictionary column of row 27 has no rate case yet.
+       25,685 cycles. The dictionary column of row 27 has no lane rate
+       case. At the top level ``rate_dictionary`` runs it with three 1 MiB
+       stripes and sustains 259.5 MB/s against its egress-paced 268.3 MB/s,
+       a listed miss.
    * - top-level rate run of back-to-back one-column stripes (row 25)
-     - not built yet
+     - ``rate_dense`` with stripes of that size (``--stripe-mib 0.745``)
+       sustains 324.8 MB/s against 320 MB/s, where the row estimated about
+       450 MB/s.
    * - place and route of the whole design
      - placed on three seeds, routing not finished on any (``runs/top-pnr-8-lanes/``)

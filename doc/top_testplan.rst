@@ -563,5 +563,7 @@ Not yet checked:
   reset is lost with it, and no failed copy follows the resynchronisation as
   the protocol specification asks. No scenario reaches that case.
 
-The full-length rate runs, coverage, the four-state run on a netlist and the
-smoke test on a netlist have not been run.
+Line coverage and the rate scenarios with short stripes have been run (run
+records Line coverage and Rate runs). The full-length rate runs, the
+four-state run on a netlist and the smoke test on a netlist have not been
+run to their end.

@@ -52,7 +52,7 @@ make test    # the CI test command
 
 `make test` runs `scripts/test_all.sh`: the model's pytest suite (with the
 pin check and the pyarrow cross-check), the document check, Verilator lint of
-the whole design, the lane, ingress, SDRAM model, sdram unit, scheduler,
+the whole design, the lane, stream buffer, ingress, SDRAM model, sdram unit, scheduler,
 egress and top-level testbenches, the planted bugs, and synthesis and packing
 of the whole design, which starts first and runs beside the rest. A suite passes
 when its failures are exactly the cases listed in `tests/known_misses.rst`.
@@ -66,7 +66,9 @@ Outside CI:
 | `make synth`, `make pack` | synthesis of the whole design, then packing for the device |
 | `make boot` | golden and update images from a routed configuration, laid out in the 16 MiB flash image and checked (`GOLDEN_CONFIG`, `UPDATE_CONFIG` select the configurations) |
 | `make pnr SEEDS="1 2 3 4"` | place and route of the whole design on each seed, side by side, with router1 on one thread each (placement takes about 20 minutes and 2.5 GB; routing took 2 h 26 min on seed 2 and stops at the 330-minute limit) |
-| `make release` | synthesis, place and route, models and the long testbench sets |
+| `make rate` | three back-to-back 48 MiB stripes of each rate scenario in the top-level testbench, judged against 320 MB/s or the egress-paced rate (`STRIPE_MIB` for smaller stripes; half a day to a day) |
+| `make coverage` | Verilator line coverage of `rtl/` over the CI top-level scenarios and every unit testbench, per file and in total against 90% (`JOBS` sets the parallel jobs) |
+| `make release` | synthesis, place and route, models, the long testbench sets, the rate runs and coverage |
 
 Each testbench also runs alone, for example `bash tb/lane/run.sh --long`.
 
@@ -81,10 +83,12 @@ placement picture.
 
 The test figures below come from commit 0bc0098, whose CI run (`.ci/run` on
 a clean clone with an empty HOME) passed all 12 suites in 942 s on
-2026-12-22; later commits change only documents and the place-and-route
-defaults. The place-and-route and out-of-context figures come from the runs
+2026-12-22. Later commits change documents and the place-and-route
+defaults, and add the stream buffer testbench, the rate scenarios and the
+coverage flow without touching `rtl/`, and their rows name their own runs.
+The place-and-route and out-of-context figures come from the runs
 named in the table, which say which commit they built. Every failing case is
-in `tests/known_misses.rst` with its reason, and that list is empty.
+in `tests/known_misses.rst` with its reason. That list holds no CI case, and one rate run outside CI.
 
 ### Met
 
@@ -98,6 +102,7 @@ in `tests/known_misses.rst` with its reason, and that list is empty.
 | SDRAM model checks | 43 of 43 | `tb/sdram/run.sh` |
 | sdram unit testbench | 15 of 15, with sdram resets while a row is open | `tb/sdram_unit/run.sh` |
 | ingress unit testbench | 18 of 18, with fence words checked after every reset and `aligned` checked during clock stops | `tb/ingress/run.sh` |
+| stream buffer unit testbench | 45 of 45, with a 512-byte access taken at 16 bytes a cycle and 7.99 bytes a cycle out of the copy port; its three planted faults are caught | `tb/cursor/run.sh` |
 | lane unit testbench | 117 of 117, with aborts of a dictionary load while patch-list, LENGTH and DICTIONARY_DATA reads are in flight (long set 312 of 312 on the RTL before the fence merge) | `tb/lane/run.sh` |
 | Lane rate on the worst DIRECT_V2 length pattern (0, 1, 1, 1) | 20,360 span cycles for 10,000 rows against a bound of 30,000 | `tb/lane/run.sh`, case `rate_lengths_0111` |
 | scheduler unit testbench | 61 of 61 | `tb/scheduler/run.sh` |
@@ -109,7 +114,9 @@ in `tests/known_misses.rst` with its reason, and that list is empty.
 | Synthesis and packing of the whole design | 52,615 LUT4, 6,120 CCU2C, 51,328 flip-flops and 160 DP16KD; packs into 86% of the slice halves | `make pack` |
 | Timing out of context, a third above each clock | lane 99.1 to 106.7 MHz against 100 (seed 4 misses by 0.10 ns); ingress link clock 165.0 to 169.0 against 160; sdram 169.4 and 178.8 against 167 (seed 2 misses); scheduler 111.3 and 114.1, assembler 103.3 to 111.7 and control 104.8 to 116.1 against 100; egress links 192.1 to 211.5 against 160 | `runs/*-ooc/`, `runs/egress-close-copy/`, `runs/sdram-pins/` |
 | Whole design routed | seeds 2 and 3 route with router1 in 2 h 26 min and 3 h 36 min and their bitstreams pack (RTL of 2829864); the oscillator, egress A (152.8 MHz) and egress B (167.6 MHz) meet their clocks | `runs/top-pnr-routed/` |
-| CI | `.ci/run` on a clean clone with an empty HOME: 12 suites pass in about 16 minutes | `.ci/run` |
+| CI | `.ci/run` on a clean clone with an empty HOME: 12 suites pass in about 16 minutes (before the stream buffer suite was added) | `.ci/run` |
+| Line coverage | 97.7% of the lines of `rtl/` (5,134 of 5,255) over the CI top-level scenarios and every unit testbench, against 90% | `make coverage`, `runs/coverage/` |
+| Rate with short stripes | three stripes of mixed DIRECT_V2 and DICTIONARY_V2 columns sustain 427.7 MB/s (1 MiB each), and three of 1- and 2-byte strings 324.8 MB/s (774 KB each, design review row 25), against 320 | `make rate STRIPE_MIB=1`, `runs/rate/` |
 
 ### Open
 
@@ -126,6 +133,7 @@ in `tests/known_misses.rst` with its reason, and that list is empty.
 | SDRAM pin timing | the SDRAM clock phase budget leaves 1.5 ns of command setup margin, but the I/O register output delay and skew, the board flight and the input register setup and hold in it are assumed. `sd_cke` sits on AD3, the WRITEN pin, so the device must boot in master SPI mode with the slave parallel port not kept. Clock and reset plan, section SDRAM clock phase, and pin and bank plan, section SDRAM |
 | LVDS link timing | the budget of the ingress, return and egress links leaves 0.17 ns of a 2.083 ns bit, but every FPGA and board figure in it is assumed, because we have no grade 7 data sheet figures. It is not closed until they are replaced, and it fails if the egress PLL jitter at its 5 MHz phase detector exceeds 0.42 ns peak to peak. The skew between the two edge-clock trees of an egress bank has no figure. Clock and reset plan, section Link timing budgets |
 | Boot images | the flow packs the golden and update images and the flash map (`make boot`), and its check shows with `ecpunpack` that an erased, cut-off or corrupt update fails its CRC and that the jump record leads to the golden image. That the device takes the jump after a load started by PROGRAMN, and honours the boot address, cannot be shown with these tools and needs a board. The images have been built only from the empty LFE5U-85F configuration, not from the routed design. The query node must write `REBOOT` after every power-up to run the update. Pin and bank plan, section Flash map and boot images |
-| Code | the reset handshake of the dual-clock FIFOs is written out three times (`cdc_fifo`, `egress_fifo` and the new `ingress_fifo`) |
+| Rate | the 48 MiB rate runs and the SDRAM efficiency under load are not recorded yet. The dense dictionary column (ratio 3.36) sustains 259.5 MB/s against its egress-paced 268.3 with 1 MiB stripes, because each link idles a frame time after the last frame of every buffer and after every batch close, so the links carry 884.9 MB/s of payload instead of 900; any column above a ratio of about 2.75 misses 320 MB/s the same way. `runs/rate/` |
+| Code | `rtl/common/ram_block.sv` is instantiated nowhere. The reset handshake of the dual-clock FIFOs is written out three times (`cdc_fifo`, `egress_fifo` and the new `ingress_fifo`) |
 | Unverified | the DP16KD pin order of the 36-bit staging RAM against the silicon; nextpnr lowers it with the halves swapped from Yosys's order |
-| Not built yet | full-length rate runs, line coverage, the netlist smoke test, the four-state Icarus run (Icarus 13 stops at the `inside` expressions of `clocking_unit` and `link_sequencer`), the routed check of clock-crossing delays, the stream buffer unit test, the dictionary-column rate case, and routed results on four seeds |
+| Not built yet | the netlist smoke test, the four-state Icarus run (Icarus 13 stops at the `inside` expressions of `clocking_unit` and `link_sequencer`), the routed check of clock-crossing delays, and routed results on four seeds |
