@@ -526,6 +526,9 @@ def check_sdram(expected, directory):
             print(f"sdram: buffer {buffer} was never written")
         elif best[1] >= best[2]:
             print(f"sdram: buffer {buffer} holds the image of stripe {best[0]:#x} intact ({best[2]} bytes)")
+        elif best[1] >= len(data):
+            print(f"sdram: buffer {buffer} holds the first {len(data)} bytes of the image of stripe {best[0]:#x} "
+                  f"intact, as far as the dump goes ({best[2]} bytes)")
         else:
             print(f"sdram: buffer {buffer} matches stripe {best[0]:#x} only up to byte {best[1]} of {best[2]}")
 
