@@ -449,9 +449,9 @@ fails, recorded in the known-misses list.
    * - lane testbench rate cases with cycle bounds (rows 24, 26 and 27)
      - the cases of rows 24 and 26 pass, at 20,360 of 30,000 and 15,092 of
        25,685 cycles. The dictionary column of row 27 has no lane rate
-       case. At the top level ``rate_dictionary`` runs it with three 1 MiB
-       stripes and sustains 259.5 MB/s against its egress-paced 268.3 MB/s,
-       a listed miss.
+       case. At the top level ``rate_dictionary`` runs it and sustains
+       259.5 MB/s against its egress-paced 268.3 MB/s with 1 MiB stripes and
+       261.2 against 265.2 with 8 MiB stripes, a listed miss.
    * - top-level rate run of back-to-back one-column stripes (row 25)
      - ``rate_dense`` with stripes of that size (``--stripe-mib 0.745``)
        sustains 324.8 MB/s against 320 MB/s, where the row estimated about

@@ -29,6 +29,7 @@ Scenario             Stripes     Ratio  Sustained  Target  Egress   First word  
 ===================  ==========  =====  =========  ======  =======  ==========  =====
 ``rate_mixed``       3 x 1 MiB   1.133  427.7      320.0   538.9    382.7       yes
 ``rate_dictionary``  3 x 1 MiB   3.355  259.5      268.3   884.9    218.8       no
+``rate_dictionary``  3 x 8 MiB   3.394  261.2      265.2   885.4    218.7       no
 ``rate_dense``       3 x 774 KB  2.669  324.8      320.0   875.0    262.8       yes
 ===================  ==========  =====  =========  ======  =======  ==========  =====
 
@@ -72,10 +73,10 @@ So each 10,000-row batch costs each link about two and a half frame times
 more than the design specification allows for (section Rates, Egress), where
 a batch of this kind gives 935.1 MB/s with its frames back to back. Without
 the holes the links ran at about 935 MB/s. The cost comes with every batch,
-not with every stripe, so a full-length stripe will not hide it: a column
-that decodes to more than about 2.75 times its size will fall short of
-320 MB/s, and the dense dictionary column misses its egress-paced rate by
-3.3%. Where the holes come from (the lane between buffers and batches, the
+not with every stripe, and stripes of 8 MiB give the same 885.4 MB/s, so a
+full-length stripe is not expected to hide it. A column that decodes to more
+than about 2.75 times its size then falls short of 320 MB/s, and the dense
+dictionary column misses its egress-paced rate by 1.5 to 3.3%. Where the holes come from (the lane between buffers and batches, the
 assembler's merge or the frame FIFO) was not looked into. It is listed in the
 known misses.
 
