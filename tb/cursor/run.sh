@@ -85,7 +85,7 @@ for plant in $plants; do
         > "$build/run_$plant.log" 2>&1
     caught=$(grep -c '^FAIL' "$build/run_$plant.log")
     if [ "$caught" -gt 0 ]; then
-        echo "PASS planted_$plant: caught by $caught cases, first $(grep -m 1 '^FAIL' "$build/run_$plant.log" | cut -d' ' -f2)"
+        echo "PASS planted_$plant: caught by $caught cases, first $(grep -m 1 '^FAIL' "$build/run_$plant.log" | cut -d' ' -f2 | tr -d :)"
         passed=$((passed + 1))
     else
         echo "FAIL planted_$plant: no case failed"
