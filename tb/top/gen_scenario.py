@@ -898,7 +898,7 @@ def dictionary_keys(rng, count, low, high):
 
 
 def mixed_rate_columns(rng, rows):
-    """Six DIRECT_V2 and three DICTIONARY_V2 columns, decoding to about 1.3 times their encoded size."""
+    """Six DIRECT_V2 and three DICTIONARY_V2 columns, decoding to about 1.1 times their encoded size."""
     small = dictionary_keys(rng, 400, 4, 20)
     large = dictionary_keys(rng, 3000, 2, 8)
     columns = [
