@@ -436,10 +436,11 @@ fails, recorded in the known-misses list.
    * - top-level split-run seek, back-to-back stripes, clock stop with a full stripe FIFO, query-node reset
      - the 13 release scenarios pass (``tb/top/run.sh --release``), outside CI
    * - full-length rate run with the sender at full link rate
-     - built as ``make rate``. Three 1 MiB stripes of mixed DIRECT_V2 and
-       DICTIONARY_V2 columns sustain 427.7 MB/s. The 48 MiB runs and the
-       SDRAM efficiency under load are not recorded yet (run record Rate
-       runs).
+     - built as ``make rate``. Three 48 MiB stripes of mixed DIRECT_V2 and
+       DICTIONARY_V2 columns, sent at full link rate, sustain 472.3 MB/s
+       (427.7 MB/s with 1 MiB stripes). That figure was read from the run
+       before it ended, and the SDRAM efficiency under load is not recorded
+       yet (run record Rate runs).
    * - full-length rate run of a dense column at ratio 2.8
      - three 774 KB stripes of 1- and 2-byte strings (ratio 2.67) sustain
        324.8 MB/s with 875 MB/s of egress payload. Each link idles for a

@@ -90,5 +90,25 @@ load that the design specification asks the full-length run to show.
 Full-length runs
 ----------------
 
-``make rate`` was started with the RTL of 61149de and writes to
-``build/rate/tb_top/`` (``rate_mixed`` first, then ``rate_dictionary``).
+``make rate`` was started on the RTL of 61149de and writes to
+``build/rate/tb_top/`` (``rate_mixed``, then ``rate_dictionary``;
+``rate_dense`` was added to the target after it started). The
+``rate_mixed`` scenario holds three stripes of 50,020,736, 49,866,552 and
+49,996,768 image bytes, 146,372 ingress frames in all, generated in about a
+minute. While it ran, the close records in its frame logs gave:
+
+======  ======================  ======================
+Stripe  First frame sent (ms)   Close on both links (ms)
+======  ======================  ======================
+0xe00   0.116                   211.130
+0xe01   106.387                 316.712
+0xe02   212.331                 still decoding
+======  ======================  ======================
+
+The sender kept ingress at its full link rate, and each stripe began as soon
+as the previous close freed a buffer. So the middle stripe sustains 49,866,552
+bytes in 105.58 ms, 472.3 MB/s against 320 MB/s, while the next stripe is
+written beside it at the same rate. These figures are read from the frame
+logs of a run that had not ended. The frame-by-frame check, the decoded ratio,
+the egress payload and the SDRAM counters come when the run ends, and are
+not in this record, nor is ``rate_dictionary`` at full length.
