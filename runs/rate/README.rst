@@ -95,20 +95,24 @@ Full-length runs
 ``rate_dense`` was added to the target after it started). The
 ``rate_mixed`` scenario holds three stripes of 50,020,736, 49,866,552 and
 49,996,768 image bytes, 146,372 ingress frames in all, generated in about a
-minute. While it ran, the close records in its frame logs gave:
+minute. It passed, every frame checked against the model:
 
-======  ======================  ======================
-Stripe  First frame sent (ms)   Close on both links (ms)
-======  ======================  ======================
-0xe00   0.116                   211.130
-0xe01   106.387                 316.712
-0xe02   212.331                 still decoding
-======  ======================  ======================
+.. code-block:: text
 
-The sender kept ingress at its full link rate, and each stripe began as soon
-as the previous close freed a buffer. So the middle stripe sustains 49,866,552
-bytes in 105.58 ms, 472.3 MB/s against 320 MB/s, while the next stripe is
-written beside it at the same rate. These figures are read from the frame
-logs of a run that had not ended. The frame-by-frame check, the decoded ratio,
-the egress payload and the SDRAM counters come when the run ends, and are
-not in this record, nor is ``rate_dictionary`` at full length.
+   egress: 180988 frames, 378 batches checked, 3 stripes closed (0 failed)
+   rate: 0xe00 116.0 211129.9 50020736 57557672
+   rate: 0xe01 106387.2 316712.2 49866552 57341788
+   rate: 0xe02 212330.8 380789.8 49996768 57621337
+   rate: sustained 472.3 MB/s over 105582.3 us from the first close to the one
+         before last, against 320.0 MB/s at a decoded ratio of 1.150
+   rate: egress payload 543.1 MB/s in the same interval, 393.7 MB/s from the
+         first ingress word to the last close
+   rate: sdram 149884096 bytes written, 150522368 read, data on 78.9% and busy
+         on 80.0% of 47600681 cycles
+   PASS rate_mixed in 8963s
+
+Each stripe began as soon as the previous close freed a buffer, and the next
+stripe was written at full link rate beside the middle one. The SDRAM shares
+count from power-up, so they include the idle start and end and are not the
+efficiency under load. ``rate_dictionary`` at full length started after this
+run, and ``rate_dense`` at full length was not run.

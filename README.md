@@ -133,7 +133,7 @@ in `tests/known_misses.rst` with its reason. That list holds no CI case, and one
 | SDRAM pin timing | the SDRAM clock phase budget leaves 1.5 ns of command setup margin, but the I/O register output delay and skew, the board flight and the input register setup and hold in it are assumed. `sd_cke` sits on AD3, the WRITEN pin, so the device must boot in master SPI mode with the slave parallel port not kept. Clock and reset plan, section SDRAM clock phase, and pin and bank plan, section SDRAM |
 | LVDS link timing | the budget of the ingress, return and egress links leaves 0.17 ns of a 2.083 ns bit, but every FPGA and board figure in it is assumed, because we have no grade 7 data sheet figures. It is not closed until they are replaced, and it fails if the egress PLL jitter at its 5 MHz phase detector exceeds 0.42 ns peak to peak. The skew between the two edge-clock trees of an egress bank has no figure. Clock and reset plan, section Link timing budgets |
 | Boot images | the flow packs the golden and update images and the flash map (`make boot`), and its check shows with `ecpunpack` that an erased, cut-off or corrupt update fails its CRC and that the jump record leads to the golden image. That the device takes the jump after a load started by PROGRAMN, and honours the boot address, cannot be shown with these tools and needs a board. The images have been built only from the empty LFE5U-85F configuration, not from the routed design. The query node must write `REBOOT` after every power-up to run the update. Pin and bank plan, section Flash map and boot images |
-| Rate | the full-length `rate_mixed` run sustains 472.3 MB/s from the close of its first 48 MiB stripe to the second, read from the run before it ended; its frame check and SDRAM counters, the SDRAM efficiency under load and the other full-length runs are not recorded yet. The dense dictionary column (ratio 3.36) sustains 259.5 MB/s against its egress-paced 268.3 with 1 MiB stripes and 261.2 against 265.2 with 8 MiB stripes, because each link idles a frame time after the last frame of every buffer and after every batch close, so the links carry 884.9 MB/s of payload instead of 900; any column above a ratio of about 2.75 misses 320 MB/s the same way. `runs/rate/` |
+| Rate | the full-length `rate_mixed` run passes, sustaining 472.3 MB/s from the close of its first 48 MiB stripe to the second; the SDRAM efficiency under load and the full-length dictionary and dense runs are not recorded yet. The dense dictionary column (ratio 3.36) sustains 259.5 MB/s against its egress-paced 268.3 with 1 MiB stripes and 261.2 against 265.2 with 8 MiB stripes, because each link idles a frame time after the last frame of every buffer and after every batch close, so the links carry 884.9 MB/s of payload instead of 900; any column above a ratio of about 2.75 misses 320 MB/s the same way. `runs/rate/` |
 | Code | `rtl/common/ram_block.sv` is instantiated nowhere. The reset handshake of the dual-clock FIFOs is written out three times (`cdc_fifo`, `egress_fifo` and the new `ingress_fifo`) |
 | Unverified | the DP16KD pin order of the 36-bit staging RAM against the silicon; nextpnr lowers it with the halves swapped from Yosys's order |
 | Not built yet | the netlist smoke test, the four-state Icarus run (Icarus 13 stops at the `inside` expressions of `clocking_unit` and `link_sequencer`), the routed check of clock-crossing delays, and routed results on four seeds |
