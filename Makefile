@@ -2,9 +2,10 @@
 VENV   ?= .venv
 PYTHON ?= $(if $(wildcard $(VENV)/bin/python),$(VENV)/bin/python,python3)
 SEEDS  ?= 1 2 3 4
+STRIPE_MIB ?= 48
 
-.PHONY: setup test test-model test-docs lint test-lane test-ingress test-sdram test-scheduler test-egress test-top \
-        planted synth pack boot model pnr netlist-smoke four-state release clean
+.PHONY: setup test test-model test-docs lint test-lane test-cursor test-ingress test-sdram test-scheduler test-egress \
+        test-top planted synth pack boot model pnr netlist-smoke four-state rate coverage release clean
 
 setup:
 	python3 -m venv $(VENV)
@@ -25,6 +26,9 @@ lint:
 
 test-lane:
 	$(PYTHON) scripts/run_suite.py lane -- bash tb/lane/run.sh
+
+test-cursor:
+	$(PYTHON) scripts/run_suite.py cursor -- bash tb/cursor/run.sh
 
 test-ingress:
 	$(PYTHON) scripts/run_suite.py ingress -- bash tb/ingress/run.sh
@@ -71,9 +75,19 @@ pnr:
 	pids=""; for seed in $(SEEDS); do PYTHON=$(PYTHON) bash flow/pnr.sh --seed $$seed --no-synth & pids="$$pids $$!"; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 
+# Three back-to-back stripes of each rate scenario, full length unless STRIPE_MIB says otherwise
+rate:
+	BUILD=build/rate bash tb/top/run.sh --scenario rate_mixed --scenario rate_dictionary --scenario rate_dense \
+	    --wall 0 --stripe-mib $(STRIPE_MIB)
+
+# Line coverage of rtl/ over the CI top-level scenarios and every unit testbench, against 90%
+coverage:
+	PYTHON=$(PYTHON) bash scripts/coverage.sh
+
 release: synth pnr model netlist-smoke four-state
 	bash tb/lane/run.sh --long --seeds 1000
 	bash tb/top/run.sh --release
+	$(MAKE) rate coverage
 
 clean:
 	rm -rf build/*

@@ -74,6 +74,8 @@ Option                        Effect
 ``--plusarg +NAME=VALUE``     overrides a plusarg of every scenario run
 ``--init zero|ones|random``   starting value of the design's uninitialised
                               flops (random)
+``--stripe-mib N``            stream area of each stripe of a rate scenario
+                              (48)
 ============================  =================================================
 
 Verilator builds with ``--x-assign unique --x-initial unique`` and every run
@@ -545,6 +547,57 @@ read-before-write) and stops at time zero on modes whose layout it does not
 know. It does not model a read and a write of one address on the two ports
 at one time, and it ignores a write whose enable or address is unknown.
 
+Rate runs
+---------
+
+``make rate`` runs three scenarios outside CI, each of three back-to-back
+stripes of 48 MiB of stream area, with the sender at full link rate and a
+credit window of 64 on both links. ``STRIPE_MIB`` (or ``--stripe-mib`` of
+``run.sh``) makes the stripes smaller. The runs go to
+``build/rate/tb_top/NAME/`` and are checked like any other scenario, frame by
+frame against the model, before the rate is judged.
+
+=====================  =======================================================
+Scenario               Stripe
+=====================  =======================================================
+``rate_mixed``         six DIRECT_V2 columns (random 0 to 40, 1 to 12, 60 to
+                       200, 1 to 2 and 0 to 600 bytes, and empty strings) and
+                       three DICTIONARY_V2 columns (400 keys of 4 to 20 bytes,
+                       drawn at random or in runs of 700 rows, and 3,000 keys
+                       of 2 to 8 bytes), some with nulls. It decodes to about
+                       1.1 times its encoded size.
+``rate_dictionary``    one DICTIONARY_V2 column of 4,096 keys of 1 to 3
+                       bytes, codes drawn at random, which decodes to about
+                       3.5 times its encoded size (design review, row 27)
+``rate_dense``         one DIRECT_V2 column of random 1- and 2-byte strings,
+                       the rate table's worst case at about 2.8 times
+                       (design review, rows 25 and 26)
+=====================  =======================================================
+
+Row groups hold 10,000 rows and are all selected. The stripe size is reached
+by scaling the row count from a 20,000-row sample and correcting it until the
+stream area lands within 3% under the size.
+
+The first stripe is written whole before a lane starts on it, and the last
+one decodes with no stripe being written beside it. Neither is the steady
+state, so the sustained rate is the encoded bytes of the middle stripe (image
+bytes, descriptor included) over the time from the first stripe close to the
+second. A close counts when its record has arrived on both links. The rate
+must reach 320 MB/s, or, for a stripe that decodes to more than 2.8 times its
+size, the rate at which 900 MB/s of egress payload carries its output. The
+checker also prints the rate from the first ingress word to the last close,
+the egress payload rate between the two closes, and the SDRAM figures from
+``SDRAM_WRITE_BYTES``, ``SDRAM_READ_BYTES``, ``SDRAM_BUSY_CYCLES`` and
+``SDRAM_CYCLES`` read at the end. These counters run from power-up, so the
+SDRAM shares include the idle start and end of the run.
+
+The testbench simulates 20 to 45 us of the design a second on the project's
+machines, depending on their load. From the stripe periods of the 1 MiB runs,
+three stripes of 48 MiB should take about 0.45 s of design time in
+``rate_mixed``, 0.7 s in ``rate_dictionary`` and 0.6 s in ``rate_dense``, so
+``make rate`` runs for between half a day and a day. Each full-length
+scenario also takes a few minutes to generate and to check in Python.
+
 Limits
 ------
 
@@ -583,6 +636,10 @@ Limits
 * The close copy scenarios rely on the response size and the FIFO's header
   rule given with them. If either changes, ``close_copy_in_merge`` reports
   that no copy waited in the merge path instead of testing the case.
+
+* The rate runs measure whole stripes only. The egress payload rate between
+  two closes mixes the decoding stripe with the close records and status
+  frames, and the SDRAM counters cover the whole run.
 
 Status
 ------
@@ -711,3 +768,8 @@ SDRAM model stops on an unknown command at 113.9 us. The split loses
 drivers (Yosys's ``check`` finds 167 wires used with no driver in the split
 netlist and none before the split), and the split planted netlist drives
 ``flash_cs_n`` again, so these results say nothing about the design. The full-length rate runs and coverage have not been run.
+
+Line coverage and the rate scenarios with short stripes have been run (run
+records Line coverage and Rate runs). The full-length rate runs, the
+four-state run on a netlist and the smoke test on a netlist have not been
+run to their end.

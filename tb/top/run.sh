@@ -7,7 +7,8 @@ cd "$root"
 
 usage() {
     echo "usage: tb/top/run.sh [--ci | --release | --loopback | --scenario NAME[:SEED] ...] [--seed N]" \
-         "[--icarus] [--netlist FILE] [--init zero|ones|random] [--wall SECONDS] [--plusarg +NAME=VALUE]" >&2
+         "[--icarus] [--netlist FILE] [--init zero|ones|random] [--wall SECONDS] [--plusarg +NAME=VALUE]" \
+         "[--stripe-mib N]" >&2
     exit 2
 }
 
@@ -28,6 +29,7 @@ seed=1
 simulator=verilator
 wall=1200
 extra=""
+stripe_mib=48
 reset_values=2
 while [ $# -gt 0 ]; do
     case "$1" in
@@ -40,6 +42,7 @@ while [ $# -gt 0 ]; do
         --icarus) simulator=icarus ;;
         --wall) [ $# -ge 2 ] || usage; wall=$2; shift ;;
         --plusarg) [ $# -ge 2 ] || usage; extra="$extra $2"; shift ;;
+        --stripe-mib) [ $# -ge 2 ] || usage; stripe_mib=$2; shift ;;
         --init)
             [ $# -ge 2 ] || usage
             case "$2" in zero) reset_values=0 ;; ones) reset_values=1 ;; random) reset_values=2 ;; *) usage ;; esac
@@ -95,6 +98,7 @@ build_with() {
     if [ "$1" = verilator ]; then
         # shellcheck disable=SC2086
         verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --build-jobs 2 $options \
+            ${COVERAGE_OPTIONS:-} \
             --x-assign unique --x-initial unique \
             --top-module tb_top -Mdir "$objects" -o tb_top $testbench $design tb/top/tb_top.sv \
             > "$objects/build.log" 2>&1 || { grep -m 20 '%Error' "$objects/build.log"; return 1; }
@@ -136,7 +140,8 @@ run_case() {
     case_seed=${5:-$seed}
     label=$name${5:+_seed$5}
     rm -rf "$directory"
-    if ! python3 tb/top/gen_scenario.py "$name" "$directory" --seed "$case_seed" ${plant:+--plant "$plant"} \
+    if ! python3 tb/top/gen_scenario.py "$name" "$directory" --seed "$case_seed" --stripe-mib "$stripe_mib" \
+        ${plant:+--plant "$plant"} \
         > "$directory.gen.log" 2>&1; then
         tail -n 3 "$directory.gen.log"
         report "FAIL $label${plant:+ ($plant planted)}: scenario not generated"
@@ -145,7 +150,8 @@ run_case() {
     start=$(date +%s)
     # shellcheck disable=SC2046
     timeout "$wall" $program ${seed_plusarg:+$seed_plusarg$case_seed} $extra $(cat "$directory/plusargs.txt") \
-        +verilator+quiet > "$directory/run.log" 2>&1
+        +verilator+quiet ${COVERAGE_OPTIONS:+"+verilator+coverage+file+$directory/coverage.dat"} \
+        > "$directory/run.log" 2>&1
     status=$?
     seconds=$(($(date +%s) - start))
     python3 tb/top/check_run.py "$directory" > "$directory/check.log" 2>&1
