@@ -297,222 +297,42 @@ Every signal that crosses between domains goes through one of four
 synchronisers:
 
 * a dual-clock FIFO with Gray-coded pointers, each pointer passing through two
-  flops in the other domain (``cdc_fifo``, ``ingress_fifo`` for the stripe
-  FIFO, and ``egress_fifo`` for the two frame FIFOs, which reads its block RAM
-  through the RAM's output register)
+  flops in the other domain, and a reset handshake of two-flop bits each way
+  (``cdc_fifo``, ``ingress_fifo`` for the stripe FIFO, and ``egress_fifo`` for
+  the two frame FIFOs, which reads its block RAM through the RAM's output
+  register)
 * a two-flop synchroniser with a handshake, the request toggled and the
   bundled data held stable until the acknowledgement returns
   (``cdc_handshake``)
-* a Gray-coded event counter, four bits wide, which the core samples through
-  two flops and adds to a 32-bit register
-* a reset synchroniser (``cdc_reset_sync``), or a two-flop synchroniser for a
-  single level (``cdc_bit_sync``)
+* a Gray-coded event counter, four bits wide (``cdc_event_count``), which the
+  core samples through two flops and adds to a 32-bit register
+  (``event_gray_sync``)
+* a reset synchroniser (``cdc_reset_sync``, and ``reset_tree`` for a reset
+  with copies), or a two-flop synchroniser for single levels and toggles
+  (``cdc_bit_sync``)
 
 For Gray pointers, handshakes and event counters, the routed delays of the
 bits of one crossing must differ by less than the shorter of the two clock
 periods, so that the destination never samples a mix of old and new bits and
-the source never changes a bit twice within the spread. For a
-handshake the data bits must also arrive no later than the request. A FIFO in
-distributed RAM is read in the destination domain, so its words cross as well
-and must arrive no later than the pointer bit that makes them visible. A
-single-bit synchroniser needs no bound beyond its flop-to-flop path, which
-nextpnr times as part of the destination domain. Destination periods are
-40 ns (osc), 13.3 ns (core), 8 ns (sdram) and 8.3 ns (link domains).
+the source never changes a bit twice within the spread. For a handshake the
+data bits must also arrive no later than the request. A FIFO in distributed
+RAM is read in the destination domain, so its words cross as well and must
+arrive no later than the pointer bit that makes them visible. A single-bit
+synchroniser needs no bound beyond its flop-to-flop path, which nextpnr times
+as part of the destination domain. Destination periods are 40 ns (osc),
+13.3 ns (core), 8 ns (sdram) and 8.3 ns (link domains).
 
-.. list-table::
+The crossings are listed below by the instance path of their synchroniser in
+the netlist. The table is kept in ``doc/crossings.csv``, which the routed
+check reads as well. A FIFO row covers both pointers and the reset handshake,
+and a handshake row covers the acknowledgement back. Where a row names several
+domains, its instances go to the domain pairs in order.
+
+.. csv-table::
+   :file: crossings.csv
    :header-rows: 1
-   :widths: 16 16 36 18 14
+   :widths: 10 12 30 12 26 10
 
-   * - From
-     - To
-     - What crosses
-     - Synchroniser
-     - Bound
-   * - ingress
-     - sdram
-     - stripe FIFO write pointer (72-bit words in block RAM)
-     - FIFO, Gray pointers
-     - 8 ns
-   * - sdram
-     - ingress
-     - stripe FIFO read pointer
-     - same FIFO
-     - 8 ns
-   * - ingress
-     - sdram
-     - stripe FIFO commit pointer in binary, used only during a drain
-     - two-flop, static while used
-     - none
-   * - osc
-     - sdram
-     - ingress freeze, to the stripe FIFO read side
-     - two-flop
-     - none
-   * - sdram
-     - core
-     - read FIFO write pointer (144-bit words in block RAM)
-     - FIFO, Gray pointers
-     - 8 ns
-   * - core
-     - sdram
-     - read FIFO read pointer
-     - same FIFO
-     - 8 ns
-   * - core
-     - sdram
-     - request FIFO write pointer (48-bit words)
-     - FIFO, Gray pointers
-     - 8 ns
-   * - sdram
-     - core
-     - request FIFO read pointer
-     - same FIFO
-     - 8 ns
-   * - core
-     - egress A
-     - frame FIFO A write pointer (72-bit words in block RAM)
-     - FIFO, Gray pointers
-     - 8.3 ns
-   * - egress A
-     - core
-     - frame FIFO A read pointer
-     - same FIFO
-     - 8.3 ns
-   * - core
-     - egress B
-     - frame FIFO B write pointer (72-bit words in block RAM)
-     - FIFO, Gray pointers
-     - 8.3 ns
-   * - egress B
-     - core
-     - frame FIFO B read pointer
-     - same FIFO
-     - 8.3 ns
-   * - return
-     - core
-     - command FIFO write pointer and 64-bit words (distributed RAM)
-     - FIFO, Gray pointers
-     - 8.3 ns
-   * - core
-     - return
-     - command FIFO read pointer
-     - same FIFO
-     - 8.3 ns
-   * - return
-     - egress A, egress B
-     - credit limit (link, epoch, limit), resynchronise command
-     - handshake
-     - 8.3 ns
-   * - egress A, egress B
-     - core
-     - link synced (level), resynchronisation, new-epoch, frame-sent and close-sent events (toggles)
-     - two-flop synchronisers, events at least six link words apart
-     - none
-   * - osc
-     - core
-     - return freeze (level) and its drained acknowledgement back
-     - two-flop, both ways
-     - none
-   * - sdram
-     - core
-     - stripe ready, stripe dropped, domain lost
-     - handshake
-     - 8 ns
-   * - core
-     - sdram
-     - buffer release
-     - handshake
-     - 8 ns
-   * - sdram
-     - ingress
-     - free-buffer token
-     - handshake
-     - 8 ns
-   * - osc
-     - sdram
-     - ingress freeze, with its acknowledgement back
-     - handshake
-     - 8 ns
-   * - osc
-     - ingress
-     - freeze (register reset), with its acknowledgement back
-     - two-flop, both ways
-     - none
-   * - core
-     - osc
-     - ``DOMAIN_RESET`` request
-     - handshake
-     - 13.3 ns
-   * - core
-     - egress A, egress B
-     - ``STATUS_INTERVAL``
-     - handshake
-     - 8.3 ns
-   * - ingress, sdram, return, egress A, egress B, osc
-     - core
-     - register counters
-     - Gray event counter
-     - 8 ns from sdram, 8.3 ns from the link domains, 13.3 ns from osc
-   * - ingress, return, egress A, egress B, osc
-     - core
-     - ``STATUS`` bits (PLLs locked, clock present, aligned, synced)
-     - two-flop
-     - none
-   * - sdram
-     - core
-     - ``STATUS`` buffer states
-     - handshake
-     - 8 ns
-   * - osc
-     - every domain
-     - reset
-     - reset synchroniser
-     - none
-   * - core
-     - sdram
-     - core reset (``core_reset_sync`` in ``sdram``)
-     - reset synchroniser
-     - none
-   * - sdram
-     - core
-     - sdram reset as ``memory_lost`` (``sdram_reset_sync`` in ``sdram``)
-     - reset synchroniser
-     - none
-   * - core, return
-     - egress A, egress B
-     - core reset and return reset into each link (``egress_link``)
-     - two-flop
-     - none
-   * - egress A, egress B
-     - core, return
-     - each link's reset into the core and return sides (``egress_link``)
-     - two-flop
-     - none
-   * - osc
-     - egress A, egress B
-     - drain request before a register reset (``drain_sync``)
-     - two-flop
-     - none
-   * - egress A, egress B
-     - osc
-     - quiet acknowledgement of the drain (``egress_quiet_sync``)
-     - two-flop
-     - none
-   * - every domain
-     - osc
-     - reset state
-     - two-flop
-     - none
-   * - ingress, return
-     - osc
-     - clock monitor bit
-     - two-flop
-     - none
-   * - every PLL
-     - osc
-     - lock
-     - two-flop
-     - none
 
 The stripe FIFO's drain is the one crossing of a multi-bit value that is not
 Gray coded. Ingress commits a frame's words at once when its CRC has
@@ -547,6 +367,9 @@ primitives the divided clock and its edge clock are kept in phase by the
 start-up sequence. Ingress drop and end words travel inside the stripe FIFO,
 so they need no crossing of their own.
 
+Routed check
+~~~~~~~~~~~~
+
 nextpnr-ecp5 cannot be told about these crossings. The FREQUENCY lines of the
 constraints file define the clocks, and nextpnr derives the PLL outputs from
 them, but it only reports the worst path between two domains ("Max delay
@@ -554,13 +377,69 @@ posedge ... -> posedge ...") and never fails a run on it. An SDC file given
 with ``--sdc`` accepts ``set_false_path`` and prints that it "does not do
 anything(yet)", and the LPF has no path constraints that nextpnr reads.
 Cross-domain paths are therefore placed and routed with nothing but their
-clocks' frequencies to guide them, and their bounds must be checked on the
-routed design. The release check that does this, ``scripts/check_crossings.py``,
-is still to be written. It will read the report that nextpnr writes with
-``--report`` and ``--detailed-timing-report``, which lists every net with the
-clock domains and routed delay of each endpoint. It must fail on any net that
-crosses between domains and is not in the table above, and on any crossing
-whose bits differ by more than its bound.
+clocks' frequencies to guide them, and their bounds are checked on the routed
+design by ``scripts/check_crossings.py``. ``flow/pnr.sh`` runs it after every
+routed run, and the run fails if the check fails or cannot run.
+
+The check reads the report that nextpnr writes with ``--report`` and
+``--detailed-timing-report`` and the routed netlist that it writes with
+``--write``. The report gives, for every register input that nextpnr times,
+the clock that captures it and the earliest and latest arrival of each clock
+that launches a path into it, counted from the launching edge and including
+clock-to-out and logic. It names only one launching clock for each net, so
+the check finds the launches itself. From every register input in the routed
+netlist it walks back through logic to the flops, block RAMs and I/O registers
+that drive it. A distributed RAM counts as launched by its write clock as well
+as by its read address, because its stored word crosses even though nextpnr
+times only the read address. The check then holds this model against the
+report. Every input that the report times must have the same capture clock,
+as many launching clocks and the same first one, or the check fails.
+
+An input reached from a register of another domain is a crossing, and it
+must belong to exactly one row, as one of the parts below. A crossing that
+fits no row, fits a row with other domains, or fits two rows fails, and so
+does a row with no crossing.
+
+Forward parts cross from the row's From domain to its To domain, and
+backward parts the other way.
+
+==================  =====================================  ====================================
+Synchroniser        Part                                   Recognised by
+==================  =====================================  ====================================
+FIFO                write pointer, forward                 flops of ``write_pointer_sync``
+FIFO                read pointer, backward                 flops of ``read_pointer_sync``
+FIFO                reset handshake, both ways             flops of ``read_handshake_sync`` and ``write_handshake_sync``
+FIFO                words in distributed RAM, forward      read from a RAM cell of ``memory``
+handshake           request, forward                       flops of ``request_sync``
+handshake           data, forward                          launched by the flops of ``held_data``
+handshake           acknowledgement, backward              flops of ``acknowledge_sync``
+event counter       count, forward                         flops of ``gray_sync``
+two-flop            every bit, forward                     flops of ``sync_stage``
+reset synchroniser  set inputs, forward                    the first stage, and the ``cdc_reset_sync`` and ``reset_tree`` flops set by the same net
+==================  =====================================  ====================================
+
+The bits of a FIFO pointer, of an event counter, and of a handshake's
+request and data together must span less than the shorter clock period, from
+the earliest arrival of any bit to the latest of any. A bit with several
+launching clocks (a flop whose reset was turned into logic, for example)
+keeps its widest range. The data of a handshake must settle no later than
+the request's earliest arrival, because both leave on the same source edge.
+A word of a distributed RAM FIFO is written one write-clock cycle before the
+pointer step that publishes it (``cdc_fifo``), so it must settle within one
+write period after the earliest arrival of any write pointer bit. nextpnr
+gives no delay from the RAM's write clock, so the check takes the arrival at
+the read register, which already holds the read address and RAM read, and
+adds 0.823 ns, the WCK to F delay of speed grade 7 in the Trellis timing
+database. The Bound column must equal the shorter of the two periods that
+nextpnr was given, to 0.05 ns.
+
+A missing or unreadable report or netlist, a report without the detailed net
+timings, and a cell type on a path that the check does not know all fail the
+check. Inputs fed only from pins are interface paths and are left to the link
+and SDRAM budgets below. The arrival times include no difference between the
+clock trees of the two domains, which nextpnr does not relate, so the
+check bounds the spread of bits within one crossing and never a path against
+a clock period.
 
 SDRAM clock phase
 -----------------
@@ -687,5 +566,10 @@ Not yet settled
   in the pin and bank plan's clock nets. The skew between a link's two edge
   clock trees is not checked.
 * The SDRAM clock phase rests on the assumed figures above.
-* ``scripts/check_crossings.py`` is not written, so no crossing bound has been
+* The routed crossing check fails on the one-lane build (``runs/crossings-1-lane``).
+  The data of seven of the nine handshakes settle up to 1.0 ns after their
+  request starts. nextpnr times the OCEA pin of each 36-bit frame FIFO RAM on
+  CLKA, the core clock, while ``egress_ram`` drives it from the egress side,
+  so the check finds an unlisted crossing. Which clock the silicon uses for
+  OCEA in the 36-bit mode is not known to us. The whole design has not been
   checked.
