@@ -68,7 +68,7 @@ timeout "${PNR_TIME_LIMIT:-330m}" nextpnr-ecp5 --85k --package CABGA554 --speed 
   --pre-place "$root/flow/capacity.py" --placer "${PNR_PLACER:-static}" --seed "$seed" \
   --pre-route "$root/flow/placed_cells.py" --router "${PNR_ROUTER:-router1}" --threads "${PNR_THREADS:-1}" \
   --write "$run/penacova_top_routed.json" --textcfg "$run/penacova_top.config" \
-  --report "$run/report.json" --log "$run/nextpnr.log" > "$run/nextpnr.out" 2>&1 || status=$?
+  --report "$run/report.json" --detailed-timing-report --log "$run/nextpnr.log" > "$run/nextpnr.out" 2>&1 || status=$?
 
 if [ -s "$run/penacova_top.config" ]; then
   ecppack --compress --input "$run/penacova_top.config" --bit "$run/penacova_top.bit" || status=1
@@ -76,6 +76,10 @@ fi
 
 "$python" "$root/flow/check_pnr.py" --lpf "$lpf" --log "$run/nextpnr.log" \
   --netlist "$run/penacova_top_routed.json" --report "$run/report.json" || status=1
+
+# Crossing bounds
+"$python" "$root/scripts/check_crossings.py" --report "$run/report.json" \
+  --netlist "$run/penacova_top_routed.json" || status=1
 
 # The placement is drawn from the cells' bels as routing began, so a run
 # whose routing never ends still leaves its picture
