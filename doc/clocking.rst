@@ -567,8 +567,8 @@ Not yet settled
   clock trees is not checked.
 * The SDRAM clock phase rests on the assumed figures above.
 * The routed crossing check fails on the one-lane build (``runs/crossings-1-lane``).
-  The data of seven of the nine handshakes settle up to 1.0 ns after their
-  request starts. nextpnr times the OCEA pin of each 36-bit frame FIFO RAM on
+  In seven of the eight handshakes that carry data, the data settle up to
+  1.0 ns after their request starts. nextpnr times the OCEA pin of each 36-bit frame FIFO RAM on
   CLKA, the core clock, while ``egress_ram`` drives it from the egress side,
   so the check finds an unlisted crossing. Which clock the silicon uses for
   OCEA in the 36-bit mode is not known to us. The whole design has not been
