@@ -435,8 +435,9 @@ nextpnr was given, to 0.05 ns.
 
 A missing or unreadable report or netlist, a report without the detailed net
 timings, and a cell type on a path that the check does not know all fail the
-check. Inputs fed only from pins are interface paths and are left to the link
-and SDRAM budgets below. The arrival times include no difference between the
+check. Paths that start at a pin are interface paths and are left to the link
+and SDRAM budgets below. The LOCK outputs of the PLLs, which nextpnr does not
+time, count as a domain of their own (PLL in the table). The arrival times include no difference between the
 clock trees of the two domains, which nextpnr does not relate, so the
 check bounds the spread of bits within one crossing and never a path against
 a clock period.
