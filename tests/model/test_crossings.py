@@ -23,6 +23,7 @@ TABLE = """From,To,What crosses,Synchroniser,Instances,Bound
 sdram,core,request FIFO,"FIFO, Gray pointers",fifo,8 ns
 sdram,core,stripe events,handshake,events,8 ns
 sdram,core,a level,two-flop,flag_sync,none
+sdram,core,sdram reset,reset synchroniser,reset_sync,none
 """
 
 
@@ -42,18 +43,19 @@ class Design:
             self.nets[name] = self.bits
         return self.nets[name]
 
-    def cell(self, name, kind, inputs, outputs, parameters=None):
+    def cell(self, name, kind, inputs, outputs, parameters=None, source=""):
         connections = {port: [self.wire(net)] for port, net in {**inputs, **outputs}.items()}
         directions = {port: "input" for port in inputs} | {port: "output" for port in outputs}
-        self.cells[name] = {"type": kind, "parameters": parameters or {}, "attributes": {},
+        self.cells[name] = {"type": kind, "parameters": parameters or {}, "attributes": {"src": source},
                             "port_directions": directions, "connections": connections}
 
-    def register(self, name, clock, data, delay=(1.0, 1.1)):
+    def register(self, name, clock, data, delay=(1.0, 1.1), reset=None, source=""):
         """A flop named after its output vector, as Yosys names them"""
         base = re.sub(r"\[\d+\]$", "", name)
         index = sum(cell.startswith(f"{base}_TRELLIS_FF_Q") for cell in self.cells)
         cell = f"{base}_TRELLIS_FF_Q" + (f"_{index}" if index else "")
-        self.cell(cell, "TRELLIS_FF", {"CLK": f"$glbnet${clock}", "M": data}, {"Q": name})
+        inputs = {"CLK": f"$glbnet${clock}", "M": data} | ({"LSR": reset} if reset else {})
+        self.cell(cell, "TRELLIS_FF", inputs, {"Q": name}, source=source)
         self.flops[name] = cell
         self.delays[(cell, "M")] = delay
 
@@ -129,6 +131,15 @@ def build():
     design.register("flag", "clk_sdram", "flag_next")
     design.register("flag_sync.sync_stage[0]", "clk_core", "flag")
     design.register("flag_seen", "clk_core", "flag_sync.sync_stage[0]")
+
+    # Reset: the first stage, a second stage named after its output, and a copy
+    design.register("sdram_reset", "clk_sdram", "sdram_reset_next")
+    design.register("reset_sync.sync_stage[0]", "clk_core", "ground", reset="sdram_reset",
+                    source="rtl/cdc/cdc_reset_sync.sv:12.3")
+    design.register("memory_lost", "clk_core", "reset_sync.sync_stage[0]", reset="sdram_reset",
+                    source="rtl/cdc/cdc_reset_sync.sv:12.3")
+    design.register("core_reset_copy", "clk_core", "memory_lost", reset="sdram_reset",
+                    source="rtl/clocking/reset_tree.sv:25.5")
     return design
 
 
@@ -171,7 +182,14 @@ def test_crossing_missing_from_table_fails(tmp_path):
 def test_table_entry_without_nets_fails(tmp_path):
     table = TABLE + "sdram,core,another level,two-flop,other_sync,none\n"
     failures, _ = run(build(), tmp_path, table)
-    assert failures == ["line 5: no crossing found for other_sync (sdram to core)"]
+    assert failures == ["line 6: no crossing found for other_sync (sdram to core)"]
+
+
+def test_reset_reaching_other_logic_fails(tmp_path):
+    design = build()
+    design.register("stray", "clk_core", "ground", reset="sdram_reset", source="rtl/sdram/sdram.sv:90.3")
+    failures, _ = run(design, tmp_path)
+    assert failures == ["unlisted crossing stray_TRELLIS_FF_Q.LSR from sdram to core on net sdram_reset"]
 
 
 def test_crossing_in_the_wrong_direction_fails(tmp_path):
