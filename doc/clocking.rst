@@ -567,10 +567,10 @@ Not yet settled
   in the pin and bank plan's clock nets. The skew between a link's two edge
   clock trees is not checked.
 * The SDRAM clock phase rests on the assumed figures above.
-* The routed crossing check fails on the one-lane build (``runs/crossings-1-lane``).
-  In seven of the eight handshakes that carry data, the data settle up to
-  1.0 ns after their request starts. nextpnr times the OCEA pin of each 36-bit frame FIFO RAM on
+* The routed crossing check fails on the one-lane build and on the whole
+  design routed on seed 2 (``runs/crossings-1-lane``). On the whole design
+  the data of all eight handshakes that carry data settle after their
+  request starts, by up to 4.0 ns. nextpnr times the OCEA pin of each 36-bit frame FIFO RAM on
   CLKA, the core clock, while ``egress_ram`` drives it from the egress side,
   so the check finds an unlisted crossing. Which clock the silicon uses for
-  OCEA in the 36-bit mode is not known to us. The whole design has not been
-  checked.
+  OCEA in the 36-bit mode is not known to us.

@@ -1,5 +1,5 @@
-Crossing check on the one-lane build
-====================================
+Crossing check on the one-lane build and the whole design
+=========================================================
 
 We ran the routed crossing check first on a diagnostic build with one lane,
 because it places and routes in minutes and holds every crossing of the
@@ -76,10 +76,34 @@ report without ``detailed_net_timings``     stops with exit 1 before any check
 no report                                   stops with exit 1, ``no report``
 ==========================================  ===========================================
 
+Whole design, seed 2
+--------------------
+
+The eight-lane design of the same commit was then routed on seed 2 with
+``bash flow/pnr.sh --seed 2``, which ran the check itself. Routing took
+8,675 s, and the run failed its clocks (core 66.5, sdram 98.9, ingress 118.5
+and return 97.5 MHz against their targets). The check found 607 crossing
+endpoints, all in the table apart from the same four OCEA pins, and the
+same two kinds of failure. All eight handshakes that carry data now fail the
+order, the worst by 4.0 ns (egress B ``STATUS_INTERVAL``, data at 5.707 ns
+and request from 1.732 ns). Every spread still passes.
+
+=====================================  ========  ========  ========
+Bound                                  One lane  Eight     Limit ns
+=====================================  ========  ========  ========
+FIFO pointer bits, spread              0.820     0.787     8.0
+event counter bits, spread             0.679     0.790     8.0
+handshake request and data, spread     2.549     4.903     8.3
+distributed RAM words, latest          3.708     4.026     9.6
+handshake data no later than request   7 fail    8 fail    -
+=====================================  ========  ========  ========
+
+The limit column gives the limit of the worst entry on the eight-lane run.
+
 Not checked
 -----------
 
-The whole design has not been through the check. Hold and the skew between
+Hold and the skew between
 the clock trees of two domains are not in the figures, and the 0.823 ns that
 the check adds for a distributed RAM's write is the Trellis database figure,
 not a routed one.

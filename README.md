@@ -128,7 +128,7 @@ holds only the two failures of the routed crossing check.
 | SDRAM pin timing | the SDRAM clock phase budget leaves 1.5 ns of command setup margin, but the I/O register output delay and skew, the board flight and the input register setup and hold in it are assumed. `sd_cke` sits on AD3, the WRITEN pin, so the device must boot in master SPI mode with the slave parallel port not kept. Clock and reset plan, section SDRAM clock phase, and pin and bank plan, section SDRAM |
 | LVDS link timing | the budget of the ingress, return and egress links leaves 0.17 ns of a 2.083 ns bit, but every FPGA and board figure in it is assumed, because we have no grade 7 data sheet figures. It is not closed until they are replaced, and it fails if the egress PLL jitter at its 5 MHz phase detector exceeds 0.42 ns peak to peak. The skew between the two edge-clock trees of an egress bank has no figure. Clock and reset plan, section Link timing budgets |
 | Boot images | the flow packs the golden and update images and the flash map (`make boot`), and its check shows with `ecpunpack` that an erased, cut-off or corrupt update fails its CRC and that the jump record leads to the golden image. That the device takes the jump after a load started by PROGRAMN, and honours the boot address, cannot be shown with these tools and needs a board. The images have been built only from the empty LFE5U-85F configuration, not from the routed design. The query node must write `REBOOT` after every power-up to run the update. Pin and bank plan, section Flash map and boot images |
-| Clock crossings | `scripts/check_crossings.py` checks every crossing of a routed run against the crossing table (clock and reset plan, section Clock crossings), and `flow/pnr.sh` runs it. On the one-lane build it fails: in seven of the eight handshakes that carry data the data settle after the request, and nextpnr times the frame FIFO RAMs' OCEA pin on the core clock while the egress clock drives it. The whole design has not been checked. `runs/crossings-1-lane/` |
+| Clock crossings | `scripts/check_crossings.py` checks every crossing of a routed run against the crossing table (clock and reset plan, section Clock crossings), and `flow/pnr.sh` runs it. On the one-lane build and on the whole design routed on seed 2 (RTL of 61149de) it fails: handshake data settle after the request (all eight handshakes that carry data on the whole design, by up to 4.0 ns), and nextpnr times the frame FIFO RAMs' OCEA pin on the core clock while the egress clock drives it. Every pointer, counter and handshake spread passes. `runs/crossings-1-lane/` |
 | Code | the reset handshake of the dual-clock FIFOs is written out three times (`cdc_fifo`, `egress_fifo` and the new `ingress_fifo`) |
 | Unverified | the DP16KD pin order of the 36-bit staging RAM against the silicon; nextpnr lowers it with the halves swapped from Yosys's order |
 | Not built yet | full-length rate runs, line coverage, the netlist smoke test, the four-state Icarus run (Icarus 13 stops at the `inside` expressions of `clocking_unit` and `link_sequencer`), the stream buffer unit test, the dictionary-column rate case, and routed results on four seeds |
