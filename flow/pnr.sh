@@ -77,6 +77,10 @@ fi
 "$python" "$root/flow/check_pnr.py" --lpf "$lpf" --log "$run/nextpnr.log" \
   --netlist "$run/penacova_top_routed.json" --report "$run/report.json" || status=1
 
+# Crossing bounds
+"$python" "$root/scripts/check_crossings.py" --report "$run/report.json" \
+  --netlist "$run/penacova_top_routed.json" || status=1
+
 # The placement is drawn from the cells' bels as routing began, so a run
 # whose routing never ends still leaves its picture
 if [ -s "$PLACED_CELLS" ]; then
