@@ -180,8 +180,8 @@ release is an ordinary path of the domain. The sdram, core and return resets
 reach units spread over the die, so each unit gets its own copy, a chain of
 two more flops that are set with the synchroniser and released one after the
 other. Every copy leaves reset on the same edge, and no reset net has to cross
-the die in one cycle. Each domain reports its reset state
-back to the sequencer through a two-flop synchroniser.
+the die in one cycle. The sdram domain reports its reset state back to the
+sequencer through a two-flop synchroniser.
 
 The synchronisers start asserted, and so does the ingress logic reset that
 follows the stripe FIFO's write-side reset. The first clock edge of a domain

@@ -143,3 +143,17 @@ Not checked
 * The netlist is the one before nextpnr. Packing, the I/O registers that
   ``flow/pin_registers.py`` moves into the I/O cells, and routing delays are
   not simulated.
+
+Rerun on the repaired RTL
+-------------------------
+
+``make netlist-smoke`` was run again from a clean clone of commit e65d1a2,
+whose RTL is that of c71226c. It synthesized in 452 s, and the build and the
+``smoke`` run then took 504 s and passed:
+
+.. code-block:: text
+
+   PASS smoke in 504s with the build
+   1 passed, 0 failed
+
+The four-state run was not repeated on this netlist.
