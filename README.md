@@ -85,7 +85,7 @@ placement picture.
 
 The test figures below come from commit e65d1a2, whose CI run (`.ci/run` on
 a clean clone with an empty HOME) passed all 13 suites in 619 s on 2026-12-23.
-Later commits change only this README and the run records.
+Later commits change only documents, run records and the known-miss entries of checks that run outside CI.
 The routed figures come from commit c71226c, the last commit to change
 `rtl/` (`runs/top-pnr-repaired/`), and the other place-and-route and
 out-of-context figures from the runs named in the table, which say which
