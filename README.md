@@ -83,9 +83,9 @@ placement picture.
 
 ## Status
 
-The test figures below come from commit e65d1a2, whose CI run (`.ci/run` on
-a clean clone with an empty HOME) passed all 13 suites in 619 s on 2026-12-23.
-Later commits change only documents, run records and the known-miss entries of checks that run outside CI.
+The test figures below come from commit 7457d72, whose CI run (`.ci/run` on
+a clean clone with an empty HOME) passed all 13 suites in 668 s on 2026-12-23.
+Later commits change only this README.
 The routed figures come from commit c71226c, the last commit to change
 `rtl/` (`runs/top-pnr-repaired/`), and the other place-and-route and
 out-of-context figures from the runs named in the table, which say which
@@ -111,7 +111,7 @@ outside CI.
 | Lane rate on the worst DIRECT_V2 length pattern (0, 1, 1, 1) | 20,360 span cycles for 10,000 rows against a bound of 30,000 | `tb/lane/run.sh`, case `rate_lengths_0111` |
 | scheduler unit testbench | 61 of 61 | `tb/scheduler/run.sh` |
 | egress and control unit testbench | 5 of 5 | `tb/egress/run.sh` |
-| Top-level testbench | the 22 CI scenarios pass: start-up from random flip-flop values on eight seeds with nothing closed before the first stripe, board resets of 2 us under a 2 us credit pace, of 3 us with a row open, of 150 us with a row open (no row open past tRAS maximum) and of 3 us right after a WRITE (no command taken while the controller is in reset), sdram resets with a stripe begun or waiting, the rest of a stripe after an ingress reset, clock stops that cut a stripe in frame 1 with `INGRESS_DROPPED` read, close copies in the merge path at a link reset and in a staging slot across a core reset, lanes aborted during a dictionary load, a burst of egress resets, and `led[1]` and `STATUS` during a clock stop. The self-test with its 9 plants passes (commit f86d14c). The release set passed 19 of 21 at commit 67cfbd8; both misses were mended later and pass in the CI list, and the release set was not rerun | `tb/top/run.sh --ci`, `--loopback`, `--release` |
+| Top-level testbench | the 22 CI scenarios pass: start-up from random flip-flop values on eight seeds with nothing closed before the first stripe, board resets of 2 us under a 2 us credit pace, of 3 us with a row open, of 150 us with a row open (no row open past tRAS maximum) and of 3 us right after a WRITE (no command taken while the controller is in reset), sdram resets with a stripe begun or waiting, the rest of a stripe after an ingress reset, clock stops that cut a stripe in frame 1 with `INGRESS_DROPPED` read, close copies in the merge path at a link reset and in a staging slot across a core reset, lanes aborted during a dictionary load, a burst of egress resets, and `led[1]` and `STATUS` during a clock stop. The self-test with its 9 plants passes (commit f86d14c). The release set (13 longer scenarios and every CI scenario but `ci`, 34 runs) passed 34 of 34 at commit 7457d72, whose RTL is that of c71226c | `tb/top/run.sh --ci`, `--loopback`, `--release` |
 | Verilator lint of the whole design | clean, 58 files | `scripts/lint.sh` |
 | Planted bugs | 3 of 3 caught (a fourth row is equivalent and listed as such) | `tests/planted/bugs.tsv` |
 | SDRAM pin registers | every SDRAM pin that switches has its register in its I/O cell; only the constant `sd_cke` leaves from the fabric, and the pack fails on any other SDRAM pin in the fabric | `flow/pin_registers.py`, `runs/sdram-pins/` |
@@ -143,4 +143,4 @@ outside CI.
 | Code | `rtl/common/ram_block.sv` is instantiated nowhere. The reset handshake of the dual-clock FIFOs is written out three times (`cdc_fifo`, `egress_fifo` and the new `ingress_fifo`) |
 | Unverified | the DP16KD pin order of the 36-bit staging RAM against the silicon; nextpnr lowers it with the halves swapped from Yosys's order |
 | Four-state run | `make four-state` runs Icarus on the netlist flattened and split into one module per unit, in about 9 minutes, but both cases fail (known misses): unknown nets between units from 0.62 us, unknown status frames and SDRAM commands later, and a planted undriven `flash_cs_n` that the split drives again. The split loses drivers (167 wires used with no driver after it, none before), so this says nothing about the design yet. `runs/netlist-sim/` |
-| Not run | the full-length rate runs of the dictionary and dense columns (the dictionary one was still running when these figures were written), the SDRAM efficiency under load, the release set of top-level scenarios since commit 67cfbd8, and the four-state run on the repaired RTL |
+| Not run | the full-length rate runs of the dictionary and dense columns (the dictionary one was still running when these figures were written), the SDRAM efficiency under load, and the four-state run on the repaired RTL |
