@@ -170,7 +170,9 @@ for the 16 numbers just below the new stripe, and the whole gap is counted in
   number is set only by configuration, so the flash controller continues its
   numbering across every reset, its own included.
 * The frame index in an ingress close record is the number of frames of the
-  stripe accepted before the failure.
+  stripe accepted before the failure. A frame whose CRC has checked but whose
+  words are not yet committed when the clock stops or ingress is reset is not
+  counted, so a stripe with no frame committed names frame index 0.
 
 Ingress-ready
 -------------

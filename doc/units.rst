@@ -57,7 +57,7 @@ The sdram side sees a frame's words only after ingress has committed them,
 once the frame's CRC has checked. When ingress is frozen for a drain, the read
 side follows the last commit itself instead of the Gray pointer (clock and
 reset plan, section Clock crossings), so the frame index of a cause-10 drop
-counts every frame that checked before the clock stopped.
+counts every frame committed before the clock stopped.
 
 Free-buffer tokens go the other way as a handshake carrying one buffer bit.
 Ingress holds at most two tokens and puts the token's buffer into the start
