@@ -85,7 +85,9 @@ placement picture.
 
 The test figures below come from commit 7457d72, whose CI run (`.ci/run` on
 a clean clone with an empty HOME) passed all 13 suites in 668 s on 2026-12-23.
-Later commits change only this README.
+Later commits change only this README and two sentences of the interface
+specification and unit interfaces; CI passed all 13 suites again at 6feb1c4
+(under 14 minutes).
 The routed figures come from commit c71226c, the last commit to change
 `rtl/` (`runs/top-pnr-repaired/`), and the other place-and-route and
 out-of-context figures from the runs named in the table, which say which
