@@ -309,6 +309,14 @@ resets its own pointer and acknowledges, and only then is the first side's
 reset released. An egress side finishes the frame it is sending before it
 acknowledges, so a frame never leaves half sent.
 
+Before a register reset of an egress link the sequencer asks the link to
+drain. The link starts no frame once it sees the request and reports quiet
+when its last frame has left, and only then is its reset asserted. The
+request stays up until the reset is released, and the link also starts no
+frame in a cycle where its own reset is asserted, so a frame is never counted
+for the core in the cycle that the reset takes. The ingress and return drains
+are held the same way.
+
 No port accepts a transfer while the logic behind it is in reset. A FIFO side
 shows full or empty while either side is in reset or the handshake has not
 finished. A handshake keeps its request low. ``ing_ready`` is low while the

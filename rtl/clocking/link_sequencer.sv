@@ -4,9 +4,11 @@
 // that the monitor finds present), then stops the edge clock, pulses the
 // divider reset, restarts the edge clock and releases the gearing and logic
 // resets, each step STEP_CYCLES apart. A lost clock or a register reset first
-// asks for the link's drain and only then puts the logic back in reset. A
-// register reset keeps the edge clock and gearing running and lasts
-// HOLD_CYCLES, while a lost clock sends the link back to waiting.
+// asks for the link's drain and only then puts the logic back in reset. The
+// drain request stays up until the logic is released again, so a link never
+// sees its drain end before its reset. A register reset keeps the edge clock
+// and gearing running and lasts HOLD_CYCLES, while a lost clock sends the
+// link back to waiting.
 module link_sequencer #(
   parameter bit FORWARDED   = 1'b0,
   parameter int STEP_CYCLES = 8,
@@ -104,7 +106,7 @@ module link_sequencer #(
       divider_reset <= state == WAIT ? !FORWARDED : state == DIVIDER_RESET;
       gearing_hold  <= !(state inside {RUN, DRAIN, HOLD});
       logic_hold    <= !(state inside {RUN, DRAIN});
-      drain_request <= state == DRAIN;
+      drain_request <= state == DRAIN || (drain_request && state != RUN);
     end
 
 endmodule

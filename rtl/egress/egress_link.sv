@@ -127,7 +127,7 @@ module egress_link (
     .write_free    (fifo_write_free),
     .write_in_reset(fifo_write_in_reset),
     .read_clk      (clk_link),
-    .read_reset    (link_reset),
+    .read_reset    (link_reset || resync_request),
     .read_valid    (fifo_read_valid),
     .read_ready    (fifo_read_ready),
     .read_data     (fifo_read_data),
@@ -137,10 +137,14 @@ module egress_link (
   // A local copy of the link reset drives the link logic, so that the reset
   // tree's long net has a single load here. The FIFO read side takes the
   // port itself, because it must see a reset while the link clock is stopped.
+  // A resynchronise command resets the FIFO too, from its read side, so the
+  // frames queued behind the one on the wire are lost as at a link reset and
+  // the core hears of it at once through the FIFO's write side.
   // It starts asserted, and the sender starts with no frame and no free
   // cycle, so that the first clock edge after configuration cannot move the
   // link state that resets keep or toggle an event for the core.
   logic reset_local;
+  logic resync_request;
 
   initial reset_local = 1'b1;
 
@@ -449,7 +453,6 @@ module egress_link (
   logic        counted_ready;
   logic        next_slot;
   logic        apply_resync;
-  logic        resync_request;
   logic        core_lost;
   logic        start_sync;
   logic        start_counted;
@@ -464,7 +467,11 @@ module egress_link (
     return 1'((value - reference) >> 31);
   endfunction
 
-  assign free_cycle    = link_free && !drain_seen;
+  // A start in the first cycle of a link reset would step the event toggles
+  // and the epoch, which the reset keeps, for a frame that never goes out.
+  // The drain's release can reach the sender a cycle ahead of the reset, so
+  // the local reset closes the gate as well.
+  assign free_cycle    = link_free && !drain_seen && !reset_local;
   assign apply_resync  = free_cycle && resync_pending;
   assign start_sync    = free_cycle && !resync_pending && !link_synced && (sync_due || interval_expired);
   assign start_counted = free_cycle && !resync_pending && counted_ready;
@@ -508,17 +515,18 @@ module egress_link (
   // that cycle must not count as a core reset. Otherwise the resynchronisation
   // it asks for is applied in the next cycle, ahead of the local reset, and
   // reported to the core a second time.
-  assign core_lost = fifo_read_in_reset && !fifo_reset_previous && !link_reset;
+  assign core_lost = fifo_read_in_reset && !fifo_reset_previous && !link_reset && !resync_request;
 
-  // A link reset is reported to the core when it begins, from the core side
-  // of the FIFO, because the frames it loses are gone at once and the core
-  // must fail their stripes before it sends any close record. The
-  // resynchronisation that follows the reset is then not reported again.
+  // A link reset or a resynchronise command is reported to the core when it
+  // begins, from the core side of the FIFO, because the frames it loses are
+  // gone at once and the core must fail their stripes before it sends any
+  // close record. The resynchronisation that follows is then not reported
+  // again.
   logic reset_reported;
 
   always_ff @(posedge clk_link)
-    if (reset_local)       reset_reported <= 1'b1;
-    else if (apply_resync) reset_reported <= 1'b0;
+    if (reset_local || resync_request) reset_reported <= 1'b1;
+    else if (apply_resync)             reset_reported <= 1'b0;
 
   // Credits and resynchronisation. A credit is held in one cycle, compared
   // with the limit and its epoch in the next, and applied in the third. The
