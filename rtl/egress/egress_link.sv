@@ -112,6 +112,7 @@ module egress_link (
     end
 
   // Frame FIFO
+  logic        resync_request;
   logic        fifo_read_valid;
   logic        fifo_read_ready;
   logic [71:0] fifo_read_data;
@@ -144,7 +145,6 @@ module egress_link (
   // cycle, so that the first clock edge after configuration cannot move the
   // link state that resets keep or toggle an event for the core.
   logic reset_local;
-  logic resync_request;
 
   initial reset_local = 1'b1;
 
