@@ -484,6 +484,25 @@ def check_link(link, frames, junk, events, sent, report, summary):
     return good, incarnations, cut
 
 
+def resync_outcomes(link, events, sent, incarnations):
+    """Each resynchronise command for the link with whether it acts, or None
+    when a reset of the link or the core leaves that open. The sync rule in
+    check_link decides the same way, and the two must agree."""
+    resets = reset_windows(events, LINKS[link])
+    cores = [window for window in core_windows(events) if window[0] > 0]
+    outcomes = []
+    for command in sent:
+        if command["kind"] != 4 or command["corrupt"] or command["link_or_tag"] != link:
+            continue
+        current = [incarnation for incarnation in incarnations if incarnation.sync_start < command["end"]]
+        if inside(resets, command["end"], after=SYNC_AFTER_RESET) or inside(cores, command["end"], after=RESYNC_SLACK) \
+                or not current:
+            outcomes.append((command, None))
+        else:
+            outcomes.append((command, command["epoch"] == current[-1].epoch))
+    return outcomes
+
+
 # Frames written into the FIFO against frames on the link
 
 def response_key(address, tag, status, data):
@@ -496,7 +515,18 @@ def model_key(frame):
     return (frame.type, len(frame.payload), words[2], frame.offset, bytes(frame.payload))
 
 
-def check_exactly_once(link, links, good, events, sent, report, summary):
+# The link takes a resynchronise command about 0.1 us after its frame ends on
+# the return pin, and we allow 0.15 us. The write side of the frame FIFO goes
+# into reset within 4 core cycles of the take, link_down is logged 2 core
+# cycles after that, and the handshake ends the reset 4 link and 5 core cycles
+# after it began. A frame begun before the end may be lost.
+RESYNC_TAKE = 150_000
+LINK_PS = 8333
+FIFO_RESET_AFTER_COMMAND = RESYNC_TAKE + 9 * CORE_PS + 4 * LINK_PS
+FIFO_RESET_AFTER_LINK_DOWN = 3 * CORE_PS + 4 * LINK_PS
+
+
+def check_exactly_once(link, links, good, events, sent, incarnations, report, summary):
     name = LINKS[link].upper()
     responses = {}
     written = []
@@ -515,11 +545,26 @@ def check_exactly_once(link, links, good, events, sent, report, summary):
     losses = [("reset", start, end) for start, end in reset_windows(events, LINKS[link]) if start > 0]
     losses += [("core reset", start, end) for start, end in core_windows(events) if start > 0]
 
+    # An acting command loses what its link held, but nothing begun after its FIFO reset
+    downs = [event.time for event in events if event.kind == "LD" and int(event.fields[0]) == link]
+    fifo_resets = []
+    for command, acts in resync_outcomes(link, events, sent, incarnations):
+        if acts is False:
+            continue
+        end = command["end"] + FIFO_RESET_AFTER_COMMAND
+        down = next((time for time in downs if command["end"] <= time <= command["end"] + LINK_DOWN_LIMIT), None)
+        if down is not None:
+            end = min(end, down + FIFO_RESET_AFTER_LINK_DOWN)
+        fifo_resets.append((command["end"], end))
+
     def lost_ok(entry, after_time, before_time):
         _, first, last, _ = entry
         for kind, start, end in losses:
             if after_time - 3 * US <= end and start <= before_time and first <= end + 2 * US:
                 return kind
+        for start, end in fifo_resets:
+            if after_time <= end and start <= before_time and first <= end:
+                return "resynchronise command"
         return None
 
     received = [frame for frame in good if frame.type in COUNTED_TYPES]
@@ -541,7 +586,7 @@ def check_exactly_once(link, links, good, events, sent, report, summary):
             kind = lost_ok(entry, previous_time, frame.start)
             if kind is None:
                 report.fail(f"link {name}: frame {entry[0]} written at {entry[2] / US:.3f} us never sent, and no "
-                            "reset explains it")
+                            "reset or resynchronise command explains it")
             else:
                 lost[kind] = lost.get(kind, 0) + 1
                 lost_ids.append(entry[0])
@@ -572,12 +617,13 @@ def check_exactly_once(link, links, good, events, sent, report, summary):
 
 # Close-copy events to the assembler: close_sent for each stripe close frame
 # staged since the last core reset, and link_down once per reset of the link
+# and per resynchronise command that acts
 
 CLOSE_EVENT_SLACK = US // 2
 LINK_DOWN_LIMIT = 2 * US
 
 
-def check_close_events(link, good, events, report, summary):
+def check_close_events(link, good, events, sent, incarnations, report, summary):
     name = LINKS[link].upper()
     cores = [window for window in core_windows(events) if window[0] > 0]
     closes = [frame for frame in good if frame.type == TYPE_STRIPE_CLOSE]
@@ -615,11 +661,38 @@ def check_close_events(link, good, events, report, summary):
         core_near = inside(cores, start, before=US, after=LINK_DOWN_LIMIT)
         if len(found) > 1 or (not found and not core_near):
             report.fail(f"link {name}: {len(found)} link_down events for the reset at {start / US:.3f} us")
+
+    # A command that a reset leaves open may bring one link_down
+    outcomes = resync_outcomes(link, events, sent, incarnations)
+    delays = []
+    for command, acts in outcomes:
+        if acts is False:
+            continue
+        found = [time for time in downs if command["end"] <= time <= command["end"] + LINK_DOWN_LIMIT
+                 and time not in matched]
+        if acts is None:
+            matched.update(found[:1])
+            continue
+        matched.update(found)
+        delays += [round((time - command["end"]) / US, 3) for time in found]
+        if len(found) != 1:
+            report.fail(f"link {name}: {len(found)} link_down events for the resynchronise command ending at "
+                        f"{command['end'] / US:.3f} us")
+    ignored = [command["end"] for command, acts in outcomes if acts is False]
     for time in downs:
-        if time not in matched:
-            report.fail(f"link {name}: link_down at {time / US:.3f} us outside a reset of the link")
+        if time in matched:
+            continue
+        after_ignored = [end for end in ignored if end <= time <= end + LINK_DOWN_LIMIT]
+        if after_ignored:
+            report.fail(f"link {name}: link_down at {time / US:.3f} us after the resynchronise command ending at "
+                        f"{after_ignored[-1] / US:.3f} us, which names another epoch")
+        else:
+            report.fail(f"link {name}: link_down at {time / US:.3f} us outside a reset of the link or a "
+                        "resynchronise command")
     summary["close_sent"] = len(reported)
     summary["link_down"] = len(downs)
+    if delays:
+        summary["link_down_after_resync_us"] = delays
 
 
 # Frames held back by credit, and how soon a credit released them
@@ -924,9 +997,10 @@ def check_run(folder):
         cut_frames.append(link_cut)
         good_frames.append(good)
         incarnations.append(link_incarnations)
-        lost_ids += check_exactly_once(link, generated["links"], good, events, sent, report, summaries[link])
+        lost_ids += check_exactly_once(link, generated["links"], good, events, sent, link_incarnations, report,
+                                       summaries[link])
         check_resume(link, good, events, sent, report, summaries[link])
-        check_close_events(link, good, events, report, summaries[link])
+        check_close_events(link, good, events, sent, link_incarnations, report, summaries[link])
 
     summary = {}
     check_registers(events, sent, good_frames, incarnations, cut_frames, lost_ids, report, summary)
@@ -938,7 +1012,7 @@ def check_run(folder):
     if not lost_ids:
         check_content(generated["stripes"], good_frames, report, summary)
     else:
-        summary["reference_checker"] = "not run, frames were lost to resets"
+        summary["reference_checker"] = "not run, frames were lost to resets or resynchronise commands"
 
     # First write after each reset ends, in core cycles
     for event in events:

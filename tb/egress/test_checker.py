@@ -20,6 +20,10 @@ WORD_PS = 4 * SAMPLE_PS
 EPOCH = 5
 ID_VALUE = 0x43524F50
 
+# A resynchronise command on link A arrives while this frame is on the wire, and the next three are lost
+RESYNC_ON_WIRE = 20
+RESYNC_LOST = 3
+
 
 def small_stripe():
     rng = random.Random(7)
@@ -32,13 +36,17 @@ def small_stripe():
 class SyntheticRun:
     """Both links, the return link and the event log of a run that keeps every rule."""
 
-    def __init__(self):
+    def __init__(self, resync=False):
         self.stripes = [small_stripe()]
         self.model = [list(frames) for frames in reference_egress(self.stripes, link_split="random", seed=3)]
         self.events = []
         self.returns = []
         self.words = [[], []]
         self.counted = [0, 0]
+        self.total = [0, 0]
+        self.epoch = [EPOCH, EPOCH]
+        self.resync_end = None
+        self.resync_lost = []
         self.link_start = [1 * US, 1 * US]
         self.response_tags = 0
         self.responses = {}
@@ -68,30 +76,37 @@ class SyntheticRun:
             frames = list(self.model[link])
             if link == 0:
                 frames.insert(2, self.response_frame(0))
+            lost = range(RESYNC_ON_WIRE + 1, RESYNC_ON_WIRE + 1 + RESYNC_LOST) if resync and link == 0 else ()
             model_index = 0
             run = 0
-            for frame in frames:
+            for position, frame in enumerate(frames):
+                if position in lost:
+                    model_index += 1
+                    continue
                 time = self.now(link)
                 if frame.type == 4:
                     self.event(time - US, f"W {time - US} 0 r0 {time - 2 * US}")
                 else:
                     self.event(time - US, f"W {time - US} {link} {model_index} {time - 2 * US}")
                     model_index += 1
-                self.send(link, replace(frame, epoch=EPOCH, sequence=self.sequence(link)))
+                self.send(link, replace(frame, epoch=self.epoch[link], sequence=self.sequence(link)))
                 if frame.type == 3:
                     self.event(time + US // 10, f"CS {time + US // 10} {link}")
                 run += 1
                 if run == 16:
                     self.words[link].append(IDLE)
                     run = 0
+                if lost and position == RESYNC_ON_WIRE:
+                    self.resynchronise(time, [model_index + count for count in range(RESYNC_LOST)])
+                    run = 0
 
         # Status frames 20 us after the last frame, then the counter read
         for link in range(2):
             self.words[link].append(IDLE)
             self.idle_until(link, self.now(link) + 20 * US)
-            self.send(link, EgressFrame(TYPE_STATUS, epoch=EPOCH, sequence=self.sequence(link)))
+            self.send(link, EgressFrame(TYPE_STATUS, epoch=self.epoch[link], sequence=self.sequence(link)))
         end = max(self.now(0), self.now(1)) + 2 * US
-        counted_a = self.sequence(0)
+        counted_a = self.total[0]
         self.read(0x070, 0, "frames-a", start=end, answer_at=end + 2 * US, data=counted_a)
         for link in range(2):
             self.idle_until(link, end + 10 * US)
@@ -114,13 +129,14 @@ class SyntheticRun:
         self.words[link] += frame.words()
         if frame.type in (1, 2, 3, 4):
             self.counted[link] += 1
+            self.total[link] += 1
 
     def sequence(self, link):
         return self.counted[link]
 
     def command(self, kind, link_or_tag, epoch, address, value, label, start, corrupt=0):
         end = start + 333_000
-        self.returns.append(ReturnFrame(kind, link_or_tag, epoch, address, value))
+        self.returns.append((start, ReturnFrame(kind, link_or_tag, epoch, address, value)))
         self.event(start, f"R {start} {end} {kind} {link_or_tag} {epoch} {address} {value} {corrupt} {label}")
         return end
 
@@ -137,7 +153,26 @@ class SyntheticRun:
             self.idle_until(0, answer_at + US)
             time = self.now(0)
             self.event(time - 1000, f"W {time - 1000} 0 r{tag} {time - 2000}")
-            self.send(0, replace(self.response_frame(tag), epoch=EPOCH, sequence=self.sequence(0)))
+            self.send(0, replace(self.response_frame(tag), epoch=self.epoch[0], sequence=self.sequence(0)))
+
+    def resynchronise(self, on_wire_start, lost_ids):
+        """Link A takes a command naming its epoch while a frame is on the wire, and loses the frames
+        written behind it. The last of them is begun just after the command ends, before the take."""
+        end = self.command(4, 0, self.epoch[0], 0, 0, "resync", start=on_wire_start - 300_000)
+        self.resync_end = end
+        self.event(end + 150_000, f"LD {end + 150_000} 0")
+        self.resync_lost = lost_ids
+        for count, frame_id in enumerate(lost_ids):
+            written = end - 100_000 * (len(lost_ids) - 1 - count) + 150_000
+            self.event(written, f"W {written} 0 {frame_id} {written - 50_000}")
+
+        # Sync of the next epoch behind the frame on the wire, then its credit
+        self.words[0].append(IDLE)
+        self.epoch[0] += 1
+        self.counted[0] = 0
+        self.send(0, EgressFrame(TYPE_SYNC, epoch=self.epoch[0]))
+        credit_end = self.command(1, 0, self.epoch[0], 0, 10_000, "credit", start=self.now(0) + US // 2)
+        self.idle_until(0, credit_end + 2 * US)
 
     def response_frame(self, tag):
         address, tag, status, value = self.responses[tag]
@@ -158,7 +193,7 @@ class SyntheticRun:
                     samples.append(sum(((word >> (4 * pair + 3 - position)) & 1) << pair for pair in range(8)))
             write_capture(os.path.join(folder, f"capture_{name}.txt"), samples, self.link_start[link])
         nibbles = [0xC] * 1024
-        for frame in self.returns:
+        for _, frame in sorted(self.returns, key=lambda item: item[0]):
             nibbles += frame.nibbles() + [0xC] * 8
         nibbles += [0xC] * (-len(nibbles) % 16)
         nibbles = self.return_edit(nibbles)
@@ -445,6 +480,41 @@ def fault_link_down_extra(run):
     run.event(20 * US, f"LD {20 * US} 1")
 
 
+def ignored_resync(run):
+    run.command(4, 1, EPOCH + 1, 0, 0, "resync-other-epoch", start=30 * US)
+
+
+def fault_link_down_ignored_resync(run):
+    ignored_resync(run)
+    run.event(30 * US + 483_000, f"LD {30 * US + 483_000} 1")
+
+
+# Faults on a run in which link A acts on a resynchronise command
+
+def fault_lost_long_after_resync(run):
+    words = run.words[0]
+    positions = frame_positions(words)
+    sync = next(index for index, position in enumerate(positions)
+                if words[position + 1] & 0xFF == TYPE_SYNC and words[position + 1] >> 8 & 0xFF == EPOCH + 1)
+    index = next(index for index in range(sync + 6, len(positions)) if words[positions[index] + 1] & 0xFF == 1)
+    del words[positions[index]:positions[index + 1]]
+    words += [IDLE] * (positions[index + 1] - positions[index])
+    for later in range(index, len(frame_positions(words))):
+        rebuild(run, 0, later, lambda frame: replace(frame, sequence=frame.sequence - 1)
+                if frame.type != TYPE_SYNC else frame)
+
+
+def fault_lost_begun_after_fifo_reset(run):
+    last = run.resync_lost[-1]
+    run.events = [(time, line) for time, line in run.events if not line.startswith(f"W {time} 0 {last} ")]
+    first = run.resync_end + 300_000
+    run.event(first + 50_000, f"W {first + 50_000} 0 {last} {first}")
+
+
+def fault_resync_without_link_down(run):
+    run.events = [(time, line) for time, line in run.events if not line.startswith("LD ")]
+
+
 FAULTS = [
     (fault_crc, "CRC error"),
     (fault_junk, "between frames"),
@@ -481,6 +551,13 @@ FAULTS = [
     (fault_close_sent_missing, "0 close_sent events"),
     (fault_close_sent_stale, "before the core reset"),
     (fault_link_down_extra, "outside a reset of the link"),
+    (fault_link_down_ignored_resync, "which names another epoch"),
+]
+
+RESYNC_FAULTS = [
+    (fault_lost_long_after_resync, "never sent, and no reset or resynchronise command"),
+    (fault_lost_begun_after_fifo_reset, "never sent, and no reset or resynchronise command"),
+    (fault_resync_without_link_down, "0 link_down events for the resynchronise command"),
 ]
 
 
@@ -490,6 +567,17 @@ def run_checker(run):
         report, lines, _ = check_links.check_run(folder)
     return report
 
+
+def ignored_resync_run():
+    run = SyntheticRun()
+    ignored_resync(run)
+    return run
+
+
+CLEAN_VARIANTS = [
+    ("with a resynchronise command on link A", lambda: SyntheticRun(resync=True)),
+    ("with a resynchronise command naming another epoch on link B", ignored_resync_run),
+]
 
 # Clean runs that end with a return frame on the pin: cut in its body, in its start word, in its first
 # nibble, not yet begun, and whole but not yet logged
@@ -510,6 +598,13 @@ def main():
         print("FAIL clean run: " + "; ".join(clean.failures[:5]))
     else:
         print("PASS clean run")
+    for name, build in CLEAN_VARIANTS:
+        report = run_checker(build())
+        if report.failures:
+            failures += 1
+            print(f"FAIL clean run {name}: " + "; ".join(report.failures[:5]))
+        else:
+            print(f"PASS clean run {name}")
     for name, options in ENDINGS:
         run = SyntheticRun()
         end_inside_return_frame(run, **options)
@@ -519,8 +614,9 @@ def main():
             print(f"FAIL clean run, return frame {name} at the end: " + "; ".join(report.failures[:5]))
         else:
             print(f"PASS clean run, return frame {name} at the end")
-    for fault, text in FAULTS:
-        run = SyntheticRun()
+    faults = [(fault, text, False) for fault, text in FAULTS] + [(fault, text, True) for fault, text in RESYNC_FAULTS]
+    for fault, text, resync in faults:
+        run = SyntheticRun(resync=resync)
         fault(run)
         report = run_checker(run)
         caught = [failure for failure in report.failures if text in failure]
@@ -529,7 +625,7 @@ def main():
         else:
             failures += 1
             print(f"FAIL {fault.__name__}: no failure containing {text!r} ({report.failures[:3]})")
-    print(f"{len(FAULTS) + len(ENDINGS) + 1 - failures} passed, {failures} failed")
+    print(f"{len(faults) + len(CLEAN_VARIANTS) + len(ENDINGS) + 1 - failures} passed, {failures} failed")
     return 1 if failures else 0
 
 
