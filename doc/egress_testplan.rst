@@ -162,7 +162,9 @@ exactly once                         the counted frames of a link equal, in orde
                                      the frames written into its FIFO. A frame may
                                      be missing only if it was written before the
                                      end of an egress reset of its link or a core
-                                     reset between its neighbours on the link
+                                     reset between its neighbours on the link, or
+                                     begun before the end of the FIFO reset of a
+                                     resynchronise command that acts
 register responses                   one response per read with the read's tag,
                                      address, status and data. A corrupted read
                                      gets none, a read near a core or return reset
@@ -195,8 +197,10 @@ close-copy events                    one ``close_sent`` within 0.5 us of the sta
                                      of each stripe close frame written since the
                                      last core reset began, and none for a frame
                                      written before it. One ``link_down`` within
-                                     2 us of the start of each reset of the link,
-                                     and none at other times
+                                     2 us of the start of each reset of the link
+                                     and of the end of each resynchronise command
+                                     that acts, and none at other times, so none
+                                     for a command naming another epoch
 ports in reset                       ``frame_ready`` low while the core is in reset
                                      and after the first 4 core cycles of an egress
                                      reset, ``credit_valid`` low while the return
@@ -210,6 +214,21 @@ and a status or sync frame must come within 0.3 us of it. Gaps that span a
 change of the interval or a reset are not judged. The time of a credit is the
 end of its last nibble on the return pin, which is earlier than egress can
 know of it, so the credit rule can only be too lenient, never too strict.
+
+A resynchronise command acts when it names the epoch of the last sync frame
+that started before the command ended on the return pin. A command that ends
+during a reset of its link or within 10 us after it, or during a core reset
+or within 5 us after it, is left open. It may then lose frames and bring one
+``link_down``, but need not. The link takes a command about 0.1 us after its
+end on the pin, and we allow 0.15 us. The write side of the frame FIFO goes
+into reset within 4 core cycles of the take, and the handshake releases it 4
+link and 5 core cycles after it entered. A frame lost to a command must
+therefore have had its first word written no later than 0.30 us after the
+command's end. The testbench logs ``link_down`` 2 core cycles after the reset
+begins, so where it is seen the bound is 73 ns (4 link and 3 core cycles)
+after it, if that is earlier. For example, a command ending at 151.432 us
+with its ``link_down`` at 151.581 us allows the loss of frames begun up to
+151.654 us, and the frame begun at 151.848 us must be sent.
 
 Scenarios
 ---------
@@ -292,19 +311,25 @@ return      credits    the first return frame after 150 us corrupted
                        good
 ==========  =========  ================================================
 
-``test_checker.py`` builds a clean synthetic run from the model, five clean
-runs that end while a return frame is on the pin (cut in its body, its start
-word or its first nibble, not yet begun, and whole), and 32 runs with one
-fault each, from a flipped payload bit to a response on the wrong link or a
-return frame cut inside the capture. It requires every clean run to pass and
-each fault to be reported.
+``test_checker.py`` builds a clean synthetic run from the model, two clean
+runs with a resynchronise command (one on link A naming its epoch, which loses
+the three frames queued behind the frame on the wire, and one on link B naming
+another epoch), five clean runs that end while a return frame is on the pin
+(cut in its body, its start word or its first nibble, not yet begun, and
+whole), and 39 runs with one fault each, from a flipped payload bit to a
+response on the wrong link or a return frame cut inside the capture. The
+faults on resynchronise commands are a frame lost 4 us after an acting
+command, a frame begun 0.15 us after its ``link_down`` and lost, an acting
+command without ``link_down``, and a ``link_down`` after a command naming
+another epoch. It requires every clean run to pass and each fault to be
+reported.
 
 Results
 -------
 
 These are the results of the RTL as it stands, from ``tb/egress/run.sh`` (the
 CI set, seed 1) and ``tb/egress/run.sh --long`` with seeds 1, 3 and 4. The
-checker self-test passed all 38 of its runs, every scenario of the CI set and
+checker self-test passed all 47 of its runs, every scenario of the CI set and
 of the three long sets passed, and each of the six planted faults made its
 scenario fail. The table gives the seed 1 runs.
 
@@ -316,9 +341,11 @@ traffic             0         959 and 949 counted frames, 41 responses, 350
 credits             0         45 and 51 status frames, 1 and 2 frames held at
                               the credit limit and released, 5 return CRC
                               errors counted, one reboot pulse
-resets              0         4 epochs on A and 3 on B, 27 frames lost to
-                              resets, 2 responses on link B,
-                              ``EGRESS_x_RESYNCS`` 2 and 1, sweep 0 then 1
+resets              0         5 epochs on A and 3 on B, 30 frames lost to
+                              resets and 10 to the resynchronise command on
+                              A, whose ``link_down`` came 0.149 us after it,
+                              2 responses on link B, ``EGRESS_x_RESYNCS`` 2
+                              and 1, sweep 0 then 1
 empty_frames        0         58 and 55 counted frames, every frame behind an
                               empty frame sent
 traffic_long (two)  0 each    1,810 batches of all 32 stripes
@@ -326,8 +353,10 @@ traffic_junk        0         zero padding despite junk in the FIFO word
 credits_long (two)  0 each    535 batches, at least 39 frames on each link
                               released by a credit, the run with seed 3 ends
                               with a credit frame cut on the return pin
-resets_long (two)   0 each    11 epochs on A and 7 on B over 10 register resets
-                              of A and 4 of B, ``EGRESS_A_RESYNCS`` 4 after
+resets_long (two)   0 each    12 epochs on A and 7 on B over 10 register resets
+                              of A and 4 of B, three resynchronise commands
+                              that act, each with one ``link_down`` 0.136 to
+                              0.156 us after it, ``EGRESS_A_RESYNCS`` 4 after
                               the reset burst, a 48-point sweep
 ==================  ========  =================================================
 
@@ -423,6 +452,10 @@ Limits
 * The exactly-once rule accepts the loss of any frame written before the end
   of a reset that falls between its neighbours, so it cannot tell which of
   those frames were really in the FIFO.
+* The end of a command's FIFO reset is a bound for the slowest synchroniser
+  phases. In the runs the first frame after it was begun 53 to 54 ns after
+  ``link_down``, about 20 ns inside the bound, so the loss of such a frame
+  would not be seen.
 * ``EgressChecker`` checks content only in runs without losses, so the reset
   scenarios rely on the frame-by-frame comparison with the model's frames.
 * The ECP5 models have no delays, and the clocks have offset and wander but
