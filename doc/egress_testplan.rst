@@ -65,6 +65,13 @@ two-flop synchroniser on its own clock. A write of 1 to bit 2, 3 or 4 of
 cycles, starting 3 osc cycles after control raises ``domain_reset_request``.
 The gearing keeps running through a register reset.
 
+A register reset reaches a link without a drain, except in the scenario
+``drain``. There the testbench raises the link's ``drain`` 3 osc cycles after
+the request and waits for ``quiet`` through two osc flops. Once a counted
+frame waits in a staging slot with credit open, it lowers ``drain`` and raises
+the hold one link cycle later. The link then sees the drain end in the same
+cycle as its own registered copy of the reset rises.
+
 A loss of the return clock stops the query node's clock between two bit
 times. After 12 osc cycles the testbench raises ``return_freeze``, waits for
 ``return_drained`` (20 us at most), holds the return domain and its gearing in
@@ -176,6 +183,14 @@ counters                             ``EGRESS_x_FRAMES``, ``EGRESS_x_RESYNCS`` a
                                      of the read. ``EGRESS_x_RESYNCS`` counts the
                                      first sync frames of new epochs. A frame cut
                                      by a reset may be counted as sent
+drained reset                        ``EGRESS_A_FRAMES`` rises between the two
+                                     reads around a drained reset of link A by
+                                     exactly the number of counted frames that
+                                     start on link A between the ends of the two
+                                     read commands. Link A has sent no counted
+                                     frame for 5 us before either read, a reset of
+                                     A lies between them, and no frame of A in
+                                     that span is cut
 clear against an event               each read after a clear with one event 0 to 47
                                      core cycles after the clearing frame is 0 or
                                      1, and both values occur
@@ -237,6 +252,11 @@ resets            CI    register resets of egress A and B in mid-traffic,
                         return clock loss with a write sent while the
                         receiver is in reset
 empty_frames      CI    two stripes with six empty data frames added
+drain             CI    two stripes at 15 percent writer gaps, a register
+                        reset of A behind its drain with the drain's fall
+                        a link cycle ahead of the hold, and reads of
+                        ``EGRESS_A_FRAMES`` before and after it, each
+                        while link A's writer is paused and idle
 traffic_long      long  all 32 standard stripes, 35 percent gaps, two
                         seeds, the second with ``+drift_swap``
 traffic_junk      long  as traffic, with nonzero bytes after the payload
@@ -294,9 +314,10 @@ return      credits    the first return frame after 150 us corrupted
 
 ``test_checker.py`` builds a clean synthetic run from the model, five clean
 runs that end while a return frame is on the pin (cut in its body, its start
-word or its first nibble, not yet begun, and whole), and 32 runs with one
-fault each, from a flipped payload bit to a response on the wrong link or a
-return frame cut inside the capture. It requires every clean run to pass and
+word or its first nibble, not yet begun, and whole), and 36 runs with one
+fault each, from a flipped payload bit to a response on the wrong link, a
+return frame cut inside the capture or a frame counter that rises by one
+more than link A carried. It requires every clean run to pass and
 each fault to be reported.
 
 Results
@@ -395,6 +416,8 @@ Decisions where the specification is silent
 * The scenario ``resets`` reads ``slot_full``, ``slot_type``, ``limit`` and
   ``sequence_number`` inside link A to hold a stripe close frame in a
   staging slot until the core reset.
+* The scenario ``drain`` reads ``counted_ready`` inside link A, so that the
+  drain falls only while a counted frame is ready to start.
 * A register read response frame is type 4 with word 3 and the offset zero.
 * ``domain_reset_request`` is taken on a rising bit in a core cycle.
 * ``stripe_closed`` marks every stripe close and ``stripe_failed`` qualifies

@@ -712,6 +712,7 @@ def check_registers(events, sent, good_frames, incarnations, cut_frames, lost_id
         return None
 
     sweep = []
+    span = {}
     checked = 0
     for entry in order:
         frame = entry["frame"]
@@ -744,7 +745,9 @@ def check_registers(events, sent, good_frames, incarnations, cut_frames, lost_id
             report.fail(f"register read tag {entry['tag']} of {entry['address']:#05x}: status {answer['status']}, "
                         f"expected {entry['status']}")
         special = expected_special(entry, frame["end"])
-        if entry["label"].startswith("sweep"):
+        if entry["label"] in SPAN_LABELS:
+            span[entry["label"]] = (frame["end"], answer["data"])
+        elif entry["label"].startswith("sweep"):
             sweep.append((int(entry["label"].split("-")[1]), answer["data"]))
             if answer["data"] not in (0, 1):
                 report.fail(f"STRIPES_COMPLETE read {answer['data']} after a clear with one event near it "
@@ -784,6 +787,33 @@ def check_registers(events, sent, good_frames, incarnations, cut_frames, lost_id
             report.fail(f"the clear sweep never straddled the clear (values {sorted(values)})")
         summary["sweep"] = "".join(str(value) for _, value in sorted(sweep))
     summary["responses_checked"] = checked
+    if any(entry["label"] in SPAN_LABELS for entry in order):
+        check_drained_span(span, good_frames, cut_frames, events, report, summary)
+
+
+# EGRESS_A_FRAMES against the counted frames on link A between two reads that
+# bracket a drained reset of the link. Link A has nothing to send around
+# either read, so no frame is in flight while the register is sampled.
+
+SPAN_LABELS = ("drain-frames-before", "drain-frames-after")
+
+
+def check_drained_span(span, good_frames, cut_frames, events, report, summary):
+    if set(span) != set(SPAN_LABELS):
+        report.fail("drained reset: EGRESS_A_FRAMES was not read both before and after it")
+        return
+    (start, before), (end, after) = (span[label] for label in SPAN_LABELS)
+    if not any(start < window[0] < end for window in reset_windows(events, "a")):
+        report.fail(f"drained reset: no reset of link A between the reads at {start / US:.3f} and {end / US:.3f} us")
+    for time in cut_frames[0]:
+        if start < time <= end:
+            report.fail(f"drained reset: the frame starting at {time / US:.3f} us on link A was cut")
+    counted = (after - before) & 0xFFFFFFFF
+    on_wire = sum(1 for frame in good_frames[0] if frame.type in COUNTED_TYPES and start < frame.start <= end)
+    summary["drained_span"] = f"{counted} counted, {on_wire} on link A"
+    if counted != on_wire:
+        report.fail(f"drained reset: EGRESS_A_FRAMES rose by {counted} between the reads at {start / US:.3f} and "
+                    f"{end / US:.3f} us, but {on_wire} counted frames started on link A")
 
 
 # Flash, reboot and return link

@@ -25,6 +25,7 @@ STRIPES = {
     "resets_long": [5, 6, 7, 8, 9, 10, 11, 12, 26],
     "credits_long": [0, 1, 2, 16, 27],
     "traffic_junk": [3, 15, 13, 24, 19],
+    "drain": [13, 2],
 }
 
 

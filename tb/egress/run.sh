@@ -30,7 +30,7 @@ mkdir -p "$build"
 
 # Scenario, seed offset, simulated time limit in us, extra simulator options
 if [ "$set_name" = ci ]; then
-    runs="traffic:0:1500: credits:0:2500: resets:0:2500: empty_frames:0:800:"
+    runs="traffic:0:1500: credits:0:2500: resets:0:2500: empty_frames:0:800: drain:0:800:"
 else
     runs="traffic_long:0:9000: traffic_long:1:9000:+drift_swap traffic_junk:0:1500: credits_long:0:5000:
           credits_long:2:5000:+drift_swap resets_long:0:5000: resets_long:3:5000:+drift_swap"
@@ -131,7 +131,8 @@ for run in $runs; do
         echo "$verdict"
     else
         failed=$((failed + 1))
-        grep -E '^(FAIL|V |simulator exit)' "$out/result.txt" | grep -v -E '^(PASS|FAIL) [a-z_]+ seed' | head -n 25
+        grep -E '^(FAIL|V |simulator exit)' "$out/result.txt" | grep -v -E '^(PASS|FAIL) [a-z_]+ seed' | head -n 25 \
+            | sed 's/^/  /'
         echo "${verdict:-FAIL $scenario seed $((seed + offset)): no verdict (see $out/result.txt)}"
     fi
 done

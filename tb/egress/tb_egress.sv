@@ -184,6 +184,8 @@ module tb_egress;
   logic [4:0]       domain_reset_request;
   logic             return_freeze = 1'b0;
   logic             return_drained;
+  logic [1:0]       egress_drain = '0;
+  logic [1:0]       egress_quiet;
   logic             reboot_n, flash_cs_n, flash_mosi, flash_miso;
   logic             flash_clock = 1'b0;
 
@@ -258,7 +260,9 @@ module tb_egress;
     .egress_b_reset,
     .egress_b_gearing_reset,
     .egb_clk,
-    .egb_data
+    .egb_data,
+    .drain                 (egress_drain),
+    .quiet                 (egress_quiet)
   );
 
   // Close-copy events to the assembler, logged for the checker

@@ -63,6 +63,17 @@
                    source_word[0], word_count[0], source_word[1], word_count[1]));
   endtask
 
+  task automatic wait_link_idle(int link, int quiet_us, int limit_us);
+    longint deadline = now_ps() + longint'(limit_us) * 1_000_000;
+    while (now_ps() < deadline) begin
+      if (!in_frame[link] && (link == 0 ? responses_a.size() : responses_b.size()) == 0
+          && now_ps() - node_last_counted[link] > longint'(quiet_us) * 1_000_000)
+        return;
+      wait_us(1);
+    end
+    fail($sformatf("link %s still sending counted frames after %0d us", link == 0 ? "A" : "B", limit_us));
+  endtask
+
   task automatic wait_responses(int limit_us);
     longint deadline = now_ps() + longint'(limit_us) * 1_000_000;
     wait_sent();
@@ -366,6 +377,37 @@
     wait_responses(50);
   endtask
 
+  // Link A drained for a register reset while a counted frame waits, with the
+  // drain falling a link cycle before the reset. EGRESS_A_FRAMES is read
+  // before and after, each time while link A has nothing to send.
+  task automatic scenario_drain();
+    gap_percent   = 15;
+    source_enable = 1'b1;
+    wait_us(20);
+
+    source_pause[0] = 1'b1;
+    wait_link_idle(0, 5, 50);
+    register_read(EGRESS_A_FRAMES, 0, 32'h0, 0, "drain-frames-before");
+    wait_responses(50);
+    source_pause[0] = 1'b0;
+    wait_us(10);
+
+    drained_reset[0] = 1'b1;
+    register_write(DOMAIN_RESET, 32'h8, "reset-a-drained");
+    wait_label("reset-a-drained");
+    wait (a_hold);
+    wait (!a_hold);
+    drained_reset[0] = 1'b0;
+    wait_links_up(60);
+    wait_us(30);
+
+    source_pause[0] = 1'b1;
+    wait_link_idle(0, 5, 50);
+    register_read(EGRESS_A_FRAMES, 0, 32'h0, 0, "drain-frames-after");
+    wait_responses(50);
+    source_pause[0] = 1'b0;
+  endtask
+
   // Random stalls, lost credits and turnarounds on both links
   task automatic scenario_credits_long();
     scenario_credits();
@@ -476,6 +518,7 @@
       "traffic_junk":  scenario_traffic(20);
       "resets":        scenario_resets(24);
       "resets_long":   scenario_resets_long();
+      "drain":         scenario_drain();
       default:         fail({"unknown scenario ", scenario});
     endcase
     wait_quiet(10, int'(limit_us));

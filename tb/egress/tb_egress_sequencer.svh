@@ -61,6 +61,44 @@
   logic [4:0] request_last = '0;
   int         reset_requests [5] = '{0, 0, 0, 0, 0};
 
+  // Drain before a register reset of a link. The drain is lowered one link
+  // cycle before the hold rises, so its fall leaves the synchroniser in the
+  // same link cycle as the link's registered reset rises.
+  logic drained_reset [2] = '{1'b0, 1'b0};
+
+  task automatic link_edge(int link);
+    if (link == 0) @(posedge clk_egress_a);
+    else           @(posedge clk_egress_b);
+    #(0.5);
+  endtask
+
+  function automatic logic counted_waiting(int link);
+    return link == 0 ? dut_egress.gen_link[0].link_logic.counted_ready
+                     : dut_egress.gen_link[1].link_logic.counted_ready;
+  endfunction
+
+  task automatic drain_then_hold(int link);
+    string  name     = link == 0 ? "A" : "B";
+    longint deadline = now_ps() + 20_000_000;
+
+    egress_drain[link] = 1'b1;
+    note($sformatf("G %0d %0d drain", now_ps(), link));
+    while (!egress_quiet[link] && now_ps() < deadline) @(posedge osc_clk);
+    osc_cycles(2);
+    if (!egress_quiet[link]) fail($sformatf("link %s never reported quiet after its drain", name));
+    note($sformatf("G %0d %0d quiet", now_ps(), link));
+
+    // A counted frame must be waiting, with credit open, when the drain falls
+    do link_edge(link); while (!counted_waiting(link) && now_ps() < deadline);
+    if (!counted_waiting(link)) fail($sformatf("no counted frame waiting on link %s behind its drain", name));
+    egress_drain[link] = 1'b0;
+    note($sformatf("G %0d %0d fall", now_ps(), link));
+
+    link_edge(link);
+    if (link == 0) a_hold = 1'b1;
+    else           b_hold = 1'b1;
+  endtask
+
   task automatic register_reset(int domain);
     reset_requests[domain]++;
     note($sformatf("D %0d %0d", now_ps(), domain));
@@ -69,6 +107,7 @@
       return;
     end
     osc_cycles(3);
+    if (domain >= 3 && drained_reset[domain - 3]) drain_then_hold(domain - 3);
     case (domain)
       2: core_hold = 1'b1;
       3: a_hold = 1'b1;

@@ -445,6 +445,15 @@ def fault_link_down_extra(run):
     run.event(20 * US, f"LD {20 * US} 1")
 
 
+def fault_drained_count(run):
+    # Only the first response is sent between the two reads, but the counter rises by two
+    before = run.sequence(0)
+    start = run.now(0) + US
+    run.read(0x070, 0, "drain-frames-before", start=start, answer_at=start + US, data=before)
+    start = run.now(0) + US
+    run.read(0x070, 0, "drain-frames-after", start=start, answer_at=start + US, data=before + 2)
+
+
 FAULTS = [
     (fault_crc, "CRC error"),
     (fault_junk, "between frames"),
@@ -481,6 +490,7 @@ FAULTS = [
     (fault_close_sent_missing, "0 close_sent events"),
     (fault_close_sent_stale, "before the core reset"),
     (fault_link_down_extra, "outside a reset of the link"),
+    (fault_drained_count, "EGRESS_A_FRAMES rose by 2 between"),
 ]
 
 
