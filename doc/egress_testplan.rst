@@ -325,9 +325,12 @@ Results
 
 These are the results of the RTL as it stands, from ``tb/egress/run.sh`` (the
 CI set, seed 1) and ``tb/egress/run.sh --long`` with seeds 1, 3 and 4. The
-checker self-test passed all 38 of its runs, every scenario of the CI set and
-of the three long sets passed, and each of the six planted faults made its
-scenario fail. The table gives the seed 1 runs.
+checker self-test passed all 42 of its runs. Every scenario passed except
+``resets`` and the six ``resets_long`` runs. A resynchronise command now
+resets the link's frame FIFO, and their checker does not yet take that as a
+reason for lost frames or a ``link_down`` event. Each of the six planted
+faults made its scenario fail, and the ``ready`` fault did so through its own
+port check. The table gives the seed 1 runs.
 
 ==================  ========  =================================================
 Run                 Failures  What else was checked and held
@@ -337,19 +340,23 @@ traffic             0         959 and 949 counted frames, 41 responses, 350
 credits             0         45 and 51 status frames, 1 and 2 frames held at
                               the credit limit and released, 5 return CRC
                               errors counted, one reboot pulse
-resets              0         4 epochs on A and 3 on B, 27 frames lost to
-                              resets, 2 responses on link B,
-                              ``EGRESS_x_RESYNCS`` 2 and 1, sweep 0 then 1
+resets              11        10 frames of link A dropped with its frame
+                              FIFO at the resynchronise command, and its
+                              ``link_down`` event, reported as unexplained.
+                              5 epochs on A and 3 on B, 2 responses on link
+                              B, ``EGRESS_x_RESYNCS`` 2 and 1, sweep 0 then 1
 empty_frames        0         58 and 55 counted frames, every frame behind an
                               empty frame sent
+drain               0         ``EGRESS_A_FRAMES`` up by 476 between the reads
+                              and 476 counted frames on link A, 14 frames lost
+                              to the drained reset and none cut
 traffic_long (two)  0 each    1,810 batches of all 32 stripes
 traffic_junk        0         zero padding despite junk in the FIFO word
 credits_long (two)  0 each    535 batches, at least 39 frames on each link
                               released by a credit, the run with seed 3 ends
                               with a credit frame cut on the return pin
-resets_long (two)   0 each    11 epochs on A and 7 on B over 10 register resets
-                              of A and 4 of B, ``EGRESS_A_RESYNCS`` 4 after
-                              the reset burst, a 48-point sweep
+resets_long (two)   30, 30    failures of the same two kinds as in
+                              ``resets``, on both links
 ==================  ========  =================================================
 
 The findings below were made on an early RTL and on the testbench. Each is
@@ -400,8 +407,8 @@ now fixed, and the rule named with it holds in every run above.
    frame (rule "return capture"), and the planted fault ``return`` shows that
    a frame corrupted inside the capture still fails the rule.
 
-The CI set ran in 51 s including the Verilator build, and each long set in
-about 2 minutes, both with three simulations at a time.
+The CI set ran in 47 s including the Verilator build, with two simulations
+at a time.
 
 Decisions where the specification is silent
 -------------------------------------------
@@ -455,6 +462,13 @@ Limits
   to reach the core and return sides, and a read near a core or return reset
   may go unanswered. A fault inside those margins is not seen.
 * The status and sync timing is judged to 0.3 us.
+* The scenario ``drain`` lowers the drain exactly one link cycle before the
+  hold, the latest point at which the link itself must hold back a start.
+  A drain that ends two or more cycles earlier lets a counted frame start
+  that the reset then stops before its first word, and ``EGRESS_A_FRAMES``
+  counts it. The clocking unit keeps the drain up until it releases the
+  reset, which rules this out, but the testbench does not contain the
+  clocking unit, and its other register resets come without a drain.
 * A return frame still on the pin when the run ends is checked only if the
   capture holds all of it. A cut frame could carry any content.
 * The flash bridge is checked on one transfer of four bytes, and the reboot
