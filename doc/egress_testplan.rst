@@ -65,6 +65,13 @@ two-flop synchroniser on its own clock. A write of 1 to bit 2, 3 or 4 of
 cycles, starting 3 osc cycles after control raises ``domain_reset_request``.
 The gearing keeps running through a register reset.
 
+A register reset reaches a link without a drain, except in the scenario
+``drain``. There the testbench raises the link's ``drain`` 3 osc cycles after
+the request and waits for ``quiet`` through two osc flops. Once a counted
+frame waits in a staging slot with credit open, it lowers ``drain`` and raises
+the hold one link cycle later. The link then sees the drain end in the same
+cycle as its own registered copy of the reset rises.
+
 A loss of the return clock stops the query node's clock between two bit
 times. After 12 osc cycles the testbench raises ``return_freeze``, waits for
 ``return_drained`` (20 us at most), holds the return domain and its gearing in
@@ -178,6 +185,14 @@ counters                             ``EGRESS_x_FRAMES``, ``EGRESS_x_RESYNCS`` a
                                      of the read. ``EGRESS_x_RESYNCS`` counts the
                                      first sync frames of new epochs. A frame cut
                                      by a reset may be counted as sent
+drained reset                        ``EGRESS_A_FRAMES`` rises between the two
+                                     reads around a drained reset of link A by
+                                     exactly the number of counted frames that
+                                     start on link A between the ends of the two
+                                     read commands. Link A has sent no counted
+                                     frame for 5 us before either read, a reset of
+                                     A lies between them, and no frame of A in
+                                     that span is cut
 clear against an event               each read after a clear with one event 0 to 47
                                      core cycles after the clearing frame is 0 or
                                      1, and both values occur
@@ -256,6 +271,11 @@ resets            CI    register resets of egress A and B in mid-traffic,
                         return clock loss with a write sent while the
                         receiver is in reset
 empty_frames      CI    two stripes with six empty data frames added
+drain             CI    two stripes at 15 percent writer gaps, a register
+                        reset of A behind its drain with the drain's fall
+                        a link cycle ahead of the hold, and reads of
+                        ``EGRESS_A_FRAMES`` before and after it, each
+                        while link A's writer is paused and idle
 traffic_long      long  all 32 standard stripes, 35 percent gaps, two
                         seeds, the second with ``+drift_swap``
 traffic_junk      long  as traffic, with nonzero bytes after the payload
@@ -316,13 +336,13 @@ runs with a resynchronise command (one on link A naming its epoch, which loses
 the three frames queued behind the frame on the wire, and one on link B naming
 another epoch), five clean runs that end while a return frame is on the pin
 (cut in its body, its start word or its first nibble, not yet begun, and
-whole), and 39 runs with one fault each, from a flipped payload bit to a
-response on the wrong link or a return frame cut inside the capture. The
-faults on resynchronise commands are a frame lost 4 us after an acting
-command, a frame begun 0.15 us after its ``link_down`` and lost, an acting
-command without ``link_down``, and a ``link_down`` after a command naming
-another epoch. It requires every clean run to pass and each fault to be
-reported.
+whole), and 40 runs with one fault each, from a flipped payload bit to a
+response on the wrong link, a return frame cut inside the capture or a frame
+counter that rises by one more than link A carried. The faults on
+resynchronise commands are a frame lost 4 us after an acting command, a
+frame begun 0.15 us after its ``link_down`` and lost, an acting command
+without ``link_down``, and a ``link_down`` after a command naming another
+epoch. It requires every clean run to pass and each fault to be reported.
 
 Results
 -------
@@ -348,6 +368,9 @@ resets              0         5 epochs on A and 3 on B, 30 frames lost to
                               and 1, sweep 0 then 1
 empty_frames        0         58 and 55 counted frames, every frame behind an
                               empty frame sent
+drain               0         ``EGRESS_A_FRAMES`` up by 476 between the reads
+                              and 476 counted frames on link A, 14 frames lost
+                              to the drained reset and none cut
 traffic_long (two)  0 each    1,810 batches of all 32 stripes
 traffic_junk        0         zero padding despite junk in the FIFO word
 credits_long (two)  0 each    535 batches, at least 39 frames on each link
@@ -408,8 +431,8 @@ now fixed, and the rule named with it holds in every run above.
    frame (rule "return capture"), and the planted fault ``return`` shows that
    a frame corrupted inside the capture still fails the rule.
 
-The CI set ran in 51 s including the Verilator build, and each long set in
-about 2 minutes, both with three simulations at a time.
+The CI set ran in 47 s including the Verilator build, with two simulations
+at a time.
 
 Decisions where the specification is silent
 -------------------------------------------
@@ -424,6 +447,8 @@ Decisions where the specification is silent
 * The scenario ``resets`` reads ``slot_full``, ``slot_type``, ``limit`` and
   ``sequence_number`` inside link A to hold a stripe close frame in a
   staging slot until the core reset.
+* The scenario ``drain`` reads ``counted_ready`` inside link A, so that the
+  drain falls only while a counted frame is ready to start.
 * A register read response frame is type 4 with word 3 and the offset zero.
 * ``domain_reset_request`` is taken on a rising bit in a core cycle.
 * ``stripe_closed`` marks every stripe close and ``stripe_failed`` qualifies
@@ -465,6 +490,13 @@ Limits
   to reach the core and return sides, and a read near a core or return reset
   may go unanswered. A fault inside those margins is not seen.
 * The status and sync timing is judged to 0.3 us.
+* The scenario ``drain`` lowers the drain exactly one link cycle before the
+  hold, the latest point at which the link itself must hold back a start.
+  A drain that ends two or more cycles earlier lets a counted frame start
+  that the reset then stops before its first word, and ``EGRESS_A_FRAMES``
+  counts it. The clocking unit keeps the drain up until it releases the
+  reset, which rules this out, but the testbench does not contain the
+  clocking unit, and its other register resets come without a drain.
 * A return frame still on the pin when the run ends is checked only if the
   capture holds all of it. A cut frame could carry any content.
 * The flash bridge is checked on one transfer of four bytes, and the reboot
