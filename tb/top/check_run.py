@@ -250,11 +250,44 @@ def reset_writes(path):
     return links, cores
 
 
+def resync_commands(path):
+    """Send times of the query node's resynchronise frames, as (time, link)."""
+    commands = []
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) >= 6 and fields[1:4] == ["send", "type", "4"]:
+                commands.append((float(fields[0]), int(fields[5])))
+    return commands
+
+
+def read_probe(path):
+    """The close probe's events: resynchronise commands taken, with the stripes held then, and applied,
+    close records taken from the scheduler, and stripe close headers taken into a frame FIFO."""
+    taken, applied, records, queued = [], [], [], []
+    with open(path) as handle:
+        for fields in map(str.split, handle):
+            if len(fields) < 3 or fields[0].startswith("#"):
+                continue
+            time, event = float(fields[0]), fields[2]
+            if event == "resync_taken":
+                taken.append((time, int(fields[1]), [int(number) for number in fields[3:]]))
+            elif event == "resync_applied":
+                applied.append((time, int(fields[1])))
+            elif event == "close_record":
+                records.append((time, int(fields[3]), int(fields[4])))
+            elif event == "close_taken":
+                queued.append((time, int(fields[1]), int(fields[3])))
+    return taken, applied, records, queued
+
+
 def check_close_copies(expected, directory, checker, arrivals, problems):
-    """A stripe close copy not yet sent on a link when the link is reset must come on that link as
-    failed after the resynchronisation. Two kinds of copy are known to have been unsent: one whose copy
-    on the other link had already arrived when the reset was asked for (unless a core reset came in
-    between) and one that the probe saw waiting at the link's frame FIFO across the reset."""
+    """A stripe close copy not yet sent on a link when the link is reset, or takes a resynchronise
+    command, must come on that link as failed after the resynchronisation. Two kinds of copy are known
+    to have been unsent: one whose copy on the other link had already arrived when the reset was asked
+    for (unless a core reset came in between) and one that the probe saw waiting at the link's frame
+    FIFO across the reset. A command is also checked against the stripes that the probe saw held and the
+    copies it saw queued when the link took the command."""
     wanted = expected.get("close_copies", {})
     syncs = [[time for time, link_, frame in arrivals if link_ == link and frame.error is None
               and frame.type == TYPE_SYNC] for link in (LINK_A, LINK_B)]
@@ -282,6 +315,13 @@ def check_close_copies(expected, directory, checker, arrivals, problems):
         return True
 
     link_resets, core_resets = reset_writes(os.path.join(directory, "node.log"))
+
+    # The query node repeats a command until the sync, so only the first of a series asks for one
+    for requested, link in resync_commands(os.path.join(directory, "node.log")):
+        if not any(time < requested and link_ == link and not any(time < sync < requested for sync in syncs[link])
+                   for time, link_ in link_resets):
+            link_resets.append((requested, link))
+    link_resets.sort()
     seen, ruled = set(), set()
     for requested, link in link_resets:
         other = 1 - link
@@ -295,7 +335,7 @@ def check_close_copies(expected, directory, checker, arrivals, problems):
                          f"closed on link {'AB'[other]} before the reset asked for at {requested:.0f} ns"):
                     ruled.add(number)
 
-    hits = 0
+    hits = windows = 0
     probe = os.path.join(directory, "close_probe.txt")
     if os.path.exists(probe):
         with open(probe) as handle:
@@ -305,7 +345,8 @@ def check_close_copies(expected, directory, checker, arrivals, problems):
                     time, link, low = float(fields[0]), int(fields[1]), int(fields[3])
                     judge(link, time, lambda copy, low=low: copy.stripe & 0xFFF == low, f"{low:#05x} (low bits)",
                           f"waiting in the merge path across the reset that ended at {time:.0f} ns")
-    elif wanted.get("merge_path_hits"):
+        windows = check_commands(read_probe(probe), checker, arrivals, syncs, judge, problems)
+    elif wanted.get("merge_path_hits") or wanted.get("resync_window_closes"):
         problems.append("close copies: the run wrote no close probe log")
 
     if hits < wanted.get("merge_path_hits", 0):
@@ -314,8 +355,72 @@ def check_close_copies(expected, directory, checker, arrivals, problems):
     if len(ruled) < wanted.get("reset_rule_stripes", 0):
         problems.append(f"close copies: {len(ruled)} stripes had closed on one link and not the other when "
                         f"that link was reset, the scenario needs {wanted['reset_rule_stripes']}")
-    print(f"close copies: {len(link_resets)} link resets asked for, {len(ruled)} stripes closed on the other "
-          f"link before one, {hits} copies in the merge path across one")
+    if windows < wanted.get("resync_window_closes", 0):
+        problems.append(f"close copies: {windows} close records were taken and queued between a resynchronise "
+                        f"command and its sync, the scenario needs {wanted['resync_window_closes']}")
+    print(f"close copies: {len(link_resets)} link resets or commands asked for, {len(ruled)} stripes closed on "
+          f"the other link before one, {hits} copies in the merge path across one, {windows} close records taken "
+          "between a command and its sync")
+
+
+def check_commands(events, checker, arrivals, syncs, judge, problems):
+    """A resynchronise command starts the resynchronisation when the link takes it. Every stripe held
+    then fails: the query node reports it failed, no data frame of it comes on that link after the sync,
+    and its copy there says failed, with cause 15, column 0 and row group 0 unless it repeats a failed
+    record as it was. A copy queued on the link and not yet arrived then goes out as failed after the
+    sync. Returns how many held stripes had their close record taken and queued on the link between the
+    command and its apply, the case that the command's own timing decides."""
+    taken, applied, records, queued = events
+    windows = 0
+    for time, link, held in taken:
+        name = "AB"[link]
+        apply = next((moment for moment, link_ in applied if link_ == link and moment >= time), None)
+        sync = next((moment for moment in syncs[link] if moment > time), None)
+        if apply is None or sync is None:
+            problems.append(f"close copies: the command that link {name} took at {time:.0f} ns was never applied "
+                            "or followed by a sync frame")
+            continue
+
+        for number in held:
+            where = f"stripe {number:#x}, held when link {name} took the command at {time:.0f} ns"
+            copy = next(((moment, record) for moment, record in checker.closes[link]
+                         if moment > sync and record.stripe == number), None)
+            other = [record for moment, record in checker.closes[1 - link] if record.stripe == number]
+            final = checker.records.get(number)
+            if final is None or final.status != STATUS_FAILED:
+                problems.append(f"close copies: {where}: the query node reports {final}")
+            if copy is None:
+                problems.append(f"close copies: {where}: no copy on link {name} after the sync at {sync:.0f} ns")
+                continue
+            record = copy[1]
+            repeated = record in other and record.status == STATUS_FAILED
+            if record.status != STATUS_FAILED or not (
+                    repeated or (record.cause, record.column, record.row_group) == (RESYNC_CAUSE, 0, 0)):
+                problems.append(f"close copies: {where}: the copy after the sync at {sync:.0f} ns is {record}")
+            late = [moment for moment, link_, frame in arrivals if link_ == link and sync < moment < copy[0]
+                    and frame.error is None and frame.type == TYPE_DATA and frame.stripe == number & 0xFFF]
+            if late:
+                problems.append(f"close copies: {where}: {len(late)} data frames of it came on link {name} after "
+                                f"the sync, the first at {late[0]:.0f} ns")
+
+            # Taken from the scheduler and queued on the link while the link finished its frame
+            record_time = next((moment for moment, stripe, _ in records if stripe == number and moment > time), None)
+            if (record_time is not None and record_time < apply
+                    and any(record_time <= moment < apply and link_ == link and low == number & 0xFFF
+                            for moment, link_, low in queued)):
+                windows += 1
+
+        # Copies queued on the link that had not arrived when it took the command
+        last = {}
+        for moment, link_, low in queued:
+            if link_ == link and moment < time:
+                last[low] = moment
+        for low, moment in sorted(last.items()):
+            if not any(moment < arrival <= time and record.stripe & 0xFFF == low
+                       for arrival, record in checker.closes[link]):
+                judge(link, time, lambda copy, low=low: copy.stripe & 0xFFF == low, f"{low:#05x} (low bits)",
+                      f"queued on link {name} when it took the command at {time:.0f} ns")
+    return windows
 
 
 def check_close_times(checker, begins, problems):

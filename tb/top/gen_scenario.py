@@ -1050,6 +1050,58 @@ def close_copy_core_reset(scenario):
     scenario.dump()
 
 
+def long_strings_stripe(number, rng):
+    """One row group of 48 strings of 80 bytes, so most of its data frames are full."""
+    values = [text(rng, 80) for _ in range(48)]
+    return Stripe(number, [(1, encode_string_column(values, 48, encoding="direct"))])
+
+
+def resync_close_copy(scenario):
+    """A resynchronise command for link A while link A sends a data frame of a decoded stripe whose close
+    record waits in the assembler behind the close copy of an empty stripe on link B. Link B has been
+    reset with its credits stalled, so that copy goes out only when the query node credits link B, right
+    after the command. The close record is then taken while link A finishes its frame, before the sync."""
+    rng = scenario.rng
+    scenario.plusargs.update(credit_window=16, status_limit_ns=STATUS_LIMIT_ACROSS_RESET_NS)
+    scenario.resync_allowed = True
+    scenario.close_copies["resync_window_closes"] = 1
+    scenario.send_stripe(mixed_stripe(0xE90, rng, 300, 100))
+
+    # Both links hold what they are given
+    block_link_a(scenario, 0)
+    scenario.node.append((NODE_STALL, LINK_B))
+    scenario.egress_reset(LINK_B)
+    scenario.node.append((NODE_WAIT_SYNC, LINK_B))
+    scenario.sender_waits_for_node()
+    scenario.send_stripe(empty_stripe(0xE91, rng))
+    scenario.send_stripe(long_strings_stripe(0xE92, rng))
+    scenario.wait_sender()
+    scenario.node.append((NODE_WAIT_TIME, 60000))
+
+    # Two frames more on link A, the empty stripe's copy and the validity frame, so that a full data
+    # frame waits in front
+    scenario.node.append((NODE_WINDOW, 2))
+    scenario.node.append((NODE_RESUME, LINK_A))
+    scenario.node.append((NODE_WAIT_TIME, 400))
+    scenario.node.append((NODE_STALL, LINK_A))
+    scenario.node.append((NODE_WAIT_TIME, 10000))
+    scenario.node.append((NODE_WINDOW, 16))
+
+    # Credit for link A, the command, then credit for link B, each in its own return frame
+    scenario.node.append((NODE_RESUME, LINK_A))
+    scenario.node.append((NODE_WAIT_TIME, 400))
+    scenario.query_reset(LINK_A)
+    scenario.node.append((NODE_WAIT_TIME, 400))
+    scenario.node.append((NODE_RESUME, LINK_B))
+    scenario.node.append((NODE_WAIT_CLOSED, scenario.distinct_closes()))
+    scenario.extra_us += 100
+
+    # A stripe taken after the resynchronisation decodes in full
+    scenario.node.append((NODE_WAIT_TIME, 20000))
+    scenario.sender_waits_for_node()
+    scenario.send_stripe(mixed_stripe(0xE93, rng, 300, 100))
+    scenario.dump()
+
 def ingress_drop_fence(scenario):
     """Ingress counters cleared after start-up, then a stripe whose clock stops for 0.92 us eight words
     into its frame 1, just after frame 0 has passed its CRC, and a clean stripe, after which INGRESS_DROPPED
@@ -1217,6 +1269,7 @@ SCENARIOS = {
     "abort_in_load": abort_in_load,
     "close_copy_in_merge": close_copy_in_merge,
     "close_copy_core_reset": close_copy_core_reset,
+    "resync_close_copy": resync_close_copy,
     "board_reset_long_row": board_reset_long_row,
     "board_reset_after_write": board_reset_after_write,
     "ingress_drop_fence": ingress_drop_fence,

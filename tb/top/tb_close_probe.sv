@@ -1,4 +1,4 @@
-// Stripe close copies at the assembler's frame FIFO inputs across egress link resets
+// Stripe close records and copies, and resynchronise commands, across egress link resets
 `timescale 1ns / 1ps
 
 module tb_close_probe (
@@ -6,7 +6,17 @@ module tb_close_probe (
   input logic [1:0]       frame_valid,
   input logic [1:0]       frame_ready,
   input logic [1:0][71:0] frame_data,
-  input logic [1:0]       link_down
+  input logic [1:0]       link_down,
+
+  input logic [1:0]       link_clk,
+  input logic [1:0]       resync_taken,
+  input logic [1:0]       resync_applied,
+  input logic             close_valid,
+  input logic             close_ready,
+  input logic [31:0]      close_stripe,
+  input logic             close_status,
+  input logic [1:0]       stripe_held,
+  input logic [1:0][31:0] held_stripe
 );
 
   localparam logic [7:0] TAG_HEADER        = 8'h01;
@@ -18,7 +28,8 @@ module tb_close_probe (
     string path;
     if ($value$plusargs("close_probe=%s", path)) begin
       log_file = $fopen(path, "w");
-      $fwrite(log_file, "# time in ns, link, event, low 12 bits of the stripe number where one is named\n");
+      $fwrite(log_file, "# time in ns, link (- for none), event, low 12 bits of the stripe number where one is named,\n");
+      $fwrite(log_file, "# or the whole numbers of the stripes held and of a close record with its status\n");
     end
   end
 
@@ -55,14 +66,40 @@ module tb_close_probe (
         $fwrite(log_file, "%0.3f %0d close_taken %0d\n", $realtime, link, frame_data[link][43:32]);
     end
 
+  // Resynchronise commands, as the link takes and applies them, with the
+  // stripes that the scheduler holds when one is taken
+  for (genvar link = 0; link < 2; link++) begin : gen_command
+    always @(posedge link_clk[link]) if (log_file != 0) begin
+      if (resync_taken[link]) begin
+        $fwrite(log_file, "%0.3f %0d resync_taken", $realtime, link);
+        for (int slot = 0; slot < 2; slot++)
+          if (stripe_held[slot]) $fwrite(log_file, " %0d", held_stripe[slot]);
+        $fwrite(log_file, "\n");
+      end
+      if (resync_applied[link]) $fwrite(log_file, "%0.3f %0d resync_applied\n", $realtime, link);
+    end
+  end
+
+  always @(posedge clk) if (log_file != 0 && close_valid && close_ready)
+    $fwrite(log_file, "%0.3f - close_record %0d %0d\n", $realtime, close_stripe, close_status);
+
   final if (log_file != 0) $fclose(log_file);
 
 endmodule
 
 bind penacova_top tb_close_probe close_probe (
-  .clk        (clk_core),
-  .frame_valid(frame_valid),
-  .frame_ready(frame_ready),
-  .frame_data (frame_data),
-  .link_down  (egress_link_down)
+  .clk           (clk_core),
+  .frame_valid   (frame_valid),
+  .frame_ready   (frame_ready),
+  .frame_data    (frame_data),
+  .link_down     (egress_link_down),
+  .link_clk      ({clk_egress_b, clk_egress_a}),
+  .resync_taken  ({egress.gen_link[1].link_logic.resync_request, egress.gen_link[0].link_logic.resync_request}),
+  .resync_applied({egress.gen_link[1].link_logic.apply_resync, egress.gen_link[0].link_logic.apply_resync}),
+  .close_valid   (close_valid),
+  .close_ready   (close_ready),
+  .close_stripe  (close_stripe),
+  .close_status  (close_status),
+  .stripe_held   (stripe_held),
+  .held_stripe   ({scheduler.slot_stripe[1], scheduler.slot_stripe[0]})
 );
