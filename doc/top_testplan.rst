@@ -37,7 +37,9 @@ File                             Content
                                  the log and for the loopback stand-in
 ``tb/top/tb_bit_recorder.sv``    writes a link's raw pin bits for the self-test
 ``tb/top/tb_close_probe.sv``     logs the stripe close headers at the frame FIFO
-                                 inputs of ``penacova_top`` across link resets
+                                 inputs of ``penacova_top`` across link resets,
+                                 the close records that the assembler takes and
+                                 the resynchronise commands that the links take
 ``tb/top/tb_loopback_dut.sv``    stand-in with the ports of ``penacova_top``,
                                  used to test the testbench against itself
 ``tb/top/tb_top_pkg.sv``         record tags, CRC-32 and the clock wander
@@ -208,9 +210,11 @@ unknown outputs       a control output is unknown from 2 us after   ``tb_top.sv`
                       simulators only)
 SDRAM clock pins      ``sd_clk[0]`` and ``sd_clk[1]`` differ        ``tb_top.sv``
 close copies          a close copy unsent on a link at its reset    ``check_run.py``
-                      is not on that link as failed after the
-                      next sync frame, or a scenario's probe and
-                      rule counts fall short
+                      or resynchronise command is not on that
+                      link as failed after the next sync frame, a
+                      stripe held at a command does not fail, or
+                      a scenario's probe and rule counts fall
+                      short
 SDRAM in reset        the memory takes a command after power-up,    ``tb_top.sv``
                       or more than one SDRAM cycle (8 ns) after
                       ``reset_n`` falls, and before the PRECHARGE
@@ -248,11 +252,22 @@ probe saw the header wait at the link's frame FIFO input from the start of
 the FIFO's write-side reset to its end, which is how a copy in the merge path
 shows. The probe is the one place where the testbench looks inside the
 design. It is bound to ``penacova_top`` and watches ``frame_valid``,
-``frame_ready``, ``frame_data`` and ``egress_link_down``. A failed copy with
+``frame_ready``, ``frame_data``, ``egress_link_down``, the scheduler's
+close record port and ``stripe_held``, and in each ``egress_link`` the
+``resync_request`` and ``apply_resync`` pulses. A failed copy with
 cause 15, column and row group 0 and the other copy's batch count and rows
 may then stand against a complete copy on the other link. The checker takes
 the failed copy, as the query node does, and counts the stripe as complete in
 ``STRIPES_COMPLETE``, because a copy written again is not counted.
+
+A resynchronise command is a reset of its link too, asked for when the query
+node sends its first resynchronise frame for it, and its resynchronisation
+starts in the cycle that the link takes it. Every stripe that the scheduler
+holds in that cycle must be reported failed, send no data frame on that link
+after the sync, and have its copy there say failed with cause 15, column 0 and
+row group 0 (or repeat a record that had already failed). A copy that the
+probe saw enter the link's frame FIFO, and that had not arrived when the link
+took the command, must come on the link as failed after the sync.
 
 Where a scenario holds the sender still across an sdram reset, the model
 knows which stripes were in a buffer or being received, and each of them must
@@ -439,6 +454,31 @@ Scenario                   Content                                              
                            closes while link A still has no credit, one credit
                            on link A and an egress A reset. That stripe must
                            come on link A as failed
+=========================  ====================================================  =======
+
+``resync_close_copy`` times a resynchronise command against a close record.
+Link B is reset while its credits are stalled, so the close copy of a stripe
+with no selected row group waits there, and the assembler holds the next
+stripe's close record until that copy starts on the wire. Link A is given two
+frames of credit, which leaves a full data frame at its head. The query node
+then sends credit for link A, the command for link A and credit for link B, in
+return frames 0.4 us apart. Link A takes the command while it sends the full
+frame, which lasts 2.2 us, and the assembler takes the close record about
+0.5 us later and queues its copies before the sync.
+
+=========================  ====================================================  =======
+Scenario                   Content                                               Run
+=========================  ====================================================  =======
+``resync_close_copy``      a stripe of 48 strings of 80 bytes decoded while      CI
+                           both links hold their frames, then the command for
+                           link A as above. That stripe must fail, with no data
+                           frame on link A after the sync and the copy there
+                           failed with cause 15, and the probe must see its
+                           close record taken and queued on link A between the
+                           take and the sync. A second command comes while
+                           link A is stalled and idle with a released stripe's
+                           complete copy in its FIFO, which must come on link A
+                           as failed. A stripe after each command decodes
 =========================  ====================================================  =======
 
 Self-test
@@ -629,13 +669,17 @@ Limits
   epoch arrives, because the return receiver must first align.
 * The full-length rate runs, the SDRAM efficiency figure and coverage are not
   part of these scenarios.
-* In ``close_copy_in_merge`` and ``close_copy_core_reset`` link A is reset
-  after up to 20 us without a frame, and a reset link sends idle words for
+* In ``close_copy_in_merge``, ``close_copy_core_reset`` and
+  ``resync_close_copy`` a link is reset after up to 20 us without a frame, and a reset link sends idle words for
   about 10.7 us before its first sync frame. The status check there allows
   36 us of silence instead of 21 us.
 * The close copy scenarios rely on the response size and the FIFO's header
   rule given with them. If either changes, ``close_copy_in_merge`` reports
   that no copy waited in the merge path instead of testing the case.
+* ``resync_close_copy`` relies on the order of the data frames on link A and
+  on the return link's latency. If link A's head frame after two credits is a
+  short one, or the close record comes after the sync, the scenario reports
+  that no close record was taken between a command and its sync.
 
 * The rate runs measure whole stripes only. The egress payload rate between
   two closes mixes the decoding stripe with the close records and status

@@ -1060,11 +1060,13 @@ def resync_close_copy(scenario):
     """A resynchronise command for link A while link A sends a data frame of a decoded stripe whose close
     record waits in the assembler behind the close copy of an empty stripe on link B. Link B has been
     reset with its credits stalled, so that copy goes out only when the query node credits link B, right
-    after the command. The close record is then taken while link A finishes its frame, before the sync."""
+    after the command. The close record is then taken while link A finishes its frame, before the sync.
+    A second command comes while link A is stalled and idle with a released stripe's copy in its FIFO."""
     rng = scenario.rng
     scenario.plusargs.update(credit_window=16, status_limit_ns=STATUS_LIMIT_ACROSS_RESET_NS)
     scenario.resync_allowed = True
     scenario.close_copies["resync_window_closes"] = 1
+    scenario.close_copies["reset_rule_stripes"] = 1
     scenario.send_stripe(mixed_stripe(0xE90, rng, 300, 100))
 
     # Both links hold what they are given
@@ -1100,7 +1102,23 @@ def resync_close_copy(scenario):
     scenario.node.append((NODE_WAIT_TIME, 20000))
     scenario.sender_waits_for_node()
     scenario.send_stripe(mixed_stripe(0xE93, rng, 300, 100))
+
+    # A released stripe's copy queued on the idle link A when it takes the command
+    block_link_a(scenario, 0)
+    scenario.sender_waits_for_node()
+    scenario.send_stripe(empty_stripe(0xE94, rng))
+    scenario.node.append((NODE_WAIT_CLOSED, scenario.distinct_closes()))
+    scenario.node.append((NODE_WAIT_TIME, 5000))
+    scenario.query_reset(LINK_A)
+    scenario.node.append((NODE_WAIT_TIME, 5000))
+    scenario.node.append((NODE_RESUME, LINK_A))
+    scenario.extra_us += 30
+
+    scenario.node.append((NODE_WAIT_TIME, 20000))
+    scenario.sender_waits_for_node()
+    scenario.send_stripe(mixed_stripe(0xE95, rng, 300, 100))
     scenario.dump()
+
 
 def ingress_drop_fence(scenario):
     """Ingress counters cleared after start-up, then a stripe whose clock stops for 0.92 us eight words
