@@ -474,8 +474,9 @@ Scenario                   Content                                              
                            link A as above. That stripe must fail, with no data
                            frame on link A after the sync and the copy there
                            failed with cause 15, and the probe must see its
-                           close record taken and queued on link A between the
-                           take and the sync. A second command comes while
+                           close record taken and queued on link A after the
+                           take, while link A still sends the frame in front
+                           of the command. A second command comes while
                            link A is stalled and idle with a released stripe's
                            complete copy in its FIFO, which must come on link A
                            as failed. A stripe after each command decodes
