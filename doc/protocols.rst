@@ -326,10 +326,12 @@ sequence number and limit, moves to a new epoch and sends sync frames every
 T_STATUS until a credit of that epoch arrives. Every stripe that the
 scheduler holds when the link drops out of sync or its resynchronisation
 starts, from taking its ready event to its release, fails at the device,
-and a stripe taken later closes normally. Its data frames are not sent, and
-a close record copy not yet sent on that link goes out as failed after the
-resynchronisation. A link reset while the link is still waiting for the first
-credit of its current epoch keeps that epoch.
+and a stripe taken later closes normally. The link loses the data frames of
+such a stripe with its frame FIFO, and the assembler drops the ones that have
+not yet entered a frame FIFO, on both links, so none goes out after the
+resynchronisation. A close record copy not yet sent on that link goes out as
+failed after the resynchronisation. A link reset while the link is still
+waiting for the first credit of its current epoch keeps that epoch.
 
 The reset also empties the link's staging slots, so a stripe close copy that
 has entered the frame FIFO and not yet started on the wire is lost, whether

@@ -709,7 +709,7 @@ Scenario            Result  Run time after the build
 ``turnaround``      pass    111 s
 ``clock_stops``     pass    16 s
 ``credits``         pass    32 s
-``resets``          fail    8 s
+``resets``          pass    8 s
 ``ingress_reset``   pass    12 s
 ``sdram_reset``     pass    28 s
 ``core_reset``      pass    18 s
@@ -719,8 +719,7 @@ Scenario            Result  Run time after the build
 ==================  ======  ==========================================
 
 Each scenario also needs the build of about 80 s. The CI set of 23 runs
-takes about 3 minutes after the build. ``resets`` fails the rule for
-resynchronise commands and is listed as a known miss. ``ci`` passes with seeds
+takes about 3 minutes after the build. ``ci`` passes with seeds
 2, 3 and 4 as well, and with ``--init ones`` and ``--init zero``.
 
 These faults were found on the way and fixed:

@@ -179,6 +179,13 @@ close_sent   a stripe close frame staged since the last core reset has
              started on the wire
 ===========  ================================================================
 
+A resync event fails the stripes that the scheduler holds, and the assembler
+then drops every data frame of those stripes at the input of either frame
+FIFO, until the stripe's close record has gone out on both links. The
+scheduler gives the generation bit of each held slot (``held_generation``)
+so that the assembler can tell a held stripe's frames from those of the
+stripe that held the slot before it.
+
 Credits and commands
 --------------------
 

@@ -9,8 +9,9 @@
 // idle, so a close record follows everything of its batch or stripe on each
 // link. A stripe close copy that a link reset loses is written again into
 // that link's path alone, and a complete copy that a link reset finds still in
-// the path is turned failed on its way into the frame FIFO. Wide selections
-// are ORs of registers that are zero unless selected.
+// the path is turned failed on its way into the frame FIFO. Data frames of a
+// stripe that a link resynchronisation failed are dropped there. Wide
+// selections are ORs of registers that are zero unless selected.
 module assembler
   import penacova_pkg::*;
 (
@@ -62,6 +63,7 @@ module assembler
   input  logic [31:0]       close_row_group,
   input  logic [31:0]       close_rows,
   input  logic [1:0]        stripe_held,
+  input  logic [1:0]        held_generation,
   output logic              fail_open,
 
   // Stripe closes as sent, for the registers
@@ -294,6 +296,8 @@ module assembler
   );
 
   // Paths
+  logic [1:0]       path_valid;
+  logic [1:0]       path_ready;
   logic [1:0]       path_start;
   logic [1:0]       path_busy;
   logic [1:0]       path_end;
@@ -323,8 +327,8 @@ module assembler
       .advance     (advance[path]),
       .insert_valid(insert_valid[path]),
       .insert_data (insert_data),
-      .frame_valid (frame_valid[path]),
-      .frame_ready (frame_ready[path]),
+      .frame_valid (path_valid[path]),
+      .frame_ready (path_ready[path]),
       .frame_data  (path_data[path])
     );
 
@@ -956,6 +960,47 @@ module assembler
       end
       if (rewrite_step[link][2] && rewrite_complete[link]) frame_data[link][31:0] = '0;
     end
+
+  // Data frames of a stripe failed by a link resynchronisation are taken
+  // from the path and dropped, on both links, from their header on. The
+  // header is judged again in every cycle that it waits, so a frame held
+  // behind a full or resetting frame FIFO is dropped as well. A tag stays
+  // failed until the stripe's close record has gone out, which follows
+  // every frame of the stripe on each link.
+  logic [3:0]      tag_failed;
+  logic [1:0][1:0] path_tag;
+  logic [1:0]      path_dropping;
+  logic [1:0]      path_header;
+  logic [1:0]      drop_word;
+
+  always_ff @(posedge clk)
+    for (int path = 0; path < 2; path++)
+      if (path_start[path]) path_tag[path] <= frame_tag;
+
+  always_ff @(posedge clk)
+    if (rst) tag_failed <= '0;
+    else begin
+      if (pending_valid && pending_held && pending_written && close_unsent == 0 && copy_owed == 0)
+        tag_failed[pending_tag] <= 1'b0;
+      if (resync_now)
+        for (int slot = 0; slot < 2; slot++)
+          if (stripe_held[slot]) tag_failed[{held_generation[slot], 1'(slot)}] <= 1'b1;
+    end
+
+  always_comb
+    for (int link = 0; link < 2; link++) begin
+      path_header[link] = path_valid[link] && path_data[link][71:64] == TAG_HEADER;
+      drop_word[link]   = path_header[link] ? path_data[link][7:0] == TYPE_DATA && tag_failed[path_tag[link]]
+                                            : path_dropping[link];
+      frame_valid[link] = path_valid[link] && !drop_word[link];
+      path_ready[link]  = frame_ready[link] || drop_word[link];
+    end
+
+  always_ff @(posedge clk)
+    if (rst) path_dropping <= '0;
+    else
+      for (int link = 0; link < 2; link++)
+        if (path_valid[link] && drop_word[link]) path_dropping[link] <= !path_data[link][71];
 
   always_ff @(posedge clk)
     if (pending_fail) begin

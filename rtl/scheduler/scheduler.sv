@@ -103,6 +103,7 @@ module scheduler
   output logic [31:0]          close_row_group,
   output logic [31:0]          close_rows,
   output logic [1:0]           stripe_held,
+  output logic [1:0]           held_generation,
   input  logic                 fail_open,
 
   // LANE_STATUS registers
@@ -995,8 +996,9 @@ module scheduler
         older <= !older;
     end
 
-  assign stripe_held[0] = slot_state[0] != S_IDLE && slot_state[0] != S_RELEASE;
-  assign stripe_held[1] = slot_state[1] != S_IDLE && slot_state[1] != S_RELEASE;
+  assign stripe_held[0]   = slot_state[0] != S_IDLE && slot_state[0] != S_RELEASE;
+  assign stripe_held[1]   = slot_state[1] != S_IDLE && slot_state[1] != S_RELEASE;
+  assign held_generation = generation;
 
   // LANE_STATUS: busy, column index and the first row group of the span
   always_comb

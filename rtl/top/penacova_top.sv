@@ -459,6 +459,7 @@ module penacova_top #(
   logic [31:0]      close_row_group;
   logic [31:0]      close_rows;
   logic [1:0]       stripe_held;
+  logic [1:0]       held_generation;
   logic             fail_open;
   logic [7:0][31:0] lane_status;
 
@@ -537,6 +538,7 @@ module penacova_top #(
     .close_row_group,
     .close_rows,
     .stripe_held,
+    .held_generation,
     .fail_open,
     .lane_status
   );
@@ -726,6 +728,7 @@ module penacova_top #(
     .close_row_group,
     .close_rows,
     .stripe_held,
+    .held_generation,
     .fail_open,
     .stripe_closed,
     .stripe_failed,

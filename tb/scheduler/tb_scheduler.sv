@@ -104,6 +104,7 @@ module tb_scheduler;
   logic [31:0]  close_row_group;
   logic [31:0]  close_rows;
   logic [1:0]   stripe_held;
+  logic [1:0]   held_generation;
   logic         fail_open = 1'b0;
   logic [7:0][31:0] lane_status;
 
