@@ -128,3 +128,15 @@ The report was seen to fail on a bad input: with the data of the
 ``ingress_stop_status`` scenario alone it gives 89.8% and ``FAIL line
 coverage 89.8% against 90%``, exit status 1. A suite that fails or writes no
 data fails the target. Toggle and expression coverage were not collected.
+
+Rerun after the link reset repairs
+----------------------------------
+
+``make coverage`` was run again on a snapshot of commit f4bb443, with every
+suite passing (top-level CI 23, lane 117, ingress 18, sdram unit 17,
+scheduler 61, egress 6, stream buffer 45 without its plants). It gives 98.0%
+of the lines of ``rtl/`` (5,248 of 5,356) against 90%. The files with the
+most lines missed are ``rle_v2`` (36), ``egress_link`` (13), ``ingress_frame``
+(13), ``lane`` (9), ``sdram_buffers`` (7), ``link_sequencer`` (4),
+``scheduler`` (4) and ``assembler`` (3). The lists above were not redrawn for
+this run.
