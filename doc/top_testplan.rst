@@ -38,8 +38,10 @@ File                             Content
 ``tb/top/tb_bit_recorder.sv``    writes a link's raw pin bits for the self-test
 ``tb/top/tb_close_probe.sv``     logs the stripe close headers at the frame FIFO
                                  inputs of ``penacova_top`` across link resets,
-                                 the close records that the assembler takes and
-                                 the resynchronise commands that the links take
+                                 the close records that the assembler takes,
+                                 the resynchronise commands that the links take,
+                                 and the stripes held and the frames queued on
+                                 the other link at each link register reset
 ``tb/top/tb_loopback_dut.sv``    stand-in with the ports of ``penacova_top``,
                                  used to test the testbench against itself
 ``tb/top/tb_top_pkg.sv``         record tags, CRC-32 and the clock wander
@@ -215,6 +217,11 @@ close copies          a close copy unsent on a link at its reset    ``check_run.
                       stripe held at a command does not fail, or
                       a scenario's probe and rule counts fall
                       short
+link resets           a stripe held at a link register reset does   ``check_run.py``
+                      not close failed, sends a data frame on that
+                      link after the next sync or one on the other
+                      link that was not queued there, or a
+                      scenario's counts fall short
 SDRAM in reset        the memory takes a command after power-up,    ``tb_top.sv``
                       or more than one SDRAM cycle (8 ns) after
                       ``reset_n`` falls, and before the PRECHARGE
@@ -254,7 +261,8 @@ shows. The probe is the one place where the testbench looks inside the
 design. It is bound to ``penacova_top`` and watches ``frame_valid``,
 ``frame_ready``, ``frame_data``, ``egress_link_down``, the scheduler's
 close record port and ``stripe_held``, and in each ``egress_link`` the
-``resync_request`` and ``apply_resync`` pulses. A failed copy with
+``resync_request`` and ``apply_resync`` pulses, the reset of the frame
+FIFO's write side and the headers written into that FIFO. A failed copy with
 cause 15, column and row group 0 and the other copy's batch count and rows
 may then stand against a complete copy on the other link. The checker takes
 the failed copy, as the query node does, and counts the stripe as complete in
@@ -268,6 +276,28 @@ after the sync, and have its copy there say failed with cause 15, column 0 and
 row group 0 (or repeat a record that had already failed). A copy that the
 probe saw enter the link's frame FIFO, and that had not arrived when the link
 took the command, must come on the link as failed after the sync.
+
+A link register reset is held to the same rule from the cycle in which the
+link reports it to the core (``egress_link_down``). Every stripe that the
+scheduler holds in that cycle must close failed with cause 15 (or with its
+own cause, if the scheduler's record of it had already failed), and no data
+frame of it may come on the reset link after the next sync frame there.
+
+On the other link the frames that were already in its frame FIFO at the
+report still go out, so the checker bounds them by sequence number rather
+than by time, which a credit stall would stretch without limit. The probe
+counts the headers written into each frame FIFO since the FIFO's last reset,
+and the link numbers those frames from 0 after the first sync that follows
+that reset. A data frame of a held stripe may come on the other link before
+that sync, or after it with a sequence number below the count logged at the
+report, and never after the sync that follows the next reset of that FIFO.
+For example, in ``egress_reset_burst`` the first reset of link B is reported
+while 43 headers have been written into the FIFO of link A since power-up, so
+link A may still send frames 0 to 42 of epoch 1 with data of the held stripe,
+and a data frame of it numbered 43 or more is an error. The frames below the
+count that are still to come at the report are those in the FIFO, one that
+has begun to enter it included, and those in the two staging slots, so at
+most 512 FIFO words and two frames.
 
 Where a scenario holds the sender still across an sdram reset, the model
 knows which stripes were in a buffer or being received, and each of them must

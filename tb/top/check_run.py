@@ -263,8 +263,9 @@ def resync_commands(path):
 
 def read_probe(path):
     """The close probe's events: resynchronise commands taken, with the stripes held then, and applied,
-    close records taken from the scheduler, and stripe close headers taken into a frame FIFO."""
-    taken, applied, records, queued = [], [], [], []
+    close records taken from the scheduler, stripe close headers taken into a frame FIFO, links reported
+    down, with the headers queued on the other link and the stripes held then, and frame FIFO resets."""
+    taken, applied, records, queued, downs, fifo_resets = [], [], [], [], [], []
     with open(path) as handle:
         for fields in map(str.split, handle):
             if len(fields) < 3 or fields[0].startswith("#"):
@@ -278,7 +279,11 @@ def read_probe(path):
                 records.append((time, int(fields[3]), int(fields[4])))
             elif event == "close_taken":
                 queued.append((time, int(fields[1]), int(fields[3])))
-    return taken, applied, records, queued
+            elif event == "down":
+                downs.append((time, int(fields[1]), int(fields[3]), [int(number) for number in fields[4:]]))
+            elif event == "fifo_reset":
+                fifo_resets.append((time, int(fields[1])))
+    return taken, applied, records, queued, downs, fifo_resets
 
 
 def check_close_copies(expected, directory, checker, arrivals, problems):
@@ -315,6 +320,7 @@ def check_close_copies(expected, directory, checker, arrivals, problems):
         return True
 
     link_resets, core_resets = reset_writes(os.path.join(directory, "node.log"))
+    register_resets = list(link_resets)
 
     # The query node repeats a command until the sync, so only the first of a series asks for one
     for requested, link in resync_commands(os.path.join(directory, "node.log")):
@@ -336,6 +342,7 @@ def check_close_copies(expected, directory, checker, arrivals, problems):
                     ruled.add(number)
 
     hits = windows = 0
+    held = [0, 0]
     probe = os.path.join(directory, "close_probe.txt")
     if os.path.exists(probe):
         with open(probe) as handle:
@@ -345,8 +352,11 @@ def check_close_copies(expected, directory, checker, arrivals, problems):
                     time, link, low = float(fields[0]), int(fields[1]), int(fields[3])
                     judge(link, time, lambda copy, low=low: copy.stripe & 0xFFF == low, f"{low:#05x} (low bits)",
                           f"waiting in the merge path across the reset that ended at {time:.0f} ns")
-        windows = check_commands(read_probe(probe), checker, arrivals, syncs, judge, problems)
-    elif wanted.get("merge_path_hits") or wanted.get("resync_window_closes"):
+        events = read_probe(probe)
+        windows = check_commands(events, checker, arrivals, syncs, judge, problems)
+        held = check_link_resets(events, checker, arrivals, syncs, register_resets, problems)
+    elif any(wanted.get(name) for name in ("merge_path_hits", "resync_window_closes", "reset_held_stripes",
+                                           "reset_held_frames")):
         problems.append("close copies: the run wrote no close probe log")
 
     if hits < wanted.get("merge_path_hits", 0):
@@ -358,9 +368,17 @@ def check_close_copies(expected, directory, checker, arrivals, problems):
     if windows < wanted.get("resync_window_closes", 0):
         problems.append(f"close copies: {windows} close records were taken and queued between a resynchronise "
                         f"command and its sync, the scenario needs {wanted['resync_window_closes']}")
+    if held[0] < wanted.get("reset_held_stripes", 0):
+        problems.append(f"link resets: {held[0]} stripes were held when a link register reset was reported, the "
+                        f"scenario needs {wanted['reset_held_stripes']}")
+    if held[1] < wanted.get("reset_held_frames", 0):
+        problems.append(f"link resets: {held[1]} data frames of stripes held at a link register reset came on the "
+                        f"other link after it, the scenario needs {wanted['reset_held_frames']}")
     print(f"close copies: {len(link_resets)} link resets or commands asked for, {len(ruled)} stripes closed on "
           f"the other link before one, {hits} copies in the merge path across one, {windows} close records taken "
           "between a command and its sync")
+    print(f"link resets: {held[0]} stripes held when a link register reset was reported, {held[1]} data frames "
+          "of them on the other link after the report, each already queued there")
 
 
 def check_commands(events, checker, arrivals, syncs, judge, problems):
@@ -370,7 +388,7 @@ def check_commands(events, checker, arrivals, syncs, judge, problems):
     record as it was. A copy queued on the link and not yet arrived then goes out as failed after the
     sync. Returns how many held stripes had their close record taken and queued on the link between the
     command and its apply, the case that the command's own timing decides."""
-    taken, applied, records, queued = events
+    taken, applied, records, queued = events[:4]
     windows = 0
     for time, link, held in taken:
         name = "AB"[link]
@@ -421,6 +439,76 @@ def check_commands(events, checker, arrivals, syncs, judge, problems):
                 judge(link, time, lambda copy, low=low: copy.stripe & 0xFFF == low, f"{low:#05x} (low bits)",
                       f"queued on link {name} when it took the command at {time:.0f} ns")
     return windows
+
+
+def check_link_resets(events, checker, arrivals, syncs, register_resets, problems):
+    """A link register reset fails every stripe that the scheduler holds when the reset is reported to
+    the core (link_down). Such a stripe closes failed, with cause 15 unless the scheduler's own record of
+    it had failed, and no data frame of it comes on the reset link after the next sync. On the other
+    link a data frame of it may still come if it was already in that link's frame FIFO at the report. The link numbers the frames of its FIFO from zero after the first sync that follows the
+    FIFO's last reset, so such a frame must come before that sync, or after it with a sequence number
+    below the headers written since that reset, and in any case before the sync that follows the FIFO's
+    next reset. Returns how many stripes were held at a report and how many data frames of them came on
+    the other link after it."""
+    taken, applied, records, queued, downs, fifo_resets = events
+    stripes = frames = 0
+    for time, link, other_headers, held in downs:
+        name, other = "AB"[link], 1 - link
+
+        # Downs and commands before the first sync come from the start-up reset, and a down that follows a
+        # command taken on the link is the command's own
+        if not syncs[link] or time < syncs[link][0]:
+            continue
+        previous = max([moment for moment, link_, _, _ in downs if link_ == link and moment < time]
+                       + [syncs[link][0]])
+        if any(previous < moment <= time and link_ == link for moment, link_, _ in taken):
+            continue
+        if not any(moment < time and link_ == link for moment, link_ in register_resets):
+            problems.append(f"link resets: link {name} went down at {time:.0f} ns with no register reset or "
+                            "command before it")
+            continue
+
+        sync = next((moment for moment in syncs[link] if moment > time), None)
+        if sync is None:
+            problems.append(f"link resets: no sync frame followed the reset of link {name} reported at {time:.0f} ns")
+            continue
+
+        # Epochs of the other link's FIFO: the one it filled at the report, and the next
+        last_reset = max((moment for moment, link_ in fifo_resets if link_ == other and moment <= time),
+                         default=-1.0)
+        next_reset = min((moment for moment, link_ in fifo_resets if link_ == other and moment > time),
+                         default=None)
+        queued_from = next((moment for moment in syncs[other] if moment > last_reset), None)
+        refilled_from = None
+        if next_reset is not None:
+            refilled_from = next((moment for moment in syncs[other] if moment > next_reset), None)
+
+        for number in held:
+            stripes += 1
+            where = f"stripe {number:#x}, held when the reset of link {name} was reported at {time:.0f} ns"
+            final = checker.records.get(number)
+            own = next((status for moment, stripe, status in records if stripe == number), 0)
+            if final is None or final.status != STATUS_FAILED or (not own and final.cause != RESYNC_CAUSE):
+                problems.append(f"link resets: {where}: the query node reports {final}")
+
+            for moment, link_, frame in arrivals:
+                if (moment <= time or frame.error is not None or frame.type != TYPE_DATA
+                        or frame.stripe != number & 0xFFF):
+                    continue
+                if link_ == link and moment > sync:
+                    problems.append(f"link resets: {where}: a data frame of it came on link {name} at "
+                                    f"{moment:.0f} ns, after the sync at {sync:.0f} ns")
+                elif link_ == other:
+                    frames += 1
+                    if refilled_from is not None and moment > refilled_from:
+                        problems.append(f"link resets: {where}: a data frame of it came on link {'AB'[other]} "
+                                        f"at {moment:.0f} ns, after that link's FIFO was reset at "
+                                        f"{next_reset:.0f} ns and synced again")
+                    elif queued_from is not None and moment > queued_from and frame.sequence >= other_headers:
+                        problems.append(f"link resets: {where}: a data frame of it came on link {'AB'[other]} "
+                                        f"at {moment:.0f} ns with sequence number {frame.sequence}, but only "
+                                        f"{other_headers} frames were queued there at the report")
+    return stripes, frames
 
 
 def check_close_times(checker, begins, problems):
