@@ -291,13 +291,13 @@ and the link numbers those frames from 0 after the first sync that follows
 that reset. A data frame of a held stripe may come on the other link before
 that sync, or after it with a sequence number below the count logged at the
 report, and never after the sync that follows the next reset of that FIFO.
-For example, in ``egress_reset_burst`` the first reset of link B is reported
-while 43 headers have been written into the FIFO of link A since power-up, so
-link A may still send frames 0 to 42 of epoch 1 with data of the held stripe,
-and a data frame of it numbered 43 or more is an error. The frames below the
-count that are still to come at the report are those in the FIFO, one that
-has begun to enter it included, and those in the two staging slots, so at
-most 512 FIFO words and two frames.
+For example, in ``reset_held_frames`` the reset of link B is reported while
+26 headers have been written into the FIFO of link A since power-up, so
+link A may still send frames 0 to 25 of epoch 1 with data of the held
+stripe, and a data frame of it numbered 26 or more is an error. The frames
+below the count that are still to come at the report are those in the FIFO,
+one that has begun to enter it included, and those in the two staging slots,
+so at most 512 FIFO words and two frames.
 
 Where a scenario holds the sender still across an sdram reset, the model
 knows which stripes were in a buffer or being received, and each of them must
@@ -419,6 +419,15 @@ Scenario                     Content                                            
 ``egress_reset_burst``       link B stalled until blocked with a stripe open on    CI
                              it, three egress B resets before the first credit
                              of the new epoch, then credit, a stripe 60 us later
+``reset_held_frames``        both links stalled until blocked in the middle of a   CI
+                             stripe of 2,500 rows, so that its data frames wait
+                             behind the full frame FIFO of link A and in the lane
+                             output buffers, an egress B reset, credit on link B
+                             once it syncs and on link A 20 us later, then a
+                             stripe that must decode in full. The held stripe
+                             must fail and keep to the link reset rule, and at
+                             least one data frame of it must come on link A
+                             from what link A had queued
 ``ingress_stop_status``      a 10 us ingress clock stop with ``led[1]`` checked    CI
                              and ``STATUS`` read during it
 ``sdram_begun``              an sdram reset while the sender holds between frames  CI
@@ -707,6 +716,12 @@ Limits
 * The close copy scenarios rely on the response size and the FIFO's header
   rule given with them. If either changes, ``close_copy_in_merge`` reports
   that no copy waited in the merge path instead of testing the case.
+* ``reset_held_frames`` relies on its stripe outlasting what the two blocked
+  links can queue, so that frames of it are still in the lane output buffers
+  or a merge path at the reset. The stripe content follows the seed, and with
+  seed 4 every frame of it is queued on a link first, so a design that never
+  drops such frames would pass. Link B is blocked before its reset, so the
+  status check allows 36 us of silence here as well.
 * ``resync_close_copy`` relies on the order of the data frames on link A and
   on the return link's latency. If link A's head frame after two credits is a
   short one, or the close record comes after the sync, the scenario reports
@@ -748,7 +763,7 @@ Scenario            Result  Run time after the build
 ``drift``           pass    36 s
 ==================  ======  ==========================================
 
-Each scenario also needs the build of about 80 s. The CI set of 23 runs
+Each scenario also needs the build of about 80 s. The CI set of 24 runs
 takes about 3 minutes after the build. ``ci`` passes with seeds
 2, 3 and 4 as well, and with ``--init ones`` and ``--init zero``.
 

@@ -1120,6 +1120,36 @@ def resync_close_copy(scenario):
     scenario.dump()
 
 
+def reset_held_frames(scenario):
+    """Egress B reset by register while both links are blocked in the middle of a stripe, so that data
+    frames of the held stripe wait behind the full frame FIFO of link A and in the lane output buffers.
+    Link B is credited once it has synced, and link A 20 us later."""
+    rng = scenario.rng
+    scenario.plusargs.update(credit_window=16, status_limit_ns=STATUS_LIMIT_ACROSS_RESET_NS)
+    scenario.close_copies["reset_held_stripes"] = 1
+    scenario.close_copies["reset_held_frames"] = 1
+    scenario.send_stripe(mixed_stripe(0xD00, rng, 2500, 250))
+    scenario.wait_sender()
+    scenario.wait_frames(LINK_A, 2)
+    for link in (LINK_A, LINK_B):
+        scenario.node.append((NODE_STALL, link))
+    for link in (LINK_A, LINK_B):
+        scenario.node.append((NODE_WAIT_BLOCKED, link))
+    scenario.egress_reset(LINK_B)
+    scenario.node.append((NODE_WAIT_SYNC, LINK_B))
+    scenario.node.append((NODE_RESUME, LINK_B))
+    scenario.node.append((NODE_WAIT_TIME, 20000))
+    scenario.node.append((NODE_RESUME, LINK_A))
+    scenario.extra_us += 60
+
+    # A stripe sent once both links are back decodes in full
+    scenario.node.append((NODE_WAIT_TIME, 60000))
+    scenario.extra_us += 60
+    scenario.sender_waits_for_node()
+    scenario.send_stripe(mixed_stripe(0xD01, rng, 300, 100))
+    scenario.dump()
+
+
 def ingress_drop_fence(scenario):
     """Ingress counters cleared after start-up, then a stripe whose clock stops for 0.92 us eight words
     into its frame 1, just after frame 0 has passed its CRC, and a clean stripe, after which INGRESS_DROPPED
@@ -1280,6 +1310,7 @@ SCENARIOS = {
     "board_reset_credits": board_reset_credits,
     "board_reset_sdram": board_reset_sdram,
     "egress_reset_burst": egress_reset_burst,
+    "reset_held_frames": reset_held_frames,
     "ingress_stop_status": ingress_stop_status,
     "sdram_begun": sdram_begun,
     "sdram_waiting": sdram_waiting,

@@ -16,11 +16,11 @@ usage() {
 start_seeds="start_random:2 start_random:5 start_random:7 start_random:15 start_random:22 start_random:28
     start_random:38 start_random:39"
 ci_list="ci sdram_begun sdram_waiting ingress_resume abort_in_load board_reset_credits board_reset_sdram egress_reset_burst
-    ingress_stop_status board_reset_long_row board_reset_after_write ingress_drop_fence close_copy_in_merge
+    reset_held_frames ingress_stop_status board_reset_long_row board_reset_after_write ingress_drop_fence close_copy_in_merge
     close_copy_core_reset resync_close_copy $start_seeds"
 release="smoke early_sdram standard turnaround clock_stops credits resets ingress_reset sdram_reset core_reset ingress_faults
     lane_faults drift sdram_begun sdram_waiting ingress_resume abort_in_load board_reset_credits board_reset_sdram
-    egress_reset_burst ingress_stop_status board_reset_long_row board_reset_after_write ingress_drop_fence
+    egress_reset_burst reset_held_frames ingress_stop_status board_reset_long_row board_reset_after_write ingress_drop_fence
     close_copy_in_merge close_copy_core_reset resync_close_copy $start_seeds"
 plants="payload sequence sdram silent status early_status eye ready unknown"
 scenarios=""
