@@ -365,11 +365,14 @@ The resynchronisation of a command starts when the link takes the command,
 about 0.1 us after the command's frame has ended on the return link, and not
 when its sync frame goes out. The link then resets its frame FIFO on both
 sides and empties its staging slots as a link reset does, keeping only the
-frame already on the wire, so the stripes held at that moment fail and their
-close copies go out as failed after the sync. The sync follows the end of the
-frame on the wire. For example, a stripe whose close record the assembler
-takes while link A finishes the frame in front of the command has already
-failed, and its copy on link A goes out failed in the new epoch.
+frame already on the wire, and the core learns of the start from the FIFO's
+core side a few core cycles later, as it does of a link reset. The stripes
+that the scheduler holds at that point fail, and so does a stripe whose close
+record was taken in those cycles. Their close copies go out as failed after
+the sync, which follows the end of the frame on the wire. For example, a
+stripe whose close record the assembler takes while link A finishes the frame
+in front of the command has already failed, and its copy on link A goes out
+failed in the new epoch.
 
 A core reset resets the core side of both frame FIFOs, so both links
 resynchronise as after their own resets. Each link also empties its staging

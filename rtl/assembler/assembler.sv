@@ -966,7 +966,9 @@ module assembler
   // header is judged again in every cycle that it waits, so a frame held
   // behind a full or resetting frame FIFO is dropped as well. A tag stays
   // failed until the stripe's close record has gone out, which follows
-  // every frame of the stripe on each link.
+  // every frame of the stripe on each link. A stripe released in the few
+  // cycles before the core hears of a resynchronisation has its record
+  // turned failed, and its tag is marked from the record too.
   logic [3:0]      tag_failed;
   logic [1:0][1:0] path_tag;
   logic [1:0]      path_dropping;
@@ -982,6 +984,8 @@ module assembler
     else begin
       if (pending_valid && pending_held && pending_written && close_unsent == 0 && copy_owed == 0)
         tag_failed[pending_tag] <= 1'b0;
+      if (resync_now && pending_valid && pending_held && !pending_written) tag_failed[pending_tag] <= 1'b1;
+      if (close_take && close_held && resync_fails_close) tag_failed[close_tag] <= 1'b1;
       if (resync_now)
         for (int slot = 0; slot < 2; slot++)
           if (stripe_held[slot]) tag_failed[{held_generation[slot], 1'(slot)}] <= 1'b1;
