@@ -132,11 +132,12 @@ data fails the target. Toggle and expression coverage were not collected.
 Rerun after the link reset repairs
 ----------------------------------
 
-``make coverage`` was run again on a snapshot of commit f4bb443, with every
-suite passing (top-level CI 23, lane 117, ingress 18, sdram unit 17,
-scheduler 61, egress 6, stream buffer 45 without its plants). It gives 98.0%
-of the lines of ``rtl/`` (5,248 of 5,356) against 90%. The files with the
-most lines missed are ``rle_v2`` (36), ``egress_link`` (13), ``ingress_frame``
-(13), ``lane`` (9), ``sdram_buffers`` (7), ``link_sequencer`` (4),
-``scheduler`` (4) and ``assembler`` (3). The lists above were not redrawn for
-this run.
+``make coverage`` was run again on snapshots of commits f4bb443 and 7ec852e,
+the second of which adds four flip-flop updates to the assembler, with every
+suite passing (top-level CI 23 and 24, lane 117, ingress 18, sdram unit 17,
+scheduler 61, egress 6, stream buffer 45 without its plants). They give
+98.0% of the lines of ``rtl/``, 5,248 of 5,356 and 5,250 of 5,358, against
+90%. The files with the most lines missed at 7ec852e are ``rle_v2`` (36),
+``egress_link`` (13), ``ingress_frame`` (13), ``lane`` (9), ``sdram_buffers``
+(7), ``link_sequencer`` (4), ``scheduler`` (4) and ``assembler`` (3). The
+lists above were not redrawn for these runs.

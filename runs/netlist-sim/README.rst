@@ -161,15 +161,16 @@ The four-state run was not repeated on this netlist.
 Rerun after the link reset repairs
 ----------------------------------
 
-Both runs were repeated on a snapshot of commit f4bb443 (``git archive``,
-with ``build/`` empty). Synthesis took 363 s. The smoke test passed, and the
-four-state run failed both of its cases in the listed way: unknown words in
-the status frames of both links from 45.6 us, no register read answered, and
-``flash_cs_n`` never reported unknown in the planted run.
+Both runs were repeated on snapshots of commits f4bb443 and 7ec852e
+(``git archive``, with ``build/`` empty). Synthesis took 363 s and 426 s.
+The smoke test passed on both netlists, and the four-state run failed both
+of its cases in the listed way: unknown words in the status frames of both
+links from 45.6 us, no register read answered, and ``flash_cs_n`` never
+reported unknown in the planted run. From the run at 7ec852e:
 
 .. code-block:: text
 
-   PASS smoke in 482s with the build
+   PASS smoke in 473s with the build
    netlist_smoke: 1 cases pass, none fails
-   FAIL four_state in 252s with the build: FAIL startup in 195s (simulator exit 1, checker exit 1)
+   FAIL four_state in 268s with the build: FAIL startup in 215s (simulator exit 1, checker exit 1)
    four_state: 0 cases pass, 2 fail as listed misses (four_state, four_state_undriven)
