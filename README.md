@@ -65,7 +65,7 @@ Outside CI:
 | `make model` | both Murphi models (rumur, C compiled with `-O2 -mcx16`), five-minute limit each |
 | `make synth`, `make pack` | synthesis of the whole design, then packing for the device |
 | `make boot` | golden and update images from a routed configuration, laid out in the 16 MiB flash image and checked (`GOLDEN_CONFIG`, `UPDATE_CONFIG` select the configurations) |
-| `make pnr SEEDS="1 2 3 4"` | place and route of the whole design on each seed, side by side, with router1 on one thread each (placement takes about 18 minutes; at c71226c routing took 1 h 30 min on seed 2 and 1 h 40 min on seed 1, and `PNR_TIME_LIMIT` stops a seed at 330 minutes by default). After routing it runs the pin, timing and crossing checks and draws the placement |
+| `make pnr SEEDS="1 2 3 4"` | place and route of the whole design on each seed, side by side, with router1 on one thread each (placement takes about 18 minutes; at c71226c routing took 1 h 30 min on seed 2 and 1 h 40 min on seed 1, and at 7ec852e 1 h 8 min on seed 3 and more than 3 h 36 min on the others, and `PNR_TIME_LIMIT` stops a seed at 330 minutes by default). After routing it runs the pin, timing and crossing checks and draws the placement |
 | `make netlist-smoke` | the top-level `smoke` scenario in Verilator on the synthesized netlist, which is synthesized first when `build/top` holds none from the same sources (about 10 minutes with the build, 8 more when it synthesizes) |
 | `make four-state` | the top-level `startup` scenario in Icarus on the flattened netlist, with the unknown-output check, and the same run with `flash_cs_n` left undriven, which must be caught (about 9 minutes, both cases listed as known misses) |
 | `make rate` | three back-to-back 48 MiB stripes of each rate scenario in the top-level testbench, judged against 320 MB/s or the egress-paced rate (`STRIPE_MIB` for smaller stripes; half a day to a day) |
@@ -87,8 +87,10 @@ The test figures below come from commit 7ec852e, the last commit to change
 `rtl/`, whose CI run (`.ci/run` on a clean clone with an empty HOME) passed
 all 13 suites in 10 min 17 s on 2026-12-23. The release set of the top-level
 testbench, line coverage, the models and the netlist runs were run on
-snapshots of the same commit. The routed figures come from commit c71226c
-(`runs/top-pnr-repaired/`), before the link reset repairs, and the other
+snapshots of the same commit. The routed figures come from the layout of
+7ec852e (`runs/top-pnr-link-resets/`), where seed 3 routed and seeds 1, 2
+and 4 had not finished, and from that of c71226c (`runs/top-pnr-repaired/`),
+before the link reset repairs. The other
 place-and-route and out-of-context figures from the runs named in the table,
 which say which commit they built. Every failing case is in
 `tests/known_misses.rst` with its reason. That list holds no CI case. It
@@ -118,7 +120,7 @@ of the routed crossing check, all outside CI.
 | SDRAM pin registers | every SDRAM pin that switches has its register in its I/O cell; only the constant `sd_cke` leaves from the fabric, and the pack fails on any other SDRAM pin in the fabric | `flow/pin_registers.py`, `runs/sdram-pins/` |
 | Synthesis and packing of the whole design | 52,664 LUT4, 6,126 CCU2C, 51,379 flip-flops and 160 DP16KD at 7ec852e; packs into 86% of the slice halves | `make pack` |
 | Timing out of context, a third above each clock | lane 99.1 to 106.7 MHz against 100 (seed 4 misses by 0.10 ns); ingress link clock 164.9 to 171.5 against 160; sdram 168.2 to 173.2 against 167; scheduler 111.3 and 114.1, assembler 108.3 to 116.0 (7ec852e) and control 104.8 to 116.1 against 100; egress links 177.8 to 195.5 against 160 (94331f3, the last change to egress) | `runs/*-ooc/`, `runs/top-pnr-link-resets/`, `runs/sdram-pins/`; the sdram figures are from the commit that added its pin reset copies, whose record is its commit message |
-| Whole design routed | the RTL of c71226c routes on seeds 1, 2 and 4 with router1 in 1 h 40 min, 1 h 30 min and 2 h 35 min, and their bitstreams pack. The oscillator and both egress links meet their clocks on each of them, and seed 4 also meets the core (75.3 MHz) and ingress (120.2 MHz) clocks. nextpnr printed no hold violation on any of them | `runs/top-pnr-repaired/` |
+| Whole design routed | the RTL of 7ec852e routes on seed 3 in 1 h 8 min and its bitstream packs; the oscillator and both egress links meet their clocks there, and nextpnr printed no hold violation. Seeds 1, 2 and 4 were still routing after about 3 h 36 min. The RTL of c71226c routed on seeds 1, 2 and 4 and met the core and ingress clocks on seed 4 | `runs/top-pnr-link-resets/`, `runs/top-pnr-repaired/` |
 | CI | `.ci/run` on a clean clone with an empty HOME: 13 suites pass in about 10 minutes (10 min 17 s at 7ec852e) | `.ci/run` |
 | Smoke test on the synthesized netlist | the `smoke` scenario passes in Verilator on the netlist of 7ec852e (426 s of synthesis, then 473 s of build and simulation); on the netlist of 61149de it was seen failing with the SDRAM read delay at 2 ns | `make netlist-smoke`, `runs/netlist-sim/` |
 | Line coverage | 98.0% of the lines of `rtl/` (5,250 of 5,358) over the CI top-level scenarios and every unit testbench, against 90%, on a snapshot of 7ec852e | `make coverage`, `runs/coverage/` |
@@ -128,7 +130,7 @@ of the routed crossing check, all outside CI.
 
 | Item | State |
 |---|---|
-| Routed timing of the whole design | no seed meets every clock, so the release rule is not met. On seeds 1, 2 and 4 of c71226c the sdram clock reaches 88.6, 100.6 and 93.6 MHz against 125 and the return clock 105.5, 115.2 and 98.3 against 120; the core reaches 68.9 and 71.5 against 75 and ingress 94.2 and 89.3 against 120 on seeds 1 and 2. Seed 3 had not finished routing (48,570 arcs left after 2 h 40 min). The worst paths are the scheduler's lane reset ORed into each lane's clear across the die, the stripe FIFO's unregistered block RAM output or the `sd_dqm` decode placed far from its pins, the ingress lost-stripe counter's step logic placed away from its flops, and the return receiver's idle-phase search spread down the left edge. Hold: nextpnr printed no violation, but we have not shown with a planted violation that it analyses ECP5 hold times. `runs/top-pnr-repaired/` |
+| Routed timing of the whole design | no seed meets every clock, so the release rule is not met. On seed 3 of 7ec852e the core reaches 67.8 MHz against 75, sdram 89.0 against 125, ingress 98.5 against 120 and return 111.5 against 120; seeds 1, 2 and 4 of 7ec852e had not finished routing, so the committed seed 2 has no figures for this RTL. On seeds 1, 2 and 4 of c71226c the sdram clock reached 88.6 to 100.6 MHz and the return clock 98.3 to 115.2, and seed 4 met the core and ingress clocks. The worst paths are the scheduler's lane reset ORed into each lane's clear across the die, the stripe FIFO's unregistered block RAM output, the ingress dropped-stripe counter, and the return receiver's idle search. Hold: nextpnr printed no violation, but we have not shown with a planted violation that it analyses ECP5 hold times. `runs/top-pnr-link-resets/`, `runs/top-pnr-repaired/` |
 | Area | 68,000 LUT sites against the requirements' 53,500. Each lane is about 6,300 against 5,100, the scheduler 4,300 against 3,000 and the assembler 3,600 against 2,200. `runs/top-pnr-8-lanes/` |
 | Timing margins | out of context the lane misses 100 MHz on seed 4 by 1.0%, and ingress (164.9 MHz) and the sdram unit (168.2 MHz) keep about 3% and 1% on their worst seeds |
 | SDRAM | a board reset resets the sdram domain for one hold of 64 osc cycles and the controller then restarts and refreshes, so a `reset_n` that falls again in each short window after a hold ends could in principle keep rows open; this was found by reasoning and no case holds it. Loss of lock of the upper-left PLL still stops the SDRAM clock with rows open. A stripe that skips every other row group still needs 8.0 MiB of row-count reads. The reset value of the DQ output-enable I/O registers at wake-up has not been read from the packed netlist. `runs/sdram-ooc/`, design review row 29 |
@@ -141,7 +143,7 @@ of the routed crossing check, all outside CI.
 | LVDS link timing | the budget of the ingress, return and egress links leaves 0.17 ns of a 2.083 ns bit, but every FPGA and board figure in it is assumed, because we have no grade 7 data sheet figures. It is not closed until they are replaced, and it fails if the egress PLL jitter at its 5 MHz phase detector exceeds 0.42 ns peak to peak. The skew between the two edge-clock trees of an egress bank has no figure. Clock and reset plan, section Link timing budgets |
 | Boot images | the flow packs the golden and update images and the flash map (`make boot`), and its check shows with `ecpunpack` that an erased, cut-off or corrupt update fails its CRC and that the jump record leads to the golden image. That the device takes the jump after a load started by PROGRAMN, and honours the boot address, cannot be shown with these tools and needs a board. The images have been built only from the empty LFE5U-85F configuration, not from the routed design. The query node must write `REBOOT` after every power-up to run the update. Pin and bank plan, section Flash map and boot images |
 | Rate | the full-length `rate_mixed` run passes, sustaining 472.3 MB/s from the close of its first 48 MiB stripe to the second; the SDRAM efficiency under load and the full-length dictionary and dense runs are not recorded yet. The dense dictionary column (ratio 3.36) sustains 259.5 MB/s against its egress-paced 268.3 with 1 MiB stripes and 261.2 against 265.2 with 8 MiB stripes, because each link idles a frame time after the last frame of every buffer and after every batch close, so the links carry 884.9 MB/s of payload instead of 900; any column above a ratio of about 2.75 misses 320 MB/s the same way. `runs/rate/` |
-| Clock crossings | `scripts/check_crossings.py` checks every crossing of a routed run against the crossing table (clock and reset plan, section Clock crossings), and `flow/pnr.sh` runs it. On seeds 1, 2 and 4 of c71226c every pointer, counter and handshake spread passes (the largest, 4.1 ns against 8.3, is the command FIFO read pointer on seed 1), and it fails on three counts, all listed: handshake data settle after the request on eight (seed 1) and seven (seeds 2 and 4) handshakes, by up to 1.3 ns; nextpnr times the frame FIFO RAMs' OCEA pin on the core clock while the egress clock drives it; and the check finds two launches for the PLL lock synchroniser bits whose reset became logic. `runs/top-pnr-repaired/`, `runs/crossings-1-lane/` |
+| Clock crossings | `scripts/check_crossings.py` checks every crossing of a routed run against the crossing table (clock and reset plan, section Clock crossings), and `flow/pnr.sh` runs it. On seed 3 of 7ec852e it finds 629 crossing endpoints, every spread within its bound, and fails on the same three listed counts (seven handshakes, by up to 0.80 ns). On seeds 1, 2 and 4 of c71226c every pointer, counter and handshake spread passes (the largest, 4.1 ns against 8.3, is the command FIFO read pointer on seed 1), and it fails on three counts, all listed: handshake data settle after the request on eight (seed 1) and seven (seeds 2 and 4) handshakes, by up to 1.3 ns; nextpnr times the frame FIFO RAMs' OCEA pin on the core clock while the egress clock drives it; and the check finds two launches for the PLL lock synchroniser bits whose reset became logic. `runs/top-pnr-repaired/`, `runs/crossings-1-lane/` |
 | Code | `rtl/common/ram_block.sv` is instantiated nowhere. The reset handshake of the dual-clock FIFOs is written out three times (`cdc_fifo`, `egress_fifo` and the new `ingress_fifo`) |
 | Unverified | the DP16KD pin order of the 36-bit staging RAM against the silicon; nextpnr lowers it with the halves swapped from Yosys's order |
 | Four-state run | `make four-state` runs Icarus on the netlist flattened and split into one module per unit, in about 9 minutes, but both cases fail (known misses): unknown nets between units from 0.62 us, unknown status frames and SDRAM commands later, and a planted undriven `flash_cs_n` that the split drives again. The split loses drivers (167 wires used with no driver after it, none before), so this says nothing about the design yet. It was rerun at 7ec852e with the same result. `runs/netlist-sim/` |
